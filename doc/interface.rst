@@ -1,0 +1,229 @@
+Interface
+=========
+
+``pirita_demod`` has two clocks, four data interfaces and a test interface.
+Every functional input is registered at the pin.
+Every functional output comes from a register.
+
+Ports
+-----
+
+=================  =====  ======  =========  =============================================
+Port               Dir    Width   Clock      Description
+=================  =====  ======  =========  =============================================
+``clk``            in     1                  core clock, 120 MHz
+``rst_n``          in     1       async      core reset, active low
+``smp_data``       in     16      ``clk``    sample, I in bits 15 to 8, Q in bits 7 to 0
+``smp_sob``        in     1       ``clk``    first sample of a burst
+``smp_eob``        in     1       ``clk``    last sample of a burst
+``smp_valid``      in     1       ``clk``    sample valid
+``smp_ready``      out    1       ``clk``    sample accepted when high with ``smp_valid``
+``desc_data``      in     32      ``clk``    burst descriptor
+``desc_valid``     in     1       ``clk``    descriptor valid
+``desc_ready``     out    1       ``clk``    descriptor accepted when high with ``desc_valid``
+``out_tdata``      out    32      ``clk``    packet word
+``out_tvalid``     out    1       ``clk``    packet word valid
+``out_tlast``      out    1       ``clk``    status word, last of the packet
+``out_tready``     in     1       ``clk``    packet word taken when high with ``out_tvalid``
+``apb_clk``        in     1                  register clock, 50 MHz
+``apb_rst_n``      in     1       async      register reset, active low
+``apb_paddr``      in     12      ``apb_clk``  byte address
+``apb_psel``       in     1       ``apb_clk``  select
+``apb_penable``    in     1       ``apb_clk``  access phase
+``apb_pwrite``     in     1       ``apb_clk``  write
+``apb_pwdata``     in     32      ``apb_clk``  write data
+``apb_prdata``     out    32      ``apb_clk``  read data
+``apb_pready``     out    1       ``apb_clk``  transfer done
+``apb_pslverr``    out    1       ``apb_clk``  transfer error
+``test_mode``      in     1       static     1 in scan shift, bypasses the reset synchronizers
+``scan_en``        in     1       static     scan shift enable
+``scan_in``        in     8       ``clk``    scan chain inputs
+``scan_out``       out    8       ``clk``    scan chain outputs
+=================  =====  ======  =========  =============================================
+
+A transfer on a valid/ready interface happens in a cycle in which both are
+high.
+The sender must keep data and valid stable until the transfer.
+
+Samples
+-------
+
+The front end takes at most one sample every other cycle: ``smp_ready`` is
+low in the cycle after each transfer.
+A burst starts with a sample that has ``smp_sob`` high.
+Outside a burst, ``smp_ready`` is high only while a descriptor is queued and
+a sample buffer is free, so a burst always starts with a descriptor.
+While it is high, a sample without ``smp_sob`` is dropped and counted in
+``DROPPED``.
+
+A burst ends at whichever comes first:
+
+* its 2,112th sample,
+* a sample with ``smp_eob`` high (which belongs to the burst),
+* a sample with ``smp_sob`` high, which ends the burst before it and starts
+  the next one.
+
+A burst of fewer than 2,112 samples is short.
+It is decoded as if the missing samples were zero, and its status has the
+``short`` flag set.
+A sample with both ``smp_sob`` and ``smp_eob`` high is a burst of one
+sample.
+When ``smp_sob`` arrives inside a burst and no further descriptor or
+sample buffer is available, the sample is held in the front end and
+``smp_ready`` stays low until the next burst can start from it.
+
+After sample 63, ``smp_ready`` is low for the estimation pause, about 40
+cycles.
+The front end then keeps pace with the input.
+
+Descriptors
+-----------
+
+The descriptor queue holds four descriptors.
+``desc_ready`` is high while it has room.
+Each burst takes the oldest descriptor when its first sample is accepted.
+
+=======  ============  ==========================================================
+Bits     Field         Meaning
+=======  ============  ==========================================================
+15:0     ``tag``       echoed in the burst's status word
+19:16    ``iter``      iterations, 1 to 8; 0 takes ``CONFIG.iter``, 9 to 15 give 8
+31:20                  ignored
+=======  ============  ==========================================================
+
+Output packets
+--------------
+
+Each burst gives one packet of 17 words, in the order the bursts started.
+Word ``i`` (0 to 15) holds decisions ``32i`` to ``32i + 31``, decision
+``32i`` in bit 0.
+Decisions 510 and 511 (the tail) are 0.
+Word 16 is the status word, with ``out_tlast`` high.
+
+=======  ==============  ======================================================
+Bits     Field           Meaning
+=======  ==============  ======================================================
+15:0     ``tag``         the descriptor's tag
+19:16    ``iter``        iterations run, 1 to 8
+20       ``short``       the burst had fewer than 2,112 samples
+21       ``freq_en``     ``CONFIG.freq_en`` taken for this burst
+22       ``phase_en``    ``CONFIG.phase_en`` taken for this burst
+23                       0
+31:24    ``phase``       phase estimate ``P0[23:16]`` as applied
+=======  ==============  ======================================================
+
+``out_tvalid`` may stay high across words.
+The decoder starts the next burst only after the previous packet's status
+word has been taken, so back-pressure on ``out_tready`` slows the decoder
+and, in turn, the inputs.
+
+Burst context
+-------------
+
+When a burst's first sample is accepted, the front end takes a context of
+the descriptor (``tag``, ``iter``) and the configuration (``CONFIG.iter``,
+``freq_en``, ``phase_en``) as the core holds them in that cycle.
+The context stays with the burst's sample buffer.
+A configuration write applies to every burst whose first sample is
+accepted after the new value reaches the core, which takes at most 8
+``clk`` cycles after the APB transfer ends.
+It never changes a burst that has started.
+
+Registers
+---------
+
+The registers are on ``apb_clk``.
+Every transfer takes two cycles (``apb_pready`` is high in the access
+phase).
+Addresses are byte addresses of 32-bit registers; bits 1 to 0 are ignored.
+
+=========  ===============  ====  ============  ==========================================
+Address    Name             Type  Reset         Contents
+=========  ===============  ====  ============  ==========================================
+``0x000``  ``ID``           RO    ``0x50444D01``  block identifier
+``0x004``  ``CONFIG``       RW    ``0x00000038``  3:0 ``iter`` (0 or over 8 gives 8), 4 ``freq_en``, 5 ``phase_en``
+``0x008``  ``PACKETS``      RO    0             15:0 packets sent, 31:16 short bursts
+``0x00C``  ``DROPPED``      RO    0             15:0 samples dropped outside bursts
+``0x010``  ``LAST_STATUS``  RO    0             status word of the last packet sent
+=========  ===============  ====  ============  ==========================================
+
+``CONFIG`` bits 31 to 6 read as 0 and ignore writes.
+The counters wrap.
+A write to a read-only register, or any access to another address, ends
+with ``apb_pslverr`` high and changes nothing; such a read returns 0.
+
+The read-only registers are copies of core counters.
+They follow the core within about 12 ``clk`` cycles plus 3 ``apb_clk``
+cycles, and a read that meets an update returns either the old or the new
+value.
+
+Clock-domain crossings
+----------------------
+
+``CONFIG`` crosses to the core as held data with a toggle, synchronized by
+two flip-flops.
+The core copies the held data one cycle after it sees the toggle change.
+Status crosses to the APB side in the same way, and the core changes the
+held status only after the APB side has returned the previous toggle.
+Each side also sends a synchronized level that is high while it is out of
+reset.
+A side sends its whole set once after its own reset ends, and again when the
+other side's level rises.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock (bypassed when ``test_mode`` is 1).
+
+While ``rst_n`` is low, ``smp_ready``, ``desc_ready`` and ``out_tvalid``
+are low.
+A core reset alone:
+
+* clears the descriptor queue, the sample buffers, any burst in progress
+  and any packet in progress, without a status word,
+* clears the core counters, which the APB side then shows as 0,
+* restores the core's copy of ``CONFIG`` to its reset value until the APB
+  side resends its set, within about 12 ``clk`` cycles after release.
+
+The ports accept transfers again from the third ``clk`` cycle after
+``rst_n`` rises.
+The scheduler and the channelizer must reset their burst outputs together
+with ``rst_n``, because a core reset alone loses the pairing of bursts and
+descriptors.
+
+While ``apb_rst_n`` is low, ``apb_pready`` and ``apb_pslverr`` are low and
+``apb_prdata`` is 0, so no transfer completes.
+An APB reset alone:
+
+* returns ``CONFIG`` to its reset value, and the core takes that value
+  when the APB side resends after release,
+* leaves the core running; bursts that started before keep their context,
+* clears the APB copies of the status, which the core resends within about
+  12 ``clk`` cycles after the APB side's level rises.
+
+Concurrent requests
+-------------------
+
+====================================================  ===============================================
+Case                                                  Outcome
+====================================================  ===============================================
+``CONFIG`` write while a burst starts                 the burst takes the old or the new value; a later burst takes the new one
+Two ``CONFIG`` writes within the crossing time        the core ends with the last value; a burst in between may take either
+Status read while a counter changes                   old or new value
+Descriptor arrives in the cycle its burst's sample   the sample waits: ``smp_ready`` rises one cycle after the descriptor is queued
+arrives
+Sample write to a worker memory during a CPM pass     every worker, the network and the sequencer stall for one cycle; no read is lost or repeated
+Sample write during a code pass                       takes the worker memory's free cycle, no stall
+APB access while ``rst_n`` is low                     completes; ``CONFIG`` is resent to the core after release
+Access in the first cycle after either reset ends    waits for ready (``smp_ready``, ``desc_ready``, ``apb_pready``); ``out_tready`` is ignored while nothing is valid
+====================================================  ===============================================
+
+Scan
+----
+
+In scan shift, ``test_mode`` and ``scan_en`` are 1 and the tester drives
+``clk`` and ``apb_clk`` at 25 MHz.
+There are eight chains of equal length from ``scan_in[i]`` to
+``scan_out[i]``.
+``scan_out`` is 0 in the RTL, before the chains are stitched.
