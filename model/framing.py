@@ -1,0 +1,133 @@
+from dataclasses import dataclass, field
+
+from model import tables
+from model.decoder import decode
+from model.frontend import front_end
+from model.transmitter import unpack_sample
+
+CONFIG_RESET = 0x38
+
+
+@dataclass
+class Sample:
+    data: int
+    sob: int = 0
+    eob: int = 0
+
+
+@dataclass
+class Burst:
+    index: int
+    descriptor: int
+    samples: list = field(default_factory=list)
+
+    @property
+    def length(self):
+        return len(self.samples)
+
+    @property
+    def short(self):
+        return self.length < tables.SAMPLES_PER_BURST
+
+
+def frame(stream, descriptors):
+    bursts = []
+    dropped = 0
+    queue = list(descriptors)
+    current = None
+
+    for sample in stream:
+        if sample.sob:
+            if not queue:
+                raise ValueError("burst start without a descriptor")
+            current = Burst(len(bursts), queue.pop(0))
+            bursts.append(current)
+        elif current is None:
+            dropped += 1
+            continue
+
+        current.samples.append(unpack_sample(sample.data))
+        if sample.eob or current.length == tables.SAMPLES_PER_BURST:
+            current = None
+
+    return bursts, dropped
+
+
+def resolve_iterations(descriptor, config):
+    requested = (descriptor >> 16) & 0xF
+    if requested == 0:
+        requested = config & 0xF
+        if requested == 0:
+            requested = 8
+    return min(requested, 8)
+
+
+@dataclass
+class Context:
+    tag: int
+    iterations: int
+    short: int
+    freq_en: int
+    phase_en: int
+
+
+def context(burst, config):
+    return Context(tag=burst.descriptor & 0xFFFF,
+                   iterations=resolve_iterations(burst.descriptor, config),
+                   short=int(burst.short),
+                   freq_en=(config >> 4) & 1,
+                   phase_en=(config >> 5) & 1)
+
+
+def status_word(ctx, phase):
+    return (ctx.tag | ctx.iterations << 16 | ctx.short << 20 | ctx.freq_en << 21
+            | ctx.phase_en << 22 | phase << 24)
+
+
+def packet(decisions, status):
+    bits = list(decisions[:tables.INFO_BITS]) + [0] * (tables.CODE_STEPS - tables.INFO_BITS)
+    words = []
+    for i in range(16):
+        word = 0
+        for b in range(32):
+            word |= bits[32 * i + b] << b
+        words.append(word)
+    words.append(status)
+    return words
+
+
+@dataclass
+class BurstResult:
+    burst: Burst
+    context: Context
+    front: object
+    decisions: list
+    words: list
+
+
+def run_burst(burst, config, workers=4, trace=None):
+    ctx = context(burst, config)
+    front = front_end(burst.samples, ctx.freq_en, ctx.phase_en)
+    result = decode(front, ctx.iterations, workers, trace)
+    words = packet(result.decisions, status_word(ctx, front.status_phase))
+    return BurstResult(burst, ctx, front, result.decisions, words)
+
+
+@dataclass
+class Counters:
+    packets: int
+    short: int
+    dropped: int
+
+
+def run_stream(stream, descriptors, config, workers=4):
+    # config is one value for every burst, or a function of the burst index
+    bursts, dropped = frame(stream, descriptors)
+    results = []
+    for burst in bursts:
+        burst_config = config(burst.index) if callable(config) else config
+        results.append(run_burst(burst, burst_config, workers))
+    counters = Counters(packets=len(results) & 0xFFFF,
+                        short=sum(result.context.short for result in results) & 0xFFFF,
+                        dropped=dropped & 0xFFFF)
+    return results, counters

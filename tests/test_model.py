@@ -1,0 +1,167 @@
+import filecmp
+import re
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import decoder, framing, frontend, gen_cases, interleaver, tables, transmitter  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+
+def errors(decisions, info):
+    return sum(a != b for a, b in zip(decisions, info))
+
+
+def make_burst(seed, sigma=0.0, frequency=0.0, phase=0.0):
+    rng = np.random.default_rng(seed)
+    info = transmitter.random_info(rng)
+    return info, transmitter.burst(info, rng, sigma=sigma, frequency=frequency, phase=phase)
+
+
+# tables
+
+def test_tables():
+    assert tables.NCO_COS[0] == 127 and tables.NCO_SIN[64] == 127 and tables.NCO_COS[128] == -127
+    assert tables.ATAN[0] == 8192 and len(tables.ATAN) == 14
+    assert tables.PREAMBLE_BITS[:8] == (0, 0, 0, 1, 1, 0, 1, 0)
+    assert (tables.INTERLEAVER_P * tables.INTERLEAVER_P_INVERSE) % 1024 == 1
+
+
+def test_package_is_current():
+    text = (ROOT / "rtl" / "demod_tables_pkg.sv").read_text()
+    assert text == tables.package_text()
+
+
+def test_format_reference_table():
+    text = (ROOT / "doc" / "format.rst").read_text()
+    rows = re.findall(r"^\s*(\d)\s+(\d)\s+(\d)\s+(-?\d+)\s+(-?\d+)\s*$", text, re.MULTILINE)
+    assert len(rows) == 8
+    for p, u, k, i_value, q_value in rows:
+        assert tables.R[int(p), int(u), int(k)] == (int(i_value), int(q_value))
+
+
+# interleaver
+
+def test_interleaver_contention_free():
+    results = interleaver.check(list(tables.PI))
+    assert results == {"permutation": True, 2: True, 4: True, 8: True}
+    assert interleaver.main([]) == 0
+
+
+def test_interleaver_check_rejects_contending_permutation():
+    row_column = [256 * (j % 4) + j // 4 for j in range(1024)]
+    results = interleaver.check(row_column)
+    assert results["permutation"]
+    assert not results[2] and not results[4]
+
+
+def test_interleaver_check_rejects_non_permutation():
+    assert not interleaver.check(interleaver.almost_regular(133, (0, 1, 2, 3)))["permutation"]
+    assert interleaver.main(["133", "0", "1", "2", "3"]) == 1
+
+
+# decoder
+
+@pytest.mark.parametrize("seed, frequency, phase", [(11, 0.0, 0.0), (12, 0.003, 2.0), (13, -0.003, -1.2)])
+def test_noiseless_burst(seed, frequency, phase):
+    info, samples = make_burst(seed, 0.0, frequency, phase)
+    front = frontend.front_end(samples)
+    assert errors(decoder.decode(front, 8).decisions, info) == 0
+    assert errors(decoder.decode(front, 1).decisions, info) == 0
+
+
+def test_noisy_burst_improves_with_iterations():
+    # no frequency offset and freq_en 0, so the count shows the decoder rather than the estimate
+    info, samples = make_burst(21, sigma=60.0)
+    front = frontend.front_end(samples, freq_en=0, phase_en=1)
+    first = errors(decoder.decode(front, 1).decisions, info)
+    last = errors(decoder.decode(front, 8).decisions, info)
+    print("bit errors after 1 iteration: %d, after 8: %d" % (first, last))
+    assert first > 0
+    assert last < first
+
+
+def test_workload_burst_improves_with_iterations():
+    case = gen_cases.case_workload()
+    bursts, _ = framing.frame(case.stream, case.descriptors)
+    front = frontend.front_end(bursts[4].samples)
+    first = errors(decoder.decode(front, 1).decisions, case.sent[4])
+    last = errors(decoder.decode(front, 8).decisions, case.sent[4])
+    print("workload burst 4: bit errors after 1 iteration: %d, after 8: %d" % (first, last))
+    assert last < first
+
+
+def test_short_burst_reads_zeros():
+    info, samples = make_burst(31, sigma=3.0, frequency=0.001, phase=0.5)
+    length = 1234
+    short = frontend.front_end(samples[:length])
+    padded = frontend.front_end(samples[:length] + [(0, 0)] * (tables.SAMPLES_PER_BURST - length))
+    assert all(sample == (0, 0) for sample in short.samples[length:])
+    assert short.samples == padded.samples
+    assert decoder.decode(short, 4).decisions == decoder.decode(padded, 4).decisions
+
+    burst = framing.Burst(0, 0x00087777, samples[:length])
+    result = framing.run_burst(burst, 0x38)
+    assert (result.words[16] >> 20) & 1 == 1
+
+
+# framing and context
+
+def test_malformed_framing():
+    case = gen_cases.case_malformed()
+    bursts, dropped = framing.frame(case.stream, case.descriptors)
+    assert [burst.length for burst in bursts] == [2112, 1001, 2112, 1500, 2112, 1, 41]
+    assert dropped == 30
+
+
+@pytest.mark.parametrize("field, config, expected", [
+    (1, 0x38, 1), (8, 0x38, 8), (0, 0x34, 4), (0, 0x30, 8), (0, 0x3C, 8), (12, 0x34, 8), (15, 0x31, 8)])
+def test_iteration_resolution(field, config, expected):
+    assert framing.resolve_iterations(field << 16 | 0x1234, config) == expected
+
+
+def test_status_word():
+    ctx = framing.Context(tag=0xBEEF, iterations=5, short=1, freq_en=0, phase_en=1)
+    assert framing.status_word(ctx, 0xA5) == 0xA555BEEF
+
+
+# generated cases
+
+def compare_folders(first, second):
+    differences = []
+    for path in sorted(Path(first).rglob("*.txt")):
+        other = Path(second) / path.relative_to(first)
+        if not other.exists() or not filecmp.cmp(path, other, shallow=False):
+            differences.append(str(path.relative_to(first)))
+    for path in sorted(Path(second).rglob("*.txt")):
+        if not (Path(first) / path.relative_to(second)).exists():
+            differences.append(str(path.relative_to(second)))
+    return differences
+
+
+def test_cases_reproducible(tmp_path):
+    assert gen_cases.main(["--out", str(tmp_path)]) == 0
+    assert sorted(p.name for p in tmp_path.iterdir()) == sorted(gen_cases.CASES)
+    assert compare_folders(CASES, tmp_path) == []
+
+    # a changed line must be seen
+    tampered = tmp_path / "noisy" / "expect_38.txt"
+    lines = tampered.read_text().splitlines()
+    lines[5] = "0%08X" % (int(lines[5], 16) ^ 1)
+    tampered.write_text("\n".join(lines) + "\n")
+    assert compare_folders(CASES, tmp_path) == ["noisy/expect_38.txt"]
+
+
+def test_case_files_decode_back():
+    folder = CASES / "malformed"
+    results, counters = framing.run_stream(gen_cases.read_stream(folder), gen_cases.read_descriptors(folder), 0x38)
+    expected = gen_cases.read_hex(folder / "expect_38.txt")
+    words = [(int(index == 16) << 32) | word for result in results for index, word in enumerate(result.words)]
+    assert words + [0xFFFFFFFFF] == expected
+    assert gen_cases.read_hex(folder / "counts_38.txt") == [7, 4, 30, 0xFFFFFFFF]
