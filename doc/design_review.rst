@@ -1,0 +1,44 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it.
+Each finding below was shown on a failing case, the plan was corrected, and
+each correction is covered by the named test or run.
+
+====  ========================================================  ========  ===============================================================  ==============================================
+ID    Failing case                                              Severity  Fix                                                              Test or run
+====  ========================================================  ========  ===============================================================  ==============================================
+R1    A sample write in a CPM pass stalls all workers. On the   high      Each worker SRAM has its own clock gate, enabled by a worker     ``tb`` run ``test=workload`` (sample writes
+      worker's gated clock the write is lost; on a free clock             access without a stall or by a sample write. In a stall the     land in CPM passes, packets bit-exact); worker
+      the held workers repeat their read and ``A_DOUT`` moves             other SRAMs have ``A_MEN`` low, ``A_REN`` is low for sample      unit bench with a stall at every cycle offset
+      one read early.                                                     writes, ``A_DOUT`` registers and the sequencer are held, and     of a CPM forward and backward pass
+                                                                          every write path has the same latency.
+R2    Two ``CONFIG`` writes during a core reset toggle 0, 1, 0  high      Each domain sends a synchronized out-of-reset level, and each    ``tb`` runs ``test=core_reset_odd``,
+      and the core misses both; an APB reset alone leaves the             side resends its whole set after its own release and when the    ``test=core_reset_even``,
+      core on a value that depends on the toggle parity.                  other side's level rises. Status waits for acknowledge.         ``test=apb_reset_odd``, ``test=apb_reset_even``
+R3    A ``CONFIG`` write in mid-decode reaches the decoder's    medium    A context of descriptor, configuration and estimates is taken   ``tb`` run ``test=config_change``
+      start of burst n+1 but not the front end's, and burst               at the first sample, belongs to the sample buffer and swaps
+      n+1's estimates overwrite burst n's status.                         with it.
+R4    A core reset alone empties the descriptor queue and       medium    ``smp_sob`` starts a burst only with a descriptor queued and     ``tb`` run ``test=malformed``; the integration
+      every later burst takes the wrong descriptor; an early              takes exactly one; a burst ends at 2,112 samples, ``smp_eob``    notes tie ``rst_n`` to the scheduler's and
+      ``smp_eob`` swallows the next burst's start.                        or the next ``smp_sob``; short bursts are padded and flagged;    channelizer's resets
+                                                                          stray samples are dropped and counted; the status echoes the
+                                                                          tag.
+R5    The sizing rule could keep a two-worker build that        medium    Both counts are recorded and ``WORKERS`` is 4, the only value    synthesis at ``WORKERS`` = 2 and 4
+      misses throughput (about 17,500 cycles a burst).                    that meets throughput.                                           (``runs/``); ``bench_burst_cycles`` from
+                                                                                                                                           ``test=workload``
+R6    Synthesis could gate the decision buffer with             medium    Every clock gate is an ``sg13g2_slgcp_1`` behind the wrapper    ``scripts/check_floorplan.py`` lists every
+      ``sg13g2_lgcp_1``, which has no test enable, so chains              with its test enable on ``scan_en``, and synthesis infers no     clock gate with its test-enable net; scan
+      drop bits in scan shift.                                            other kind.                                                      shift simulation through every chain
+====  ========================================================  ========  ===============================================================  ==============================================
+
+The review also recomputed and found sound: contention freedom of the
+interleaver for any odd multiplier with contiguous banks, the read bound
+with five register stages and one stall, the memory map, the throughput
+budget (9,316 cycles at worst), the outline, the pin counts against the
+edge lengths, the port budgets, the state-metric loop and the static IR
+drop.
+Two figures of the plan were corrected: the worker SRAM read path leaves
+about 1.0 ns after scan-flop setup, and hold into the SRAMs at the fast
+corner needs one or two delay cells an input.

@@ -1,0 +1,242 @@
+Pirita-DEMOD specification
+==========================
+
+Pirita-DEMOD demodulates and decodes return-link bursts of binary 2RC CPM
+for the satellite gateway chip.
+It is one flat IHP SG13G2 block, ``pirita_demod``, clocked at 120.0 MHz
+(8.333 ns), with four SISO workers, four extrinsic banks and eight SRAM
+macros.
+Each burst carries a 32-symbol preamble and 1,024 coded bits: 510
+information bits and two tail bits, coded by a 4-state rate-1/2
+convolutional code (generators 5 and 7 octal) and interleaved by an
+almost-regular permutation.
+The workers alternate between the CPM trellis and the code trellis, and
+pass extrinsic LLRs between them through the banks and the interleaver
+switch.
+
+The ports, registers and packet formats are in :doc:`interface`.
+The arithmetic of every unit, which the reference model defines bit for
+bit, is in :doc:`format`.
+The floorplan and power grid are in :doc:`floorplan`.
+
+Units
+-----
+
+=====================  ==========================  ================================================================
+Unit                   Instance                    Contents
+=====================  ==========================  ================================================================
+Burst front end        ``u_frontend``              port registers, descriptor queue, burst framing, preamble
+                                                   correlator, one iterative CORDIC, 24-bit NCO derotator, packer,
+                                                   two burst contexts
+SISO worker (x4)       ``g_worker[i].u_worker``    sequencer, CPM and code branch metrics, one 4-state ACS for both
+                                                   trellises and directions, LLR unit, edge-metric registers,
+                                                   memory port, clock gates for the worker and its memory
+Interleaver network    ``u_network``               four address generators, 4x4 switch in both directions, four
+                                                   bank wrappers with clock gates
+Burst control          ``u_ctrl``                  iteration and phase sequencer, memory arbitration, global stall
+APB registers          ``u_apb``                   APB slave in the ``apb_clk`` domain, crossings to the core
+Output                 ``u_output``                512-bit decision buffer, status word, AXI4-Stream stage
+=====================  ==========================  ================================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only
+through the wrappers ``sram_512x64``, ``sram_256x16``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``.
+
+Worker count
+~~~~~~~~~~~~
+
+The parameter ``WORKERS`` takes the values 2 and 4.
+Four is the planned value and the only one that meets the throughput
+target, since two workers need 4,096 / 2 = 2,048 cycles an iteration and
+about 16,900 cycles a burst.
+With two workers each worker has two 512x64 macros and each logical bank
+two 256x16 macros, so the macro count stays at eight.
+Eight workers would keep the interleaver free of contention (see
+:doc:`format`) but exceed the macro budget.
+The cell counts of both builds are recorded in the synthesis run record
+(``runs/``) and in the table below once measured.
+
+Decoding schedule
+-----------------
+
+Worker ``w`` owns data symbols ``256w`` to ``256w + 255`` and code steps
+``128w`` to ``128w + 127``.
+An iteration is a CPM half-iteration followed by a code half-iteration.
+Each half-iteration is a forward pass, which stores state metrics, and a
+backward pass, which computes the LLRs.
+
+=======  =============================================  ===========================================  =====================
+Phase    Forward pass                                   Backward pass                                Worker memory use
+=======  =============================================  ===========================================  =====================
+CPM      256 cycles, one trellis step and one a-priori  256 cycles, one extrinsic LLR written a      every cycle
+         read a cycle                                   cycle
+Code     256 cycles, one coded bit a cycle (a step      256 cycles, one extrinsic LLR written a      every other cycle
+         every two cycles)                              cycle
+=======  =============================================  ===========================================  =====================
+
+An iteration takes 1,024 cycles plus at most 64 cycles of fill, which
+drains the pipelines between passes and lets the writes of one phase
+retire before the reads of the next.
+The state-metric update is a single-cycle loop: add, compare, select,
+subtract the previous step's best metric and saturate to 6 bits.
+Branch metrics are computed in pipeline stages ahead of it.
+
+In the first CPM half-iteration the a-priori input is forced to zero, so
+the banks are never cleared between bursts.
+In the last code backward pass the workers also shift the 510 information
+decisions into the output unit.
+The edge metrics that pass between neighbouring workers, and the fixed
+edges of workers 0 and 3, are given in :doc:`format`.
+
+Throughput
+~~~~~~~~~~
+
+=======================================================  ==============
+Item                                                     Cycles
+=======================================================  ==============
+8 iterations of at most 1,088 cycles                     8,704
+sample-write stalls, at most one a written word (512)    512
+burst start, buffer swap, edge initialization, packet    100
+Total, against the 9,400 target                          9,316
+=======================================================  ==============
+
+Sample writes that fall in a code half-iteration use the free memory cycle
+and do not stall.
+A burst's samples arrive in at least 4,264 cycles (2,112 samples at one
+every other cycle plus the estimation pause), so in sustained operation
+the decoder sets the rate and the front end works one burst ahead.
+The measured figure is ``bench_burst_cycles`` from the workload run of the
+testbench.
+
+Memories
+--------
+
+Each worker has one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34
+um).
+
+=============  ===================================================================
+Words          Contents
+=============  ===================================================================
+0 to 127       sample buffer A, two symbols (four 16-bit samples) a word
+128 to 255     sample buffer B
+256 to 383     forward metrics with the stored a-priori LLRs: two CPM steps a word
+               (4 x 6-bit metrics and one LLR each) or one code step a word
+               (4 x 6-bit metrics and two LLRs)
+384 to 511     unused
+=============  ===================================================================
+
+The front end fills one sample buffer while the workers decode from the
+other.
+In a CPM half-iteration every worker memory cycle is in use, so a sample
+write stalls the four workers, the network, the banks and the phase
+sequencer together for one cycle.
+Each worker memory has its own clock gate, enabled by a worker access
+without a stall or by a sample write to that memory, so the written memory
+is clocked while its worker is held.
+In a stall cycle every other worker memory has ``A_MEN`` low, so none
+repeats the read that its held worker still presents.
+Sample writes hold ``A_REN`` low, so ``A_DOUT`` keeps the last read across
+the stall, and each ``A_DOUT`` register is held with its worker.
+The packer issues at most one write in any eight cycles.
+
+The four extrinsic banks are ``RM_IHPSG13_1P_256x16_c2_bm_bist`` (236.8 x
+118.78 um).
+They hold one LLR a word in bits 7 to 0, in code order: coded bit ``j`` is
+in bank ``j / 256`` at address ``j mod 256``.
+
+Every SRAM output is registered at the macro pins with no logic in between.
+``A_DLY`` is tied to 1 and every ``A_BIST_*`` input to 0.
+
+Interleaver network and the read bound
+--------------------------------------
+
+An a-priori read moves through fixed registers, one stage a cycle.
+
+=====  ============================================  ===============
+Cycle  Register                                      Placed
+=====  ============================================  ===============
+0      address generator output (bank and address)   worker region
+1      switch address register                       switch channel
+2      bank captures the address                     bank
+3      bank read register                            at the bank pins
+4      switch data register                          switch channel
+5      worker a-priori register                      worker region
+=====  ============================================  ===============
+
+A stall freezes every stage, and stalls are at least eight cycles apart,
+so a read reaches its worker within six cycles of its address.
+An assertion in the network RTL checks this bound in every simulation.
+The write direction uses the same two switch stages.
+
+Clocks, resets and modes
+------------------------
+
+=============  =========  ==========  ==========  ========================================
+Clock          Port       func        scan_shift  Domain
+=============  =========  ==========  ==========  ========================================
+``clk``        ``clk``    8.333 ns    40 ns       everything but the APB slave
+``apb_clk``    ``apb_clk``  20 ns      40 ns       APB slave and its registers
+=============  =========  ==========  ==========  ========================================
+
+The two clocks are asynchronous.
+Each domain has its own reset, asserted asynchronously and released through
+a ``reset_sync`` on its own clock.
+``test_mode`` bypasses the reset synchronizers.
+The behaviour of each reset alone is stated in :doc:`interface`.
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0.
+In ``scan_shift`` both are 1 and the tester drives both clocks at 25 MHz.
+Every clock gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper, with its test enable on ``scan_en``: one for each worker's logic,
+each worker memory and each bank.
+Synthesis inserts no other clock gate, because the kit's other gate has no
+test enable.
+Full scan uses eight chains of equal length, stitched by placement.
+A chain that passes from ``apb_clk`` to ``clk`` flip-flops does so through
+a lockup latch, and no chain ends on a synchronizer's first stage.
+
+Timing budgets at the slow corner
+---------------------------------
+
+Setup is timed at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation and 250 ps of uncertainty; hold at the slow and fast corners with
+50 ps.
+
+==============================================  ===================================================
+Path                                            Budget
+==============================================  ===================================================
+worker SRAM ``A_DOUT`` to its register          6.47 ns access, 6.79 ns derated, about 1.0 ns left
+bank ``A_DOUT`` to its register                 5.0 ns access, 5.25 ns derated, about 2.6 ns left
+``smp_*`` input to register, ``smp_ready`` out  8.333 - 5.4 - 0.25 = 2.68 ns
+``desc_*``                                      8.333 - 3.75 - 0.25 = 4.33 ns
+``out_*``                                       8.333 - 3.3 - 0.25 = 4.78 ns
+``apb_p*`` (on ``apb_clk``)                     20 - 9 - 0.25 = 10.75 ns
+state-metric loop                               one cycle, about 4.5 ns of logic
+stall replicas to the worker clock gates        one cycle across about 1.3 mm
+hold into the SRAMs at the fast corner          0.34 ns on ``A_ADDR`` and 0.41 ns on ``A_DIN``
+==============================================  ===================================================
+
+Outline
+-------
+
+The outline is fixed at RTL freeze.
+The core area is the synthesized standard-cell area plus the macro area
+(4 x 784.48 x 191.34 + 4 x 236.8 x 118.78 = 712,860 um2), divided by 0.46.
+The core is 1.3 times as wide as it is high, and the die is the core plus
+10 um on every side.
+The plan's estimate of 0.68 mm2 of cells gives a core of about 1,990 x
+1,530 um; :doc:`floorplan` gives the outline computed from the synthesized
+netlist and the run that produced it.
+
+Verification
+------------
+
+The reference model (``model/``) defines the results, and generates the
+test bursts and their expected packets into ``tests/cases/``.
+The self-checking testbench (``tb/``) is written from this specification
+and :doc:`interface`, and drives only the block's ports.
+Its runs are listed in ``tb/README.rst``; the findings of the design
+review and the runs that cover them are in :doc:`design_review`.
+Sign-off is the ``signoff`` command with ``signoff/pirita_demod.toml``.
+The block is flat, so its one sign-off level is the whole design and
+flat timing across a hierarchy is that level's own timing.
