@@ -72,8 +72,11 @@ When ``smp_sob`` arrives inside a burst and no further descriptor or
 sample buffer is available, the sample is held in the front end and
 ``smp_ready`` stays low until the next burst can start from it.
 
-After sample 63, ``smp_ready`` is low for the estimation pause, about 40
-cycles.
+After sample 63, ``smp_ready`` is low for the estimation pause of 39
+cycles, so sample 64 is accepted 40 cycles after sample 63 at the
+earliest.
+A burst that ends inside its preamble has the same pause after its last
+sample, and the next burst cannot start before it ends.
 The front end then keeps pace with the input.
 
 Descriptors
@@ -81,7 +84,10 @@ Descriptors
 
 The descriptor queue holds four descriptors.
 ``desc_ready`` is high while it has room.
-Each burst takes the oldest descriptor when its first sample is accepted.
+Because both ``desc_ready`` and the registered ``desc_valid`` are
+registers, ``desc_ready`` is high only every other cycle while exactly one
+entry is free.
+Each burst takes the oldest descriptor when it starts.
 
 =======  ============  ==========================================================
 Bits     Field         Meaning
@@ -120,9 +126,11 @@ and, in turn, the inputs.
 Burst context
 -------------
 
-When a burst's first sample is accepted, the front end takes a context of
-the descriptor (``tag``, ``iter``) and the configuration (``CONFIG.iter``,
-``freq_en``, ``phase_en``) as the core holds them in that cycle.
+When a burst starts, the front end takes a context of the descriptor
+(``tag``, ``iter``) and the configuration (``CONFIG.iter``, ``freq_en``,
+``phase_en``) as the core holds them in that cycle.
+A burst starts in the cycle after its first sample is accepted, or, for a
+``smp_sob`` held inside an earlier burst, when it leaves the hold.
 The context stays with the burst's sample buffer.
 A configuration write applies to every burst whose first sample is
 accepted after the new value reaches the core, which takes at most 8
@@ -162,7 +170,12 @@ Clock-domain crossings
 
 ``CONFIG`` crosses to the core as held data with a toggle, synchronized by
 two flip-flops.
-The core copies the held data one cycle after it sees the toggle change.
+The core copies the held data one cycle after it sees the toggle change,
+and returns the toggle as an acknowledge.
+The APB side changes the held data only after that acknowledge, so a
+second write waits in the APB register and follows once the first has
+landed.
+The core ignores the toggle while the APB side's level is low.
 Status crosses to the APB side in the same way, and the core changes the
 held status only after the APB side has returned the previous toggle.
 Each side also sends a synchronized level that is high while it is out of
@@ -184,7 +197,8 @@ A core reset alone:
   and any packet in progress, without a status word,
 * clears the core counters, which the APB side then shows as 0,
 * restores the core's copy of ``CONFIG`` to its reset value until the APB
-  side resends its set, within about 12 ``clk`` cycles after release.
+  side resends its set, which lands 13 to 14 ``clk`` cycles after the
+  synchronized reset releases (at a 20 ns ``apb_clk``).
 
 The ports accept transfers again from the third ``clk`` cycle after
 ``rst_n`` rises.

@@ -1,0 +1,188 @@
+module apb_regs (
+  input  logic        apb_clk,
+  input  logic        apb_rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] apb_paddr,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [31:0] apb_pwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [3:0]  cfg_iter,
+  output logic        cfg_freq_en,
+  output logic        cfg_phase_en,
+  input  logic [15:0] packet_count,
+  input  logic [15:0] short_count,
+  input  logic [15:0] dropped_count,
+  input  logic [31:0] last_status
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h50444D01;
+  localparam logic [5:0]  CONFIG_RESET = 6'h38;
+
+  localparam logic [9:0] ADDRESS_ID = 10'h000;
+  localparam logic [9:0] ADDRESS_CONFIG = 10'h001;
+  localparam logic [9:0] ADDRESS_PACKETS = 10'h002;
+  localparam logic [9:0] ADDRESS_DROPPED = 10'h003;
+  localparam logic [9:0] ADDRESS_LAST_STATUS = 10'h004;
+
+  logic        apb_alive;
+  logic        core_alive;
+  logic        core_alive_at_apb;
+  logic        apb_alive_at_core;
+
+  logic [9:0]  word_address;
+  logic        setup;
+  logic        mapped;
+  logic        error;
+  logic        write_config;
+  logic [31:0] read_value;
+  logic [5:0]  config_value;
+  logic [5:0]  config_next;
+
+  logic [5:0]  config_held;
+  logic        config_toggle;
+  logic        config_ack;
+  logic [5:0]  core_config;
+
+  logic [79:0] status_held;
+  logic        status_toggle;
+  logic        status_ack;
+  logic [79:0] status_copy;
+
+  // out-of-reset levels
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_alive <= 1'b0;
+    end else begin
+      apb_alive <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_alive <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+    end
+  end
+
+  sync_2ff u_core_alive_sync (
+    .clk      (apb_clk),
+    .rst_n    (apb_rst_n),
+    .data_in  (core_alive),
+    .data_out (core_alive_at_apb)
+  );
+
+  sync_2ff u_apb_alive_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (apb_alive),
+    .data_out (apb_alive_at_core)
+  );
+
+  // address decode
+  assign word_address = apb_paddr[11:2];
+  assign setup = apb_psel & !apb_penable;
+  assign mapped = word_address <= ADDRESS_LAST_STATUS;
+  assign error = !mapped | (apb_pwrite & (word_address != ADDRESS_CONFIG));
+  assign write_config = apb_psel & apb_penable & apb_pready & apb_pwrite & (word_address == ADDRESS_CONFIG);
+
+  always_comb begin
+    case (word_address)
+      ADDRESS_ID: read_value = BLOCK_ID;
+      ADDRESS_CONFIG: read_value = {26'd0, config_value};
+      ADDRESS_PACKETS: read_value = status_copy[31:0];
+      ADDRESS_DROPPED: read_value = {16'd0, status_copy[47:32]};
+      ADDRESS_LAST_STATUS: read_value = status_copy[79:48];
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  // transfers complete in the access phase
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata <= '0;
+    end else begin
+      apb_pready <= setup;
+      apb_pslverr <= setup & error;
+      apb_prdata <= (setup & !apb_pwrite & !error) ? read_value : 32'd0;
+    end
+  end
+
+  assign config_next = write_config ? apb_pwdata[5:0] : config_value;
+
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      config_value <= CONFIG_RESET;
+    end else begin
+      config_value <= config_next;
+    end
+  end
+
+  // configuration to the core
+  handshake_sender #(
+    .WIDTH       (6),
+    .RESET_VALUE (CONFIG_RESET)
+  ) u_config_sender (
+    .clk           (apb_clk),
+    .rst_n         (apb_rst_n),
+    .alive         (apb_alive),
+    .partner_alive (core_alive_at_apb),
+    .data_in       (config_next),
+    .held          (config_held),
+    .toggle        (config_toggle),
+    .ack           (config_ack)
+  );
+
+  handshake_receiver #(
+    .WIDTH       (6),
+    .RESET_VALUE (CONFIG_RESET)
+  ) u_config_receiver (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .partner_alive (apb_alive_at_core),
+    .toggle        (config_toggle),
+    .held          (config_held),
+    .data_out      (core_config),
+    .ack           (config_ack)
+  );
+
+  assign cfg_iter = core_config[3:0];
+  assign cfg_freq_en = core_config[4];
+  assign cfg_phase_en = core_config[5];
+
+  // status to the register side
+  handshake_sender #(
+    .WIDTH (80)
+  ) u_status_sender (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .alive         (core_alive),
+    .partner_alive (apb_alive_at_core),
+    .data_in       ({last_status, dropped_count, short_count, packet_count}),
+    .held          (status_held),
+    .toggle        (status_toggle),
+    .ack           (status_ack)
+  );
+
+  handshake_receiver #(
+    .WIDTH (80)
+  ) u_status_receiver (
+    .clk           (apb_clk),
+    .rst_n         (apb_rst_n),
+    .partner_alive (core_alive_at_apb),
+    .toggle        (status_toggle),
+    .held          (status_held),
+    .data_out      (status_copy),
+    .ack           (status_ack)
+  );
+
+endmodule

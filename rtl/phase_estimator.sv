@@ -1,0 +1,80 @@
+module phase_estimator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               correlation_done,
+  input  logic signed [17:0] ca_re,
+  input  logic signed [17:0] ca_im,
+  input  logic signed [17:0] cb_re,
+  input  logic signed [17:0] cb_im,
+  input  logic               freq_enable,
+  input  logic               phase_enable,
+  output logic               load,
+  output logic [23:0]        load_phase,
+  output logic [23:0]        load_step,
+  output logic [7:0]         phase
+);
+
+  logic               cordic_start;
+  logic               cordic_done;
+  logic [15:0]        cordic_angle;
+  logic               second;
+  logic [15:0]        angle_a;
+  logic               difference_valid;
+  logic signed [15:0] difference;
+  logic [23:0]        difference_wide;
+  logic [23:0]        phase_zero;
+
+  // angle of CA, then of CB
+  assign cordic_start = correlation_done | (cordic_done & !second);
+
+  cordic_vectoring u_cordic (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (cordic_start),
+    .x_in  (correlation_done ? ca_re : cb_re),
+    .y_in  (correlation_done ? ca_im : cb_im),
+    .done  (cordic_done),
+    .angle (cordic_angle)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second <= 1'b0;
+      angle_a <= '0;
+    end else begin
+      if (cordic_done & !second) begin
+        angle_a <= cordic_angle;
+        second <= 1'b1;
+      end else if (cordic_done) begin
+        second <= 1'b0;
+      end
+    end
+  end
+
+  // dA, then P0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_valid <= 1'b0;
+      difference <= '0;
+      phase_zero <= '0;
+      load <= 1'b0;
+    end else begin
+      difference_valid <= cordic_done & second;
+      if (cordic_done & second) begin
+        difference <= freq_enable ? cordic_angle - angle_a : 16'd0;
+      end
+      load <= difference_valid;
+      if (difference_valid) begin
+        phase_zero <= phase_enable ? {angle_a, 8'd0} - 24'(124 * difference_wide) : 24'd0;
+      end
+    end
+  end
+
+  assign difference_wide = 24'(difference);
+
+  // PHI(64) = 64 * (2^21 - F) - P0 with F = 8 * dA
+  assign load_phase = 24'd0 - phase_zero - {difference_wide[14:0], 9'd0};
+  assign load_step = 24'h200000 - {difference_wide[20:0], 3'd0};
+  assign phase = phase_zero[23:16];
+
+endmodule
