@@ -1,0 +1,1009 @@
+`timescale 1ns / 1ps
+
+module pirita_tb;
+
+  localparam int SAMPLES_PER_BURST = 2112;
+  localparam int PACKET_WORDS = 17;
+  localparam int STIM_DEPTH = 32768;
+  localparam int DESC_DEPTH = 64;
+  localparam int EXPECT_DEPTH = PACKET_WORDS * DESC_DEPTH;
+  localparam int EXPECT_SLOTS = 4;
+  localparam int MAX_REPORTS = 10;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG = 12'h004;
+  localparam logic [11:0] ADDR_PACKETS = 12'h008;
+  localparam logic [11:0] ADDR_DROPPED = 12'h00C;
+  localparam logic [11:0] ADDR_LAST_STATUS = 12'h010;
+  localparam logic [31:0] ID_VALUE = 32'h50444D01;
+  localparam logic [7:0] CONFIG_RESET = 8'h38;
+
+  typedef struct packed {
+    logic [31:0] descriptor;
+    logic [7:0]  config_a;
+    logic [7:0]  config_b;
+    logic        short_burst;
+    logic        words_known;
+    logic [7:0]  burst;
+  } packet_t;
+
+  // ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [15:0] smp_data = '0;
+  logic        smp_sob = 1'b0;
+  logic        smp_eob = 1'b0;
+  logic        smp_valid = 1'b0;
+  logic        smp_ready;
+  logic [31:0] desc_data = '0;
+  logic        desc_valid = 1'b0;
+  logic        desc_ready;
+  logic [31:0] out_tdata;
+  logic        out_tvalid;
+  logic        out_tlast;
+  logic        out_tready = 1'b0;
+  logic        apb_clk = 1'b0;
+  logic        apb_rst_n = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  pirita_demod dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .smp_data    (smp_data),
+    .smp_sob     (smp_sob),
+    .smp_eob     (smp_eob),
+    .smp_valid   (smp_valid),
+    .smp_ready   (smp_ready),
+    .desc_data   (desc_data),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .out_tdata   (out_tdata),
+    .out_tvalid  (out_tvalid),
+    .out_tlast   (out_tlast),
+    .out_tready  (out_tready),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // run settings
+  real   period_ns = 8.333;
+  string test_name = "";
+  int    seed = 1;
+  int    watchdog_cycles = 200000;
+  int    error_count = 0;
+  int    report_count = 0;
+
+  // clocks
+  // apb_clk runs at 20.07 ns from an odd offset, so its phase against clk drifts through every position
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.71;
+    forever #10.035 apb_clk = ~apb_clk;
+  end
+
+  // error reporting
+  function automatic void fail(input string message);
+    error_count++;
+    if (report_count < MAX_REPORTS) begin
+      $display("ERROR %0t: %s", $realtime, message);
+      report_count++;
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors in test %s", error_count, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // random source
+  logic [31:0] random_state = 32'h1;
+
+  function automatic int unsigned next_random(input int unsigned range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state % range;
+  endfunction
+
+  // cycle count and reset tracking
+  int cycle = 0;
+  int core_reset_cycles = 0;
+  int core_release_cycle = -1;
+  int apb_reset_cycles = 0;
+
+  always @(negedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      core_reset_cycles++;
+      if (core_reset_cycles >= 3 && (smp_ready || desc_ready || out_tvalid)) begin
+        fail($sformatf("ready or valid high while rst_n is low (smp_ready %b desc_ready %b out_tvalid %b)",
+                       smp_ready, desc_ready, out_tvalid));
+      end
+    end else begin
+      if (core_reset_cycles != 0) core_release_cycle = cycle;
+      core_reset_cycles = 0;
+      if (core_release_cycle >= 0 && cycle - core_release_cycle < 2 && (smp_ready || desc_ready)) begin
+        fail($sformatf("ready high %0d cycles after rst_n rose (smp_ready %b desc_ready %b)",
+                       cycle - core_release_cycle, smp_ready, desc_ready));
+      end
+    end
+    if (cycle > watchdog_cycles) begin
+      $display("watchdog: %0d cycles, %0d samples, %0d descriptors, %0d packets, %0d packets pending",
+               cycle, samples_accepted, descriptors_accepted, packets_done, expect_queue.size());
+      $display("watchdog: smp_valid %b smp_ready %b desc_valid %b desc_ready %b out_tvalid %b out_tready %b",
+               smp_valid, smp_ready, desc_valid, desc_ready, out_tvalid, out_tready);
+      $display("watchdog: apb_psel %b apb_penable %b apb_paddr %h apb_pready %b apb_rst_n %b",
+               apb_psel, apb_penable, apb_paddr, apb_pready, apb_rst_n);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  always @(negedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_reset_cycles++;
+      if (apb_reset_cycles >= 3 && (apb_pready || apb_pslverr || apb_prdata != '0)) begin
+        fail($sformatf("APB outputs active while apb_rst_n is low (pready %b pslverr %b prdata %h)",
+                       apb_pready, apb_pslverr, apb_prdata));
+      end
+    end else begin
+      apb_reset_cycles = 0;
+    end
+  end
+
+  // sample driver
+  // inputs change at the falling edge, and a transfer is taken when valid and ready are both high there
+  logic [17:0] sample_queue[$];
+  int  samples_accepted = 0;
+  int  smp_gap_percent = 0;
+  int  sample_hold_at = -1;
+  bit  smp_taken = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n && smp_taken && smp_ready) begin
+      fail("smp_ready high in the cycle after a sample transfer");
+    end
+    if (smp_taken || !rst_n) begin
+      smp_valid = 1'b0;
+    end
+    smp_taken = 1'b0;
+    if (rst_n && !smp_valid && sample_queue.size() > 0 && samples_accepted != sample_hold_at
+        && next_random(100) >= smp_gap_percent) begin
+      {smp_eob, smp_sob, smp_data} = sample_queue.pop_front();
+      smp_valid = 1'b1;
+    end
+    if (rst_n && smp_valid && smp_ready) begin
+      smp_taken = 1'b1;
+      samples_accepted++;
+    end
+  end
+
+  // descriptor driver
+  logic [31:0] desc_queue[$];
+  int  descriptors_accepted = 0;
+  int  desc_gap_percent = 0;
+  int  desc_first_cycle = -1;
+  bit  desc_taken = 1'b0;
+
+  always @(negedge clk) begin
+    if (desc_taken || !rst_n) begin
+      desc_valid = 1'b0;
+    end
+    desc_taken = 1'b0;
+    if (rst_n && !desc_valid && desc_queue.size() > 0 && next_random(100) >= desc_gap_percent) begin
+      desc_data = desc_queue.pop_front();
+      desc_valid = 1'b1;
+    end
+    if (rst_n && desc_valid && desc_ready) begin
+      desc_taken = 1'b1;
+      descriptors_accepted++;
+      if (desc_first_cycle < 0) desc_first_cycle = cycle;
+    end
+  end
+
+  // packet monitor
+  packet_t     expect_queue[$];
+  logic [32:0] expect_words [EXPECT_SLOTS][EXPECT_DEPTH];
+  logic [7:0]  expect_config [EXPECT_SLOTS];
+  int          expect_slots = 0;
+
+  logic [31:0] packet_data [PACKET_WORDS];
+  logic        packet_last [PACKET_WORDS];
+  int          word_index = 0;
+  int          tready_percent = 100;
+  int          tready_hold = 0;
+  bit          tready_stop = 1'b0;
+  bit          out_waiting = 1'b0;
+  logic [32:0] out_waiting_word;
+
+  int          packets_done = 0;
+  int          packet_mismatches = 0;
+  int          last_end_cycle = -1;
+  int          longest_interval = 0;
+  int          core_packets = 0;
+  int          core_short = 0;
+  logic [31:0] core_last_status = '0;
+  logic [31:0] packets_history[$];
+  logic [31:0] status_history[$];
+
+  function automatic int slot_of(input logic [7:0] config_value);
+    for (int slot = 0; slot < expect_slots; slot++) begin
+      if (expect_config[slot] == config_value) return slot;
+    end
+    return -1;
+  endfunction
+
+  function automatic int iterations_of(input logic [31:0] descriptor, input logic [7:0] config_value);
+    int requested;
+    requested = int'(descriptor[19:16]);
+    if (requested == 0) requested = int'(config_value[3:0]);
+    if (requested == 0 || requested > 8) requested = 8;
+    return requested;
+  endfunction
+
+  // status fields that follow from the descriptor and the configuration
+  function automatic logic [31:0] status_of(input packet_t packet, input logic [7:0] config_value);
+    logic [3:0] iterations;
+    iterations = 4'(iterations_of(packet.descriptor, config_value));
+    return {8'h00, 1'b0, config_value[5], config_value[4], packet.short_burst, iterations,
+            packet.descriptor[15:0]};
+  endfunction
+
+  function automatic logic [31:0] status_mask(input logic [7:0] config_value);
+    return config_value[5] ? 32'h00FFFFFF : 32'hFFFFFFFF;
+  endfunction
+
+  // number of words that disagree with the configuration's expected packet
+  function automatic int packet_errors(input packet_t packet, input logic [7:0] config_value,
+                                       input bit report);
+    int errors;
+    int slot;
+    logic [32:0] expected;
+    logic [32:0] got;
+    errors = 0;
+    slot = slot_of(config_value);
+    for (int index = 0; index < PACKET_WORDS; index++) begin
+      got = {packet_last[index], packet_data[index]};
+      if (packet.words_known && slot >= 0) begin
+        expected = expect_words[slot][PACKET_WORDS * int'(packet.burst) + index];
+      end else if (index == PACKET_WORDS - 1) begin
+        expected = {1'b1, (got[31:0] & ~status_mask(config_value)) | status_of(packet, config_value)};
+      end else begin
+        expected = {1'b0, got[31:0]};
+      end
+      if (index == PACKET_WORDS - 1 && (got[31:0] & status_mask(config_value)) != status_of(packet, config_value)) begin
+        errors++;
+        if (report) begin
+          fail($sformatf("packet %0d burst %0d status %h, fields expected %h under mask %h (CONFIG %h)",
+                         packets_done, packet.burst, got[31:0], status_of(packet, config_value),
+                         status_mask(config_value), config_value));
+        end
+      end
+      if (got != expected) begin
+        errors++;
+        if (report) begin
+          fail($sformatf("mismatch packet %0d burst %0d word %0d got %h expected %h (CONFIG %h)",
+                         packets_done, packet.burst, index, got, expected, config_value));
+        end
+      end
+    end
+    if (packet.words_known && slot < 0) begin
+      errors++;
+      if (report) fail($sformatf("no expected packets loaded for CONFIG %h", config_value));
+    end
+    return errors;
+  endfunction
+
+  function automatic void judge_packet();
+    packet_t packet;
+    int errors;
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("unexpected packet, status word %h", packet_data[PACKET_WORDS - 1]));
+      return;
+    end
+    packet = expect_queue.pop_front();
+    errors = packet_errors(packet, packet.config_a, 1'b0);
+    if (errors != 0 && packet.config_b != packet.config_a) begin
+      if (packet_errors(packet, packet.config_b, 1'b0) == 0) errors = 0;
+    end
+    if (errors != 0) begin
+      packet_mismatches++;
+      void'(packet_errors(packet, packet.config_a, 1'b1));
+    end
+  endfunction
+
+  function automatic int next_tready();
+    if (tready_stop) return 0;
+    if (tready_percent >= 100) return 1;
+    if (tready_hold > 0) begin
+      tready_hold--;
+      return 0;
+    end
+    if (next_random(1000) == 0) tready_hold = 50 + int'(next_random(400));
+    return int'(next_random(100) < tready_percent);
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      word_index = 0;
+      out_waiting = 1'b0;
+      out_tready = 1'b0;
+    end else begin
+      if (out_waiting && (!out_tvalid || {out_tlast, out_tdata} != out_waiting_word)) begin
+        fail($sformatf("out_tvalid or out_tdata changed before the transfer (was %h, now valid %b %h)",
+                       out_waiting_word, out_tvalid, {out_tlast, out_tdata}));
+      end
+      out_tready = 1'(next_tready());
+      out_waiting = out_tvalid && !out_tready;
+      out_waiting_word = {out_tlast, out_tdata};
+      if (out_tvalid && out_tready) begin
+        packet_data[word_index] = out_tdata;
+        packet_last[word_index] = out_tlast;
+        if (out_tlast && word_index != PACKET_WORDS - 1) begin
+          fail($sformatf("out_tlast on word %0d of packet %0d", word_index, packets_done));
+          word_index = 0;
+          if (expect_queue.size() > 0) expect_queue.delete(0);
+          packets_done++;
+        end else if (word_index == PACKET_WORDS - 1) begin
+          judge_packet();
+          word_index = 0;
+          packets_done++;
+          core_packets++;
+          if (out_tdata[20]) core_short++;
+          core_last_status = out_tdata;
+          packets_history.push_back({16'(core_short), 16'(core_packets)});
+          status_history.push_back(out_tdata);
+          if (last_end_cycle >= 0 && cycle - last_end_cycle > longest_interval) begin
+            longest_interval = cycle - last_end_cycle;
+          end
+          last_end_cycle = cycle;
+        end else begin
+          word_index++;
+        end
+      end
+    end
+  end
+
+  // APB master
+  // the bus changes at the falling edge of apb_clk, a transfer ends at the rising edge after pready is seen
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output bit error, output int waits);
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waits = 0;
+    while (!apb_pready) begin
+      @(negedge apb_clk);
+      waits++;
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0,
+                           input bit allow_waits = 1'b0);
+    logic [31:0] read_data;
+    bit error;
+    int waits;
+    apb_transfer(1'b1, address, data, read_data, error, waits);
+    if (error != expect_error) begin
+      fail($sformatf("APB write %h to %h: pslverr %b, expected %b", data, address, error, expect_error));
+    end
+    if (waits != 0 && !allow_waits) begin
+      fail($sformatf("APB write to %h took %0d wait states", address, waits));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0,
+                          input bit allow_waits = 1'b0);
+    bit error;
+    int waits;
+    apb_transfer(1'b0, address, '0, data, error, waits);
+    if (error != expect_error) begin
+      fail($sformatf("APB read of %h: pslverr %b, expected %b", address, error, expect_error));
+    end
+    if (error && data != '0) begin
+      fail($sformatf("APB read of %h with pslverr returned %h, expected 0", address, data));
+    end
+    if (waits != 0 && !allow_waits) begin
+      fail($sformatf("APB read of %h took %0d wait states", address, waits));
+    end
+  endtask
+
+  task automatic apb_check(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data != expected) begin
+      fail($sformatf("%s read %h, expected %h", name, data, expected));
+    end
+  endtask
+
+  task automatic write_config(input logic [7:0] value);
+    apb_write(ADDR_CONFIG, {24'h0, value});
+  endtask
+
+  // let a CONFIG write or a status update cross: 8 clk cycles to the core, about 12 clk and 3 apb_clk back
+  task automatic settle();
+    repeat (40) @(negedge clk);
+    repeat (6) @(negedge apb_clk);
+  endtask
+
+  // case files
+  string       case_name = "";
+  logic [35:0] file_words [STIM_DEPTH];
+  logic [17:0] stim_words [STIM_DEPTH];
+  logic [31:0] desc_words [DESC_DEPTH];
+  logic [31:0] count_words [3];
+  int          stim_count = 0;
+  int          desc_count = 0;
+  int          burst_first [DESC_DEPTH];
+  int          burst_length [DESC_DEPTH];
+  int          case_bursts = 0;
+  int          case_strays = 0;
+
+  // reads a $readmemh file and returns the index of its sentinel, or -1
+  function automatic int load_file(input string path, input logic [35:0] sentinel);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return -1;
+    end
+    $fclose(handle);
+    for (int index = 0; index < STIM_DEPTH; index++) file_words[index] = '0;
+    $readmemh(path, file_words);
+    for (int index = 0; index < STIM_DEPTH; index++) begin
+      if (file_words[index] == sentinel) return index;
+    end
+    fail($sformatf("%s has no sentinel", path));
+    return -1;
+  endfunction
+
+  // burst framing of the stimulus: a burst ends at its 2112th sample, at smp_eob, or at the next smp_sob
+  function automatic void frame_stimulus();
+    bit in_burst;
+    int length;
+    in_burst = 1'b0;
+    length = 0;
+    case_bursts = 0;
+    case_strays = 0;
+    for (int index = 0; index < stim_count; index++) begin
+      if (stim_words[index][16]) begin
+        if (in_burst) burst_length[case_bursts - 1] = length;
+        burst_first[case_bursts] = index;
+        case_bursts++;
+        in_burst = 1'b1;
+        length = 1;
+      end else if (in_burst) begin
+        length++;
+      end else begin
+        case_strays++;
+      end
+      if (in_burst && (stim_words[index][17] || length == SAMPLES_PER_BURST)) begin
+        burst_length[case_bursts - 1] = length;
+        in_burst = 1'b0;
+      end
+    end
+    if (in_burst) fail($sformatf("stimulus of %s ends inside burst %0d", case_name, case_bursts - 1));
+  endfunction
+
+  function automatic void load_case(input string name);
+    int count;
+    case_name = name;
+    count = load_file({"tests/cases/", name, "/stim.txt"}, 36'h00000FFFFF);
+    stim_count = count < 0 ? 0 : count;
+    for (int index = 0; index < stim_count; index++) stim_words[index] = file_words[index][17:0];
+    count = load_file({"tests/cases/", name, "/desc.txt"}, 36'hFFFFFFFFF);
+    desc_count = count < 0 ? 0 : count;
+    if (desc_count > DESC_DEPTH) begin
+      fail($sformatf("%s has %0d descriptors", name, desc_count));
+      desc_count = DESC_DEPTH;
+    end
+    for (int index = 0; index < desc_count; index++) desc_words[index] = file_words[index][31:0];
+    frame_stimulus();
+    if (case_bursts != desc_count) begin
+      fail($sformatf("%s: %0d bursts in stim.txt but %0d descriptors", name, case_bursts, desc_count));
+    end
+    $display("case %s: %0d samples, %0d bursts, %0d stray samples", name, stim_count, case_bursts, case_strays);
+  endfunction
+
+  function automatic void load_expect(input logic [7:0] config_value);
+    int count;
+    string path;
+    path = $sformatf("tests/cases/%s/expect_%02X.txt", case_name, config_value);
+    count = load_file(path, 36'hFFFFFFFFF);
+    if (count < 0) return;
+    if (count % PACKET_WORDS != 0 || count / PACKET_WORDS != case_bursts) begin
+      fail($sformatf("%s holds %0d words for %0d bursts", path, count, case_bursts));
+    end
+    expect_config[expect_slots] = config_value;
+    for (int index = 0; index < count && index < EXPECT_DEPTH; index++) begin
+      expect_words[expect_slots][index] = file_words[index][32:0];
+    end
+    expect_slots++;
+  endfunction
+
+  function automatic void load_counts(input logic [7:0] config_value);
+    int count;
+    string path;
+    path = $sformatf("tests/cases/%s/counts_%02X.txt", case_name, config_value);
+    count = load_file(path, 36'h0FFFFFFFF);
+    if (count < 0) return;
+    if (count != 3) fail($sformatf("%s holds %0d values", path, count));
+    for (int index = 0; index < 3; index++) count_words[index] = file_words[index][31:0];
+  endfunction
+
+  // traffic
+  function automatic void send_burst(input int burst);
+    for (int index = 0; index < burst_length[burst]; index++) begin
+      sample_queue.push_back(stim_words[burst_first[burst] + index]);
+    end
+  endfunction
+
+  function automatic void send_stimulus();
+    for (int index = 0; index < stim_count; index++) sample_queue.push_back(stim_words[index]);
+  endfunction
+
+  function automatic void expect_burst(input int burst, input logic [7:0] config_a, input logic [7:0] config_b);
+    packet_t packet;
+    packet.descriptor = desc_words[burst];
+    packet.config_a = config_a;
+    packet.config_b = config_b;
+    packet.short_burst = burst_length[burst] < SAMPLES_PER_BURST;
+    packet.words_known = 1'b1;
+    packet.burst = 8'(burst);
+    expect_queue.push_back(packet);
+  endfunction
+
+  function automatic void queue_burst(input int burst, input logic [7:0] config_value);
+    desc_queue.push_back(desc_words[burst]);
+    send_burst(burst);
+    expect_burst(burst, config_value, config_value);
+  endfunction
+
+  task automatic wait_samples(input int count);
+    wait (samples_accepted >= count);
+    @(negedge clk);
+  endtask
+
+  task automatic wait_packets(input int count);
+    wait (packets_done >= count);
+    @(negedge clk);
+  endtask
+
+  // waits for every expected packet and then for a quiet output
+  task automatic drain();
+    wait (expect_queue.size() == 0 && sample_queue.size() == 0);
+    repeat (200) @(negedge clk);
+  endtask
+
+  task automatic check_counts(input logic [31:0] packets, input logic [31:0] dropped);
+    settle();
+    apb_check(ADDR_PACKETS, packets, "PACKETS");
+    apb_check(ADDR_DROPPED, dropped, "DROPPED");
+  endtask
+
+  task automatic check_registers_follow();
+    settle();
+    apb_check(ADDR_PACKETS, {16'(core_short), 16'(core_packets)}, "PACKETS");
+    apb_check(ADDR_LAST_STATUS, core_last_status, "LAST_STATUS");
+  endtask
+
+  // resets
+  task automatic reset_both();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (12) @(posedge apb_clk);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    repeat (4) @(negedge apb_clk);
+  endtask
+
+  // drops every transfer in flight, as the channelizer and the scheduler do with rst_n
+  task automatic core_reset_begin();
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    sample_queue.delete();
+    desc_queue.delete();
+    expect_queue.delete();
+    core_packets = 0;
+    core_short = 0;
+    core_last_status = '0;
+    packets_history.delete();
+    status_history.delete();
+    packets_history.push_back('0);
+    status_history.push_back('0);
+  endtask
+
+  task automatic core_reset_end();
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    desc_first_cycle = -1;
+  endtask
+
+  // tests
+  task automatic run_stream(input string name, input logic [7:0] config_value);
+    load_case(name);
+    load_expect(config_value);
+    if (config_value != CONFIG_RESET) begin
+      write_config(config_value);
+      apb_check(ADDR_CONFIG, {24'h0, config_value}, "CONFIG");
+      settle();
+    end
+    for (int burst = 0; burst < case_bursts; burst++) queue_burst(burst, config_value);
+    drain();
+  endtask
+
+  task automatic test_workload();
+    watchdog_cycles = 80000;
+    run_stream("workload", 8'h38);
+    check_registers_follow();
+    $display("FIGURE burst_cycles %0d", longest_interval);
+  endtask
+
+  task automatic test_backpressure();
+    watchdog_cycles = 120000;
+    smp_gap_percent = 30;
+    desc_gap_percent = 60;
+    tready_percent = 60;
+    run_stream("iterations", 8'h38);
+    tready_percent = 100;
+    check_registers_follow();
+  endtask
+
+  task automatic test_iterations();
+    watchdog_cycles = 60000;
+    run_stream("iterations", 8'h34);
+    check_registers_follow();
+  endtask
+
+  task automatic test_noisy();
+    watchdog_cycles = 40000;
+    run_stream("noisy", 8'h38);
+    check_registers_follow();
+  endtask
+
+  task automatic test_malformed();
+    watchdog_cycles = 120000;
+    load_case("malformed");
+    load_expect(8'h38);
+    load_counts(8'h38);
+    for (int burst = 0; burst < case_bursts; burst++) begin
+      desc_queue.push_back(desc_words[burst]);
+      expect_burst(burst, 8'h38, 8'h38);
+    end
+    send_stimulus();
+    drain();
+    settle();
+    if (count_words[0][15:0] != 16'(core_packets) || count_words[1][15:0] != 16'(core_short)
+        || count_words[2] != case_strays) begin
+      fail($sformatf("counts_38 (%0d, %0d, %0d) disagree with the bench's framing (%0d, %0d, %0d)",
+                     count_words[0], count_words[1], count_words[2], core_packets, core_short, case_strays));
+    end
+    check_counts({count_words[1][15:0], count_words[0][15:0]}, count_words[2]);
+    apb_check(ADDR_LAST_STATUS, core_last_status, "LAST_STATUS");
+  endtask
+
+  // the first three bursts of the iterations case run with descriptor iter 1, 2 and 0, so only
+  // the third depends on CONFIG.iter; it is sent again after the reset to show the configuration
+  task automatic test_core_reset(input bit odd);
+    logic [31:0] data;
+    int writes;
+    watchdog_cycles = 60000;
+    load_case("iterations");
+    load_expect(8'h34);
+    load_expect(8'h38);
+    writes = 0;
+
+    // configuration before the traffic
+    write_config(odd ? 8'h34 : 8'h31);
+    writes++;
+    settle();
+
+    // mid-traffic reset: burst 1 decoding, burst 2 arriving
+    for (int burst = 0; burst < 3; burst++) queue_burst(burst, 8'h34);
+    wait_samples(burst_length[0] + burst_length[1] + 100);
+    if (odd) begin
+      write_config(8'h31);
+      writes++;
+    end
+    if (packets_done != 1) begin
+      fail($sformatf("reset point missed: %0d packets done, expected 1", packets_done));
+    end
+    core_reset_begin();
+
+    // writes while rst_n is low complete normally
+    repeat (4) @(negedge apb_clk);
+    write_config(8'h34);
+    writes++;
+    repeat (20) @(negedge clk);
+    $display("core reset after %0d CONFIG writes", writes);
+
+    // accesses from the first cycle after release
+    core_reset_end();
+    desc_queue.push_back(desc_words[2]);
+    sample_queue.push_back({2'b00, stim_words[burst_first[2]][15:0]});
+    apb_read(ADDR_CONFIG, data);
+    if (data != 32'h34) fail($sformatf("CONFIG read %h after the core reset, expected 00000034", data));
+    wait (sample_queue.size() == 0 && !smp_valid);
+    if (desc_first_cycle < 0 || desc_first_cycle - core_release_cycle > 4) begin
+      fail($sformatf("first descriptor after the core reset taken %0d cycles after release",
+                     desc_first_cycle - core_release_cycle));
+    end
+    $display("first descriptor taken %0d cycles after rst_n rose", desc_first_cycle - core_release_cycle);
+
+    // counters cleared, one stray sample
+    check_counts(32'h0, 32'h1);
+    apb_check(ADDR_LAST_STATUS, 32'h0, "LAST_STATUS");
+
+    // burst 2 again, with the configuration written before the reset
+    send_burst(2);
+    expect_burst(2, 8'h34, 8'h34);
+    drain();
+    check_counts(32'h1, 32'h1);
+    apb_check(ADDR_LAST_STATUS, core_last_status, "LAST_STATUS");
+    apb_check(ADDR_CONFIG, 32'h34, "CONFIG");
+  endtask
+
+  task automatic test_apb_reset(input bit odd);
+    logic [31:0] data;
+    int writes;
+    watchdog_cycles = 60000;
+    load_case("iterations");
+    load_expect(8'h34);
+    load_expect(8'h38);
+    writes = 0;
+
+    // configuration before the traffic
+    if (!odd) begin
+      write_config(8'h31);
+      writes++;
+    end
+    write_config(8'h34);
+    writes++;
+    settle();
+    $display("APB reset after %0d CONFIG writes", writes);
+
+    // bursts 0 to 2 start before the reset and keep CONFIG 34, the repeat of burst 2 takes the reset value
+    for (int burst = 0; burst < 3; burst++) queue_burst(burst, 8'h34);
+    desc_queue.push_back(desc_words[2]);
+    send_burst(2);
+    expect_burst(2, 8'h38, 8'h38);
+
+    // reset with burst 1 decoding and burst 2 arriving, output held so that the counters stand still
+    wait_samples(burst_length[0] + burst_length[1] + 100);
+    if (packets_done != 1) begin
+      fail($sformatf("reset point missed: %0d packets done, expected 1", packets_done));
+    end
+    tready_stop = 1'b1;
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b0;
+    repeat (8) @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    $display("apb_rst_n released at %0t, CONFIG read from the next apb_clk cycle", $realtime);
+
+    // access from the first cycle after release
+    apb_read(ADDR_CONFIG, data, 1'b0, 1'b1);
+    if (data != 32'h38) fail($sformatf("CONFIG read %h after the APB reset, expected 00000038", data));
+
+    // status resent by the core
+    settle();
+    apb_check(ADDR_PACKETS, {16'(core_short), 16'(core_packets)}, "PACKETS");
+    apb_check(ADDR_LAST_STATUS, core_last_status, "LAST_STATUS");
+    tready_stop = 1'b0;
+
+    drain();
+    check_registers_follow();
+    apb_check(ADDR_CONFIG, 32'h38, "CONFIG");
+  endtask
+
+  task automatic test_config_change();
+    watchdog_cycles = 100000;
+    load_case("config");
+    load_expect(8'h38);
+    load_expect(8'h28);
+    load_expect(8'h18);
+    load_expect(8'h08);
+
+    // each write lands once the next burst has started and while the one before it decodes
+    queue_burst(0, 8'h38);
+    queue_burst(1, 8'h38);
+    queue_burst(2, 8'h18);
+    desc_queue.push_back(desc_words[3]);
+    send_burst(3);
+    expect_burst(3, 8'h28, 8'h08);
+    queue_burst(0, 8'h08);
+    sample_hold_at = burst_length[0] + burst_length[1] + burst_length[2];
+    wait_samples(burst_length[0] + 100);
+    write_config(8'h18);
+    $display("CONFIG 18 written at cycle %0d, %0d packets done", cycle, packets_done);
+    wait_samples(burst_length[0] + burst_length[1] + 100);
+    write_config(8'h28);
+    $display("CONFIG 28 written at cycle %0d, %0d packets done", cycle, packets_done);
+
+    // burst 3 starts two cycles after the next write ends, inside the crossing time, so it may take either
+    wait (samples_accepted == sample_hold_at && smp_ready);
+    write_config(8'h08);
+    repeat (2) @(negedge clk);
+    sample_hold_at = -1;
+    $display("CONFIG 08 written at cycle %0d, %0d packets done", cycle, packets_done);
+    drain();
+    check_registers_follow();
+    apb_check(ADDR_CONFIG, 32'h08, "CONFIG");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] tag_descriptor;
+    packet_t packet;
+    int last_packets_index;
+    int last_status_index;
+    int found;
+    int reads;
+    int shorts;
+    watchdog_cycles = 60000;
+    load_case("iterations");
+    load_expect(8'h38);
+
+    // identification and reset values
+    apb_check(ADDR_ID, ID_VALUE, "ID");
+    apb_check(12'h003, ID_VALUE, "ID at 003");
+    apb_check(ADDR_CONFIG, 32'h38, "CONFIG");
+    apb_check(ADDR_PACKETS, 32'h0, "PACKETS");
+    apb_check(ADDR_DROPPED, 32'h0, "DROPPED");
+    apb_check(ADDR_LAST_STATUS, 32'h0, "LAST_STATUS");
+
+    // CONFIG keeps bits 5 to 0
+    apb_write(ADDR_CONFIG, 32'hFFFFFFC5);
+    apb_check(ADDR_CONFIG, 32'h05, "CONFIG");
+    apb_write(12'h007, 32'hA5A5A5FA);
+    apb_check(ADDR_CONFIG, 32'h3A, "CONFIG");
+    apb_write(12'h005, 32'h00000038);
+    apb_check(12'h006, 32'h38, "CONFIG at 006");
+
+    // errors
+    apb_write(ADDR_ID, 32'h0, 1'b1);
+    apb_write(ADDR_PACKETS, 32'hFFFFFFFF, 1'b1);
+    apb_write(ADDR_DROPPED, 32'hFFFFFFFF, 1'b1);
+    apb_write(ADDR_LAST_STATUS, 32'hFFFFFFFF, 1'b1);
+    apb_write(12'h014, 32'h00000034, 1'b1);
+    apb_write(12'hFFC, 32'h00000034, 1'b1);
+    apb_read(12'h014, data, 1'b1);
+    apb_read(12'h020, data, 1'b1);
+    apb_read(12'h404, data, 1'b1);
+    apb_read(12'hFFF, data, 1'b1);
+    apb_check(ADDR_ID, ID_VALUE, "ID after writes");
+    apb_check(ADDR_CONFIG, 32'h38, "CONFIG after writes elsewhere");
+    apb_check(ADDR_PACKETS, 32'h0, "PACKETS after write");
+    apb_check(ADDR_DROPPED, 32'h0, "DROPPED after write");
+    apb_check(ADDR_LAST_STATUS, 32'h0, "LAST_STATUS after write");
+
+    // five stray samples, a one-sample burst and two bursts of the case
+    // bits 31 to 20 of the descriptor are ignored
+    tag_descriptor = 32'hABC1A5C3;
+    desc_queue.push_back(tag_descriptor);
+    for (int index = 0; index < 5; index++) sample_queue.push_back({2'b00, 16'(index * 16'h1111)});
+    wait_samples(5);
+    sample_queue.push_back({2'b11, 16'h7F81});
+    packet.descriptor = tag_descriptor;
+    packet.config_a = 8'h38;
+    packet.config_b = 8'h38;
+    packet.short_burst = 1'b1;
+    packet.words_known = 1'b0;
+    packet.burst = 8'hFF;
+    expect_queue.push_back(packet);
+    queue_burst(0, 8'h38);
+    queue_burst(1, 8'h38);
+
+    // reads while the status changes return an old or a new value
+    last_packets_index = 0;
+    last_status_index = 0;
+    reads = 0;
+    while (expect_queue.size() != 0) begin
+      apb_read(ADDR_PACKETS, data);
+      found = -1;
+      for (int index = last_packets_index; index < packets_history.size(); index++) begin
+        if (packets_history[index] == data) found = index;
+      end
+      if (found < 0) fail($sformatf("PACKETS read %h during updates", data));
+      else last_packets_index = found;
+      apb_read(ADDR_LAST_STATUS, data);
+      found = -1;
+      for (int index = last_status_index; index < status_history.size(); index++) begin
+        if (status_history[index] == data) found = index;
+      end
+      if (found < 0) fail($sformatf("LAST_STATUS read %h during updates", data));
+      else last_status_index = found;
+      reads++;
+    end
+    $display("%0d read pairs during traffic", reads);
+    drain();
+    shorts = 1;
+    for (int burst = 0; burst < 2; burst++) shorts += int'(burst_length[burst] < SAMPLES_PER_BURST);
+    check_counts({16'(shorts), 16'd3}, 32'h5);
+    apb_check(ADDR_LAST_STATUS, expect_words[0][PACKET_WORDS * 2 - 1][31:0], "LAST_STATUS");
+  endtask
+
+  // main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h9E3779B9 ^ 32'(seed);
+    $timeformat(-9, 1, " ns", 0);
+    packets_history.push_back('0);
+    status_history.push_back('0);
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    reset_both();
+    tready_percent = 100;
+
+    case (test_name)
+      "workload":        test_workload();
+      "backpressure":    test_backpressure();
+      "iterations":      test_iterations();
+      "malformed":       test_malformed();
+      "core_reset_odd":  test_core_reset(1'b1);
+      "core_reset_even": test_core_reset(1'b0);
+      "apb_reset_odd":   test_apb_reset(1'b1);
+      "apb_reset_even":  test_apb_reset(1'b0);
+      "config_change":   test_config_change();
+      "registers":       test_registers();
+      "noisy":           test_noisy();
+      default:           fail($sformatf("unknown test '%s'", test_name));
+    endcase
+
+    $display("%0d packets, %0d with errors", packets_done, packet_mismatches);
+    finish_run();
+  end
+
+endmodule
