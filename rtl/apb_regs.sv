@@ -88,7 +88,8 @@ module apb_regs (
 
   // address decode
   assign word_address = apb_paddr[11:2];
-  assign setup = apb_psel & !apb_penable;
+  // a setup phase lost in the reset window still gets its access phase
+  assign setup = apb_psel & !apb_pready;
   assign mapped = word_address <= ADDRESS_LAST_STATUS;
   assign error = !mapped | (apb_pwrite & (word_address != ADDRESS_CONFIG));
   assign write_config = apb_psel & apb_penable & apb_pready & apb_pwrite & (word_address == ADDRESS_CONFIG);
