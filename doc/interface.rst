@@ -151,7 +151,7 @@ Address    Name             Type  Reset         Contents
 ``0x000``  ``ID``           RO    ``0x50444D01``  block identifier
 ``0x004``  ``CONFIG``       RW    ``0x00000038``  3:0 ``iter`` (0 or over 8 gives 8), 4 ``freq_en``, 5 ``phase_en``
 ``0x008``  ``PACKETS``      RO    0             15:0 packets sent, 31:16 short bursts
-``0x00C``  ``DROPPED``      RO    0             15:0 samples dropped outside bursts
+``0x00C``  ``DROPPED``      RO    0             15:0 samples dropped outside bursts, 31:16 read as 0
 ``0x010``  ``LAST_STATUS``  RO    0             status word of the last packet sent
 =========  ===============  ====  ============  ==========================================
 
@@ -161,9 +161,8 @@ A write to a read-only register, or any access to another address, ends
 with ``apb_pslverr`` high and changes nothing; such a read returns 0.
 
 The read-only registers are copies of core counters.
-They follow the core within about 12 ``clk`` cycles plus 3 ``apb_clk``
-cycles, and a read that meets an update returns either the old or the new
-value.
+They follow the core within 16 ``clk`` cycles plus 4 ``apb_clk`` cycles,
+and a read that meets an update returns either the old or the new value.
 
 Clock-domain crossings
 ----------------------
@@ -195,19 +194,25 @@ A core reset alone:
 
 * clears the descriptor queue, the sample buffers, any burst in progress
   and any packet in progress, without a status word,
-* clears the core counters, which the APB side then shows as 0,
+* clears the core counters and the last status word, which the APB side
+  then shows as 0,
 * restores the core's copy of ``CONFIG`` to its reset value until the APB
   side resends its set, which lands 13 to 14 ``clk`` cycles after the
-  synchronized reset releases (at a 20 ns ``apb_clk``).
+  synchronized reset releases at a 20 ns ``apb_clk`` and always within 16.
+  A burst that starts in that window takes the reset value.
 
-The ports accept transfers again from the third ``clk`` cycle after
-``rst_n`` rises.
+After ``rst_n`` rises, ``smp_ready`` and ``desc_ready`` stay low for at
+least two ``clk`` cycles, and ``desc_ready`` is high by the fourth.
+``smp_ready`` then follows the rules of the samples interface, so it rises
+only once a descriptor has been queued.
 The scheduler and the channelizer must reset their burst outputs together
 with ``rst_n``, because a core reset alone loses the pairing of bursts and
 descriptors.
 
 While ``apb_rst_n`` is low, ``apb_pready`` and ``apb_pslverr`` are low and
 ``apb_prdata`` is 0, so no transfer completes.
+A transfer whose setup phase falls in the reset window completes in the
+first cycle after the slave leaves reset.
 An APB reset alone:
 
 * returns ``CONFIG`` to its reset value, and the core takes that value
@@ -225,7 +230,7 @@ Case                                                  Outcome
 ``CONFIG`` write while a burst starts                 the burst takes the old or the new value; a later burst takes the new one
 Two ``CONFIG`` writes within the crossing time        the core ends with the last value; a burst in between may take either
 Status read while a counter changes                   old or new value
-Descriptor arrives in the cycle its burst's sample   the sample waits: ``smp_ready`` rises one cycle after the descriptor is queued
+Descriptor arrives in the cycle its burst's sample   the sample waits until ``smp_ready`` rises, a few cycles after the descriptor transfer
 arrives
 Sample write to a worker memory during a CPM pass     every worker, the network and the sequencer stall for one cycle; no read is lost or repeated
 Sample write during a code pass                       takes the worker memory's free cycle, no stall
