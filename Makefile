@@ -1,0 +1,112 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN := pirita_demod
+WORKERS ?= 4
+THREADS ?= 6
+
+FUNC_SDC := constraints/pirita_demod_func.sdc
+SCAN_SDC := constraints/pirita_demod_scan.sdc
+RTL_FILES ?= $(shell python3 flow/rtl_files.py)
+
+include tools/flow.mk
+
+FLOW ?= build/flow
+RESULTS := $(FLOW)/results
+REPORTS := $(FLOW)/reports
+STAMPS := $(FLOW)/stamps
+STAGE := python3 flow/stage.py --stamps $(STAMPS)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW)) RESULTS_DIR=$(abspath $(RESULTS)) \
+  REPORTS_DIR=$(abspath $(REPORTS)) LOG_DIR=$(abspath $(FLOW)/logs) OBJECTS_DIR=$(abspath $(FLOW)/objects) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) OR_SEED=1
+
+# database, DEF and netlist of one stage, for the other tools
+define write_views
+VIEW_DATABASE=$(RESULTS)/$(1).odb VIEW_DEF=$(RESULTS)/$(1).def VIEW_NETLIST=$(RESULTS)/$(1).v $(PNR_RUN) flow/write_views.tcl
+endef
+
+.PHONY: all synth do-synth floorplan do-floorplan place do-place ci-flow equiv checks triage images synth-counts check-cases clean
+
+all: place images
+
+# synthesis and the outline derived from it
+synth:
+	@$(STAGE) --name synth --inputs $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/flow.mk flow/outline.py \
+	  --settings "WORKERS=$(WORKERS)" "$(SYNTH_VERSION)" "$(SYNTH_DONT_USE)" $(if $(OUTLINE_CORE),"CORE=$(OUTLINE_CORE)") \
+	  --outputs $(RESULTS)/1_2_yosys.v $(FLOW)/outline.mk -- \
+	  $(MAKE) --no-print-directory do-synth
+
+do-synth:
+	mkdir -p $(RESULTS) $(REPORTS)
+	$(call synth_run,$(RESULTS)/1_2_yosys.v,$(REPORTS)/synth,$(FLOW)/synth_stages,$(WORKERS))
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	python3 flow/outline.py --netlist $(RESULTS)/1_2_yosys.v --lef $(SYNTH_LEFS) \
+	  $(if $(OUTLINE_CORE),--core $(OUTLINE_CORE)) --output $(FLOW)/outline.mk | tee $(REPORTS)/outline.txt
+	python3 flow/cell_count.py --lef $(SYNTH_LEFS) --netlist $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/synth/cell_count.txt
+
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/make_tracks.tcl flow/fastroute.tcl flow/pins.tcl \
+  flow/floorplan_post.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl \
+  flow/write_views.tcl $(FLOW)/outline.mk
+
+floorplan: synth
+	@$(STAGE) --name floorplan --after $(STAMPS)/synth.sha256 --inputs $(FLOORPLAN_INPUTS) \
+	  --settings "$(PNR_VERSION)" "THREADS=$(THREADS)" --outputs $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def -- \
+	  $(MAKE) --no-print-directory do-floorplan
+
+do-floorplan:
+	$(ORFS) do-1_synth do-floorplan
+	$(call write_views,2_floorplan)
+
+PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/write_views.tcl flow/load_timing.tcl flow/report_paths.tcl \
+  flow/triage.py
+
+place: floorplan
+	@$(STAGE) --name place --after $(STAMPS)/floorplan.sha256 --inputs $(PLACE_INPUTS) \
+	  --settings "$(PNR_VERSION)" "THREADS=$(THREADS)" --outputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.def -- \
+	  $(MAKE) --no-print-directory do-place
+
+do-place:
+	$(ORFS) do-place
+	$(call write_views,3_place)
+	$(MAKE) --no-print-directory triage
+
+# placed design against the constraints, the floorplan and the RTL
+ci-flow: place
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory equiv
+
+checks:
+	for sdc in $(FUNC_SDC) $(SCAN_SDC); do $(TIMING_ENV) CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
+	  $(PNR_RUN) flow/ci_checks.tcl 2>&1 | tee $(REPORTS)/ci_checks_$$(basename $$sdc .sdc).log || exit 1; done
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v \
+	  --lef $(SYNTH_LEFS) | tee $(REPORTS)/check_floorplan.log
+
+equiv:
+	$(call equiv_run,$(RESULTS)/3_place.v,$(FLOW)/equiv,$(FLOW)/synth_stages)
+
+triage:
+	$(TIMING_ENV) PATHS_DATABASE=$(RESULTS)/3_place.odb PATHS_SDC=$(RESULTS)/3_place.sdc PATHS_REPORT=$(REPORTS)/3_place_paths.txt $(PNR_RUN) flow/report_paths.tcl 2>&1 | tee $(REPORTS)/3_place_paths.log
+	python3 flow/triage.py $(REPORTS)/3_place_paths.txt | tee $(REPORTS)/3_place_triage.txt
+
+images:
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(SYNTH_LEFS)" IMAGE_DEF=$(abspath $(RESULTS))/3_place.def IMAGE_PNG=$(abspath $(REPORTS))/3_place.png \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/save_image.tcl 2>&1 | tail -3
+
+# first synthesis at both worker counts
+synth-counts:
+	$(call synth_run,$(FLOW)/counts/w4.v,$(FLOW)/counts/w4,$(FLOW)/counts/w4_stages,4)
+	$(call synth_run,$(FLOW)/counts/w2.v,$(FLOW)/counts/w2,$(FLOW)/counts/w2_stages,2)
+	for w in 4 2; do echo "WORKERS=$$w"; python3 flow/cell_count.py --lef $(SYNTH_LEFS) \
+	  --netlist $(FLOW)/counts/w$$w.v; done | tee $(FLOW)/counts/summary.txt
+
+clean:
+	rm -rf $(FLOW)
+
+# the floorplan check must fail on its bad case, on exactly the listed checks
+check-cases:
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad_floorplan.def --lef $(SYNTH_LEFS) \
+	  > $(FLOW)/bad_floorplan.log; test $$? -eq 1
+	grep -o '^CHECK [a-z_]* *FAIL' $(FLOW)/bad_floorplan.log | awk '{print $$2}' | diff - tests/cases/floorplan/bad_floorplan.fails
+	@echo "check_floorplan fails on its bad case as expected"

@@ -1,0 +1,179 @@
+Floorplan and power grid
+========================
+
+``pirita_demod`` is one flat block with eight SRAM macros.
+The four worker SRAMs sit in the core corners and the four extrinsic banks
+form a cluster at the centre, with the interleaver switch between their pin
+edges.
+Each worker's logic lies along its SRAM's pin edge, the front end at the west
+middle, the output unit at the east and burst control north of the banks.
+The scripts find every object by query (master name and instance pattern), so
+the floorplan follows the RTL without edits.
+
+.. image:: ../runs/place_first.png
+   :width: 480
+
+Outline
+-------
+
+The core area is the synthesized standard-cell area plus the macro area,
+divided by the starting utilization of 46%.
+The core is 1.3 times as wide as it is tall, and the die adds a margin of at
+least 10 um on every side.
+``flow/outline.py`` derives it from the netlist after every synthesis until
+the outline is frozen with the RTL.
+
+==============================  ============================================
+Quantity                        Value (run ``place_first``)
+==============================  ============================================
+standard-cell area              468,026 um2 (30,644 cells)
+macro area                      712,918 um2
+core area, (cells + macros)     2.567 mm2
+/ 0.46
+core                            1,826.88 x 1,406.16 um (3,806 sites,
+                                372 rows)
+margins                         10.08 um east and west (21 sites),
+                                11.34 um north and south (3 rows)
+die                             1,847.04 x 1,428.84 um
+starting utilization            46.0%
+placed utilization              49.7% (with placement buffers)
+==============================  ============================================
+
+Sizes snap up to the placement site (0.48 um) and row (3.78 um).
+The core's corner lies on the site and row grid of the die, because
+``initialize_floorplan`` snaps rows to that grid, and a corner off it loses a
+row at each end.
+The routing tracks of Metal1 to Metal5 use the cells' own pitches (0.48 um
+across, 0.42 um along the rows), which the die origin then matches.
+
+Macros
+------
+
+Pins lie on each SRAM's south edge in R0, so the lower macros are mirrored
+(MX) to face north.
+
+=================================  ===========  ======  ====================  ===========
+Instance                           Macro        Orient  Lower left (um)       Pins face
+=================================  ===========  ======  ====================  ===========
+``g_worker[0].u_worker.u_sram``    512x64       MX      core corner, SW       north
+``g_worker[1].u_worker.u_sram``    512x64       MX      core corner, SE       north
+``g_worker[2].u_worker.u_sram``    512x64       R0      core corner, NE       south
+``g_worker[3].u_worker.u_sram``    512x64       R0      core corner, NW       south
+``u_network.g_bank[0]`` bank       256x16       MX      (656.64, 525.42)      north
+``u_network.g_bank[1]`` bank       256x16       MX      (953.76, 525.42)      north
+``u_network.g_bank[2]`` bank       256x16       R0      (953.76, 784.56)      south
+``u_network.g_bank[3]`` bank       256x16       R0      (656.64, 784.56)      south
+=================================  ===========  ======  ====================  ===========
+
+The workers follow the chain 0, 1, 2, 3 round the die, so every edge-metric
+exchange is between neighbours.
+The bank cluster is centred on the core.
+
+The switch channel between the bank rows' pin edges is 140 um.
+It holds the two switch register stages in both directions, about 1,500 cells
+or 25,000 um2.
+The rows left after the 10 um keep-outs on both pin edges give 120 x 534 um,
+so the channel fills to about 40% and leaves room for the pin escapes of
+4 x 42 bank signals.
+The gap between the bank columns is 60 um, so no two macros are closer than
+60 um (the rule is 40 um).
+The worker SRAMs lie 414 um from each other across the south and north edges,
+which carries the clock, reset and test pins in the south and the APB pins in
+the north.
+
+Keep-outs
+---------
+
+Rows stop 10 um short of every macro (``cut_rows`` halo).
+The margin holds the pin escapes and the one or two hold buffers that each
+SRAM input needs at the fast corner.
+The two gaps between the bank columns open onto the switch channel, and carry
+partial placement blockages of 50%, so that unrelated logic does not fill the
+channel mouths.
+
+Pins
+----
+
+Each interface sits in the middle of its own edge, centred on the edge's
+midpoint, in the order of the table.
+
+=========================================  ======  =========  ==========  =====
+Ports                                      Edge    Layer      Pitch (um)  Count
+=========================================  ======  =========  ==========  =====
+``apb_*`` with ``apb_clk``, ``apb_rst_n``  north   Metal2     2.88        83
+``desc_*``, ``smp_*``                      west    Metal3     2.52        54
+``out_*``                                  east    Metal3     2.52        35
+``scan_in``, ``test_mode``, ``rst_n``,     south   Metal2     2.88        20
+``clk``, ``scan_en``, ``scan_out``
+=========================================  ======  =========  ==========  =====
+
+A pitch of six tracks leaves room for the input and output buffers beside
+each pin.
+
+Power grid
+----------
+
+=============  ===========  ==========  ===========  ===========================
+Layer          Direction    Width (um)  Pitch (um)   Role
+=============  ===========  ==========  ===========  ===========================
+Metal1         along rows   0.44        3.78         rails of the cell rows
+Metal4         upright      (macro)                  SRAM ``VDD!``, ``VDDARRAY!``,
+                                                     ``VSS!`` pins
+Metal5         across       2.0         30           SRAM grids, over each macro
+Metal5         across       2.0         75.6         mesh over the core
+TopMetal1      upright      2.2         75.6         straps and supply pins
+=============  ===========  ==========  ===========  ===========================
+
+Pitches are those of one net; VDD and VSS alternate at half the pitch.
+The rails stack straight up to the TopMetal1 straps.
+The core's Metal5 straps form a grid of their own, because they run parallel
+to the rails, and each lies midway between two rails (an offset of 20.79 um,
+half a row off the rail grid) so that it clears the landing pads of the rail
+stacks.
+Over every SRAM, Metal5 stripes at a 30 um pitch from 6 um cross the
+macro's Metal4 supply columns.
+The VDD stripes cross the ``VDD!`` band (the 38.8 um at the pin edge) twice in
+either orientation, and ``VDDARRAY!`` and ``VSS!`` many times.
+Nothing is drawn on TopMetal2, which belongs to the chip, and signals route on
+Metal2 to TopMetal1.
+
+Static drop
+^^^^^^^^^^^
+
+The grid is sized for 150 mW at 1.2 V (125 mA).
+The placed design reads 88 mW at the typical corner with an input activity of
+0.1 and no clock tree (run ``place_first``); the rest is margin for the tree and
+for the workload.
+The limit is 3% of the supply, 36 mV per rail.
+
+=========================================  =============================  ========
+Path                                       Estimate                       Drop
+=========================================  =============================  ========
+Metal1 rail, 37.8 um to the nearest        0.307 ohm/um, 2.0 uA/um at     0.4 mV
+stack of its net                           full local density
+rail stack Metal1 to TopMetal1             about 2.2 ohm, 150 uA          0.3 mV
+TopMetal1 strap, fed at both ends only     9.5 mohm/um, 1,406 um, 5.2 mA  8.7 mV
+=========================================  =============================  ========
+
+With the block pins on every TopMetal1 strap, the block itself drops under
+1 mV.
+If the chip feeds the straps only at the north and south edges, the drop is
+about 9 mV (0.8%), which leaves most of the 3% to the levels above.
+These are estimates; the sign-off run measures the drop with the workload's
+activity.
+
+Scan
+----
+
+All flip-flops are swapped for their scan twins after the floorplan, before
+the grid, keeping their names.
+After global placement they are stitched into eight chains of equal length
+(589 flip-flops each at run ``place_first``).
+The flip-flops are split into eight regions of equal count by alternate cuts
+across x and y, and each region is walked in a serpentine.
+A chain that holds ``apb_clk`` flip-flops shifts them first and passes to the
+``clk`` flip-flops through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B``
+tied high) clocked by ``apb_clk``.
+No chain ends on a synchronizer's first stage.
+``scan_en`` gets a buffer tree of fanout 8 at most, and every clock gate takes
+its test enable from it.

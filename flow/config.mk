@@ -1,0 +1,28 @@
+export DESIGN_NAME = pirita_demod
+export DESIGN_NICKNAME = pirita_demod
+export PLATFORM = ihp-sg13g2
+
+export FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# synthesized netlist and constraints are written by the synthesis step
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(abspath $(FLOW_SCRIPTS)/../constraints)/pirita_demod_func.sdc
+
+# macros and corners
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# cells the flow never places
+# Decap cells break rule M1.b next to some cells, so fill uses fill cells alone.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_decap_4 sg13g2_decap_8
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+include $(FLOW_SCRIPTS)/floorplan.mk
+include $(FLOW_SCRIPTS)/place.mk

@@ -1,0 +1,8 @@
+foreach lef $::env(IMAGE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# about 480 pixels across
+set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+save_image -resolution [expr {$width / 480.0}] $::env(IMAGE_PNG)
