@@ -10,8 +10,8 @@ each correction is covered by the named test or run.
 ID    Failing case                                              Severity  Fix                                                              Test or run
 ====  ========================================================  ========  ===============================================================  ==============================================
 R1    A sample write in a CPM pass stalls all workers. On the   high      Each worker SRAM has its own clock gate, enabled by a worker     ``tb`` run ``test=workload`` (sample writes
-      worker's gated clock the write is lost; on a free clock             access without a stall or by a sample write. In a stall the     land in CPM passes, packets bit-exact); worker
-      the held workers repeat their read and ``A_DOUT`` moves             other SRAMs have ``A_MEN`` low, ``A_REN`` is low for sample      unit bench with a stall at every cycle offset
+      worker's gated clock the write is lost; on a free clock             access without a stall or by a sample write. In a stall the     land in CPM passes, packets bit-exact); ``worker_tb``
+      the held workers repeat their read and ``A_DOUT`` moves             other SRAMs have ``A_MEN`` low, ``A_REN`` is low for sample      with a stall at every one of 528 cycle offsets
       one read early.                                                     writes, ``A_DOUT`` registers and the sequencer are held, and     of a CPM forward and backward pass
                                                                           every write path has the same latency.
 R2    Two ``CONFIG`` writes during a core reset toggle 0, 1, 0  high      Each domain sends a synchronized out-of-reset level, and each    ``tb`` runs ``test=core_reset_odd``,

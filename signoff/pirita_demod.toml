@@ -30,3 +30,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL has no chain"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[extra_bench]]
+top = "network_tb"
+files = ["tb/network_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+test=dense_stalls"]
+
+[[extra_bench]]
+top = "worker_tb"
+files = ["tb/worker_tb.sv"]
+plusargs = ["+test=stall_sweep"]
