@@ -67,12 +67,14 @@ module siso_worker #(
   logic       llr_word_high;
   logic       llr_second;
 
-  // the worker holds in a stall and idles between half-iterations
+  // the worker holds in a stall and idles between half-iterations. it runs in reset, because a
+  // reset held from power-up has no falling edge and a closed gate would leave its registers
+  // (memory_write among them) at their start state in simulation
   logic worker_clk;
 
   clock_gate u_logic_gate (
     .clk         (clk),
-    .enable      (!stall && (running || start)),
+    .enable      (!rst_n || (!stall && (running || start))),
     .test_enable (scan_en),
     .gated_clk   (worker_clk)
   );

@@ -29,7 +29,7 @@ module pirita_tb;
 
   // ports
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [15:0] smp_data = '0;
   logic        smp_sob = 1'b0;
   logic        smp_eob = 1'b0;
@@ -43,7 +43,7 @@ module pirita_tb;
   logic        out_tlast;
   logic        out_tready = 1'b0;
   logic        apb_clk = 1'b0;
-  logic        apb_rst_n = 1'b0;
+  logic        apb_rst_n = 1'b1;
   logic [11:0] apb_paddr = '0;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
@@ -95,6 +95,12 @@ module pirita_tb;
   int    watchdog_cycles = 200000;
   int    error_count = 0;
   int    report_count = 0;
+
+  // a falling edge at time 0 clears every flop, whatever its start state
+  initial begin
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+  end
 
   // clocks
   // apb_clk runs at 20.07 ns from an odd offset, so its phase against clk drifts through every position
