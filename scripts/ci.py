@@ -15,6 +15,7 @@ STEPS = [
     ("flow", ["make", "ci-flow"]),
     ("floorplan_check_case", ["make", "check-cases"]),
     ("own_checks", ["make", "own-checks"]),
+    ("own_check_cases", ["make", "own-check-cases"]),
     ("early", ["signoff", "run", CONFIG, "--early", PLACED_DEF]),
 ]
 
