@@ -42,10 +42,13 @@ module acs_unit (
   logic [23:0] slot;
   logic [23:0] loaded;
 
+  // loaded is built from shifted fields, because a write at a variable index
+  // becomes a read-modify-write loop through loaded in synthesis
   always_comb begin
+    loaded = '0;
     for (int s = 0; s < 4; s++) begin
-      metric[6 * s +: 6]              = slot[6 * position[s] +: 6];
-      loaded[6 * position[s] +: 6]    = initial_metric[6 * s +: 6];
+      metric[6 * s +: 6] = slot[6 * position[s] +: 6];
+      loaded             = loaded | (24'(initial_metric[6 * s +: 6]) << (6 * position[s]));
     end
   end
 
