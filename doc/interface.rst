@@ -141,8 +141,10 @@ Registers
 ---------
 
 The registers are on ``apb_clk``.
-Every transfer takes two cycles (``apb_pready`` is high in the access
-phase).
+Every transfer takes two cycles.
+``apb_pready`` is high in the access phase and low in every other cycle,
+and ``apb_pslverr`` and ``apb_prdata`` are 0 whenever ``apb_pready`` is
+low.
 Addresses are byte addresses of 32-bit registers; bits 1 to 0 are ignored.
 
 =========  ===============  ====  ============  ==========================================
@@ -190,6 +192,8 @@ synchronizer on its own clock (bypassed when ``test_mode`` is 1).
 
 While ``rst_n`` is low, ``smp_ready``, ``desc_ready`` and ``out_tvalid``
 are low.
+They fall within the same ``clk`` cycle in which ``rst_n`` falls, without
+waiting for a clock edge, because the reset is asserted asynchronously.
 A core reset alone:
 
 * clears the descriptor queue, the sample buffers, any burst in progress
