@@ -53,8 +53,20 @@ With two workers each worker has two 512x64 macros and each logical bank
 two 256x16 macros, so the macro count stays at eight.
 Eight workers would keep the interleaver free of contention (see
 :doc:`format`) but exceed the macro budget.
-The cell counts of both builds are recorded in the synthesis run record
-(``runs/``) and in the table below once measured.
+The first synthesis was run at both values (run record
+``runs/synth_workers.rst``).
+
+=============  ===================  ========================  ===========
+``WORKERS``    Cells, macros in     Logic cells (no buffers   Flip-flops
+                                    or ties)
+=============  ===================  ========================  ===========
+4              30,412               28,940                    4,712
+2              20,810               19,581                    3,357
+=============  ===================  ========================  ===========
+
+The four-worker count lies within 2% of the planned 31,000 instances, so
+the planned size stands.
+``WORKERS`` is 4 (design review R5).
 
 Decoding schedule
 -----------------
@@ -106,7 +118,24 @@ A burst's samples arrive in at least 4,264 cycles (2,112 samples at one
 every other cycle plus the estimation pause), so in sustained operation
 the decoder sets the rate and the front end works one burst ahead.
 The measured figure is ``bench_burst_cycles`` from the workload run of the
-testbench.
+testbench: 8,712 cycles, with an iteration of 1,054 cycles (30 of fill).
+
+Known limits
+------------
+
+The frequency estimate rests on 64 preamble samples.
+With Gaussian noise of standard deviation 9 per component (a sample SNR of
+about 14 dB) its error is about 1.5e-4 cycles a sample rms, which turns the
+phase by about 110 degrees across a burst, and the decoder has no phase
+tracking to recover it.
+Such a burst can fail at every iteration count (burst 0 of the ``noisy``
+test case keeps over 200 bit errors after eight iterations), which is
+within the estimator's theoretical bound for this preamble.
+A longer preamble or decision-directed phase tracking would be needed to
+work below about 18 dB; the block is specified for the preamble it has.
+These figures come from the reference model (``python3 -m model.errors
+noisy``) and a front-end sweep of 40 bursts a noise level that was not kept
+as a script, so they are estimates.
 
 Memories
 --------
