@@ -189,6 +189,7 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer on its own clock (bypassed when ``test_mode`` is 1).
+Each reset must be held low for at least two cycles of its own clock.
 
 While ``rst_n`` is low, ``smp_ready``, ``desc_ready`` and ``out_tvalid``
 are low.

@@ -177,15 +177,32 @@ module pirita_tb;
     end
   end
 
+  bit apb_reset_done = 1'b0;
+
   always @(negedge apb_clk) begin
     if (!apb_rst_n) begin
       apb_reset_cycles++;
+      if (apb_reset_cycles >= 3) apb_reset_done = 1'b1;
       if (apb_reset_cycles >= 3 && (apb_pready || apb_pslverr || apb_prdata != '0)) begin
         fail($sformatf("APB outputs active while apb_rst_n is low (pready %b pslverr %b prdata %h)",
                        apb_pready, apb_pslverr, apb_prdata));
       end
     end else begin
       apb_reset_cycles = 0;
+    end
+  end
+
+  // APB outputs in every cycle
+  // sampled after the master has driven the falling edge, so the bus and pready are those of the next rising edge
+  always @(negedge apb_clk) begin
+    #1;
+    if (apb_reset_done) begin
+      if (apb_pready && !(apb_psel && apb_penable)) begin
+        fail($sformatf("apb_pready high outside the access phase (psel %b penable %b)", apb_psel, apb_penable));
+      end
+      if (!apb_pready && (apb_pslverr || apb_prdata != '0)) begin
+        fail($sformatf("apb_pslverr %b or apb_prdata %h while apb_pready is low", apb_pslverr, apb_prdata));
+      end
     end
   end
 
@@ -652,10 +669,26 @@ module pirita_tb;
   endtask
 
   // drops every transfer in flight, as the channelizer and the scheduler do with rst_n
-  task automatic core_reset_begin();
-    @(posedge clk);
-    #1;
+  // rst_n falls between edges while the ready outputs (and out_tvalid if asked) are high, and they
+  // must be low before the next edge
+  task automatic core_reset_begin(input bit with_valid);
+    bit found;
+    logic [2:0] outputs_high;
+    found = 1'b0;
+    for (int tries = 0; tries < 64 && !found; tries++) begin
+      @(posedge clk);
+      #1;
+      found = smp_ready && desc_ready && (out_tvalid || !with_valid);
+    end
+    if (!found) fail($sformatf("no cycle with smp_ready, desc_ready%s high before the core reset",
+                               with_valid ? " and out_tvalid" : ""));
+    outputs_high = {smp_ready, desc_ready, out_tvalid};
     rst_n = 1'b0;
+    #1;
+    if (smp_ready || desc_ready || out_tvalid) begin
+      fail($sformatf("smp_ready %b desc_ready %b out_tvalid %b 1 ns after rst_n fell (before %b %b %b)",
+                     smp_ready, desc_ready, out_tvalid, outputs_high[2], outputs_high[1], outputs_high[0]));
+    end
     sample_queue.delete();
     desc_queue.delete();
     expect_queue.delete();
@@ -676,7 +709,7 @@ module pirita_tb;
   endtask
 
   // tests
-  task automatic run_stream(input string name, input logic [7:0] config_value);
+  task automatic start_stream(input string name, input logic [7:0] config_value);
     load_case(name);
     load_expect(config_value);
     if (config_value != CONFIG_RESET) begin
@@ -685,6 +718,10 @@ module pirita_tb;
       settle();
     end
     for (int burst = 0; burst < case_bursts; burst++) queue_burst(burst, config_value);
+  endtask
+
+  task automatic run_stream(input string name, input logic [7:0] config_value);
+    start_stream(name, config_value);
     drain();
   endtask
 
@@ -700,14 +737,36 @@ module pirita_tb;
     smp_gap_percent = 30;
     desc_gap_percent = 60;
     tready_percent = 60;
-    run_stream("iterations", 8'h38);
+    start_stream("iterations", 8'h38);
+
+    // one stop longer than the decoding of burst 1, from word 8 of packet 0, so its last
+    // code half has to wait for the output
+    wait (packets_done == 0 && word_index == 8);
+    tready_stop = 1'b1;
+    wait (samples_accepted >= burst_length[0] + burst_length[1]);
+    repeat (3000) @(negedge clk);
+    if (packets_done != 0 || word_index != 8) begin
+      fail($sformatf("out_tready stop missed: packet %0d word %0d", packets_done, word_index));
+    end
+    tready_stop = 1'b0;
+
+    drain();
     tready_percent = 100;
     check_registers_follow();
   endtask
 
   task automatic test_iterations();
     watchdog_cycles = 60000;
-    run_stream("iterations", 8'h34);
+    sample_hold_at = 0;
+    start_stream("iterations", 8'h34);
+
+    // no burst starts while the samples wait, so the queue takes exactly four of the six descriptors
+    repeat (40) @(negedge clk);
+    if (descriptors_accepted != 4) begin
+      fail($sformatf("descriptor queue took %0d descriptors, expected 4", descriptors_accepted));
+    end
+    sample_hold_at = -1;
+    drain();
     check_registers_follow();
   endtask
 
@@ -726,7 +785,13 @@ module pirita_tb;
       desc_queue.push_back(desc_words[burst]);
       expect_burst(burst, 8'h38, 8'h38);
     end
+
+    // the last sample of burst 1 comes late, so its partial word is flushed long after the previous write
+    sample_hold_at = burst_first[1] + burst_length[1] - 1;
     send_stimulus();
+    wait (samples_accepted == sample_hold_at);
+    repeat (24) @(negedge clk);
+    sample_hold_at = -1;
     drain();
     settle();
     if (count_words[0][15:0] != 16'(core_packets) || count_words[1][15:0] != 16'(core_short)
@@ -764,7 +829,17 @@ module pirita_tb;
     if (packets_done != 1) begin
       fail($sformatf("reset point missed: %0d packets done, expected 1", packets_done));
     end
-    core_reset_begin();
+
+    // the even run resets while the first word of packet 1 waits on out_tready
+    if (!odd) begin
+      tready_stop = 1'b1;
+      wait (out_tvalid);
+    end
+    core_reset_begin(!odd);
+    tready_stop = 1'b0;
+    if (packets_done != 1 || samples_accepted >= burst_length[0] + burst_length[1] + burst_length[2]) begin
+      fail($sformatf("reset point missed: %0d packets done, %0d samples", packets_done, samples_accepted));
+    end
 
     // writes while rst_n is low complete normally
     repeat (4) @(negedge apb_clk);
