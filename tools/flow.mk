@@ -10,6 +10,9 @@ SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 PNR_EXE := $(shell command -v laypnr)
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | tail -1)
 PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
+# settings of the layout tool's own, sourced by the floorplan hook
+TOOL_SETTINGS := tools/pnr_settings.tcl
+export TOOL_SETTINGS_TCL = $(abspath $(TOOL_SETTINGS))
 
 # synthesis: gatesyn with tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
@@ -46,3 +49,6 @@ TOOL_VERSIONS := $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION)
 # timing views for reports and checks outside the stock flow
 TIMING_ENV = SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)" RC_FILE=$(PLATFORM_DIR)/setRC.tcl
+
+# four-state simulation: Poppy on a file list, {files} and {top} filled in by the caller
+FOURSTATE_SIM = poppy sim -f {files} --top {top} --seed 1 -nospecify
