@@ -3,7 +3,7 @@ SHELL := /bin/bash
 
 DESIGN := pirita_demod
 WORKERS ?= 4
-THREADS ?= 6
+THREADS ?= 8
 
 FUNC_SDC := constraints/pirita_demod_func.sdc
 SCAN_SDC := constraints/pirita_demod_scan.sdc
@@ -27,9 +27,10 @@ define write_views
 VIEW_DATABASE=$(RESULTS)/$(1).odb VIEW_DEF=$(RESULTS)/$(1).def VIEW_NETLIST=$(RESULTS)/$(1).v $(PNR_RUN) flow/write_views.tcl
 endef
 
-.PHONY: all synth do-synth floorplan do-floorplan place do-place ci-flow equiv checks triage images synth-counts check-cases clean
+.PHONY: all synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt route do-route final do-final gds do-gds \
+  ci-flow equiv checks triage images synth-counts check-cases clean
 
-all: place images
+all: gds images
 
 # synthesis and the outline derived from it
 synth:
@@ -48,7 +49,7 @@ do-synth:
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/make_tracks.tcl flow/fastroute.tcl flow/pins.tcl \
   flow/floorplan_post.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl \
-  flow/write_views.tcl $(FLOW)/outline.mk
+  flow/write_views.tcl $(FLOW)/outline.mk $(TOOL_SETTINGS)
 
 floorplan: synth
 	@$(STAGE) --name floorplan --after $(STAMPS)/synth.sha256 --inputs $(FLOORPLAN_INPUTS) \
@@ -72,6 +73,54 @@ do-place:
 	$(call write_views,3_place)
 	$(MAKE) --no-print-directory triage
 
+CTS_INPUTS := flow/cts.mk flow/cts_post.tcl flow/write_views.tcl
+
+cts: place
+	@$(STAGE) --name cts --after $(STAMPS)/place.sha256 --inputs $(CTS_INPUTS) \
+	  --settings "$(PNR_VERSION)" "THREADS=$(THREADS)" --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def -- \
+	  $(MAKE) --no-print-directory do-cts
+
+do-cts:
+	$(ORFS) do-cts
+	$(call write_views,4_cts)
+
+GRT_INPUTS := flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/write_views.tcl
+
+grt: cts
+	@$(STAGE) --name grt --after $(STAMPS)/cts.sha256 --inputs $(GRT_INPUTS) \
+	  --settings "$(PNR_VERSION)" "THREADS=$(THREADS)" --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.def -- \
+	  $(MAKE) --no-print-directory do-grt
+
+do-grt:
+	$(ORFS) do-grt
+	$(call write_views,5_1_grt)
+
+route: grt
+	@$(STAGE) --name route --after $(STAMPS)/grt.sha256 --inputs flow/route.mk flow/write_views.tcl \
+	  --settings "$(PNR_VERSION)" "THREADS=$(THREADS)" --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.def -- \
+	  $(MAKE) --no-print-directory do-route
+
+do-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_views,5_route)
+
+final: route
+	@$(STAGE) --name final --after $(STAMPS)/route.sha256 --inputs flow/route.mk \
+	  --settings "$(PNR_VERSION)" "THREADS=$(THREADS)" \
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v -- \
+	  $(MAKE) --no-print-directory do-final
+
+do-final:
+	$(ORFS) do-finish
+
+gds: final
+	@$(STAGE) --name gds --after $(STAMPS)/final.sha256 --inputs flow/route.mk \
+	  --settings "$(PNR_VERSION)" --outputs $(RESULTS)/6_final.gds -- \
+	  $(MAKE) --no-print-directory do-gds
+
+do-gds:
+	$(ORFS) do-gds
+
 # placed design against the constraints, the floorplan and the RTL
 ci-flow: place
 	$(MAKE) --no-print-directory checks
@@ -90,8 +139,12 @@ triage:
 	$(TIMING_ENV) PATHS_DATABASE=$(RESULTS)/3_place.odb PATHS_SDC=$(RESULTS)/3_place.sdc PATHS_REPORT=$(REPORTS)/3_place_paths.txt $(PNR_RUN) flow/report_paths.tcl 2>&1 | tee $(REPORTS)/3_place_paths.log
 	python3 flow/triage.py $(REPORTS)/3_place_paths.txt | tee $(REPORTS)/3_place_triage.txt
 
+# picture of the last stage built, or of IMAGE_STAGE
+IMAGE_STAGE ?= $(notdir $(basename $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).def)))))
+
 images:
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(SYNTH_LEFS)" IMAGE_DEF=$(abspath $(RESULTS))/3_place.def IMAGE_PNG=$(abspath $(REPORTS))/3_place.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(SYNTH_LEFS)" IMAGE_DEF=$(abspath $(RESULTS))/$(IMAGE_STAGE).def \
+	  IMAGE_PNG=$(abspath $(REPORTS))/$(IMAGE_STAGE).png \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/save_image.tcl 2>&1 | tail -3
 
 # first synthesis at both worker counts
@@ -110,3 +163,47 @@ check-cases:
 	  > $(FLOW)/bad_floorplan.log; test $$? -eq 1
 	grep -o '^CHECK [a-z_]* *FAIL' $(FLOW)/bad_floorplan.log | awk '{print $$2}' | diff - tests/cases/floorplan/bad_floorplan.fails
 	@echo "check_floorplan fails on its bad case as expected"
+
+# own checks: scan shift of the stitched netlist, unknowns after reset, network read latency, floorplan
+OWN_CHECKS := build/own_checks
+
+.PHONY: own-checks scan-sim xcheck read-bound floorplan-check own-check-cases
+
+scan-sim:
+	python3 scripts/scan_sim.py --results $(RESULTS) --report $(REPORTS)/scan_chains.txt --work $(OWN_CHECKS)/scan_sim
+
+xcheck:
+	python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --work $(OWN_CHECKS)/xcheck
+
+read-bound:
+	python3 scripts/read_bound.py --work $(OWN_CHECKS)/read_bound
+
+floorplan-check:
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v --lef $(SYNTH_LEFS)
+
+own-checks:
+	@mkdir -p $(OWN_CHECKS); passed=0; failed=0; \
+	for check in scan-sim xcheck read-bound floorplan-check; do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS)/$$check.log 2>&1; then \
+	    echo "PASS  $$check  $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$check  $$((SECONDS - start)) s  (log $(OWN_CHECKS)/$$check.log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# each own check must fail on its bad case, for the expected reason
+own-check-cases:
+	mkdir -p $(OWN_CHECKS)/cases
+	python3 scripts/scan_sim.py --results $(RESULTS) --report $(REPORTS)/scan_chains.txt --work $(OWN_CHECKS)/scan_sim \
+	  --cut tests/cases/scan_sim/cut.json > $(OWN_CHECKS)/cases/scan_sim.log; test $$? -eq 1
+	grep -o '^chain [0-9]* shift .*: FAIL$$' $(OWN_CHECKS)/cases/scan_sim.log | awk '{print $$2}' \
+	  | diff - tests/cases/scan_sim/cut.fails
+	python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --work $(OWN_CHECKS)/xcheck \
+	  --patch tests/cases/xcheck/out_tvalid_reset.patch > $(OWN_CHECKS)/cases/xcheck.log; test $$? -eq 1
+	grep -o 'ERROR .*: [a-z_]* unknown$$' $(OWN_CHECKS)/cases/xcheck.log | awk '{print $$(NF-1)}' | sort -u \
+	  | diff - tests/cases/xcheck/out_tvalid_reset.fails
+	for log in tests/cases/read_bound/*.log; do python3 scripts/read_bound.py --log $$log \
+	  > $(OWN_CHECKS)/cases/read_bound_$$(basename $$log); test $$? -eq 1 || exit 1; done
+	@echo "scan-sim, xcheck and read-bound fail on their bad cases as expected"

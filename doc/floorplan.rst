@@ -177,3 +177,60 @@ tied high) clocked by ``apb_clk``.
 No chain ends on a synchronizer's first stage.
 ``scan_en`` gets a buffer tree of fanout 8 at most, and every clock gate takes
 its test enable from it.
+The buffers at the ``scan_in`` and ``scan_out`` ports are kept under
+dont_touch, because timing repair otherwise removes some of them.
+
+Clock tree
+----------
+
+Both clocks get a tree from the tree builder after placement.
+The twelve ``sg13g2_slgcp_1`` gates of the RTL are part of the ``clk`` tree,
+and each gate drives one clock buffer and the tree below it, never a
+register.
+The eight SRAM gates have one load each (the macro's ``A_CLK``), which the
+builder leaves bare, so the hook after the tree (``flow/cts_post.tcl``) puts
+one buffer behind each of them.
+No clock is left without a tree.
+
+=======================  ========  ========  ================================
+Clock                    Sinks     Buffers   Latency at the sinks, slow (ns)
+=======================  ========  ========  ================================
+``clk``, through gates   4,579     734       0.95 to 1.53, registers' mean
+                                             1.48
+``apb_clk``              143       37        0.51 to 0.52
+=======================  ========  ========  ================================
+
+The figures are those of run ``port_buffer``, the means those of the
+sign-off.
+Leaves drive eight sinks at most (``CTS_CLUSTER_SIZE``), because the cells'
+Liberty sets a fanout limit of 8, which binds clock nets too.
+The SRAM clock pins arrive at 1.04 to 1.46 ns, within the registers' range, so
+the worker SRAM's read (``A_DOUT`` into ``read_data_held``) keeps the 1 ns that
+it had with ideal clocks and stays the worst setup path (+1.03 ns).
+The registers at the ports lie within 82 ps of their clock's mean arrival.
+
+The port budgets count from the mean clock arrival at the registers, which
+exists only once the tree is built.
+The hook therefore sets ``::clock_tree_built`` and reads the functional
+constraints again (their path is passed as ``TIMING_SDC``, because the flow
+clears ``SDC_FILE`` by then), and only then repairs setup and hold and
+legalizes the placement.
+Repair runs at the slow and the fast corner, with the SRAM views in both, and
+keeps 0.1 ns of hold in hand, which the SRAM inputs need at the fast corner.
+The detailed routes take about 60 ps of it, and the worst hold end, an SRAM
+data input, keeps 37 ps at sign-off (run ``port_buffer``).
+
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1, and nothing is drawn on TopMetal2.
+Global routing keeps back 65% of Metal2, 50% of Metal3 and 15% of the layers
+above, because a crowded Metal2 slows detailed routing most
+(``flow/grt_pre.tcl``).
+After global routing, antennas are repaired with 30% margin below the allowed
+ratios (``flow/grt_post.tcl``), and detailed routing repairs what is left on
+its own wires.
+Fill uses the fill cells alone (``FILL_CELLS``), because decap cells break
+rule M1.b next to some cells.
+The final DEF and the SRAM and cell GDS are merged into the block's GDS by
+KLayout.

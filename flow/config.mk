@@ -26,3 +26,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 include $(FLOW_SCRIPTS)/floorplan.mk
 include $(FLOW_SCRIPTS)/place.mk
+include $(FLOW_SCRIPTS)/cts.mk
+include $(FLOW_SCRIPTS)/route.mk

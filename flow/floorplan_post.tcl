@@ -1,3 +1,8 @@
+# the layout tool's own settings, kept in the database
+if {[info exists ::env(TOOL_SETTINGS_TCL)]} {
+  source $::env(TOOL_SETTINGS_TCL)
+}
+
 source $::env(FLOW_SCRIPTS)/scan_replace.tcl
 
 # scan_en is static in both modes, but the flow leaves it free so that it gets a buffer tree

@@ -3,6 +3,6 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# about 480 pixels across
+# about 400 pixels across, which keeps a routed picture under 300 kB
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 480.0}] $::env(IMAGE_PNG)
+save_image -resolution [expr {$width / 400.0}] $::env(IMAGE_PNG)

@@ -132,10 +132,13 @@ foreach region [::split_even $flops $::scan_chains 0] {
     $scan_in connect $in_net
   }
   set first [$block findInst [lindex $order 0 0]]
+  # Timing repair may take out a port buffer, so both port buffers stay under dont_touch
+  # once they are wired.
   set buffer [::new_cell sg13g2_buf_2 "scan_in_buffer_$chain" [$first getLocation]]
   [$buffer findITerm A] connect $in_net
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$buffer findITerm X] connect $previous
+  $buffer setDoNotTouch 1
 
   set lockups 0
   set last_port ""
@@ -182,6 +185,7 @@ foreach region [::split_even $flops $::scan_chains 0] {
   set buffer [::new_cell sg13g2_buf_2 "scan_out_buffer_$chain" [$last_inst getLocation]]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $out_net
+  $buffer setDoNotTouch 1
 
   puts $report "chain $chain length [llength $order] apb_clk [llength $register_part] clk [llength $core_part] lockup $lockups first [lindex $order 0 0] last [lindex $order end 0]"
   incr chain

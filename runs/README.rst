@@ -1,11 +1,16 @@
 Runs
 ====
 
-Each row is one run of the flow on the real RTL, at 8.333 ns, with six threads.
-Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of
-setup uncertainty, ideal clocks and placement parasitics.
-Hold is not repaired before the clock tree, so its figure only shows the work
-ahead.
+Each row is one run of the flow on the real RTL, at 8.333 ns.
+The runs up to placement used six threads, and the later ones eight.
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at the fast corner
+(1.32 V, -40 C), with 5% derates and 250 ps of setup uncertainty.
+Up to placement the clocks are ideal and the parasitics estimated, and hold is
+not repaired yet, so its figure only shows the work ahead.
+Routed runs give the sign-off's figures, from its own extraction and
+propagated clocks.
+DRC counts the router's violations and, where the sign-off ran, the kit's
+deck.
 A dash marks a figure that the stage does not produce yet.
 
 ================  ===============  =========  ========  =========  =========  =====  ==================
@@ -19,6 +24,8 @@ place_first       placement        +0.993     0.000     -0.452     0 (trial   \-
 place_reset_4ns   placement        +0.624     0.000     -0.344     \-         \-     \-
 place_reset_8ns   placement        +0.993     0.000     -0.347     \-         \-     557,427 placed
                                                                                      (462,409 synthesized)
+route_first       GDS              +0.955     0.000     +0.034     0          0      579,108 routed
+port_buffer       GDS              +1.026     0.000     +0.037     0          0      576,586 routed
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -28,3 +35,12 @@ Records
 * ``pdn_mesh.rst``: the core's Metal5 straps and the rail stacks.
 * ``place_first.rst``: first placement of the full RTL, with its worst paths.
 * ``reset_bound.rst``: the bound on the reset pins after the RTL's change.
+* ``route_first.rst``: first run through the clock tree and routing to GDS.
+* ``signoff_first.rst``: the whole sign-off on that layout.
+* ``port_buffer.rst``: the scan input buffer that timing repair removed.
+* ``signoff_second.rst``: the whole sign-off on the mended layout, which
+  passed.
+
+``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
+--record`` (run ``signoff_second``), and the sign-off's record check compares
+later runs with it.

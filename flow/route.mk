@@ -1,0 +1,6 @@
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+
+# Antennas are repaired with margin in the hook after global route, in place of the stock pass.
+export SKIP_ANTENNA_REPAIR = 1
