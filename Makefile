@@ -3,6 +3,9 @@ SHELL := /bin/bash
 
 DESIGN := pirita_demod
 WORKERS ?= 4
+
+# outline fixed at RTL freeze: the frozen netlist's cell area plus the macros at 46%, 1.3:1
+OUTLINE_CORE ?= 1825.92 1406.16
 THREADS ?= 8
 
 FUNC_SDC := constraints/pirita_demod_func.sdc
@@ -167,7 +170,7 @@ check-cases:
 # own checks: scan shift of the stitched netlist, unknowns after reset, network read latency, floorplan
 OWN_CHECKS := build/own_checks
 
-.PHONY: own-checks scan-sim xcheck read-bound floorplan-check own-check-cases
+.PHONY: own-checks scan-sim xcheck read-bound floorplan-check own-check-cases views signoff
 
 scan-sim:
 	python3 scripts/scan_sim.py --results $(RESULTS) --report $(REPORTS)/scan_chains.txt --work $(OWN_CHECKS)/scan_sim
@@ -207,3 +210,26 @@ own-check-cases:
 	for log in tests/cases/read_bound/*.log; do python3 scripts/read_bound.py --log $$log \
 	  > $(OWN_CHECKS)/cases/read_bound_$$(basename $$log); test $$? -eq 1 || exit 1; done
 	@echo "scan-sim, xcheck and read-bound fail on their bad cases as expected"
+
+# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
+VIEWS := build/views
+
+views: gds
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(FUNC_SDC) $(SCAN_SDC) $(VIEWS)/
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_views.sdc
+	$(TIMING_ENV) sh -c 'VIEW_LIBS="$$SLOW_LIBS" VIEW_CORNER=slow VIEW_LIBERTY=$(VIEWS)/$(DESIGN)_slow.lib \
+	  VIEW_LEF=$(VIEWS)/$(DESIGN).lef VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	  VIEW_SDC=$(VIEWS)/$(DESIGN)_views.sdc $(PNR_RUN) flow/handoff_views.tcl' > $(VIEWS)/slow.log 2>&1
+	$(TIMING_ENV) sh -c 'VIEW_LIBS="$$FAST_LIBS" VIEW_CORNER=fast VIEW_LIBERTY=$(VIEWS)/$(DESIGN)_fast.lib \
+	  VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	  VIEW_SDC=$(VIEWS)/$(DESIGN)_views.sdc $(PNR_RUN) flow/handoff_views.tcl' > $(VIEWS)/fast.log 2>&1
+	ls -l $(VIEWS)
+
+# every level from a clean checkout to GDS, then the sign-off command and the own checks
+signoff: views
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory own-checks
