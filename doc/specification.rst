@@ -254,8 +254,21 @@ The core area is the synthesized standard-cell area plus the macro area
 The core is 1.3 times as wide as it is high, and the die is the core plus
 10 um on every side.
 The plan's estimate of 0.68 mm2 of cells gives a core of about 1,990 x
-1,530 um; :doc:`floorplan` gives the outline computed from the synthesized
-netlist and the run that produced it.
+1,530 um.
+
+The RTL was frozen at commit 7d43560.
+Its synthesized netlist holds 30,420 cells of 466,499 um2, so the core is
+(466,499 + 712,918) / 0.46 = 2,564,000 um2, placed on the site and row grid
+as 1,825.92 x 1,406.16 um (aspect 1.299, starting utilization 45.9%).
+The die is 1,846.08 x 1,428.84 um, 2.638 mm2, with margins of 10.08 um east
+and west and 11.34 um north and south, because the core corner sits on the
+row grid.
+``OUTLINE_CORE`` in the ``Makefile`` holds this core since the freeze.
+The figures come from the synthesis of run ``freeze`` and the sign-off run
+``signoff_second`` (``runs/``), whose layout the frozen outline reproduces
+byte for byte.
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, given in its commit.
 
 Verification
 ------------

@@ -26,6 +26,7 @@ place_reset_8ns   placement        +0.993     0.000     -0.347     \-         \-
                                                                                      (462,409 synthesized)
 route_first       GDS              +0.955     0.000     +0.034     0          0      579,108 routed
 port_buffer       GDS              +1.026     0.000     +0.037     0          0      576,586 routed
+freeze            GDS              +1.026     0.000     +0.037     0          0      576,586 routed
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -40,6 +41,8 @@ Records
 * ``port_buffer.rst``: the scan input buffer that timing repair removed.
 * ``signoff_second.rst``: the whole sign-off on the mended layout, which
   passed.
+* ``freeze.rst``: the outline fixed at RTL freeze, which reproduces the
+  signed-off layout byte for byte.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` (run ``signoff_second``), and the sign-off's record check compares
