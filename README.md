@@ -11,31 +11,60 @@ trellis.
 It holds about 30,000 standard cells and eight SRAM macros, and sends one
 packet of decisions and status per burst on AXI4-Stream.
 
-![placed layout](runs/place_first.png)
+![routed layout](runs/port_buffer.png)
 
 ## Targets and measured results
 
+The block is signed off: the whole `signoff run` on the routed layout gave
+SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record
+not applicable).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.333 ns | setup WNS +0.993 ns after placement, slow corner, ideal clocks | `runs/place_first.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `runs/signoff_second.rst` |
+| Setup, slow corner with 5% OCV, 250 ps uncertainty | clk 8.333 ns, apb_clk 20 ns | WNS +1.026 ns | `signoff_second` |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | WNS +0.037 ns (fast) | `signoff_second` |
+| Port budgets | 5.4, 3.75, 3.3 and 9 ns | met in every mode and corner | `signoff_second` |
 | Sustained burst interval | at most 9,400 cycles | 8,712 cycles (`bench_burst_cycles`) | testbench `test=workload` |
-| A-priori read bound | 6 cycles | 5 to 6 cycles under random stalls | `network_tb` |
-| Outline | 1.3:1, 46% starting utilization | 1,826.88 x 1,406.16 um core, 46.0% | `runs/place_first.rst` |
-| Cells | about 31,000 | 30,412 at four workers, 20,810 at two | `runs/synth_workers.rst` |
-| Static IR drop | 3% per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS | not run on a routed layout yet | |
+| A-priori read bound | 6 cycles | 5 to 6 cycles under random stalls | `make read-bound` |
+| Outline | 1.3:1, long side east-west, 46% | core 1,825.92 x 1,406.16 um, 45.9%; die 1,846.08 x 1,428.84 um (2.638 mm2) | `runs/freeze.rst` |
+| Size | about 31,000 cells | 30,420 synthesized; 35,817 placed with tree and repair | `signoff_second` |
+| Static IR drop | 3% per rail | 0.11% | `signoff_second` |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | `signoff_second` |
+| Power on the workload | (not specified) | 55.5 mW | `signoff_second` |
+| Coverage | 90% lines and branches | 99.6% lines, 98.7% branches | `signoff_second` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 80% | `signoff_second` |
 
-The figures come from commit 2a60d82 and the runs named.
+The figures come from commit 0c3e77b (RTL frozen at 7d43560).
+The sign-off ran on the layout that the frozen outline reproduces byte for
+byte (`runs/freeze.rst`).
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model and its test cases,
-the full RTL, the top-level testbench (all eleven runs pass), the network
-and worker unit benches, coverage, and the flow through placement with scan.
-Open: clock tree, routing, GDS and the whole sign-off run; mutants, which
-stop on a difference between the RTL as simulated and as synthesis reads
-it; gate-level runs from a random start. `signoff/pending` lists each open
-sign-off item with its figure.
+the RTL, the top-level testbench (eleven runs) and the network and worker
+unit benches, the flow to GDS with scan, the hand-off views, the whole
+sign-off, and the project's own checks (scan shift through all eight
+chains, four-state reset check, read bound, floorplan and scan targets).
+
+Open, and listed in `signoff/pending` or the documents:
+
+- The locked planned size (`cells = 62000`) is twice the requirements'
+  estimate of about 31,000; it cannot be mended here and stays listed.
+- The frequency estimate from the 64-sample preamble limits the block below
+  about 18 dB sample SNR (specification, Known limits).
+- Hold into a worker SRAM data input passes by only 37 ps at the fast
+  corner.
+- `scan_in[3]`, `scan_in[6]` and `scan_in[7]` start chains on `apb_clk`
+  flip-flops but are budgeted on `clk`; they are timed only by the
+  crossing bound.
+- Not checked by the sign-off: the inside of the SRAMs, metal density,
+  crosstalk, and crossings in the `scan_shift` mode.
+- Static drop is fed over every TopMetal1 supply pin, which assumes the
+  chip's TopMetal2 grid reaches them all (integration notes).
+- The two-worker build is synthesized and counted, but not simulated by the
+  committed benches.
+- Both Liberty views are timed from the flow's one parasitic extraction.
 
 ## Tools
 
@@ -43,7 +72,8 @@ The sign-off command `signoff` is required; only its `SIGNOFF PASS` signs
 the block off.
 The flow needs the installed synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, OpenROAD-flow-scripts, the
-IHP SG13G2 PDK, Verilator, Yosys, KLayout and Python 3 with pytest.
+IHP SG13G2 PDK, OpenROAD, Verilator, Yosys, KLayout and Python 3 with pytest
+and numpy.
 
 ## Test command
 
@@ -53,20 +83,33 @@ bash .ci/run
 
 It runs `python3 scripts/ci.py`: the model's tests, `signoff run` of the
 lock, design, bench, coverage and mutant checks, the flow through placement
-with its checks and the equivalence check, the project's own checks, and
-`signoff run --early` on the placed design.
+with its checks and the equivalence check of the placed netlist against the
+RTL, the project's own checks and their bad cases, and `signoff run --early`
+on the placed design.
+It closes with a line of passed and failed steps.
+
+## Make targets
+
+| Target | Result |
+|---|---|
+| `make all` | synthesis to GDS, with a picture (about 1.5 minutes on eight threads) |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC in `build/views/` |
+| `make signoff` | everything from a clean checkout, then the whole sign-off and the own checks |
+| `make ci-flow` | synthesis through placement, the CI checks and equivalence |
+| `make own-checks` | scan shift, four-state reset check, read bound, floorplan check |
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, number formats, floorplan, design review, integration notes |
+| `doc/` | specification, interface, number formats, model, floorplan, design review, integration notes |
 | `model/` | bit-exact reference model and test-case generators |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and unit benches |
-| `tests/` | model tests and generated test cases |
+| `tb/` | top-level testbench, unit benches and the benches of the own checks |
+| `tests/` | model tests, generated test cases and the own checks' bad cases |
 | `constraints/` | SDC for `func` and `scan_shift` |
-| `flow/` | floorplan, power grid, scan, placement and report scripts |
+| `flow/` | floorplan, power grid, scan, clock tree, routing and report scripts |
+| `scripts/` | CI runner and the project's own checks |
 | `tools/` | tool-specific make include, synthesis script and notes |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and `signoff.csv` |
