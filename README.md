@@ -78,10 +78,10 @@ and numpy.
 ## Test command
 
 ```
-bash .ci/run
+python3 scripts/ci.py
 ```
 
-It runs `python3 scripts/ci.py`: the model's tests, `signoff run` of the
+`.ci/run` installs pytest and calls it. It runs the model's tests, `signoff run` of the
 lock, design, bench, coverage and mutant checks, the flow through placement
 with its checks and the equivalence check of the placed netlist against the
 RTL, the project's own checks and their bad cases, and `signoff run --early`
