@@ -39,6 +39,10 @@ starting utilization            46.0%
 placed utilization              49.7% (with placement buffers)
 ==============================  ============================================
 
+At RTL freeze the netlist held 466,499 um2 of cells (30,420 cells), and the
+core was fixed at 1,825.92 x 1,406.16 um, the die at 1,846.08 x 1,428.84 um
+(run ``freeze``, ``OUTLINE_CORE`` in the ``Makefile``).
+
 Sizes snap up to the placement site (0.48 um) and row (3.78 um).
 The core's corner lies on the site and row grid of the die, because
 ``initialize_floorplan`` snaps rows to that grid, and a corner off it loses a
