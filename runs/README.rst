@@ -27,6 +27,7 @@ place_reset_8ns   placement        +0.993     0.000     -0.347     \-         \-
 route_first       GDS              +0.955     0.000     +0.034     0          0      579,108 routed
 port_buffer       GDS              +1.026     0.000     +0.037     0          0      576,586 routed
 freeze            GDS              +1.026     0.000     +0.037     0          0      576,586 routed
+signoff_clean     sign-off         +1.026     0.000     +0.037     0          0      576,586 routed
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -43,6 +44,8 @@ Records
   passed.
 * ``freeze.rst``: the outline fixed at RTL freeze, which reproduces the
   signed-off layout byte for byte.
+* ``signoff_clean.rst``: ``make signoff`` from a clean checkout, which
+  passed.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` (run ``signoff_second``), and the sign-off's record check compares

@@ -15,13 +15,14 @@ packet of decisions and status per burst on AXI4-Stream.
 
 ## Targets and measured results
 
-The block is signed off: the whole `signoff run` on the routed layout gave
-SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record
-not applicable).
+The block is signed off: `make signoff` from a clean checkout rebuilt the
+layout to GDS and gave SIGNOFF PASS (30 checks passed; frozen, rebuilt,
+levels and faults not applicable), and the project's own checks passed
+(`runs/signoff_clean.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `runs/signoff_second.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `runs/signoff_clean.rst` |
 | Setup, slow corner with 5% OCV, 250 ps uncertainty | clk 8.333 ns, apb_clk 20 ns | WNS +1.026 ns | `signoff_second` |
 | Hold, slow and fast corners, 50 ps uncertainty | no violation | WNS +0.037 ns (fast) | `signoff_second` |
 | Port budgets | 5.4, 3.75, 3.3 and 9 ns | met in every mode and corner | `signoff_second` |
@@ -35,9 +36,9 @@ not applicable).
 | Coverage | 90% lines and branches | 99.6% lines, 98.7% branches | `signoff_second` |
 | Mutants | 85% of 30, 70% of 20 | 90%, 80% | `signoff_second` |
 
-The figures come from commit 0c3e77b (RTL frozen at 7d43560).
-The sign-off ran on the layout that the frozen outline reproduces byte for
-byte (`runs/freeze.rst`).
+The figures come from commit 7d3e169 (RTL frozen at 7d43560): run
+`signoff_second` recorded them and run `signoff_clean`, a rebuild of that
+commit from a clean checkout, matched them within the record check's 2%.
 
 ## Status
 
