@@ -10,8 +10,9 @@ rate (120 MHz for 60 Msample/s).
 ``rst_n`` must be asserted together with the MF-TDMA scheduler's and the
 channelizer's burst outputs, because the block pairs bursts with
 descriptors by order and a core reset alone empties its descriptor queue.
-After a core reset the packet processor must discard a packet that has
-not ended with ``out_tlast``, because the block drops a packet in progress.
+The packet processor's stream input must be reset together with ``rst_n``
+and must discard a packet that has not ended with ``out_tlast``, because
+the block drops a packet in progress and starts the next one at word 0.
 Outside a burst, ``smp_ready`` stays low while no descriptor is queued, so
 the channelizer must be able to hold its output until the scheduler has
 sent the next descriptor.

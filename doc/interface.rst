@@ -118,10 +118,16 @@ Bits     Field           Meaning
 31:24    ``phase``       phase estimate ``P0[23:16]`` as applied
 =======  ==============  ======================================================
 
-``out_tvalid`` may stay high across words.
-The decoder starts the next burst only after the previous packet's status
-word has been taken, so back-pressure on ``out_tready`` slows the decoder
-and, in turn, the inputs.
+``out_tvalid`` may stay high across words, and ``out_tready`` may be held
+low for any time.
+The output unit holds one packet.
+The next burst decodes up to its last code pass, which writes the
+decisions, and that pass starts only after the previous packet's status
+word has been taken.
+The status word is copied into the output unit when its packet starts, so
+a later burst never changes it.
+Back-pressure therefore delays the decoder and, in turn, the inputs, and
+loses no word.
 
 Burst context
 -------------
@@ -198,9 +204,10 @@ waiting for a clock edge, because the reset is asserted asynchronously.
 A core reset alone:
 
 * clears the descriptor queue, the sample buffers, any burst in progress
-  and any packet in progress, without a status word,
-* clears the core counters and the last status word, which the APB side
-  then shows as 0,
+  and any packet in progress, without a status word or ``out_tlast``,
+* clears the core counters and the last status word, while the APB side
+  keeps the last values it received until the core resends after release
+  and then shows 0,
 * restores the core's copy of ``CONFIG`` to its reset value until the APB
   side resends its set, which lands 13 to 14 ``clk`` cycles after the
   synchronized reset releases at a 20 ns ``apb_clk`` and always within 16.
@@ -213,6 +220,9 @@ only once a descriptor has been queued.
 The scheduler and the channelizer must reset their burst outputs together
 with ``rst_n``, because a core reset alone loses the pairing of bursts and
 descriptors.
+The packet processor's stream input must be reset with ``rst_n`` as well,
+and a packet that has not ended with ``out_tlast`` must be discarded,
+because the next packet starts with its word 0.
 
 While ``apb_rst_n`` is low, ``apb_pready`` and ``apb_pslverr`` are low and
 ``apb_prdata`` is 0, so no transfer completes.
@@ -220,8 +230,9 @@ A transfer whose setup phase falls in the reset window completes in the
 first cycle after the slave leaves reset.
 An APB reset alone:
 
-* returns ``CONFIG`` to its reset value, and the core takes that value
-  when the APB side resends after release,
+* returns ``CONFIG`` to its reset value, while the core keeps the last
+  value it received, whatever the number of earlier writes, until the APB
+  side resends after release and then takes the reset value,
 * leaves the core running; bursts that started before keep their context,
 * clears the APB copies of the status, which the core resends within about
   12 ``clk`` cycles after the APB side's level rises.

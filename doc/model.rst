@@ -8,6 +8,11 @@ It is plain Python 3 with integer arithmetic throughout the receiver.
 Floating point and numpy appear only in the transmitter and the channel,
 which make the test signal.
 A full burst at eight iterations decodes in about half a second.
+The model is untimed.
+It gives each burst's packet from its samples, descriptor and
+configuration, and the testbench judges against the interface
+specification when the packet leaves and what back-pressure, resets and the
+crossings do.
 
 =========================  ================================================================
 Module                     Contents

@@ -99,4 +99,7 @@ module output_unit (
 
   assert property (@(posedge clk) disable iff (!rst_n) !pkt_start | !busy);
 
+  // the decisions of the next burst wait until this packet has left
+  a_decisions_wait: assert property (@(posedge clk) disable iff (!rst_n) busy |-> dec_shift == '0);
+
 endmodule
