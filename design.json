@@ -70,6 +70,7 @@
   "plusargs": [
    "+test=workload",
    "+test=backpressure",
+   "+test=output_hold",
    "+test=iterations",
    "+test=malformed",
    "+test=core_reset_odd",

@@ -9,6 +9,7 @@ module pirita_tb;
   localparam int EXPECT_DEPTH = PACKET_WORDS * DESC_DEPTH;
   localparam int EXPECT_SLOTS = 4;
   localparam int MAX_REPORTS = 10;
+  localparam int OUTPUT_HOLD = 20000;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -210,6 +211,8 @@ module pirita_tb;
   // inputs change at the falling edge, and a transfer is taken when valid and ready are both high there
   logic [17:0] sample_queue[$];
   int  samples_accepted = 0;
+  int  sample_wait = 0;
+  int  longest_sample_wait = 0;
   int  smp_gap_percent = 0;
   int  sample_hold_at = -1;
   bit  smp_taken = 1'b0;
@@ -230,6 +233,14 @@ module pirita_tb;
     if (rst_n && smp_valid && smp_ready) begin
       smp_taken = 1'b1;
       samples_accepted++;
+    end
+
+    // longest wait of an offered sample
+    if (rst_n && smp_valid && !smp_ready) begin
+      sample_wait++;
+      if (sample_wait > longest_sample_wait) longest_sample_wait = sample_wait;
+    end else begin
+      sample_wait = 0;
     end
   end
 
@@ -273,6 +284,7 @@ module pirita_tb;
 
   int          packets_done = 0;
   int          packet_mismatches = 0;
+  int          discarded_words = 0;
   int          last_end_cycle = -1;
   int          longest_interval = 0;
   int          core_packets = 0;
@@ -379,7 +391,12 @@ module pirita_tb;
   endfunction
 
   always @(negedge clk) begin
+    // a packet cut by a core reset has no out_tlast, so the packet processor discards its words
     if (!rst_n) begin
+      if (word_index != 0) begin
+        $display("packet %0d discarded at the core reset after %0d words", packets_done, word_index);
+        discarded_words += word_index;
+      end
       word_index = 0;
       out_waiting = 1'b0;
       out_tready = 1'b0;
@@ -755,6 +772,68 @@ module pirita_tb;
     check_registers_follow();
   endtask
 
+  // bursts 0 and 1 run one and two iterations, so burst 1 is decoded early in the hold and only
+  // its last code half has to wait for packet 0
+  task automatic test_output_hold();
+    int hold_start;
+    int hold_end;
+    int filled;
+    int filled_count;
+    int packet_end;
+    int resume;
+    int input_resume;
+    watchdog_cycles = 100000;
+    start_stream("iterations", 8'h38);
+    filled_count = burst_length[0] + burst_length[1] + burst_length[2];
+
+    // hold after word 4 of packet 0 while bursts 1 and 2 arrive
+    wait (packets_done == 0 && word_index == 5);
+    tready_stop = 1'b1;
+    hold_start = cycle;
+    longest_sample_wait = 0;
+    filled = -1;
+    while (cycle < hold_start + OUTPUT_HOLD) begin
+      @(negedge clk);
+      if (filled < 0 && samples_accepted >= filled_count) filled = cycle;
+    end
+    hold_end = cycle;
+    if (packets_done != 0 || word_index != 5) begin
+      fail($sformatf("out_tready hold missed: packet %0d word %0d", packets_done, word_index));
+    end
+
+    // both sample buffers are taken, so the first sample of burst 3 must wait for the output
+    if (filled < 0) begin
+      fail($sformatf("bursts 1 and 2 not in during the hold: %0d of %0d samples", samples_accepted, filled_count));
+    end else if (samples_accepted != filled_count || longest_sample_wait < hold_end - filled - 2) begin
+      fail($sformatf("burst 3 not held back: %0d samples, %0d of %0d cycles with smp_ready low",
+                     samples_accepted, longest_sample_wait, hold_end - filled));
+    end
+    $display("out_tready held %0d cycles from word 5 of packet 0, bursts 1 and 2 in %0d cycles into the hold",
+             hold_end - hold_start, filled - hold_start);
+    $display("smp_ready low for %0d cycles with burst 3 waiting", longest_sample_wait);
+    tready_stop = 1'b0;
+
+    // decoding resumes with the last code half of burst 1 once packet 0 has ended
+    wait (packets_done == 1);
+    packet_end = cycle;
+    resume = -1;
+    input_resume = -1;
+    while (resume < 0 || input_resume < 0) begin
+      @(negedge clk);
+      if (resume < 0 && out_tvalid) resume = cycle;
+      if (input_resume < 0 && samples_accepted > filled_count) input_resume = cycle;
+    end
+    $display("packet 1 valid %0d cycles and the first sample of burst 3 taken %0d cycles after packet 0 ended",
+             resume - packet_end, input_resume - packet_end);
+
+    drain();
+    if (samples_accepted != stim_count || descriptors_accepted != desc_count) begin
+      fail($sformatf("%0d of %0d samples and %0d of %0d descriptors taken", samples_accepted, stim_count,
+                     descriptors_accepted, desc_count));
+    end
+    check_registers_follow();
+  endtask
+
   task automatic test_iterations();
     watchdog_cycles = 60000;
     sample_hold_at = 0;
@@ -807,7 +886,10 @@ module pirita_tb;
   // the third depends on CONFIG.iter; it is sent again after the reset to show the configuration
   task automatic test_core_reset(input bit odd);
     logic [31:0] data;
+    logic [31:0] packets_before;
+    logic [31:0] status_before;
     int writes;
+    int strays;
     watchdog_cycles = 60000;
     load_case("iterations");
     load_expect(8'h34);
@@ -819,25 +901,37 @@ module pirita_tb;
     writes++;
     settle();
 
-    // mid-traffic reset: burst 1 decoding, burst 2 arriving
+    // the stray sample of the even run changes DROPPED once, and this one status update more than in
+    // the odd run gives the status toggle the other parity at the reset
+    strays = odd ? 0 : 1;
+    if (!odd) sample_queue.push_back({2'b00, 16'h5A5A});
+
+    // mid-traffic reset: burst 1 decoded, burst 2 arriving
     for (int burst = 0; burst < 3; burst++) queue_burst(burst, 8'h34);
-    wait_samples(burst_length[0] + burst_length[1] + 100);
     if (odd) begin
+      wait (packets_done == 1 && word_index == 6);
+      tready_stop = 1'b1;
       write_config(8'h31);
       writes++;
+    end else begin
+      wait_samples(strays + burst_length[0] + burst_length[1] + 100);
     end
     if (packets_done != 1) begin
       fail($sformatf("reset point missed: %0d packets done, expected 1", packets_done));
     end
 
-    // the even run resets while the first word of packet 1 waits on out_tready
+    // the odd run resets after six words of packet 1, the even run while its first word waits on out_tready
     if (!odd) begin
       tready_stop = 1'b1;
       wait (out_tvalid);
     end
+    packets_before = {16'(core_short), 16'(core_packets)};
+    status_before = core_last_status;
     core_reset_begin(!odd);
     tready_stop = 1'b0;
-    if (packets_done != 1 || samples_accepted >= burst_length[0] + burst_length[1] + burst_length[2]) begin
+    $display("rst_n fell at cycle %0d, %0d samples into burst 2", cycle,
+             samples_accepted - strays - burst_length[0] - burst_length[1]);
+    if (packets_done != 1 || samples_accepted >= strays + burst_length[0] + burst_length[1] + burst_length[2]) begin
       fail($sformatf("reset point missed: %0d packets done, %0d samples", packets_done, samples_accepted));
     end
 
@@ -846,7 +940,15 @@ module pirita_tb;
     write_config(8'h34);
     writes++;
     repeat (20) @(negedge clk);
-    $display("core reset after %0d CONFIG writes", writes);
+    $display("core reset after %0d CONFIG writes and %0d stray samples", writes, strays);
+    if (discarded_words != (odd ? 6 : 0)) begin
+      fail($sformatf("%0d words discarded at the core reset, expected %0d", discarded_words, odd ? 6 : 0));
+    end
+
+    // the APB side keeps the last status until the core resends it
+    apb_check(ADDR_PACKETS, packets_before, "PACKETS while rst_n is low");
+    apb_check(ADDR_DROPPED, 32'(strays), "DROPPED while rst_n is low");
+    apb_check(ADDR_LAST_STATUS, status_before, "LAST_STATUS while rst_n is low");
 
     // accesses from the first cycle after release
     core_reset_end();
@@ -877,13 +979,17 @@ module pirita_tb;
   task automatic test_apb_reset(input bit odd);
     logic [31:0] data;
     int writes;
-    watchdog_cycles = 60000;
+    int repeat_first;
+    int repeat_start;
+    int reset_cycle;
+    int release_cycle;
+    watchdog_cycles = 80000;
     load_case("iterations");
     load_expect(8'h34);
     load_expect(8'h38);
     writes = 0;
 
-    // configuration before the traffic
+    // the extra write of the even run gives the CONFIG toggle the other parity at the reset
     if (!odd) begin
       write_config(8'h31);
       writes++;
@@ -893,24 +999,38 @@ module pirita_tb;
     settle();
     $display("APB reset after %0d CONFIG writes", writes);
 
-    // bursts 0 to 2 start before the reset and keep CONFIG 34, the repeat of burst 2 takes the reset value
+    // bursts 0 to 2 start before the reset and the first repeat of burst 2 during it, so all keep CONFIG 34
+    // the second repeat waits until the reset value has crossed
     for (int burst = 0; burst < 3; burst++) queue_burst(burst, 8'h34);
-    desc_queue.push_back(desc_words[2]);
-    send_burst(2);
-    expect_burst(2, 8'h38, 8'h38);
+    queue_burst(2, 8'h34);
+    queue_burst(2, 8'h38);
+    repeat_first = burst_length[0] + burst_length[1] + burst_length[2];
+    sample_hold_at = repeat_first + burst_length[2];
 
-    // reset with burst 1 decoding and burst 2 arriving, output held so that the counters stand still
+    // reset with burst 1 decoding and burst 2 arriving, held until the first repeat is in
     wait_samples(burst_length[0] + burst_length[1] + 100);
     if (packets_done != 1) begin
       fail($sformatf("reset point missed: %0d packets done, expected 1", packets_done));
     end
-    tready_stop = 1'b1;
     @(posedge apb_clk);
     #1;
     apb_rst_n = 1'b0;
-    repeat (8) @(posedge apb_clk);
+    reset_cycle = cycle;
+    repeat_start = -1;
+    while (samples_accepted < sample_hold_at) begin
+      @(negedge clk);
+      if (repeat_start < 0 && samples_accepted > repeat_first) repeat_start = cycle;
+    end
+
+    // output held from before the release, so that the counters stand still while the status is resent
+    tready_stop = 1'b1;
+    repeat (4) @(negedge clk);
+    @(posedge apb_clk);
     #1;
     apb_rst_n = 1'b1;
+    release_cycle = cycle;
+    $display("apb_rst_n low for %0d cycles, %0d packets done, burst 2 repeated %0d cycles after it fell",
+             release_cycle - reset_cycle, packets_done, repeat_start - reset_cycle);
     $display("apb_rst_n released at %0t, CONFIG read from the next apb_clk cycle", $realtime);
 
     // access from the first cycle after release
@@ -922,6 +1042,11 @@ module pirita_tb;
     apb_check(ADDR_PACKETS, {16'(core_short), 16'(core_packets)}, "PACKETS");
     apb_check(ADDR_LAST_STATUS, core_last_status, "LAST_STATUS");
     tready_stop = 1'b0;
+
+    // second repeat of burst 2 well after the reset value has landed
+    sample_hold_at = -1;
+    wait (samples_accepted > repeat_first + burst_length[2]);
+    $display("second repeat of burst 2 started %0d cycles after apb_rst_n rose", cycle - release_cycle);
 
     drain();
     check_registers_follow();
@@ -1071,6 +1196,7 @@ module pirita_tb;
     case (test_name)
       "workload":        test_workload();
       "backpressure":    test_backpressure();
+      "output_hold":     test_output_hold();
       "iterations":      test_iterations();
       "malformed":       test_malformed();
       "core_reset_odd":  test_core_reset(1'b1);
