@@ -8,38 +8,38 @@ Every functional output comes from a register.
 Ports
 -----
 
-=================  =====  ======  =========  =============================================
-Port               Dir    Width   Clock      Description
-=================  =====  ======  =========  =============================================
-``clk``            in     1                  core clock, 120 MHz
-``rst_n``          in     1       async      core reset, active low
-``smp_data``       in     16      ``clk``    sample, I in bits 15 to 8, Q in bits 7 to 0
-``smp_sob``        in     1       ``clk``    first sample of a burst
-``smp_eob``        in     1       ``clk``    last sample of a burst
-``smp_valid``      in     1       ``clk``    sample valid
-``smp_ready``      out    1       ``clk``    sample accepted when high with ``smp_valid``
-``desc_data``      in     32      ``clk``    burst descriptor
-``desc_valid``     in     1       ``clk``    descriptor valid
-``desc_ready``     out    1       ``clk``    descriptor accepted when high with ``desc_valid``
-``out_tdata``      out    32      ``clk``    packet word
-``out_tvalid``     out    1       ``clk``    packet word valid
-``out_tlast``      out    1       ``clk``    status word, last of the packet
-``out_tready``     in     1       ``clk``    packet word taken when high with ``out_tvalid``
-``apb_clk``        in     1                  register clock, 50 MHz
-``apb_rst_n``      in     1       async      register reset, active low
-``apb_paddr``      in     12      ``apb_clk``  byte address
-``apb_psel``       in     1       ``apb_clk``  select
-``apb_penable``    in     1       ``apb_clk``  access phase
-``apb_pwrite``     in     1       ``apb_clk``  write
-``apb_pwdata``     in     32      ``apb_clk``  write data
-``apb_prdata``     out    32      ``apb_clk``  read data
-``apb_pready``     out    1       ``apb_clk``  transfer done
-``apb_pslverr``    out    1       ``apb_clk``  transfer error
-``test_mode``      in     1       static     1 in scan shift, bypasses the reset synchronizers
-``scan_en``        in     1       static     scan shift enable
-``scan_in``        in     8       ``clk``    scan chain inputs
-``scan_out``       out    8       ``clk``    scan chain outputs
-=================  =====  ======  =========  =============================================
+=================  =====  ======  =============  =============================================
+Port               Dir    Width   Clock          Description
+=================  =====  ======  =============  =============================================
+``clk``            in     1                      core clock, 120 MHz
+``rst_n``          in     1       async          core reset, active low
+``smp_data``       in     16      ``clk``        sample, I in bits 15 to 8, Q in bits 7 to 0
+``smp_sob``        in     1       ``clk``        first sample of a burst
+``smp_eob``        in     1       ``clk``        last sample of a burst
+``smp_valid``      in     1       ``clk``        sample valid
+``smp_ready``      out    1       ``clk``        sample accepted when high with ``smp_valid``
+``desc_data``      in     32      ``clk``        burst descriptor
+``desc_valid``     in     1       ``clk``        descriptor valid
+``desc_ready``     out    1       ``clk``        descriptor accepted when high with ``desc_valid``
+``out_tdata``      out    32      ``clk``        packet word
+``out_tvalid``     out    1       ``clk``        packet word valid
+``out_tlast``      out    1       ``clk``        status word, last of the packet
+``out_tready``     in     1       ``clk``        packet word taken when high with ``out_tvalid``
+``apb_clk``        in     1                      register clock, 50 MHz
+``apb_rst_n``      in     1       async          register reset, active low
+``apb_paddr``      in     12      ``apb_clk``    byte address
+``apb_psel``       in     1       ``apb_clk``    select
+``apb_penable``    in     1       ``apb_clk``    access phase
+``apb_pwrite``     in     1       ``apb_clk``    write
+``apb_pwdata``     in     32      ``apb_clk``    write data
+``apb_prdata``     out    32      ``apb_clk``    read data
+``apb_pready``     out    1       ``apb_clk``    transfer done
+``apb_pslverr``    out    1       ``apb_clk``    transfer error
+``test_mode``      in     1       static         1 in scan shift, bypasses the reset synchronizers
+``scan_en``        in     1       static         scan shift enable
+``scan_in``        in     8       ``clk``        scan chain inputs
+``scan_out``       out    8       ``clk``        scan chain outputs
+=================  =====  ======  =============  =============================================
 
 A transfer on a valid/ready interface happens in a cycle in which both are
 high.
@@ -153,15 +153,15 @@ and ``apb_pslverr`` and ``apb_prdata`` are 0 whenever ``apb_pready`` is
 low.
 Addresses are byte addresses of 32-bit registers; bits 1 to 0 are ignored.
 
-=========  ===============  ====  ============  ==========================================
-Address    Name             Type  Reset         Contents
-=========  ===============  ====  ============  ==========================================
+=========  ===============  ====  ==============  ==========================================
+Address    Name             Type  Reset           Contents
+=========  ===============  ====  ==============  ==========================================
 ``0x000``  ``ID``           RO    ``0x50444D01``  block identifier
 ``0x004``  ``CONFIG``       RW    ``0x00000038``  3:0 ``iter`` (0 or over 8 gives 8), 4 ``freq_en``, 5 ``phase_en``
-``0x008``  ``PACKETS``      RO    0             15:0 packets sent, 31:16 short bursts
-``0x00C``  ``DROPPED``      RO    0             15:0 samples dropped outside bursts, 31:16 read as 0
-``0x010``  ``LAST_STATUS``  RO    0             status word of the last packet sent
-=========  ===============  ====  ============  ==========================================
+``0x008``  ``PACKETS``      RO    0               15:0 packets sent, 31:16 short bursts
+``0x00C``  ``DROPPED``      RO    0               15:0 samples dropped outside bursts, 31:16 read as 0
+``0x010``  ``LAST_STATUS``  RO    0               status word of the last packet sent
+=========  ===============  ====  ==============  ==========================================
 
 ``CONFIG`` bits 31 to 6 read as 0 and ignore writes.
 The counters wrap.
@@ -182,13 +182,16 @@ and returns the toggle as an acknowledge.
 The APB side changes the held data only after that acknowledge, so a
 second write waits in the APB register and follows once the first has
 landed.
-The core ignores the toggle while the APB side's level is low.
 Status crosses to the APB side in the same way, and the core changes the
 held status only after the APB side has returned the previous toggle.
-Each side also sends a synchronized level that is high while it is out of
-reset.
-A side sends its whole set once after its own reset ends, and again when the
-other side's level rises.
+Either reset clears the toggle, the synchronizers and the acknowledge at
+both ends of both handshakes at once, and each end leaves that reset
+through a two-stage synchronizer on its own clock once both resets have
+been released.
+The held data keep their values, each receiving register keeps its value
+unless its own side is reset, and a copy that was still crossing is
+dropped.
+Each sender then sends its whole set once.
 
 Resets
 ------
@@ -209,8 +212,8 @@ A core reset alone:
   keeps the last values it received until the core resends after release
   and then shows 0,
 * restores the core's copy of ``CONFIG`` to its reset value until the APB
-  side resends its set, which lands 13 to 14 ``clk`` cycles after the
-  synchronized reset releases at a 20 ns ``apb_clk`` and always within 16.
+  side resends its set, which lands within three ``apb_clk`` and four
+  ``clk`` cycles after the synchronized reset releases.
   A burst that starts in that window takes the reset value.
 
 After ``rst_n`` rises, ``smp_ready`` and ``desc_ready`` stay low for at
@@ -234,8 +237,8 @@ An APB reset alone:
   value it received, whatever the number of earlier writes, until the APB
   side resends after release and then takes the reset value,
 * leaves the core running; bursts that started before keep their context,
-* clears the APB copies of the status, which the core resends within about
-  12 ``clk`` cycles after the APB side's level rises.
+* clears the APB copies of the status, which the core resends within six
+  ``apb_clk`` cycles after the synchronized reset releases.
 
 Concurrent requests
 -------------------
@@ -246,12 +249,11 @@ Case                                                  Outcome
 ``CONFIG`` write while a burst starts                 the burst takes the old or the new value; a later burst takes the new one
 Two ``CONFIG`` writes within the crossing time        the core ends with the last value; a burst in between may take either
 Status read while a counter changes                   old or new value
-Descriptor arrives in the cycle its burst's sample   the sample waits until ``smp_ready`` rises, a few cycles after the descriptor transfer
-arrives
+Descriptor in the same cycle as its first sample      the sample waits until ``smp_ready`` rises, a few cycles after the descriptor transfer
 Sample write to a worker memory during a CPM pass     every worker, the network and the sequencer stall for one cycle; no read is lost or repeated
 Sample write during a code pass                       takes the worker memory's free cycle, no stall
 APB access while ``rst_n`` is low                     completes; ``CONFIG`` is resent to the core after release
-Access in the first cycle after either reset ends    waits for ready (``smp_ready``, ``desc_ready``, ``apb_pready``); ``out_tready`` is ignored while nothing is valid
+Access in the first cycle after either reset ends     waits for ready (``smp_ready``, ``desc_ready``, ``apb_pready``); ``out_tready`` is ignored while nothing is valid
 ====================================================  ===============================================
 
 Scan

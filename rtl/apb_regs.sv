@@ -13,6 +13,7 @@ module apb_regs (
   output logic        apb_pslverr,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic [3:0]  cfg_iter,
   output logic        cfg_freq_en,
   output logic        cfg_phase_en,
@@ -31,10 +32,9 @@ module apb_regs (
   localparam logic [9:0] ADDRESS_DROPPED = 10'h003;
   localparam logic [9:0] ADDRESS_LAST_STATUS = 10'h004;
 
-  logic        apb_alive;
-  logic        core_alive;
-  logic        core_alive_at_apb;
-  logic        apb_alive_at_core;
+  logic        either_rst_n;
+  logic        link_apb_rst_n;
+  logic        link_core_rst_n;
 
   logic [9:0]  word_address;
   logic        setup;
@@ -55,35 +55,23 @@ module apb_regs (
   logic        status_ack;
   logic [79:0] status_copy;
 
-  // out-of-reset levels
-  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
-    if (!apb_rst_n) begin
-      apb_alive <= 1'b0;
-    end else begin
-      apb_alive <= 1'b1;
-    end
-  end
+  // handshake resets: either reset clears both ends of both handshakes at once, and each
+  // clock releases its own end. a sender that resets alone would otherwise meet a stale
+  // acknowledge, and the other side could miss its resend.
+  assign either_rst_n = rst_n & apb_rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_alive <= 1'b0;
-    end else begin
-      core_alive <= 1'b1;
-    end
-  end
-
-  sync_2ff u_core_alive_sync (
-    .clk      (apb_clk),
-    .rst_n    (apb_rst_n),
-    .data_in  (core_alive),
-    .data_out (core_alive_at_apb)
+  reset_sync u_link_apb_reset (
+    .clk       (apb_clk),
+    .rst_in_n  (either_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (link_apb_rst_n)
   );
 
-  sync_2ff u_apb_alive_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (apb_alive),
-    .data_out (apb_alive_at_core)
+  reset_sync u_link_core_reset (
+    .clk       (clk),
+    .rst_in_n  (either_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (link_core_rst_n)
   );
 
   // address decode
@@ -130,30 +118,27 @@ module apb_regs (
 
   // configuration to the core
   handshake_sender #(
-    .WIDTH       (6),
-    .RESET_VALUE (CONFIG_RESET)
+    .WIDTH (6)
   ) u_config_sender (
-    .clk           (apb_clk),
-    .rst_n         (apb_rst_n),
-    .alive         (apb_alive),
-    .partner_alive (core_alive_at_apb),
-    .data_in       (config_next),
-    .held          (config_held),
-    .toggle        (config_toggle),
-    .ack           (config_ack)
+    .clk     (apb_clk),
+    .rst_n   (link_apb_rst_n),
+    .data_in (config_next),
+    .held    (config_held),
+    .toggle  (config_toggle),
+    .ack     (config_ack)
   );
 
   handshake_receiver #(
     .WIDTH       (6),
     .RESET_VALUE (CONFIG_RESET)
   ) u_config_receiver (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .partner_alive (apb_alive_at_core),
-    .toggle        (config_toggle),
-    .held          (config_held),
-    .data_out      (core_config),
-    .ack           (config_ack)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .link_rst_n (link_core_rst_n),
+    .toggle     (config_toggle),
+    .held       (config_held),
+    .data_out   (core_config),
+    .ack        (config_ack)
   );
 
   assign cfg_iter = core_config[3:0];
@@ -164,26 +149,24 @@ module apb_regs (
   handshake_sender #(
     .WIDTH (80)
   ) u_status_sender (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .alive         (core_alive),
-    .partner_alive (apb_alive_at_core),
-    .data_in       ({last_status, dropped_count, short_count, packet_count}),
-    .held          (status_held),
-    .toggle        (status_toggle),
-    .ack           (status_ack)
+    .clk     (clk),
+    .rst_n   (link_core_rst_n),
+    .data_in ({last_status, dropped_count, short_count, packet_count}),
+    .held    (status_held),
+    .toggle  (status_toggle),
+    .ack     (status_ack)
   );
 
   handshake_receiver #(
     .WIDTH (80)
   ) u_status_receiver (
-    .clk           (apb_clk),
-    .rst_n         (apb_rst_n),
-    .partner_alive (core_alive_at_apb),
-    .toggle        (status_toggle),
-    .held          (status_held),
-    .data_out      (status_copy),
-    .ack           (status_ack)
+    .clk        (apb_clk),
+    .rst_n      (apb_rst_n),
+    .link_rst_n (link_apb_rst_n),
+    .toggle     (status_toggle),
+    .held       (status_held),
+    .data_out   (status_copy),
+    .ack        (status_ack)
   );
 
 endmodule

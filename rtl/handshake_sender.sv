@@ -1,11 +1,8 @@
 module handshake_sender #(
-  parameter int               WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter int WIDTH = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             alive,
-  input  logic             partner_alive,
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] held,
   output logic             toggle,
@@ -13,7 +10,6 @@ module handshake_sender #(
 );
 
   logic ack_sync;
-  logic partner_alive_delayed;
   logic resend;
   logic idle;
   logic send;
@@ -26,22 +22,26 @@ module handshake_sender #(
   );
 
   // held only changes once the receiver has returned the toggle
-  assign idle = alive & (toggle == ack_sync);
+  assign idle = toggle == ack_sync;
   assign send = idle & (resend | (data_in != held));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= RESET_VALUE;
       toggle <= 1'b0;
       resend <= 1'b1;
-      partner_alive_delayed <= 1'b0;
     end else begin
-      partner_alive_delayed <= partner_alive;
       if (send) begin
-        held <= data_in;
         toggle <= !toggle;
       end
-      resend <= (partner_alive & !partner_alive_delayed) | (resend & !send);
+      resend <= resend & !send;
+    end
+  end
+
+  // held has no reset, so a reset of either side never changes it under a copy in progress.
+  // the receiver takes it only after a toggle, and the first send follows every reset.
+  always_ff @(posedge clk) begin
+    if (send) begin
+      held <= data_in;
     end
   end
 

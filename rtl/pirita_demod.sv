@@ -249,6 +249,7 @@ module pirita_demod #(
     .apb_pslverr   (apb_pslverr),
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .cfg_iter      (cfg_iter),
     .cfg_freq_en   (cfg_freq_en),
     .cfg_phase_en  (cfg_phase_en),

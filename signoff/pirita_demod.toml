@@ -71,10 +71,6 @@ scheme = "synchroniser"
 from = ["u_apb.u_config_sender.toggle", "u_apb.u_config_receiver.ack", "u_apb.u_status_sender.toggle", "u_apb.u_status_receiver.ack"]
 reason = "toggle and acknowledge of the CONFIG and status handshakes, each into a sync_2ff in the other clock"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.apb_alive", "u_apb.core_alive"]
-reason = "out-of-reset level of each side, into a sync_2ff in the other clock"
 
 [[crossing]]
 scheme = "qualified"
@@ -102,6 +98,13 @@ from = ["apb_rst_n"]
 to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 modes = ["func"]
 reason = "apb_rst_n asserts at once and is released through reset_sync in apb_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.stage2", "u_core_reset.stage2"]
+to = ["u_apb.u_link_apb_reset.stage1", "u_apb.u_link_apb_reset.stage2", "u_apb.u_link_core_reset.stage1", "u_apb.u_link_core_reset.stage2"]
+modes = ["func"]
+reason = "either synchronized reset clears both ends of the CONFIG and status handshakes at once, and reset_sync releases each end in its own clock"
 
 [[crossing]]
 scheme = "other"
