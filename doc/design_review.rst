@@ -10,14 +10,14 @@ each correction is covered by the named test or run.
 ID    Failing case                                              Severity  Fix                                                              Test or run
 ====  ========================================================  ========  ===============================================================  ==============================================
 R1    A sample write in a CPM pass stalls all workers. On the   high      Each worker SRAM has its own clock gate, enabled by a worker     ``tb`` run ``test=workload`` (sample writes
-      worker's gated clock the write is lost; on a free clock             access without a stall or by a sample write. In a stall the     land in CPM passes, packets bit-exact); ``worker_tb``
+      worker's gated clock the write is lost; on a free clock             access without a stall or by a sample write. In a stall the      land in CPM passes, packets bit-exact); ``worker_tb``
       the held workers repeat their read and ``A_DOUT`` moves             other SRAMs have ``A_MEN`` low, ``A_REN`` is low for sample      with a stall at every one of 528 cycle offsets
       one read early.                                                     writes, ``A_DOUT`` registers and the sequencer are held, and     of a CPM forward and backward pass
                                                                           every write path has the same latency.
-R2    Two ``CONFIG`` writes during a core reset toggle 0, 1, 0  high      Each domain sends a synchronized out-of-reset level, and each    ``tb`` runs ``test=core_reset_odd``,
-      and the core misses both; an APB reset alone leaves the             side resends its whole set after its own release and when the    ``test=core_reset_even``,
-      core on a value that depends on the toggle parity.                  other side's level rises. Status waits for acknowledge.         ``test=apb_reset_odd``, ``test=apb_reset_even``
-R3    A ``CONFIG`` write in mid-decode reaches the decoder's    medium    A context of descriptor, configuration and estimates is taken   ``tb`` run ``test=config_change``
+R2    Two ``CONFIG`` writes during a core reset toggle 0, 1, 0  high      Each side resends its whole set after a reset, and status        ``tb`` runs ``test=core_reset_odd``,
+      and the core misses both; an APB reset alone leaves the             waits for acknowledge. First built with out-of-reset levels,     ``test=core_reset_even``,
+      core on a value that depends on the toggle parity.                  now with the shared handshake reset of R10.                      ``test=apb_reset_odd``, ``test=apb_reset_even``
+R3    A ``CONFIG`` write in mid-decode reaches the decoder's    medium    A context of descriptor, configuration and estimates is taken    ``tb`` run ``test=config_change``
       start of burst n+1 but not the front end's, and burst               at the first sample, belongs to the sample buffer and swaps
       n+1's estimates overwrite burst n's status.                         with it.
 R4    A core reset alone empties the descriptor queue and       medium    ``smp_sob`` starts a burst only with a descriptor queued and     ``tb`` run ``test=malformed``; the integration
@@ -28,7 +28,7 @@ R4    A core reset alone empties the descriptor queue and       medium    ``smp_
 R5    The sizing rule could keep a two-worker build that        medium    Both counts are recorded and ``WORKERS`` is 4, the only value    synthesis at ``WORKERS`` = 2 and 4
       misses throughput (about 17,500 cycles a burst).                    that meets throughput.                                           (``runs/``); ``bench_burst_cycles`` from
                                                                                                                                            ``test=workload``
-R6    Synthesis could gate the decision buffer with             medium    Every clock gate is an ``sg13g2_slgcp_1`` behind the wrapper    ``scripts/check_floorplan.py`` lists every
+R6    Synthesis could gate the decision buffer with             medium    Every clock gate is an ``sg13g2_slgcp_1`` behind the wrapper     ``scripts/check_floorplan.py`` lists every
       ``sg13g2_lgcp_1``, which has no test enable, so chains              with its test enable on ``scan_en``, and synthesis infers no     clock gate with its test-enable net; scan
       drop bits in scan shift.                                            other kind.                                                      shift simulation through every chain
 ====  ========================================================  ========  ===============================================================  ==============================================
@@ -42,3 +42,33 @@ drop.
 Two figures of the plan were corrected: the worker SRAM read path leaves
 about 1.0 ns after scan-flop setup, and hold into the SRAMs at the fast
 corner needs one or two delay cells an input.
+
+Further cases
+-------------
+
+Three more cases were worked through the plan later, and a fourth came up
+while testing the third.
+Each held for the plan as written, and each is now settled in the interface
+specification and run by the named test.
+
+====  ========================================================  ========  ===============================================================  ==============================================
+ID    Case                                                      Severity  Outcome                                                          Test or run
+====  ========================================================  ========  ===============================================================  ==============================================
+R7    Back-pressure holds packet n in the one decision buffer   high      Already handled: burst control starts the last code pass only    ``tb`` run ``test=output_hold``
+      while burst n+1 decodes, so its last code pass could                once the previous status word has been taken, and the status     (``out_tready`` low for 20,000 cycles after
+      overwrite the rest of packet n, and a status word read              word is copied into ``u_output`` when its packet starts. The     five words); assertion ``a_decisions_wait``
+      from a released context could carry a later tag.                    specification now says so.                                       in ``u_output``
+R8    A core reset in mid-packet leaves the packet processor    medium    An integration rule: the packet processor's stream input         ``tb`` run ``test=core_reset_odd`` (reset
+      with an open packet, which it joins with the next one.              resets with ``rst_n`` and drops a packet without                 after six of 17 words, the next packet
+                                                                          ``out_tlast``. Now also in the interface specification.          intact)
+R9    One side held in reset for several bursts: the other      high      Already handled (R2): the receiver ignored the toggle while      ``tb`` runs ``test=core_reset_odd``,
+      side reloads reset values or keeps its own, depending               the sender's level was low, and the toggle passed one stage      ``test=core_reset_even``,
+      on the parity of earlier transfers.                                 more than the level. The specification now states that the       ``test=apb_reset_odd``,
+                                                                          last values stay until the resend. The levels gave way to R10.   ``test=apb_reset_even`` (each pair differs by
+                                                                                                                                           one transfer)
+R10   A reset of minimum width while an update crosses: the     high      Either reset now clears both ends of both handshakes at once,    ``crossing_tb`` (``apb_regs`` alone): 300
+      sender returns to toggle 0, then meets the acknowledge              through ``reset_sync`` on each clock. The held data have no      minimum-width resets a seed with an update in
+      of its last update and takes it for the first resend,               reset, each receiving register keeps its value through the       flight and a change right after release;
+      so the status registers keep stale values. Seen in                  other side's reset, and each sender resends once after the       every one settles on the sender's value
+      8 to 13 of 300 such resets.                                         release.
+====  ========================================================  ========  ===============================================================  ==============================================

@@ -200,12 +200,12 @@ The write direction uses the same two switch stages.
 Clocks, resets and modes
 ------------------------
 
-=============  =========  ==========  ==========  ========================================
-Clock          Port       func        scan_shift  Domain
-=============  =========  ==========  ==========  ========================================
-``clk``        ``clk``    8.333 ns    40 ns       everything but the APB slave
-``apb_clk``    ``apb_clk``  20 ns      40 ns       APB slave and its registers
-=============  =========  ==========  ==========  ========================================
+=============  ===========  ==========  ==========  ========================================
+Clock          Port         func        scan_shift  Domain
+=============  ===========  ==========  ==========  ========================================
+``clk``        ``clk``      8.333 ns    40 ns       everything but the APB slave
+``apb_clk``    ``apb_clk``  20 ns       40 ns       APB slave and its registers
+=============  ===========  ==========  ==========  ========================================
 
 The two clocks are asynchronous.
 Each domain has its own reset, asserted asynchronously and released through
