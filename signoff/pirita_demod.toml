@@ -48,6 +48,11 @@ top = "worker_tb"
 files = ["tb/worker_tb.sv"]
 plusargs = ["+test=stall_sweep"]
 
+[[extra_bench]]
+top = "crossing_tb"
+files = ["tb/crossing_tb.sv"]
+plusargs = ["+test=ordinary", "+test=long_resets", "+test=short_resets +seed=1", "+test=short_resets +seed=2"]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
