@@ -70,5 +70,5 @@ R10   A reset of minimum width while an update crosses: the     high      Either
       sender returns to toggle 0, then meets the acknowledge              through ``reset_sync`` on each clock. The held data have no      minimum-width resets a seed with an update in
       of its last update and takes it for the first resend,               reset, each receiving register keeps its value through the       flight and a change right after release;
       so the status registers keep stale values. Seen in                  other side's reset, and each sender resends once after the       every one settles on the sender's value
-      8 to 13 of 300 such resets.                                         release.
+      7 to 13 of 300 such resets.                                         release.
 ====  ========================================================  ========  ===============================================================  ==============================================

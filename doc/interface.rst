@@ -229,8 +229,9 @@ because the next packet starts with its word 0.
 
 While ``apb_rst_n`` is low, ``apb_pready`` and ``apb_pslverr`` are low and
 ``apb_prdata`` is 0, so no transfer completes.
-A transfer whose setup phase falls in the reset window completes in the
-first cycle after the slave leaves reset.
+A transfer whose setup phase falls in the reset window sees ``apb_pready``
+high from the first rising edge of ``apb_clk`` after the slave leaves
+reset, and completes at the next edge.
 An APB reset alone:
 
 * returns ``CONFIG`` to its reset value, while the core keeps the last
