@@ -192,6 +192,10 @@ The held data keep their values, each receiving register keeps its value
 unless its own side is reset, and a copy that was still crossing is
 dropped.
 Each sender then sends its whole set once.
+The handshakes work at any ratio of the two clocks, so ``clk`` may also be
+slower than ``apb_clk`` at a lower sample rate.
+The resend bounds under Resets are for a 120 MHz ``clk`` and a 50 MHz
+``apb_clk``.
 
 Resets
 ------

@@ -51,7 +51,7 @@ plusargs = ["+test=stall_sweep"]
 [[extra_bench]]
 top = "crossing_tb"
 files = ["tb/crossing_tb.sv"]
-plusargs = ["+test=ordinary", "+test=long_resets", "+test=short_resets +seed=1", "+test=short_resets +seed=2"]
+plusargs = ["+test=ordinary", "+test=long_resets", "+test=short_resets +seed=1", "+test=short_resets +seed=2", "+test=ordinary +core_period_ns=25", "+test=short_resets +seed=3 +core_period_ns=25"]
 
 [[allow]]
 what = "latch"

@@ -863,6 +863,8 @@ module crossing_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
+    // a slower core clock, as at a lower sample rate, takes precedence over the nominal period
+    void'($value$plusargs("core_period_ns=%f", clk_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("iterations=%d", short_iterations));
