@@ -78,7 +78,7 @@
    "+test=apb_reset_odd",
    "+test=apb_reset_even",
    "+test=config_change",
-   "+test=registers",
+   "+test=registers +core_period_ns=40",
    "+test=noisy"
   ]
  },

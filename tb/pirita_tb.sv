@@ -107,6 +107,8 @@ module pirita_tb;
   // apb_clk runs at 20.07 ns from an odd offset, so its phase against clk drifts through every position
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    // a slower core clock, as at a lower sample rate, takes precedence over the nominal period
+    void'($value$plusargs("core_period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -1097,7 +1099,7 @@ module pirita_tb;
     int found;
     int reads;
     int shorts;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
     load_case("iterations");
     load_expect(8'h38);
 
@@ -1178,6 +1180,18 @@ module pirita_tb;
     for (int burst = 0; burst < 2; burst++) shorts += int'(burst_length[burst] < SAMPLES_PER_BURST);
     check_counts({16'(shorts), 16'd3}, 32'h5);
     apb_check(ADDR_LAST_STATUS, expect_words[0][PACKET_WORDS * 2 - 1][31:0], "LAST_STATUS");
+
+    // each CONFIG write must reach the core before the next burst, whatever the clock ratio
+    load_expect(8'h34);
+    for (int round = 0; round < 6; round++) begin
+      logic [7:0] value;
+      value = round[0] ? 8'h38 : 8'h34;
+      write_config(value);
+      settle();
+      queue_burst(2, value);
+      drain();
+    end
+    check_registers_follow();
   endtask
 
   // main
