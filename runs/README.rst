@@ -28,6 +28,7 @@ route_first       GDS              +0.955     0.000     +0.034     0          0 
 port_buffer       GDS              +1.026     0.000     +0.037     0          0      576,586 routed
 freeze            GDS              +1.026     0.000     +0.037     0          0      576,586 routed
 signoff_clean     sign-off         +1.026     0.000     +0.037     0          0      576,586 routed
+handshake_reset   sign-off         +0.918     0.000     +0.029     0          0      581,354 routed
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -46,7 +47,9 @@ Records
   signed-off layout byte for byte.
 * ``signoff_clean.rst``: ``make signoff`` from a clean checkout, which
   passed.
+* ``handshake_reset.rst``: the shared reset of the crossing handshakes and
+  the whole sign-off with ``--record`` on that layout, which passed.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
---record`` (run ``signoff_second``), and the sign-off's record check compares
+--record`` (run ``handshake_reset``), and the sign-off's record check compares
 later runs with it.

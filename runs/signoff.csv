@@ -1,15 +1,15 @@
 name,figure,value
 pirita_demod,bench_burst_cycles,8712
-pirita_demod,cell_area_um2,576585
+pirita_demod,cell_area_um2,581354
 pirita_demod,core_area_um2,2.56754e+06
 pirita_demod,die_area_um2,2.63775e+06
-pirita_demod,excepted_endpoints,9828
+pirita_demod,excepted_endpoints,9692
 pirita_demod,exceptions,16
-pirita_demod,hold_slack_ns,0.037278
+pirita_demod,hold_slack_ns,0.029377
 pirita_demod,max_delays_ns,38
 pirita_demod,period_ns,8.333
-pirita_demod,power_mw,55.4737
-pirita_demod,setup_slack_ns,1.02574
-pirita_demod,synth_cells,30420
-pirita_demod,timed_endpoints,29202
-pirita_demod,wire_length_um,1.78881e+06
+pirita_demod,power_mw,56.6132
+pirita_demod,setup_slack_ns,0.918456
+pirita_demod,synth_cells,30564
+pirita_demod,timed_endpoints,29006
+pirita_demod,wire_length_um,1.8006e+06
