@@ -11,40 +11,43 @@ trellis.
 It holds about 30,000 standard cells and eight SRAM macros, and sends one
 packet of decisions and status per burst on AXI4-Stream.
 
-![routed layout](runs/port_buffer.png)
+![routed layout](runs/handshake_reset.png)
 
 ## Targets and measured results
 
-The block is signed off: `make signoff` from a clean checkout rebuilt the
-layout to GDS and gave SIGNOFF PASS (30 checks passed; frozen, rebuilt,
-levels and faults not applicable), and the project's own checks passed
-(`runs/signoff_clean.rst`).
+The block is signed off: the whole sign-off on the layout of commit 0fb5070
+gave SIGNOFF PASS (29 checks passed with `--record`; frozen, rebuilt,
+levels, faults and record not applicable), and the project's own checks
+passed (`runs/handshake_reset.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `runs/signoff_clean.rst` |
-| Setup, slow corner with 5% OCV, 250 ps uncertainty | clk 8.333 ns, apb_clk 20 ns | WNS +1.026 ns | `signoff_second` |
-| Hold, slow and fast corners, 50 ps uncertainty | no violation | WNS +0.037 ns (fast) | `signoff_second` |
-| Port budgets | 5.4, 3.75, 3.3 and 9 ns | met in every mode and corner | `signoff_second` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `runs/handshake_reset.rst` |
+| Setup, slow corner with 5% OCV, 250 ps uncertainty | clk 8.333 ns, apb_clk 20 ns | WNS +0.918 ns | `handshake_reset` |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | WNS +0.029 ns (fast) | `handshake_reset` |
+| Port budgets | 5.4, 3.75, 3.3 and 9 ns | met in every mode and corner | `handshake_reset` |
 | Sustained burst interval | at most 9,400 cycles | 8,712 cycles (`bench_burst_cycles`) | testbench `test=workload` |
 | A-priori read bound | 6 cycles | 5 to 6 cycles under random stalls | `make read-bound` |
 | Outline | 1.3:1, long side east-west, 46% | core 1,825.92 x 1,406.16 um, 45.9%; die 1,846.08 x 1,428.84 um (2.638 mm2) | `runs/freeze.rst` |
-| Size | about 31,000 cells | 30,420 synthesized; 35,817 placed with tree and repair | `signoff_second` |
-| Static IR drop | 3% per rail | 0.11% | `signoff_second` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | `signoff_second` |
-| Power on the workload | (not specified) | 55.5 mW | `signoff_second` |
-| Coverage | 90% lines and branches | 99.6% lines, 98.7% branches | `signoff_second` |
-| Mutants | 85% of 30, 70% of 20 | 90%, 80% | `signoff_second` |
+| Size | about 31,000 cells | 30,564 synthesized (28,901 without buffers and ties) | `handshake_reset` |
+| Static IR drop | 3% per rail | 0.10% | `handshake_reset` |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | `handshake_reset` |
+| Power on the workload | (not specified) | 56.6 mW | `handshake_reset` |
+| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | `handshake_reset` |
+| Mutants | 85% of 30, 70% of 20 | 86.7%, 85% | `handshake_reset` |
 
-The figures come from commit 7d3e169 (RTL frozen at 7d43560): run
-`signoff_second` recorded them and run `signoff_clean`, a rebuild of that
-commit from a clean checkout, matched them within the record check's 2%.
+The figures come from commit 0fb5070, run `handshake_reset`, which wrote
+them to `runs/signoff.csv`.
+The RTL changed after the freeze at 7d43560 only in the register block's
+crossings and in one assertion; the outline stayed as frozen.
+The sustained interval, read bound and outline rows are unchanged from the
+earlier runs named in them.
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model and its test cases,
-the RTL, the top-level testbench (eleven runs) and the network and worker
-unit benches, the flow to GDS with scan, the hand-off views, the whole
+the RTL, the top-level testbench (twelve runs) and the network, worker and
+crossing unit benches, the flow to GDS with scan, the hand-off views, the whole
 sign-off, and the project's own checks (scan shift through all eight
 chains, four-state reset check, read bound, floorplan and scan targets).
 
@@ -54,8 +57,13 @@ Open, and listed in `signoff/pending` or the documents:
   estimate of about 31,000; it cannot be mended here and stays listed.
 - The frequency estimate from the 64-sample preamble limits the block below
   about 18 dB sample SNR (specification, Known limits).
-- Hold into a worker SRAM data input passes by only 37 ps at the fast
+- Hold into a worker SRAM data input passes by only 29 ps at the fast
   corner.
+- A clean-checkout rebuild has not yet been compared with the figures of
+  `handshake_reset` by the record check.
+- Four mutants of the draw survive, each analysed as invisible at the ports
+  (`tb/README.rst`, Mutants left alive); one more is caught only with `clk`
+  slower than `apb_clk`.
 - `scan_in[3]`, `scan_in[6]` and `scan_in[7]` start chains on `apb_clk`
   flip-flops but are budgeted on `clk`; they are timed only by the
   crossing bound.
