@@ -221,8 +221,8 @@ clears ``SDC_FILE`` by then), and only then repairs setup and hold and
 legalizes the placement.
 Repair runs at the slow and the fast corner, with the SRAM views in both, and
 keeps 0.1 ns of hold in hand, which the SRAM inputs need at the fast corner.
-The detailed routes take about 60 ps of it, and the worst hold end, an SRAM
-data input, keeps 37 ps at sign-off (run ``port_buffer``).
+The detailed routes take about 60 to 70 ps of it, and the worst hold end, an
+SRAM data input, keeps 29 ps at sign-off (run ``handshake_reset``).
 
 Routing
 -------
