@@ -269,9 +269,10 @@ The figures come from the synthesis of run ``freeze`` and the sign-off run
 byte for byte.
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, given in its commit.
-The one such change so far is the shared reset of the register block's
-crossings (design review R10), which left the outline as it was and is
-signed off in run ``handshake_reset``.
+Two such changes followed: the assertion ``a_decisions_wait`` in
+``u_output`` (design review R7), which adds no logic, and the shared reset
+of the register block's crossings (R10), which left the outline as it was.
+Both are signed off in run ``handshake_reset``.
 
 Verification
 ------------
