@@ -92,12 +92,26 @@ The outline is unchanged, and the new layout took the same flow settings.
 The worst hold end is again a data input of a worker SRAM at the fast
 corner, now worker 2's, at 29 ps.
 
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` then ran in a fresh clone of commit 8fb29da with
+an empty build folder and an empty ``HOME``, in 44 min 45 s.
+It rebuilt every stage, gave SIGNOFF PASS with the record check among the
+29 passed checks (16 of 16 figures within 2% of ``signoff.csv``, all of them
+equal to this run's), and the own checks passed 4 of 4.
+The lock check had nothing to compare in that clone and was not applicable.
+
+::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS pirita_demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  4 passed, 0 failed
+
 Not checked
 -----------
 
 As before: the inside of the SRAMs, metal density, crosstalk, and crossings
 in the ``scan_shift`` mode.
-The run did not start from a clean checkout, so the record check has not
-yet compared a rebuild with these figures.
 The register side of a reset that falls exactly as a copy lands is judged
 in simulation without delays only.

@@ -37,7 +37,8 @@ passed (`runs/handshake_reset.rst`).
 | Mutants | 85% of 30, 70% of 20 | 86.7%, 85% | `handshake_reset` |
 
 The figures come from commit 0fb5070, run `handshake_reset`, which wrote
-them to `runs/signoff.csv`.
+them to `runs/signoff.csv`; `make signoff` from a clean checkout of commit
+8fb29da rebuilt the layout and matched them in the record check.
 The RTL changed after the freeze at 7d43560 only in the register block's
 crossings and in one assertion; the outline stayed as frozen.
 The sustained interval, read bound and outline rows are unchanged from the
@@ -59,8 +60,6 @@ Open, and listed in `signoff/pending` or the documents:
   about 18 dB sample SNR (specification, Known limits).
 - Hold into a worker SRAM data input passes by only 29 ps at the fast
   corner.
-- A clean-checkout rebuild has not yet been compared with the figures of
-  `handshake_reset` by the record check.
 - Four mutants of the draw survive, each analysed as invisible at the ports
   (`tb/README.rst`, Mutants left alive); one more is caught only with `clk`
   slower than `apb_clk`.
