@@ -29,6 +29,7 @@ port_buffer       GDS              +1.026     0.000     +0.037     0          0 
 freeze            GDS              +1.026     0.000     +0.037     0          0      576,586 routed
 signoff_clean     sign-off         +1.026     0.000     +0.037     0          0      576,586 routed
 handshake_reset   sign-off         +0.918     0.000     +0.029     0          0      581,354 routed
+handshake_clean   sign-off         +0.918     0.000     +0.029     0          0      581,354 routed
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -47,8 +48,9 @@ Records
   signed-off layout byte for byte.
 * ``signoff_clean.rst``: ``make signoff`` from a clean checkout, which
   passed.
-* ``handshake_reset.rst``: the shared reset of the crossing handshakes and
-  the whole sign-off with ``--record`` on that layout, which passed.
+* ``handshake_reset.rst``: the shared reset of the crossing handshakes, the
+  whole sign-off with ``--record`` on that layout, and ``make signoff`` from
+  a clean checkout (``handshake_clean``), which both passed.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` (run ``handshake_reset``), and the sign-off's record check compares
