@@ -62,3 +62,8 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_burst_cycles"
 max = 9400
+
+# outline fixed at RTL freeze: core 1,825.92 x 1,406.16 um (1.3:1 at 46%), die 1,846.08 x 1,428.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 2637800
