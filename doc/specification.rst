@@ -66,6 +66,11 @@ The first synthesis was run at both values (run record
 
 The four-worker count lies within 2% of the planned 31,000 instances, so
 the planned size stands.
+The sign-off's ``cells`` setting of 62,000 is a ceiling on the instance
+count, not the planned size: it is twice the plan because synthesis
+settings alone move the count by about half.
+The planned size is judged against the 31,000 here and in the README's size
+row.
 ``WORKERS`` is 4 (design review R5).
 
 Decoding schedule
