@@ -63,10 +63,10 @@ Instance                           Macro        Orient  Lower left (um)       Pi
 ``g_worker[1].u_worker.u_sram``    512x64       MX      core corner, SE       north
 ``g_worker[2].u_worker.u_sram``    512x64       R0      core corner, NE       south
 ``g_worker[3].u_worker.u_sram``    512x64       R0      core corner, NW       south
-``u_network.g_bank[0]`` bank       256x16       MX      (656.64, 525.42)      north
-``u_network.g_bank[1]`` bank       256x16       MX      (953.76, 525.42)      north
-``u_network.g_bank[2]`` bank       256x16       R0      (953.76, 784.56)      south
-``u_network.g_bank[3]`` bank       256x16       R0      (656.64, 784.56)      south
+``u_network.g_bank[0]`` bank       256x16       MX      (656.16, 525.42)      north
+``u_network.g_bank[1]`` bank       256x16       MX      (953.28, 525.42)      north
+``u_network.g_bank[2]`` bank       256x16       R0      (953.28, 784.56)      south
+``u_network.g_bank[3]`` bank       256x16       R0      (656.16, 784.56)      south
 =================================  ===========  ======  ====================  ===========
 
 The workers follow the chain 0, 1, 2, 3 round the die, so every edge-metric
@@ -81,9 +81,17 @@ so the channel fills to about 40% and leaves room for the pin escapes of
 4 x 42 bank signals.
 The gap between the bank columns is 60 um, so no two macros are closer than
 60 um (the rule is 40 um).
-The worker SRAMs lie 414 um from each other across the south and north edges,
-which carries the clock, reset and test pins in the south and the APB pins in
-the north.
+On the south and north edges the two worker SRAMs lie 256.96 um apart (the
+core width less two macro widths of 784.48 um).
+That gap carries the APB pins in the north and the clock, reset and test pins
+in the south.
+The 83 north pins at a pitch of 2.88 um span 236.16 um (x from 804.96 to
+1,041.12 um), which leaves 10.4 um to each macro, the width of the keep-out.
+The 20 south pins span 54.72 um (x from 895.68 to 950.40 um) and leave over
+85 um to either macro.
+The APB register block and the pin buffers of both edges are placed in this
+256.96 x 191.34 um channel, so no pin escape crosses a macro
+(run ``handshake_reset``).
 
 Keep-outs
 ---------
