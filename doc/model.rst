@@ -14,19 +14,20 @@ configuration, and the testbench judges against the interface
 specification when the packet leaves and what back-pressure, resets and the
 crossings do.
 
-=========================  ================================================================
-Module                     Contents
-=========================  ================================================================
-``model/tables.py``        preamble, reference table ``R``, NCO and CORDIC tables, interleaver constants, writes ``rtl/demod_tables_pkg.sv``
-``model/transmitter.py``   encoder, interleaver, tilted-phase modulator, channel
-``model/frontend.py``      derotator, preamble correlation, CORDIC, estimates, short bursts, sample words
-``model/decoder.py``       CPM and code SISO passes, sub-block edges, schedule, decisions
-``model/framing.py``       bursts from a sample stream, burst context, packets, status words, counters
-``model/interleaver.py``   permutation and contention check
-``model/gen_cases.py``     test cases in ``tests/cases/``
-``model/errors.py``        bit errors per iteration for the bursts of a case
-``model/dump.py``          intermediate values of one burst for RTL debug
-=========================  ================================================================
+=============================  ================================================================
+Module                         Contents
+=============================  ================================================================
+``model/tables.py``            preamble, reference table ``R``, NCO and CORDIC tables, interleaver constants, writes ``rtl/demod_tables_pkg.sv``
+``model/transmitter.py``       encoder, interleaver, tilted-phase modulator, channel
+``model/frontend.py``          derotator, preamble correlation, CORDIC, estimates, short bursts, sample words
+``model/decoder.py``           CPM and code SISO passes, sub-block edges, schedule, decisions
+``model/framing.py``           bursts from a sample stream, burst context, packets, status words, counters
+``model/interleaver.py``       permutation and contention check
+``model/gen_cases.py``         test cases in ``tests/cases/``
+``model/gen_unit_cases.py``    inputs and expected outputs of the worker bench
+``model/errors.py``            bit errors per iteration for the bursts of a case
+``model/dump.py``              intermediate values of one burst for RTL debug
+=============================  ================================================================
 
 Running
 -------
@@ -39,6 +40,7 @@ Command                                                Result
 ``python3 -m model.tables``                            rewrites ``rtl/demod_tables_pkg.sv``
 ``python3 -m model.interleaver [P Q0 Q1 Q2 Q3]``       checks an interleaver, exit status 1 when it fails
 ``python3 -m model.gen_cases [--out DIR] [CASE ...]``  rewrites the test cases
+``python3 -m model.gen_unit_cases [--out DIR]``        rewrites the worker bench files
 ``python3 -m model.errors CASE [--config CC]``         prints bit errors after 1 to 8 iterations
 ``python3 -m model.dump CASE BURST DIR``               writes the debug files of one burst into ``DIR``
 ``python3 -m pytest tests/test_model.py``              runs the model's own tests
@@ -49,6 +51,180 @@ Command                                                Result
 ``CASE`` is a folder under ``tests/cases/`` or any folder that holds a
 ``stim.txt`` and a ``desc.txt``, and ``BURST`` counts from 0.
 Its output belongs under ``build/``.
+
+One burst
+---------
+
+``model.dump`` decodes one burst of a stimulus folder and writes its packet
+to ``packet.txt``, in the format of the expect files, beside the debug
+files.
+The folder holds a ``stim.txt`` and a ``desc.txt`` in the format of the
+test cases, and may hold a single burst, which is then ``BURST`` 0.
+The stimulus is framed by the burst end rules of the interface
+specification, so stray samples before a burst are dropped as in the block,
+and a burst cut short by ``smp_eob`` or by the next ``smp_sob`` is decoded
+as a short burst.
+
+In Python, ``model.framing.run_burst`` decodes one burst from its samples,
+its descriptor and a ``CONFIG`` value, and takes ``workers`` (4 by
+default) as a keyword.
+``model.framing.run_stream`` takes a whole stream of ``Sample`` entries with
+the descriptors, frames it as the block does, and returns the result of
+every burst together with the counters.
+Its ``CONFIG`` argument can also be a function of the burst number, for a
+stream in which the configuration changes between bursts.
+
+Inputs and outputs
+~~~~~~~~~~~~~~~~~~
+
+The bit fields are those of the interface specification (sections
+"Descriptors", "Output packets" and "Registers"), and the file formats those
+of "Test cases", section "Files".
+The arithmetic is given in "Reference model and number formats".
+
+=================  =====================  ========================================================================
+Item               Python                 Format
+=================  =====================  ========================================================================
+samples            ``Burst.samples``      list of 1 to 2,112 pairs ``(I, Q)`` of integers from -128 to 127, as
+                                          ``smp_data`` carries them in two's complement
+descriptor         ``Burst.descriptor``   32-bit integer, ``tag`` in bits 15 to 0 and ``iter`` in bits 19 to 16,
+                                          bits 31 to 20 ignored
+configuration      ``config``             ``CONFIG`` value, of which only bits 5 to 0 are read (hexadecimal on
+                                          the command line, as in ``--config 38``)
+worker count       ``workers``            4, or 2 for a two-worker build, which has no expected packets
+packet             ``result.words``       17 integers of 32 bits, words 0 to 15 holding the decisions and word 16
+                                          the status word
+decisions          ``result.decisions``   510 integers, 0 or 1, for ``b[0..509]``
+context            ``result.context``     ``tag``, ``iterations`` (1 to 8), ``short``, ``freq_en`` and
+                                          ``phase_en`` as the burst took them
+front end          ``result.front``       correlations, angles, ``delta``, ``frequency`` (``F``, signed) and
+                                          ``phase`` (``P0``, 0 to 2^24 - 1), as listed in ``estimates.txt``
+counters           ``run_stream``         packets, short bursts and dropped samples, each modulo 2^16
+=================  =====================  ========================================================================
+
+The ``phase`` field of the status word, ``P0[23:16]``, is an unsigned
+angle in units of 2^-8 cycle.
+
+Example
+~~~~~~~
+
+Burst 1 of ``noisy`` was copied into a folder of its own (the 2,112 lines of
+its samples and its descriptor ``0008E501``, each file ending with its
+sentinel) and decoded with the reset configuration::
+
+   $ python3 -m model.dump build/model_handoff/one_burst 0 build/model_handoff/one_burst/dump --config 38
+   wrote build/model_handoff/one_burst/dump
+   $ cat build/model_handoff/one_burst/dump/packet.txt
+   057AEF4F2
+   0A01C6D1C
+   0BB3E93F1
+   ...
+   0004DA038
+   017A34E6B
+   19A68E501
+
+The run takes about one second.
+``estimates.txt`` of the same run gives ``phase 9AFE30`` and ``iterations 8``,
+so the status word ``9A68E501`` holds the phase ``0x9A``, ``phase_en`` and
+``freq_en`` at 1, ``short`` at 0, eight iterations and the tag ``0xE501``.
+The 17 lines equal entries 17 to 33 of the case's ``expect_38.txt``.
+The same burst in Python, from the repository root::
+
+   from model.framing import Burst, run_burst
+   from model.gen_cases import read_stream
+   from model.transmitter import unpack_sample
+
+   samples = [unpack_sample(entry.data) for entry in read_stream("build/model_handoff/one_burst")]
+   result = run_burst(Burst(0, 0x0008E501, samples), 0x38)
+   print(" ".join("%08X" % word for word in result.words))
+
+prints the same words without the ``out_tlast`` digit::
+
+   57AEF4F2 A01C6D1C BB3E93F1 80EFE29B ... 004DA038 17A34E6B 9A68E501
+
+Comparison with the RTL
+-----------------------
+
+The testbench loads ``expect_CC.txt`` of its case for every ``CONFIG``
+value that a run uses, and judges each packet of the block once its 17th
+word has been taken.
+Packets are matched to bursts by order, because the block sends them in the
+order in which the bursts started.
+The bench keeps a queue of the bursts it has sent, and the packet of burst
+``k`` of the case is compared with entries ``17k`` to ``17k + 16``.
+The tag plays no part in finding the expected packet.
+
+Each of the 17 words is compared in the order sent, words 0 to 15 and then
+the status word, as 33 bits with ``out_tlast`` in bit 32, so ``out_tlast``
+must be low on words 0 to 15 and high on word 16.
+The status word must match the model's in every bit, tag, iterations, flags
+and phase included.
+It is also checked without the model against the fields that follow from
+the burst's descriptor and configuration (tag, iterations, ``short``,
+``freq_en``, ``phase_en``, bit 23 at 0, and the phase at 0 when
+``phase_en`` is 0).
+The bench takes ``short`` from its own framing of the stimulus.
+Where the interface specification lets a burst take either of two
+configurations, the packet passes if all 17 words match one of the two
+expected packets.
+The one-sample burst that the ``registers`` run makes of its own has no
+expected packet, so only its status fields are checked.
+
+A mismatch does not stop the run.
+Every word that differs counts as one error, and the packet counts as one
+packet with errors.
+The first ten errors of a run are printed with the packet number, the
+burst, the word, the value read and the value expected, and the run ends
+with ``BENCH FAIL`` after the rest of the case has been checked.
+An ``out_tlast`` on any other word than 16 is an error, and the words
+received so far are dropped together with that expected packet.
+A packet beyond the expected ones is an error as well, while the words of a
+packet cut by a core reset are discarded and counted, not compared.
+The ``noisy`` run against a copy of the case whose word 4 of packet 0 had
+bit 0 inverted printed::
+
+   case noisy: 4224 samples, 2 bursts, 0 stray samples
+   ERROR 108708.7 ns: mismatch packet 0 burst 0 word 4 got 020080102 expected 020080103 (CONFIG 38)
+   2 packets, 1 with errors
+   1 errors in test noisy
+   BENCH FAIL
+
+Regenerating the test cases
+---------------------------
+
+Two generators write the generated part of ``tests/cases/``, and they must
+run in this order, from the repository root::
+
+   python3 -m model.gen_cases
+   python3 -m model.gen_unit_cases
+
+``model.gen_cases`` writes ``workload``, ``iterations``, ``malformed``,
+``config`` and ``noisy`` in about 14 s, and prints the tag, the length and
+the bit errors of every burst for each ``CONFIG`` value (``-`` for a short
+burst).
+``model.gen_unit_cases`` writes ``worker/`` in about a second.
+It decodes the stimulus of ``noisy`` from ``tests/cases/``, so it runs
+second.
+Both start from fixed seeds.
+The folders ``floorplan/``, ``read_bound/``, ``scan_sim/`` and ``xcheck/``
+are written by hand and have no generator.
+
+To check the committed files, the cases are regenerated into a folder under
+``build/`` and compared with ``diff``, which exits with 0 only when every
+generated file is equal::
+
+   python3 -m model.gen_cases --out build/model_handoff/cases
+   python3 -m model.gen_unit_cases --out build/model_handoff/cases/worker
+   diff -r -x README.rst -x floorplan -x read_bound -x scan_sim -x xcheck tests/cases build/model_handoff/cases
+
+``model.gen_unit_cases`` then still reads ``noisy`` from ``tests/cases/``,
+and the ``diff`` shows whether that stimulus is itself reproduced.
+Run on the model and the cases of this revision, the ``diff`` printed
+nothing and exited with 0.
+With one bit inverted in a regenerated ``noisy/expect_38.txt`` it printed
+the changed line and exited with 1.
+``test_cases_reproducible`` in the model's tests makes the same comparison
+for ``model.gen_cases``.
 
 Test signal
 -----------
