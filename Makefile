@@ -31,7 +31,7 @@ VIEW_DATABASE=$(RESULTS)/$(1).odb VIEW_DEF=$(RESULTS)/$(1).def VIEW_NETLIST=$(RE
 endef
 
 .PHONY: all synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt route do-route final do-final gds do-gds \
-  ci-flow equiv checks triage images synth-counts check-cases clean
+  ci-flow equiv checks triage images synth-counts check-cases clean scan-report power-sources
 
 all: gds images
 
@@ -141,6 +141,25 @@ equiv:
 triage:
 	$(TIMING_ENV) PATHS_DATABASE=$(RESULTS)/3_place.odb PATHS_SDC=$(RESULTS)/3_place.sdc PATHS_REPORT=$(REPORTS)/3_place_paths.txt $(PNR_RUN) flow/report_paths.tcl 2>&1 | tee $(REPORTS)/3_place_paths.log
 	python3 flow/triage.py $(REPORTS)/3_place_paths.txt | tee $(REPORTS)/3_place_triage.txt
+
+# scan shift at each corner: lockup latches, paths between the clocks, scan inputs
+SCAN_SPEF_slow ?= $(RESULTS)/6_final.spef
+SCAN_SPEF_fast ?= $(RESULTS)/6_final.spef
+
+scan-report: final
+	$(TIMING_ENV) sh -c 'SCAN_LIBS="$$SLOW_LIBS" SCAN_CORNER=slow SCAN_SPEF=$(SCAN_SPEF_slow) \
+	  SCAN_DATABASE=$(RESULTS)/6_final.odb SCAN_SDC=$(SCAN_SDC) SCAN_REPORT=$(REPORTS)/scan_shift_slow.txt \
+	  $(PNR_RUN) flow/scan_report.tcl' > $(REPORTS)/scan_shift_slow.log 2>&1
+	$(TIMING_ENV) sh -c 'SCAN_LIBS="$$FAST_LIBS" SCAN_CORNER=fast SCAN_SPEF=$(SCAN_SPEF_fast) \
+	  SCAN_DATABASE=$(RESULTS)/6_final.odb SCAN_SDC=$(SCAN_SDC) SCAN_REPORT=$(REPORTS)/scan_shift_fast.txt \
+	  $(PNR_RUN) flow/scan_report.tcl' > $(REPORTS)/scan_shift_fast.log 2>&1
+	cat $(REPORTS)/scan_shift_slow.txt $(REPORTS)/scan_shift_fast.txt
+
+# supply feed from the chip: TopMetal2 straps across, 10 um wide, VDD and VSS alternating
+# every 100 um from y = 100 um, crossing the block's TopMetal1 straps
+power-sources: final
+	python3 scripts/power_sources.py --def $(RESULTS)/6_final.def --output signoff/$(DESIGN).feed.toml \
+	  --width 10 --pitch 200 --first 100 200 --height $$(awk '/DIE_AREA/ {print $$NF}' $(FLOW)/outline.mk)
 
 # picture of the last stage built, or of IMAGE_STAGE
 IMAGE_STAGE ?= $(notdir $(basename $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).def)))))

@@ -1,6 +1,6 @@
-# clocks from the tester
-create_clock -name clk -period 40.0 [get_ports clk]
-create_clock -name apb_clk -period 40.0 [get_ports apb_clk]
+# clocks from the tester, in phase
+create_clock -name clk -period 40.0 -waveform {0.0 20.0} [get_ports clk]
+create_clock -name apb_clk -period 40.0 -waveform {0.0 20.0} [get_ports apb_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -23,8 +23,15 @@ set core [at_mean_arrival clk]
 set registers [at_mean_arrival apb_clk]
 
 # scan chains
-set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+# Chains 3 and 6 begin with the apb_clk flops and pass to the clk flops through a lockup
+# latch, so their inputs count from apb_clk. The stitching step stops if another chain
+# begins on apb_clk. Every chain ends on a clk flop.
+set register_chains [get_ports {scan_in[3] scan_in[6]}]
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[7]}]
+set_input_delay {*}$core -max 10.0 $core_chains
+set_input_delay {*}$core -min 0.0 $core_chains
+set_input_delay {*}$registers -max 10.0 $register_chains
+set_input_delay {*}$registers -min 0.0 $register_chains
 set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
@@ -51,13 +58,17 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 # The tester holds both resets high during shift, so no hold relation to either clock exists.
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
-# clock-domain crossings
-# During shift the functional crossings end on deselected D pins, and the one chain that passes
-# from apb_clk to clk does so through a lockup latch that launches half a period late. Each
-# crossing wire is bounded to half the shift period.
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-# The lockup latch gives the chain crossing half a period of hold margin by construction, and
-# the D-pin crossings are not captured in shift.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+# shift clocks
+# Both clocks come from the tester in phase, so clk and apb_clk are timed together here,
+# through the lockup latches above all.
+
+# The kit's Liberty gives the scan flops' D checks no scan_en condition, so the case analysis
+# leaves the functional crossings into the handshake registers timed. Each flop takes SCD and
+# ignores D while scan_en is 1, so these D pins keep only the crossing bound of half the shift
+# period, from the other clock, and no hold check.
+set core_ends [get_pins {u_apb.u_config_receiver.data_out*/D u_apb.u_config_receiver.u_toggle_sync.stage1*/D u_apb.u_status_sender.u_ack_sync.stage1*/D}]
+set register_ends [get_pins {u_apb.u_status_receiver.data_out*/D u_apb.u_status_receiver.u_toggle_sync.stage1*/D u_apb.u_config_sender.u_ack_sync.stage1*/D}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks apb_clk] -to $core_ends
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to $register_ends
+set_false_path -hold -from [get_clocks apb_clk] -to $core_ends
+set_false_path -hold -from [get_clocks clk] -to $register_ends

@@ -114,6 +114,11 @@ foreach region [::split_even $flops $::scan_chains 0] {
   set core_part [::serpentine [lsearch -all -inline -index 3 $region clk]]
   set order [concat $register_part $core_part]
 
+  # the scan SDC counts these chains' inputs from apb_clk
+  if {([llength $register_part] > 0) != ($chain in {3 6})} {
+    utl::error FLW 935 "scan: chain $chain [expr {[llength $register_part] ? {begins} : {does not begin}}] on apb_clk, against the scan SDC"
+  }
+
   # never end a chain on a synchronizer's first stage
   if {[regexp {stage1} [lindex $order end 0]] && [llength $order] > 1} {
     set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
