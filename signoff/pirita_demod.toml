@@ -1,4 +1,4 @@
-include = "signoff/pirita_demod.limits.toml"
+include = ["signoff/pirita_demod.limits.toml", "signoff/pirita_demod.feed.toml"]
 design = "design.json"
 patience = 4
 
