@@ -37,7 +37,7 @@ Port               Dir    Width   Clock          Description
 ``apb_pslverr``    out    1       ``apb_clk``    transfer error
 ``test_mode``      in     1       static         1 in scan shift, bypasses the reset synchronizers
 ``scan_en``        in     1       static         scan shift enable
-``scan_in``        in     8       ``clk``        scan chain inputs
+``scan_in``        in     8       see Scan       scan chain inputs
 ``scan_out``       out    8       ``clk``        scan chain outputs
 =================  =====  ======  =============  =============================================
 
@@ -265,7 +265,11 @@ Scan
 ----
 
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and the tester drives
-``clk`` and ``apb_clk`` at 25 MHz.
+``clk`` and ``apb_clk`` at 25 MHz, in phase.
 There are eight chains of equal length from ``scan_in[i]`` to
 ``scan_out[i]``.
+Chains 3 and 6 start with the ``apb_clk`` flip-flops and pass to the
+``clk`` flip-flops through a lockup latch, so ``scan_in[3]`` and
+``scan_in[6]`` are timed against ``apb_clk`` and the other inputs and every
+``scan_out`` against ``clk``.
 ``scan_out`` is 0 in the RTL, before the chains are stitched.
