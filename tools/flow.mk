@@ -52,3 +52,6 @@ TIMING_ENV = SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_std
 
 # four-state simulation: Poppy on a file list, {files} and {top} filled in by the caller
 FOURSTATE_SIM = poppy sim -f {files} --top {top} --seed 1 -nospecify
+
+# testbench at another worker count: Poppy compiles and runs at once, the run's plusargs follow
+BENCH_SIM = poppy sim -f {files} --top {top} --seed 1 -nospecify
