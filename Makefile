@@ -189,7 +189,7 @@ check-cases:
 # own checks: scan shift of the stitched netlist, unknowns after reset, network read latency, floorplan
 OWN_CHECKS := build/own_checks
 
-.PHONY: own-checks scan-sim xcheck read-bound floorplan-check own-check-cases views signoff
+.PHONY: own-checks scan-sim xcheck read-bound floorplan-check own-check-cases views signoff bench-workers2
 
 scan-sim:
 	python3 scripts/scan_sim.py --results $(RESULTS) --report $(REPORTS)/scan_chains.txt --work $(OWN_CHECKS)/scan_sim
@@ -229,6 +229,16 @@ own-check-cases:
 	for log in tests/cases/read_bound/*.log; do python3 scripts/read_bound.py --log $$log \
 	  > $(OWN_CHECKS)/cases/read_bound_$$(basename $$log); test $$? -eq 1 || exit 1; done
 	@echo "scan-sim, xcheck and read-bound fail on their bad cases as expected"
+
+# the testbench at two workers against the model at two workers, with the four-worker workload beside it
+# the watchdog is twice the longest run's own, because a burst takes about twice as long at two workers
+bench-workers2:
+	python3 scripts/bench_workers.py --simulator '$(BENCH_SIM)' --workers 4 --runs +test=workload --figure 8712 \
+	  --work build/workers2/w4; four=$$?; \
+	python3 scripts/bench_workers.py --simulator '$(BENCH_SIM)' --workers 2 --figure 16900 \
+	  --expect-folder tests/cases/workers2 --watchdog 240000 --misses tests/cases/workers2/misses.txt \
+	  --work build/workers2/w2; \
+	  test $$? -eq 0 -a $$four -eq 0
 
 # hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
 VIEWS := build/views

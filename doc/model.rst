@@ -91,7 +91,7 @@ descriptor         ``Burst.descriptor``   32-bit integer, ``tag`` in bits 15 to 
                                           bits 31 to 20 ignored
 configuration      ``config``             ``CONFIG`` value, of which only bits 5 to 0 are read (hexadecimal on
                                           the command line, as in ``--config 38``)
-worker count       ``workers``            4, or 2 for a two-worker build, which has no expected packets
+worker count       ``workers``            4, or 2 for a two-worker build (expected packets in ``tests/cases/workers2``)
 packet             ``result.words``       17 integers of 32 bits, words 0 to 15 holding the decisions and word 16
                                           the status word
 decisions          ``result.decisions``   510 integers, 0 or 1, for ``b[0..509]``
@@ -192,11 +192,12 @@ bit 0 inverted printed::
 Regenerating the test cases
 ---------------------------
 
-Two generators write the generated part of ``tests/cases/``, and they must
-run in this order, from the repository root::
+The generated part of ``tests/cases/`` is written by three commands, which
+must run in this order, from the repository root::
 
    python3 -m model.gen_cases
    python3 -m model.gen_unit_cases
+   python3 -m model.gen_cases --workers 2
 
 ``model.gen_cases`` writes ``workload``, ``iterations``, ``malformed``,
 ``config`` and ``noisy`` in about 14 s, and prints the tag, the length and
@@ -206,8 +207,20 @@ burst).
 It decodes the stimulus of ``noisy`` from ``tests/cases/``, so it runs
 second.
 Both start from fixed seeds.
-The folders ``floorplan/``, ``read_bound/``, ``scan_sim/`` and ``xcheck/``
-are written by hand and have no generator.
+
+With ``--workers 2``, ``model.gen_cases`` writes the expected packets of a
+two-worker build into ``workers2/``, in about 15 s.
+It decodes the committed ``stim.txt`` and ``desc.txt`` of every case with
+two workers and writes one ``expect_CC.txt`` for each ``CONFIG`` value of
+the case, whose first line names the command.
+The stimulus and the counts are not copied, because they do not depend on
+the worker count.
+The testbench reads these files when it is given
+``+expect_folder=tests/cases/workers2`` (``make bench-workers2``).
+
+The folders ``floorplan/``, ``read_bound/``, ``scan_sim/`` and ``xcheck/``,
+and the lists ``workers2/misses.txt`` and ``workers2/bad_misses.txt``, are
+written by hand and have no generator.
 
 To check the committed files, the cases are regenerated into a folder under
 ``build/`` and compared with ``diff``, which exits with 0 only when every
@@ -215,16 +228,20 @@ generated file is equal::
 
    python3 -m model.gen_cases --out build/model_handoff/cases
    python3 -m model.gen_unit_cases --out build/model_handoff/cases/worker
-   diff -r -x README.rst -x floorplan -x read_bound -x scan_sim -x xcheck tests/cases build/model_handoff/cases
+   python3 -m model.gen_cases --workers 2 --out build/model_handoff/cases/workers2
+   diff -r -x README.rst -x '*misses.txt' -x floorplan -x read_bound -x scan_sim -x xcheck \
+     tests/cases build/model_handoff/cases
 
-``model.gen_unit_cases`` then still reads ``noisy`` from ``tests/cases/``,
-and the ``diff`` shows whether that stimulus is itself reproduced.
+``model.gen_unit_cases`` and ``--workers 2`` then still read the stimulus
+from ``tests/cases/``, and the ``diff`` shows whether that stimulus is
+itself reproduced.
 Run on the model and the cases of this revision, the ``diff`` printed
 nothing and exited with 0.
-With one bit inverted in a regenerated ``noisy/expect_38.txt`` it printed
-the changed line and exited with 1.
+With one bit inverted in a regenerated ``noisy/expect_38.txt`` or
+``workers2/noisy/expect_38.txt`` it printed the changed line and exited
+with 1.
 ``test_cases_reproducible`` in the model's tests makes the same comparison
-for ``model.gen_cases``.
+for ``model.gen_cases`` at four workers.
 
 Test signal
 -----------

@@ -56,13 +56,26 @@ Eight workers would keep the interleaver free of contention (see
 The first synthesis was run at both values (run record
 ``runs/synth_workers.rst``).
 
-=============  ===================  ========================  ===========
-``WORKERS``    Cells, macros in     Logic cells (no buffers   Flip-flops
-                                    or ties)
-=============  ===================  ========================  ===========
-4              30,412               28,940                    4,712
-2              20,810               19,581                    3,357
-=============  ===================  ========================  ===========
+=============  ===================  ========================  ===========  ==================
+``WORKERS``    Cells, macros in     Logic cells (no buffers   Flip-flops   Burst interval
+                                    or ties)                               (cycles, simulated)
+=============  ===================  ========================  ===========  ==================
+4              30,412               28,940                    4,712        8,712
+2              20,810               19,581                    3,357        16,900
+=============  ===================  ========================  ===========  ==================
+
+The burst interval is the testbench's ``burst_cycles`` in its ``workload``
+run, the longest time between two packet ends.
+The sign-off runs the testbench at four workers.
+``make bench-workers2`` runs its twelve runs at two workers against the
+reference model's packets for two workers (``tests/cases/workers2``), with
+a watchdog of 240,000 cycles, and the four-worker ``workload`` run beside
+them.
+Ten runs pass at two workers.
+``core_reset_odd`` and ``core_reset_even`` are listed misses, because the
+testbench places the core reset by four-worker timing, and at two workers
+burst 2 has been taken completely before packet 1 reaches the reset point.
+The target passes only when exactly the listed runs fail.
 
 The four-worker count lies within 2% of the planned 31,000 instances, so
 the planned size stands.

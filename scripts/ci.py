@@ -12,6 +12,7 @@ STEPS = [
     ("model", ["python3", "-m", "pytest", "-q", "tests/test_model.py"]),
     ("function", ["signoff", "run", CONFIG, "--only", "lock,design,bench,coverage,mutants",
                   "--out", "build/signoff/ci_function"]),
+    ("bench_workers2", ["make", "bench-workers2"]),
     ("flow", ["make", "ci-flow"]),
     ("floorplan_check_case", ["make", "check-cases"]),
     ("own_checks", ["make", "own-checks"]),

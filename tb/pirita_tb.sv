@@ -94,6 +94,8 @@ module pirita_tb;
   string test_name = "";
   int    seed = 1;
   int    watchdog_cycles = 200000;
+  int    watchdog_override = 0;
+  string expect_folder = "tests/cases";
   int    error_count = 0;
   int    report_count = 0;
 
@@ -168,7 +170,7 @@ module pirita_tb;
                        cycle - core_release_cycle, smp_ready, desc_ready));
       end
     end
-    if (cycle > watchdog_cycles) begin
+    if (cycle > (watchdog_override > 0 ? watchdog_override : watchdog_cycles)) begin
       $display("watchdog: %0d cycles, %0d samples, %0d descriptors, %0d packets, %0d packets pending",
                cycle, samples_accepted, descriptors_accepted, packets_done, expect_queue.size());
       $display("watchdog: smp_valid %b smp_ready %b desc_valid %b desc_ready %b out_tvalid %b out_tready %b",
@@ -593,7 +595,7 @@ module pirita_tb;
   function automatic void load_expect(input logic [7:0] config_value);
     int count;
     string path;
-    path = $sformatf("tests/cases/%s/expect_%02X.txt", case_name, config_value);
+    path = $sformatf("%s/%s/expect_%02X.txt", expect_folder, case_name, config_value);
     count = load_file(path, 36'hFFFFFFFFF);
     if (count < 0) return;
     if (count % PACKET_WORDS != 0 || count / PACKET_WORDS != case_bursts) begin
@@ -1203,6 +1205,14 @@ module pirita_tb;
     packets_history.push_back('0);
     status_history.push_back('0);
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // for another worker count: its own expected packets and a longer watchdog in place of each test's
+    if ($value$plusargs("expect_folder=%s", expect_folder)) begin
+      $display("expected packets from %s", expect_folder);
+    end
+    if ($value$plusargs("watchdog_cycles=%d", watchdog_override)) begin
+      $display("watchdog at %0d cycles", watchdog_override);
+    end
 
     reset_both();
     tready_percent = 100;

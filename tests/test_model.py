@@ -133,13 +133,17 @@ def test_status_word():
 
 # generated cases
 
-def compare_folders(first, second):
+def generated_files(folder, pattern="*.txt"):
+    return [path for name in gen_cases.CASES for path in sorted((Path(folder) / name).glob(pattern))]
+
+
+def compare_folders(first, second, pattern="*.txt"):
     differences = []
-    for path in sorted(Path(first).rglob("*.txt")):
+    for path in generated_files(first, pattern):
         other = Path(second) / path.relative_to(first)
         if not other.exists() or not filecmp.cmp(path, other, shallow=False):
             differences.append(str(path.relative_to(first)))
-    for path in sorted(Path(second).rglob("*.txt")):
+    for path in generated_files(second, pattern):
         if not (Path(first) / path.relative_to(second)).exists():
             differences.append(str(path.relative_to(second)))
     return differences
@@ -156,6 +160,19 @@ def test_cases_reproducible(tmp_path):
     lines[5] = "0%08X" % (int(lines[5], 16) ^ 1)
     tampered.write_text("\n".join(lines) + "\n")
     assert compare_folders(CASES, tmp_path) == ["noisy/expect_38.txt"]
+
+
+def test_two_worker_cases_reproducible(tmp_path):
+    assert gen_cases.main(["--workers", "2", "--out", str(tmp_path)]) == 0
+    assert compare_folders(CASES / "workers2", tmp_path, "expect_*.txt") == []
+    assert generated_files(tmp_path, "expect_*.txt")
+
+    # a changed line must be seen
+    tampered = tmp_path / "config" / "expect_28.txt"
+    lines = tampered.read_text().splitlines()
+    lines[3] = "0%08X" % (int(lines[3], 16) ^ 1)
+    tampered.write_text("\n".join(lines) + "\n")
+    assert compare_folders(CASES / "workers2", tmp_path, "expect_*.txt") == ["config/expect_28.txt"]
 
 
 def test_case_files_decode_back():
