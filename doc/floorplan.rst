@@ -174,6 +174,12 @@ about 9 mV (0.8%), which leaves most of the 3% to the levels above.
 These are estimates; the sign-off run measures the drop with the workload's
 activity.
 
+The chip feeds the block from its TopMetal2 grid (integration notes), so the
+sign-off takes its feed points where those straps cross the block's
+TopMetal1 straps: 168 on VDD and 170 on VSS, 200 um apart along each strap.
+With that feed the drop is 0.105% on VDD and 0.100% on VSS (run
+``chip_feed``).
+
 Scan
 ----
 
