@@ -225,7 +225,9 @@ Clock          Port         func        scan_shift  Domain
 ``apb_clk``    ``apb_clk``  20 ns       40 ns       APB slave and its registers
 =============  ===========  ==========  ==========  ========================================
 
-The two clocks are asynchronous.
+The two clocks are asynchronous in ``func``.
+In ``scan_shift`` the tester drives them in phase, and they are timed
+together.
 Each domain has its own reset, asserted asynchronously and released through
 a ``reset_sync`` on its own clock.
 ``test_mode`` bypasses the reset synchronizers.
