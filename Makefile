@@ -189,7 +189,8 @@ check-cases:
 # own checks: scan shift of the stitched netlist, unknowns after reset, network read latency, floorplan
 OWN_CHECKS := build/own_checks
 
-.PHONY: own-checks scan-sim xcheck read-bound floorplan-check own-check-cases views signoff bench-workers2
+.PHONY: own-checks scan-sim xcheck read-bound floorplan-check own-check-cases views do-views check-views \
+  check-views-cases signoff bench-workers2
 
 scan-sim:
 	python3 scripts/scan_sim.py --results $(RESULTS) --report $(REPORTS)/scan_chains.txt --work $(OWN_CHECKS)/scan_sim
@@ -240,23 +241,74 @@ bench-workers2:
 	  --work build/workers2/w2; \
 	  test $$? -eq 0 -a $$four -eq 0
 
-# hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF and SDC
-VIEWS := build/views
+# hand-off views: GDS, LEF, netlist, and Liberty, SPEF and SDC for each corner
+VIEWS ?= build/views
+VIEW_MODES := func:$(FUNC_SDC) scan_shift:$(SCAN_SDC)
+# The kit's reference extraction rules are nominal only, so each corner scales their
+# capacitance by the sign-off's factor (max RC at slow, min RC at fast).
+VIEW_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_CORNERS := slow:1.12 fast:0.88
+# Each mode gets one hand-off SDC per corner, because the clock latencies in its budgets are
+# those of one corner, as are the Liberty model and SPEF that a session reads with it.
+VIEW_CHECK ?= build/check_views
+STA_RUN := sta -no_init -no_splash -exit
+VIEW_LIBS = --libs slow "$$SLOW_LIBS" --libs fast "$$FAST_LIBS"
+PORT_SLACK = python3 scripts/compare_port_slack.py --views $(VIEWS) --design $(DESIGN) --netlist $(VIEWS)/$(DESIGN).v \
+  --mode $(VIEW_MODES) $(VIEW_LIBS) --timer "$(STA_RUN)" --work $(VIEW_CHECK)/port_slack --jobs $(WORKERS)
+CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --def $(RESULTS)/6_final.def \
+  --tech-lef $(firstword $(SYNTH_LEFS)) --modes $(foreach mode,$(VIEW_MODES),$(firstword $(subst :, ,$(mode)))) \
+  $(VIEW_LIBS) --timer "$(PNR_RUN)" --figures $(VIEW_CHECK)/port_slack/figures.json
 
 views: gds
-	mkdir -p $(VIEWS)
+	$(MAKE) --no-print-directory do-views
+
+do-views:
+	mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(FUNC_SDC) $(SCAN_SDC) $(VIEWS)/
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_views.sdc
-	$(TIMING_ENV) sh -c 'VIEW_LIBS="$$SLOW_LIBS" VIEW_CORNER=slow VIEW_LIBERTY=$(VIEWS)/$(DESIGN)_slow.lib \
-	  VIEW_LEF=$(VIEWS)/$(DESIGN).lef VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
-	  VIEW_SDC=$(VIEWS)/$(DESIGN)_views.sdc $(PNR_RUN) flow/handoff_views.tcl' > $(VIEWS)/slow.log 2>&1
-	$(TIMING_ENV) sh -c 'VIEW_LIBS="$$FAST_LIBS" VIEW_CORNER=fast VIEW_LIBERTY=$(VIEWS)/$(DESIGN)_fast.lib \
-	  VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
-	  VIEW_SDC=$(VIEWS)/$(DESIGN)_views.sdc $(PNR_RUN) flow/handoff_views.tcl' > $(VIEWS)/fast.log 2>&1
+# The sign-off's extractor, because the router's own gave 3.4% more capacitance with the same
+# rules, and the port budgets then moved by up to 28 ps.
+	VIEW_LEFS="$(SYNTH_LEFS)" VIEW_DEF=$(RESULTS)/6_final.def VIEW_RULES=$(VIEW_RULES) \
+	  VIEW_PARASITICS=$(VIEWS)/logs/nominal.spef openroad -no_init -no_splash -threads $(THREADS) -exit \
+	  flow/handoff_views.tcl > $(VIEWS)/logs/parasitics.log 2>&1
+	grep -q '^\*C_UNIT 1 PF$$' $(VIEWS)/logs/nominal.spef
+	rm -f $(VIEWS)/slow.log $(VIEWS)/fast.log $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_views.sdc \
+	  $(VIEWS)/$(notdir $(FUNC_SDC)) $(VIEWS)/$(notdir $(SCAN_SDC))
+	export $(TIMING_ENV); layout="6_final.def sha256 $$(sha256sum $(RESULTS)/6_final.def | cut -c1-16)"; \
+	for entry in $(VIEW_CORNERS); do \
+	  corner=$${entry%:*}; libs=$${corner^^}_LIBS; spef=$(VIEWS)/$(DESIGN)_$$corner.spef; \
+	  sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT '$${entry#*:}' PF/' -e '0,/^\*DATE .*/s//*DATE ""/' \
+	    $(VIEWS)/logs/nominal.spef > $$spef; \
+	  for mode in $(VIEW_MODES); do \
+	    HANDOFF_LIBS="$${!libs}" HANDOFF_DATABASE=$(RESULTS)/6_final.odb HANDOFF_SPEF=$$spef HANDOFF_SDC=$${mode#*:} \
+	      HANDOFF_MODE=$${mode%%:*} HANDOFF_CORNER=$$corner HANDOFF_LAYOUT="$$layout" \
+	      HANDOFF_OUTPUT=$(VIEWS)/$(DESIGN)_$${mode%%:*}_$$corner.sdc \
+	      $(PNR_RUN) flow/handoff_sdc.tcl > $(VIEWS)/logs/sdc_$${mode%%:*}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	  grep -v set_driving_cell $(VIEWS)/$(DESIGN)_func_$$corner.sdc > $(VIEWS)/logs/model_$$corner.sdc; \
+	  once=$$(test $$corner = slow && echo VIEW_LEF=$(VIEWS)/$(DESIGN).lef VIEW_NETLIST=$(VIEWS)/$(DESIGN).v); \
+	  env VIEW_LIBS="$${!libs}" VIEW_CORNER=$$corner VIEW_LAYOUT="$$layout" VIEW_LIBERTY=$(VIEWS)/$(DESIGN)_$$corner.lib \
+	    $$once VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SPEF=$$spef VIEW_SDC=$(VIEWS)/logs/model_$$corner.sdc \
+	    $(PNR_RUN) flow/handoff_views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 || exit 1; \
+	done
+	rm $(VIEWS)/logs/nominal.spef
 	ls -l $(VIEWS)
+
+# the hand-off SDCs against the project's on the final netlist, then the views in a session of their own
+check-views:
+	export $(TIMING_ENV); $(PORT_SLACK)
+	export $(TIMING_ENV); $(CHECK_VIEWS) --work $(VIEW_CHECK)/views
+
+# each view check must fail on its bad input, for that reason alone
+check-views-cases:
+	mkdir -p $(VIEW_CHECK)
+	export $(TIMING_ENV); $(PORT_SLACK) --bad --work $(VIEW_CHECK)/bad_port_slack > $(VIEW_CHECK)/bad_port_slack.log 2>&1; \
+	  test $$? -eq 1
+	grep -q '^PORT SLACK FAIL' $(VIEW_CHECK)/bad_port_slack.log
+	export $(TIMING_ENV); for bad in corner budget; do $(CHECK_VIEWS) --work $(VIEW_CHECK)/bad_$$bad --bad $$bad \
+	  > $(VIEW_CHECK)/bad_$$bad.log 2>&1; test $$? -eq 1 || exit 1; \
+	  grep -q '^CHECK timing .* FAIL' $(VIEW_CHECK)/bad_$$bad.log || exit 1; \
+	  ! grep '^CHECK' $(VIEW_CHECK)/bad_$$bad.log | grep -v '^CHECK timing' | grep -q FAIL || exit 1; done
+	@echo "compare_port_slack and check_views fail on their bad inputs as expected"
 
 # every level from a clean checkout to GDS, then the sign-off command and the own checks
 signoff: views
