@@ -47,9 +47,14 @@ set_input_delay {*}$registers -min 0.0 [get_ports {apb_paddr[*] apb_psel apb_pen
 set_output_delay {*}$registers -max 9.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$registers -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# scan ports carry no data in this mode; they get the shift budget so that every path stays timed
-set_input_delay {*}$core -max 2.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+# scan ports carry no data in this mode; they get the port budget so that every path stays timed
+# Chains 3 and 6 begin on apb_clk flops, as in the scan constraints.
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[7]}]
+set register_chains [get_ports {scan_in[3] scan_in[6]}]
+set_input_delay {*}$core -max 2.0 $core_chains
+set_input_delay {*}$core -min 0.0 $core_chains
+set_input_delay {*}$registers -max 2.0 $register_chains
+set_input_delay {*}$registers -min 0.0 $register_chains
 set_output_delay {*}$core -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 

@@ -84,6 +84,15 @@ proc ::net_of {iterm name} {
   return $net
 }
 
+# a spot in the core next to a port's pin
+proc ::beside_pin {bterm} {
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  list $x $y
+}
+
 proc ::new_cell {master name location} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation {*}$location
@@ -136,10 +145,9 @@ foreach region [::split_even $flops $::scan_chains 0] {
     set in_net [odb::dbNet_create $block "scan_in_$chain"]
     $scan_in connect $in_net
   }
-  set first [$block findInst [lindex $order 0 0]]
   # Timing repair may take out a port buffer, so both port buffers stay under dont_touch
-  # once they are wired.
-  set buffer [::new_cell sg13g2_buf_2 "scan_in_buffer_$chain" [$first getLocation]]
+  # once they are wired. Each sits by its pin, so the port sees one gate and no long wire.
+  set buffer [::new_cell sg13g2_buf_2 "scan_in_buffer_$chain" [::beside_pin $scan_in]]
   [$buffer findITerm A] connect $in_net
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$buffer findITerm X] connect $previous
@@ -187,7 +195,7 @@ foreach region [::split_even $flops $::scan_chains 0] {
       }
     }
   }
-  set buffer [::new_cell sg13g2_buf_2 "scan_out_buffer_$chain" [$last_inst getLocation]]
+  set buffer [::new_cell sg13g2_buf_2 "scan_out_buffer_$chain" [::beside_pin $scan_out]]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $out_net
   $buffer setDoNotTouch 1
