@@ -34,8 +34,12 @@ layout.
 Notes and what went unchecked
 -----------------------------
 
-The ``rtl`` check proved all but 134 compare points, all in the preamble
-correlator's products, which rest on 20,000 random cycles; the ``equiv``
+The ``rtl`` check proved all but 134 compare points, which rest on 20,000
+random cycles.
+They are register bits behind the products of the derotator, the
+correlator, the branch metrics and the phase estimator, not only the
+correlator's, as this record first said (see ``tools/README.rst``,
+Equivalence); the ``equiv``
 check between the synthesized and final netlists is a full proof.
 Static drop is fed over the 24 VDD and 26 VSS pin shapes on TopMetal1.
 Power activity comes from a simulation without cell delays, so glitch power
