@@ -99,7 +99,7 @@ do-grt:
 	$(call write_views,5_1_grt)
 
 route: grt
-	@$(STAGE) --name route --after $(STAMPS)/grt.sha256 --inputs flow/route.mk flow/write_views.tcl \
+	@$(STAGE) --name route --after $(STAMPS)/grt.sha256 --inputs flow/route.mk flow/decap.tcl flow/write_views.tcl \
 	  --settings "$(PNR_VERSION)" "THREADS=$(THREADS)" --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.def -- \
 	  $(MAKE) --no-print-directory do-route
 

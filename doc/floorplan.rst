@@ -248,7 +248,33 @@ above, because a crowded Metal2 slows detailed routing most
 After global routing, antennas are repaired with 30% margin below the allowed
 ratios (``flow/grt_post.tcl``), and detailed routing repairs what is left on
 its own wires.
-Fill uses the fill cells alone (``FILL_CELLS``), because decap cells break
-rule M1.b next to some cells.
+Decap cells are placed after global routing and before detailed routing
+(``flow/decap.tcl``), so the router checks its vias against their Metal1.
+They go first into the rows in front of each SRAM's pin edge, which holds
+``A_CLK`` and the ``VDD!`` band, with 30 um either side, then around every
+clock buffer and clock gate, and then into the narrowest free gaps until the
+block holds 2.2 nF.
+That is the charge of a third of one cycle at 56.6 mW, 1.2 V and 120 MHz,
+held within a 5% droop.
+The Liberty gives the cells no capacitance, so it was simulated from the
+kit's cell netlists (``tests/cases/decap/decap_cap.sp``, 1.2 V, typical).
+
+==================  ==================  ==================  ============
+Where               ``sg13g2_decap_8``  ``sg13g2_decap_4``  Capacitance
+==================  ==================  ==================  ============
+per cell            35.5 fF             17.9 fF
+SRAM pin edges      3,096               447                 117.9 pF
+clock tree          6,193               2,252               260.2 pF
+narrowest gaps      49,192              4,332               1,823.9 pF
+all                 58,481              7,031               2,201.9 pF
+==================  ==================  ==================  ============
+
+Every kit cell abuts both decap cells in either flip without an M1.b marker
+(``scripts/decap_abutment.py``), because the kit's cells keep their Metal1
+at least 0.105 um from their edges and the decap cells at least 0.13 um,
+which leaves 0.235 um against the rule's 0.18 um.
+The routed block with decap passes the kit's deck and the router's check.
+The widest free rows, about a third of the free area, keep plain fill, and
+fill after routing uses the fill cells alone (``FILL_CELLS``).
 The final DEF and the SRAM and cell GDS are merged into the block's GDS by
 KLayout.

@@ -19,8 +19,9 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
-# cells the flow never places
-# Decap cells break rule M1.b next to some cells, so fill uses fill cells alone.
+# cells that repair never uses, and fill
+# Decap cells are placed by flow/decap.tcl before detailed routing, where the router sees
+# them, so fill after routing uses fill cells alone.
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_decap_4 sg13g2_decap_8
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
