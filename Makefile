@@ -186,10 +186,11 @@ check-cases:
 	grep -o '^CHECK [a-z_]* *FAIL' $(FLOW)/bad_floorplan.log | awk '{print $$2}' | diff - tests/cases/floorplan/bad_floorplan.fails
 	@echo "check_floorplan fails on its bad case as expected"
 
-# own checks: scan shift of the stitched netlist, unknowns after reset, network read latency, floorplan
+# own checks: scan shift of the stitched netlist, unknowns after reset, network read latency, floorplan,
+# the final netlist against the RTL and the hand-off views
 OWN_CHECKS := build/own_checks
 
-.PHONY: own-checks scan-sim xcheck read-bound floorplan-check own-check-cases views do-views check-views \
+.PHONY: own-checks scan-sim xcheck read-bound floorplan-check equiv-final own-check-cases views do-views check-views \
   check-views-cases signoff bench-workers2
 
 scan-sim:
@@ -204,9 +205,13 @@ read-bound:
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v --lef $(SYNTH_LEFS)
 
+# the final netlist against the RTL, a full proof where the sign-off's comparison leaves points to random cycles
+equiv-final: final
+	$(call equiv_run,$(RESULTS)/6_final.v,$(FLOW)/equiv_final,$(FLOW)/synth_stages)
+
 own-checks:
 	@mkdir -p $(OWN_CHECKS); passed=0; failed=0; \
-	for check in scan-sim xcheck read-bound floorplan-check; do \
+	for check in scan-sim xcheck read-bound floorplan-check equiv-final check-views; do \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS)/$$check.log 2>&1; then \
 	    echo "PASS  $$check  $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
@@ -230,6 +235,7 @@ own-check-cases:
 	for log in tests/cases/read_bound/*.log; do python3 scripts/read_bound.py --log $$log \
 	  > $(OWN_CHECKS)/cases/read_bound_$$(basename $$log); test $$? -eq 1 || exit 1; done
 	@echo "scan-sim, xcheck and read-bound fail on their bad cases as expected"
+	$(MAKE) --no-print-directory check-views-cases
 
 # the testbench at two workers against the model at two workers, with the four-worker workload beside it
 # the watchdog is twice the longest run's own, because a burst takes about twice as long at two workers
@@ -294,12 +300,12 @@ do-views:
 	ls -l $(VIEWS)
 
 # the hand-off SDCs against the project's on the final netlist, then the views in a session of their own
-check-views:
+check-views: views
 	export $(TIMING_ENV); $(PORT_SLACK)
 	export $(TIMING_ENV); $(CHECK_VIEWS) --work $(VIEW_CHECK)/views
 
 # each view check must fail on its bad input, for that reason alone
-check-views-cases:
+check-views-cases: views
 	mkdir -p $(VIEW_CHECK)
 	export $(TIMING_ENV); $(PORT_SLACK) --bad --work $(VIEW_CHECK)/bad_port_slack > $(VIEW_CHECK)/bad_port_slack.log 2>&1; \
 	  test $$? -eq 1
