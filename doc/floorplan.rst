@@ -258,22 +258,24 @@ That is the charge of a third of one cycle at 56.6 mW, 1.2 V and 120 MHz,
 held within a 5% droop.
 The Liberty gives the cells no capacitance, so it was simulated from the
 kit's cell netlists (``tests/cases/decap/decap_cap.sp``, 1.2 V, typical).
+The counts are those of run ``closure``.
 
 ==================  ==================  ==================  ============
 Where               ``sg13g2_decap_8``  ``sg13g2_decap_4``  Capacitance
 ==================  ==================  ==================  ============
 per cell            35.5 fF             17.9 fF
-SRAM pin edges      3,096               447                 117.9 pF
-clock tree          6,193               2,252               260.2 pF
-narrowest gaps      49,192              4,332               1,823.9 pF
-all                 58,481              7,031               2,201.9 pF
+SRAM pin edges      3,071               471                 117.5 pF
+clock tree          6,212               2,276               261.3 pF
+narrowest gaps      49,216              4,213               1,822.6 pF
+all                 58,499              6,960               2,201.3 pF
 ==================  ==================  ==================  ============
 
 Every kit cell abuts both decap cells in either flip without an M1.b marker
 (``scripts/decap_abutment.py``), because the kit's cells keep their Metal1
 at least 0.105 um from their edges and the decap cells at least 0.13 um,
 which leaves 0.235 um against the rule's 0.18 um.
-The routed block with decap passes the kit's deck and the router's check.
+The routed block with decap passes the kit's deck and the router's check
+(runs ``decap`` and ``closure``).
 The widest free rows, about a third of the free area, keep plain fill, and
 fill after routing uses the fill cells alone (``FILL_CELLS``).
 The final DEF and the SRAM and cell GDS are merged into the block's GDS by
