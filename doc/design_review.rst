@@ -72,3 +72,26 @@ R10   A reset of minimum width while an update crosses: the     high      Either
       so the status registers keep stale values. Seen in                  other side's reset, and each sender resends once after the       every one settles on the sender's value
       7 to 13 of 300 such resets.                                         release.
 ====  ========================================================  ========  ===============================================================  ==============================================
+
+Closure findings
+----------------
+
+Three more findings came from the constraints, the floorplan and the run
+records of the signed-off block, and each changed how the block meets the
+chip.
+
+====  ========================================================  ========  ===============================================================  ==============================================
+ID    Finding                                                   Severity  Fix                                                              Test or run
+====  ========================================================  ========  ===============================================================  ==============================================
+R11   In scan shift the two clocks were declared unrelated,     high      Both shift clocks are timed together, in phase. ``scan_in[3]``   run ``scan_shift`` (``make scan-report``):
+      so nothing timed the lockup latches, and ``scan_in[3]``             and ``scan_in[6]`` count from ``apb_clk``, and the stitching     lockup latches at both corners; sign-off
+      and ``[6]`` only by a crossing bound.                               stops if another chain begins on it. The functional ``D``-pin    ``constrained``, ``slack``, ``exceptions``
+                                                                          crossings, which the kit's Liberty does not cut with
+                                                                          ``scan_en``, keep a bound without hold.
+R12   The static drop was fed over the whole length of every    medium    The integration notes state the chip's TopMetal2 grid (10 um     run ``chip_feed``: 0.105% VDD, 0.100% VSS
+      TopMetal1 strap, a feed that the chip will not give.                straps across, VDD and VSS alternating every 100 um), and the
+                                                                          sign-off feeds the block where those straps cross its own.
+R13   The block had no decoupling capacitance, on a rule        medium    2.2 nF of decap cells are placed before detailed routing, at     run ``decap``: kit deck and router clean,
+      (M1.b beside decap cells) that no run had shown.                    the SRAM pin edges, along the clock tree and in the narrowest    timing unchanged; ``scripts/decap_abutment.py``
+                                                                          gaps.
+====  ========================================================  ========  ===============================================================  ==============================================
