@@ -1,45 +1,225 @@
 Integration notes
 =================
 
-Clocks and resets
------------------
+``pirita_demod`` is delivered as a hard block of 1,846.08 x 1,428.84 um
+with its pins on the four edges, its supply pins on TopMetal1 and nothing
+drawn on TopMetal2.
+The views that the chip reads stand in ``views/`` (LEF, Liberty models and
+SDCs, committed) and ``build/views/`` after ``make views`` (GDS, netlist
+and SPEF).
+The figures below come from run ``closure`` unless another run is named.
 
+Pins
+----
+
+Signal pins sit in the middle of their edges, at a pitch of six routing
+tracks, in the order below (west to east on the north and south edges,
+south to north on the west and east edges).
+Coordinates are those of the pin centres from the block's lower left
+corner.
+
+=====  =======  ==========  =====================  ===============================================================
+Edge   Layer    Pitch (um)  Span (um)              Order
+=====  =======  ==========  =====================  ===============================================================
+north  Metal2   2.88        x 804.96 to 1,041.12   ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
+                                                   ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``,
+                                                   ``apb_pready``, ``apb_pslverr``, ``apb_prdata[0:31]``
+south  Metal2   2.88        x 895.68 to 950.40     ``scan_in[0:7]``, ``test_mode``, ``rst_n``, ``clk``,
+                                                   ``scan_en``, ``scan_out[0:7]``
+west   Metal3   2.52        y 647.64 to 781.20     ``desc_data[0:31]``, ``desc_valid``, ``desc_ready``,
+                                                   ``smp_data[0:15]``, ``smp_sob``, ``smp_eob``, ``smp_valid``,
+                                                   ``smp_ready``
+east   Metal3   2.52        y 671.58 to 757.26     ``out_tdata[0:31]``, ``out_tvalid``, ``out_tlast``,
+                                                   ``out_tready``
+=====  =======  ==========  =====================  ===============================================================
+
+Every functional input goes to a register and every functional output
+comes from one, through a buffer beside the pin.
+The scan ports have a buffer beside the pin too.
+The LEF gives each pin its drawn shape, and the obstructions on Metal1 to
+TopMetal1 leave a gap of one spacing around each pin.
+
+Clocks
+------
+
+=============  ==========  ==========  ============================  ============================
+Clock          ``func``    Shift       Insertion delay, slow (ns)    Insertion delay, fast (ns)
+=============  ==========  ==========  ============================  ============================
+``clk``        8.333 ns    40 ns       1.380 early, 1.525 late       0.573 early, 0.633 late
+``apb_clk``    20 ns       40 ns       0.519 early, 0.574 late       0.214 early, 0.236 late
+=============  ==========  ==========  ============================  ============================
+
+The insertion delay is the arrival at the register that lies nearest the
+mean of the tree's arrivals, at each corner.
 ``clk`` must come from the channelizer's clock source at twice its sample
 rate (120 MHz for 60 Msample/s).
-``apb_clk`` may be any clock up to 50 MHz and is treated as asynchronous.
-``rst_n`` must be asserted together with the MF-TDMA scheduler's and the
-channelizer's burst outputs, because the block pairs bursts with
-descriptors by order and a core reset alone empties its descriptor queue.
-The packet processor's stream input must be reset together with ``rst_n``
-and must discard a packet that has not ended with ``out_tlast``, because
-the block drops a packet in progress and starts the next one at word 0.
+``apb_clk`` may be any clock up to 50 MHz and is asynchronous to ``clk`` in
+``func``; the block's crossings work at any ratio of the two.
+In scan shift the tester drives both clocks in phase.
+
+Port budgets
+^^^^^^^^^^^^
+
+Each budget is the share of the clock period that the chip takes outside
+the block, counted from the clock's arrival at the block's registers, not
+at its pin.
+The hand-off SDCs write that arrival into each delay, so an input budget of
+5.4 ns on ``smp_*`` becomes an input delay of 6.925 ns after the edge at the
+``clk`` pin at the slow corner, and an output budget of 5.4 ns an output
+delay of 3.875 ns.
+A chip whose clock reaches the block's pin earlier or later than its own
+registers must move the budgets by the difference.
+
+=================  ============  ===========  ===================  ===================
+Ports              Clock         Budget (ns)  Worst setup slack    Worst hold slack
+                                              slow / fast (ns)     slow / fast (ns)
+=================  ============  ===========  ===================  ===================
+``smp_*`` in       ``clk``       5.4          1.750 / 2.301        0.310 / 0.091
+``smp_ready``      ``clk``       5.4          1.590 / 2.279        0.869 / 0.292
+``desc_*`` in      ``clk``       3.75         3.436 / 3.976        0.323 / 0.092
+``desc_ready``     ``clk``       3.75         3.102 / 3.885        0.976 / 0.324
+``out_tready``     ``clk``       3.3          1.456 / 3.461        0.594 / 0.190
+``out_*`` out      ``clk``       3.3          3.142 / 4.194        0.783 / 0.277
+``apb_p*`` in      ``apb_clk``   9.0          6.904 / 9.205        0.430 / 0.145
+``apb_p*`` out     ``apb_clk``   9.0          10.090 / 10.493      0.407 / 0.133
+=================  ============  ===========  ===================  ===================
+
+The slacks are those of the final netlist with its SPEF and the project
+constraints (``make check-views``); the Liberty models alone give the same
+within 16 ps.
+The resets are bounded from the pins to every flip-flop by 8 ns
+in ``func`` and by 10 ns in shift, and have no hold relation.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer on their own clock, and each must be held low for at
+least two cycles of its own clock.
+The interface specification (Resets) states what each does alone; the rules
+for the chip are these:
+
+* ``rst_n`` must be asserted together with the MF-TDMA scheduler's and the
+  channelizer's burst outputs, because the block pairs bursts with
+  descriptors by order and a core reset alone empties its descriptor queue.
+* The packet processor's stream input must be reset together with
+  ``rst_n``, and must discard a packet that has not ended with
+  ``out_tlast``, because the block drops a packet in progress and starts
+  the next one at word 0.
+* ``apb_rst_n`` may be asserted alone.
+  The core keeps running and keeps its configuration until the APB side
+  resends ``CONFIG`` after release, and the APB side shows the core's
+  status again within six ``apb_clk`` cycles of the release.
+* After a core reset, ``CONFIG`` reaches the core again within three
+  ``apb_clk`` and four ``clk`` cycles of the release; a burst that starts
+  in that window takes the reset value.
+
 Outside a burst, ``smp_ready`` stays low while no descriptor is queued, so
 the channelizer must be able to hold its output until the scheduler has
 sent the next descriptor.
-``apb_rst_n`` may be asserted alone; the block resends its configuration
-and status across the crossing afterwards (see :doc:`interface`).
+
+Supplies and the TopMetal2 feed
+-------------------------------
+
+The block has one supply, VDD at 1.2 V, and VSS.
+Its supply pins are the TopMetal1 straps, 2.2 um wide, upright and the full
+height of the core, 24 on each net, VDD from x = 23.68 um and VSS from
+x = 61.48 um, each net every 75.6 um.
+VSS has two more pin shapes, short TopMetal1 pieces at x = 922.58 um over
+the bank cluster, which the SRAM grid adds.
+
+The chip feeds the block from its TopMetal2 grid, which runs across the
+block (east to west) and must have straps 10 um wide at least, VDD and VSS
+alternating every 100 um, so that each net repeats every 200 um.
+The block's static drop was computed with feed points where these straps
+cross the TopMetal1 straps of their net, with the first VDD strap 100 um and
+the first VSS strap 200 um above the block's south edge: 168 points on VDD
+and 170 on VSS (``signoff/pirita_demod.feed.toml``, written by ``make
+power-sources``).
+
+=====  ==================  ==================
+Rail   Static drop         Limit (block)
+=====  ==================  ==================
+VDD    0.105% (1.26 mV)    3% (36 mV)
+VSS    0.100% (1.19 mV)    3% (36 mV)
+=====  ==================  ==================
+
+These are the block's own drops at the workload's power, from the TopMetal2
+crossings down; the chip adds its grid's drop and must keep the sum within
+its own budget.
+A different offset of the chip's straps moves the feed points along the
+TopMetal1 straps by up to 100 um; only the offset above was run.
+
+Over the block, TopMetal2 belongs to the chip: the block draws nothing on
+it and its LEF claims nothing there, so the chip may route signals and its
+grid across the block on TopMetal2.
+Metal1 to TopMetal1 are obstructed over the whole block, except at the
+pins.
 
 Scan
 ----
 
 Scan shift is entered with ``test_mode`` and ``scan_en`` at 1 and both
-clocks at 25 MHz from the tester.
-``test_mode`` bypasses both reset synchronizers, so the tester controls
-the resets directly.
+clocks at 25 MHz from the tester, in phase, with both resets held high.
+``test_mode`` bypasses both reset synchronizers, so the tester controls the
+resets directly, and ``scan_en`` also enables every clock gate.
+
+=====  ======  ======================================  ===========================
+Chain  Length  First flip-flops                        Lockup latch
+=====  ======  ======================================  ===========================
+0      588     ``clk``                                 none
+1      589     ``clk``                                 none
+2      588     ``clk``                                 none
+3      589     40 on ``apb_clk``, then 549 on ``clk``  ``scan_lockup_3``
+4      588     ``clk``                                 none
+5      589     ``clk``                                 none
+6      588     99 on ``apb_clk``, then 489 on ``clk``  ``scan_lockup_6``
+7      589     ``clk``                                 none
+=====  ======  ======================================  ===========================
+
+``scan_in[i]`` drives chain ``i`` and ``scan_out[i]`` ends it.
+``scan_in[3]`` and ``scan_in[6]`` are timed against ``apb_clk`` and the
+other scan ports against ``clk``, each with 10 ns of the 40 ns shift period
+for the tester on either side.
+Each lockup latch (``sg13g2_dllrq_1``) is open while ``apb_clk`` is low, so
+the first ``clk`` flip-flop after it has half a period of setup and of hold
+margin (run ``scan_shift``).
+The chains were shifted in simulation through every flip-flop (own check
+``scan-sim``).
+No capture mode is constrained and no test patterns are delivered.
 
 Power
 -----
 
-The block's supply pins are on TopMetal1.
-TopMetal2 above the block belongs to the chip and may carry the chip's
-grid, which joins the block's TopMetal1 straps.
-The block's own static drop is held to 3% of the supply per rail, which
-the chip must add to its own drop budget.
+On the sustained workload (five bursts back to back, ``clk`` at 120 MHz,
+``apb_clk`` at 50 MHz), the block takes 56.6 mW at the typical corner, of
+which 18.0 mW is in the SRAMs and 9.0 mW in the clock tree, and the rest
+in the registers and logic (46.2 mW internal, 10.4 mW switching, 0.009 mW
+leakage).
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+The block holds 2.2 nF of decap cells.
+
+Known limits
+------------
+
+* The frequency estimate from the 64-sample preamble limits the block to
+  bursts above about 18 dB sample SNR (specification, Known limits).
+* ``WORKERS`` is 4; the two-worker build is simulated but not laid out.
+* Hold into a worker SRAM data input passes by 29 ps at the fast corner.
+* The Liberty models cover ``func`` only; shift is timed from the netlist
+  with its SPEF and the shift SDC.
+* Both Liberty models and both SPEFs come from one parasitic extraction with
+  the kit's nominal rules, scaled by 1.12 for the slow corner and 0.88 for
+  the fast, because the kit gives no extraction for each corner.
+* Metal density, crosstalk and the inside of the SRAMs were not checked.
 
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the LEF abstract, Liberty models at the slow
-and fast corners, the netlist with SPEF and the SDC files.
-The reference model (``model/``) and its format notes (:doc:`format`)
-are part of the hand-off.
+``make views`` builds the GDS, the LEF abstract, the Liberty models at the
+slow and fast corners, the netlist with a SPEF for each corner and an SDC
+for each mode and corner, and ``make check-views`` checks them (own checks).
+The reference model (``model/``) and its format notes (:doc:`format`,
+:doc:`model`) are part of the hand-off: :doc:`model` tells how to run it on
+one burst and how its packet is compared with the RTL's.
