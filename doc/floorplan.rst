@@ -177,8 +177,9 @@ activity.
 The chip feeds the block from its TopMetal2 grid (integration notes), so the
 sign-off takes its feed points where those straps cross the block's
 TopMetal1 straps: 168 on VDD and 170 on VSS, 200 um apart along each strap.
-With that feed the drop is 0.105% on VDD and 0.100% on VSS (run
-``chip_feed``).
+With that feed the drop is 0.105% on VDD and 0.100% on VSS before decap
+(run ``chip_feed``), and 0.134% and 0.103% on the final layout with its
+decap and 57.2 mW (run ``closure``).
 
 Scan
 ----
@@ -235,8 +236,8 @@ clears ``SDC_FILE`` by then), and only then repairs setup and hold and
 legalizes the placement.
 Repair runs at the slow and the fast corner, with the SRAM views in both, and
 keeps 0.1 ns of hold in hand, which the SRAM inputs need at the fast corner.
-The detailed routes take about 60 to 70 ps of it, and the worst hold end, an
-SRAM data input, keeps 29 ps at sign-off (run ``handshake_reset``).
+The detailed routes take about 60 to 80 ps of it, and the worst hold end, an
+SRAM data input, keeps 22 ps at sign-off (run ``closure``).
 
 Routing
 -------
@@ -254,7 +255,8 @@ They go first into the rows in front of each SRAM's pin edge, which holds
 ``A_CLK`` and the ``VDD!`` band, with 30 um either side, then around every
 clock buffer and clock gate, and then into the narrowest free gaps until the
 block holds 2.2 nF.
-That is the charge of a third of one cycle at 56.6 mW, 1.2 V and 120 MHz,
+That is the charge of a third of one cycle at 56.6 mW (run ``handshake_reset``),
+1.2 V and 120 MHz,
 held within a 5% droop.
 The Liberty gives the cells no capacitance, so it was simulated from the
 kit's cell netlists (``tests/cases/decap/decap_cap.sp``, 1.2 V, typical).

@@ -140,8 +140,8 @@ power-sources``).
 =====  ==================  ==================
 Rail   Static drop         Limit (block)
 =====  ==================  ==================
-VDD    0.105% (1.26 mV)    3% (36 mV)
-VSS    0.100% (1.19 mV)    3% (36 mV)
+VDD    0.134% (1.61 mV)    3% (36 mV)
+VSS    0.103% (1.24 mV)    3% (36 mV)
 =====  ==================  ==================
 
 These are the block's own drops at the workload's power, from the TopMetal2
@@ -192,9 +192,9 @@ Power
 -----
 
 On the sustained workload (five bursts back to back, ``clk`` at 120 MHz,
-``apb_clk`` at 50 MHz), the block takes 56.6 mW at the typical corner, of
-which 18.0 mW is in the SRAMs and 9.0 mW in the clock tree, and the rest
-in the registers and logic (46.2 mW internal, 10.4 mW switching, 0.009 mW
+``apb_clk`` at 50 MHz), the block takes 57.2 mW at the typical corner, of
+which 18.0 mW is in the SRAMs and 9.5 mW in the clock tree, and the rest in
+the registers and logic (46.6 mW internal, 10.5 mW switching, 0.06 mW
 leakage).
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -206,7 +206,7 @@ Known limits
 * The frequency estimate from the 64-sample preamble limits the block to
   bursts above about 18 dB sample SNR (specification, Known limits).
 * ``WORKERS`` is 4; the two-worker build is simulated but not laid out.
-* Hold into a worker SRAM data input passes by 29 ps at the fast corner.
+* Hold into a worker SRAM data input passes by 22 ps at the fast corner.
 * The Liberty models cover ``func`` only; shift is timed from the netlist
   with its SPEF and the shift SDC.
 * Both Liberty models and both SPEFs come from one parasitic extraction with

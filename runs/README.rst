@@ -30,6 +30,10 @@ freeze            GDS              +1.026     0.000     +0.037     0          0 
 signoff_clean     sign-off         +1.026     0.000     +0.037     0          0      576,586 routed
 handshake_reset   sign-off         +0.918     0.000     +0.029     0          0      581,354 routed
 handshake_clean   sign-off         +0.918     0.000     +0.029     0          0      581,354 routed
+scan_shift        sign-off, part   +0.918     0.000     +0.029     \-         \-     581,354 routed
+chip_feed         sign-off, part   \-         \-        \-         \-         \-     581,354 routed
+decap             sign-off, part   +0.918     0.000     +0.029     0          0      581,354 routed
+closure           sign-off         +0.920     0.000     +0.022     0          0      583,094 routed
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -51,7 +55,15 @@ Records
 * ``handshake_reset.rst``: the shared reset of the crossing handshakes, the
   whole sign-off with ``--record`` on that layout, and ``make signoff`` from
   a clean checkout (``handshake_clean``), which both passed.
+* ``scan_shift.rst``: both shift clocks timed together, with the lockup
+  latches and scan inputs at both corners.
+* ``chip_feed.rst``: the static drop fed at the crossings with the chip's
+  TopMetal2 grid, against the block-pin feed.
+* ``decap.rst``: decap cells before detailed routing, and the M1.b rule
+  that did not break.
+* ``closure.rst``: the whole sign-off with ``--record`` on the layout with
+  these changes and the committed views, which passed.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
---record`` (run ``handshake_reset``), and the sign-off's record check compares
+--record`` (run ``closure``), and the sign-off's record check compares
 later runs with it.

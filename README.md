@@ -11,68 +11,78 @@ trellis.
 It holds about 30,000 standard cells and eight SRAM macros, and sends one
 packet of decisions and status per burst on AXI4-Stream.
 
-![routed layout](runs/handshake_reset.png)
+![routed layout](runs/closure.png)
 
 ## Targets and measured results
 
-The block is signed off: the whole sign-off on the layout of commit 0fb5070
-gave SIGNOFF PASS (29 checks passed with `--record`; frozen, rebuilt,
-levels, faults and record not applicable), and the project's own checks
-passed (`runs/handshake_reset.rst`).
+The block is signed off against the locked limits with the frozen outline as
+a goal: the whole sign-off of commit d7a5d6f (run `closure`, with
+`--record`) gave SIGNOFF PASS with 30 checks passed (frozen, levels, faults
+and record not applicable), and the project's own checks passed 6 of 6
+(`runs/closure.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `runs/handshake_reset.rst` |
-| Setup, slow corner with 5% OCV, 250 ps uncertainty | clk 8.333 ns, apb_clk 20 ns | WNS +0.918 ns | `handshake_reset` |
-| Hold, slow and fast corners, 50 ps uncertainty | no violation | WNS +0.029 ns (fast) | `handshake_reset` |
-| Port budgets | 5.4, 3.75, 3.3 and 9 ns | met in every mode and corner | `handshake_reset` |
-| Sustained burst interval | at most 9,400 cycles | 8,712 cycles (`bench_burst_cycles`) | testbench `test=workload` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `closure` |
+| Setup, slow corner with 5% OCV, 250 ps uncertainty | clk 8.333 ns, apb_clk 20 ns | WNS +0.920 ns | `closure` |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | WNS +0.022 ns (fast) | `closure` |
+| Port budgets | 5.4, 3.75, 3.3 and 9 ns | met in every mode and corner | `closure` |
+| Sustained burst interval | at most 9,400 cycles | 8,712 cycles (`bench_burst_cycles`) | `closure` |
+| Die area (goal) | at most 2,637,800 um2 | 2,637,753 um2 (die 1,846.08 x 1,428.84 um) | `closure` |
+| Size | about 31,000 cells planned (ceiling 62,000) | 30,564 synthesized (28,901 without buffers and ties) | `closure` |
+| Static IR drop, fed from the chip's TopMetal2 grid | 3% per rail | 0.134% VDD, 0.103% VSS | `closure` |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | `closure` |
+| Power on the workload | (not specified) | 57.2 mW | `closure` |
+| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | `closure` |
+| Mutants | 85% of 30, 70% of 20 | 86.7%, 85% | `closure` |
 | A-priori read bound | 6 cycles | 5 to 6 cycles under random stalls | `make read-bound` |
-| Outline | 1.3:1, long side east-west, 46% | core 1,825.92 x 1,406.16 um, 45.9%; die 1,846.08 x 1,428.84 um (2.638 mm2) | `runs/freeze.rst` |
-| Size | about 31,000 cells | 30,564 synthesized (28,901 without buffers and ties) | `handshake_reset` |
-| Static IR drop | 3% per rail | 0.10% | `handshake_reset` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | `handshake_reset` |
-| Power on the workload | (not specified) | 56.6 mW | `handshake_reset` |
-| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | `handshake_reset` |
-| Mutants | 85% of 30, 70% of 20 | 86.7%, 85% | `handshake_reset` |
+| Two workers (`WORKERS` = 2) | legal, not the build | 16,900 cycles a burst; 10 of 12 runs pass, 2 listed misses | `make bench-workers2` |
 
-The figures come from commit 0fb5070, run `handshake_reset`, which wrote
-them to `runs/signoff.csv`; `make signoff` from a clean checkout of commit
-8fb29da rebuilt the layout and matched them in the record check.
-The RTL changed after the freeze at 7d43560 only in the register block's
-crossings and in one assertion; the outline stayed as frozen.
-The sustained interval, read bound and outline rows are unchanged from the
-earlier runs named in them.
+Every figure of the `closure` rows comes from commit d7a5d6f, which wrote
+them to `runs/signoff.csv`.
+Later commits change documents and records only.
+The RTL is unchanged since run `handshake_reset`.
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model and its test cases,
-the RTL, the top-level testbench (twelve runs) and the network, worker and
-crossing unit benches, the flow to GDS with scan, the hand-off views, the whole
-sign-off, and the project's own checks (scan shift through all eight
-chains, four-state reset check, read bound, floorplan and scan targets).
+Closed: the specification (`doc/`), the reference model and its test cases
+at four and two workers, the RTL, the top-level testbench (twelve runs) and
+the network, worker and crossing unit benches, the flow to GDS with scan and
+decap, the hand-off views (`views/`, rebuilt equal by the sign-off), the
+integration notes, the whole sign-off, and the project's own checks (scan
+shift through all eight chains, four-state reset check, read bound,
+floorplan and scan targets, the final netlist proved against the RTL, and
+the hand-off views timed alone).
 
-Open, and listed in `signoff/pending` or the documents:
+Nothing is listed in `signoff/pending`.
+Open or weak, each with its figure and cause in the documents named:
 
-- The locked planned size (`cells = 62000`) is twice the requirements'
-  estimate of about 31,000; it cannot be mended here and stays listed.
 - The frequency estimate from the 64-sample preamble limits the block below
   about 18 dB sample SNR (specification, Known limits).
-- Hold into a worker SRAM data input passes by only 29 ps at the fast
-  corner.
+- Hold into a worker SRAM data input passes by only 22 ps at the fast
+  corner (run `closure`).
+- The sign-off's comparison with the RTL leaves 133 of 15,710 compare
+  points (register bits behind the derotator, correlator, branch-metric
+  and phase-estimator products) to 20,000 random cycles instead of a proof,
+  because its prover stops at a fixed search limit; no synthesis setting
+  changes those products (`tools/README.rst`, Equivalence). CI's
+  equivalence check of the placed netlist and the own check `equiv-final`
+  of the final netlist are complete proofs, under the assumptions listed
+  there (`scan_en` and `test_mode` at 0, a start from reset).
 - Four mutants of the draw survive, each analysed as invisible at the ports
-  (`tb/README.rst`, Mutants left alive); one more is caught only with `clk`
-  slower than `apb_clk`.
-- `scan_in[3]`, `scan_in[6]` and `scan_in[7]` start chains on `apb_clk`
-  flip-flops but are budgeted on `clk`; they are timed only by the
-  crossing bound.
+  (`tb/README.rst`, Mutants left alive).
+- At two workers, `core_reset_odd` and `core_reset_even` fail, because the
+  testbench places the core reset by four-worker timing (specification,
+  Worker count); the two-worker build is simulated but not laid out.
 - Not checked by the sign-off: the inside of the SRAMs, metal density,
-  crosstalk, and crossings in the `scan_shift` mode.
-- Static drop is fed over every TopMetal1 supply pin, which assumes the
-  chip's TopMetal2 grid reaches them all (integration notes).
-- The two-worker build is synthesized and counted, but not simulated by the
-  committed benches.
-- Both Liberty views are timed from the flow's one parasitic extraction.
+  crosstalk, and crossings in `scan_shift`. The Liberty models cover `func`
+  only.
+- Static drop is computed for one offset of the chip's TopMetal2 straps
+  (integration notes).
+- Both Liberty models and SPEFs come from one extraction with the kit's
+  nominal rules, scaled by 1.12 and 0.88, because the kit gives no
+  extraction for each corner.
+- The decap target of 2.2 nF is an estimate; droop was not simulated.
 
 ## Tools
 
@@ -90,27 +100,33 @@ python3 scripts/ci.py
 ```
 
 `.ci/run` installs pytest and calls it. It runs the model's tests, `signoff run` of the
-lock, design, bench, coverage and mutant checks, the flow through placement
-with its checks and the equivalence check of the placed netlist against the
-RTL, the project's own checks and their bad cases, and `signoff run --early`
-on the placed design.
+lock, design, bench, coverage and mutant checks, the testbench at two
+workers, the flow through placement with its checks and the equivalence
+check of the placed netlist against the RTL, the project's own checks (which
+build the layout to the hand-off views) and their bad cases, and `signoff
+run --early` on the placed design.
 It closes with a line of passed and failed steps.
 
 ## Make targets
 
 | Target | Result |
 |---|---|
-| `make all` | synthesis to GDS, with a picture (about 1.5 minutes on eight threads) |
-| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC in `build/views/` |
+| `make all` | synthesis to GDS, with a picture (about 2 minutes on eight threads) |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for each corner in `build/views/` |
 | `make signoff` | everything from a clean checkout, then the whole sign-off and the own checks |
 | `make ci-flow` | synthesis through placement, the CI checks and equivalence |
-| `make own-checks` | scan shift, four-state reset check, read bound, floorplan check |
+| `make own-checks` | scan shift, four-state reset check, read bound, floorplan check, final-netlist equivalence, hand-off views |
+| `make own-check-cases` | each own check on its bad input, where it must fail |
+| `make bench-workers2` | the testbench at two workers against the model at two workers |
+| `make scan-report` | scan-shift timing of the lockup latches and scan inputs at both corners |
+| `make power-sources` | the sign-off's feed points from the chip's TopMetal2 grid |
 
 ## Layout
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, number formats, model, floorplan, design review, integration notes |
+| `views/` | hand-off LEF, Liberty models and SDCs, committed |
 | `model/` | bit-exact reference model and test-case generators |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, unit benches and the benches of the own checks |
@@ -119,5 +135,5 @@ It closes with a line of passed and failed steps.
 | `flow/` | floorplan, power grid, scan, clock tree, routing and report scripts |
 | `scripts/` | CI runner and the project's own checks |
 | `tools/` | tool-specific make include, synthesis script and notes |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configuration, locked limits, the chip feed points and pending items |
 | `runs/` | run table, run records and `signoff.csv` |
