@@ -34,6 +34,9 @@ scan_shift        sign-off, part   +0.918     0.000     +0.029     \-         \-
 chip_feed         sign-off, part   \-         \-        \-         \-         \-     581,354 routed
 decap             sign-off, part   +0.918     0.000     +0.029     0          0      581,354 routed
 closure           sign-off         +0.920     0.000     +0.022     0          0      583,094 routed
+release_clean     sign-off         +0.920     0.000     +0.022     0          0      583,094 routed
+release           sign-off,        +0.920     0.000     +0.022     0          0      583,094 routed
+                  --release
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -63,6 +66,9 @@ Records
   that did not break.
 * ``closure.rst``: the whole sign-off with ``--record`` on the layout with
   these changes and the committed views, which passed.
+* ``release.rst``: release 1.0, ``make signoff`` from a clean checkout
+  (``release_clean``) and ``signoff run --release`` (``release``), which
+  both passed.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` (run ``closure``), and the sign-off's record check compares

@@ -15,30 +15,32 @@ packet of decisions and status per burst on AXI4-Stream.
 
 ## Targets and measured results
 
-The block is signed off against the locked limits with the frozen outline as
-a goal: the whole sign-off of commit d7a5d6f (run `closure`, with
-`--record`) gave SIGNOFF PASS with 30 checks passed (frozen, levels, faults
-and record not applicable), and the project's own checks passed 6 of 6
-(`runs/closure.rst`).
+Release 1.0 is commit 5b78ac4 (release notes in `doc/release.rst`).
+`make signoff` from a clean checkout of it (run `release_clean`) gave
+SIGNOFF PASS with 30 checks passed, the record check among them, and the
+project's own checks passed 6 of 6; `signoff run --release` on the same
+build (run `release`) gave SIGNOFF PASS with 30 checks passed
+(`runs/release.rst`).
 
-| Target | Specification | Measured | Run |
+| Target (release 1.0, commit 5b78ac4) | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `closure` |
-| Setup, slow corner with 5% OCV, 250 ps uncertainty | clk 8.333 ns, apb_clk 20 ns | WNS +0.920 ns | `closure` |
-| Hold, slow and fast corners, 50 ps uncertainty | no violation | WNS +0.022 ns (fast) | `closure` |
-| Port budgets | 5.4, 3.75, 3.3 and 9 ns | met in every mode and corner | `closure` |
-| Sustained burst interval | at most 9,400 cycles | 8,712 cycles (`bench_burst_cycles`) | `closure` |
-| Die area (goal) | at most 2,637,800 um2 | 2,637,753 um2 (die 1,846.08 x 1,428.84 um) | `closure` |
-| Size | about 31,000 cells planned (ceiling 62,000) | 30,564 synthesized (28,901 without buffers and ties) | `closure` |
-| Static IR drop, fed from the chip's TopMetal2 grid | 3% per rail | 0.134% VDD, 0.103% VSS | `closure` |
-| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | `closure` |
-| Power on the workload | (not specified) | 57.2 mW | `closure` |
-| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | `closure` |
-| Mutants | 85% of 30, 70% of 20 | 86.7%, 85% | `closure` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `release` |
+| Setup, slow corner with 5% OCV, 250 ps uncertainty | clk 8.333 ns, apb_clk 20 ns | WNS +0.920 ns | `release` |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | WNS +0.022 ns (fast) | `release` |
+| Port budgets | 5.4, 3.75, 3.3 and 9 ns | met in every mode and corner | `release` |
+| Sustained burst interval | at most 9,400 cycles | 8,712 cycles (`bench_burst_cycles`) | `release` |
+| Die area (goal) | at most 2,637,800 um2 | 2,637,753 um2 (die 1,846.08 x 1,428.84 um) | `release` |
+| Size | about 31,000 cells planned (ceiling 62,000) | 30,564 synthesized (28,901 without buffers and ties) | `release` |
+| Static IR drop, fed from the chip's TopMetal2 grid | 3% per rail | 0.134% VDD, 0.103% VSS | `release` |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | `release` |
+| Power on the workload | (not specified) | 57.2 mW | `release` |
+| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | `release` |
+| Mutants | 85% of 30, 70% of 20 | 86.7%, 85% | `release` |
 | A-priori read bound | 6 cycles | 5 to 6 cycles under random stalls | `make read-bound` |
 | Two workers (`WORKERS` = 2) | legal, not the build | 16,900 cycles a burst; 10 of 12 runs pass, 2 listed misses | `make bench-workers2` |
 
-Every figure of the `closure` rows comes from commit d7a5d6f, which wrote
+Every figure of the `release` rows comes from run `release` of commit
+5b78ac4, and equals those of run `closure` (commit d7a5d6f), which wrote
 them to `runs/signoff.csv`.
 Later commits change documents and records only.
 The RTL is unchanged since run `handshake_reset`.
