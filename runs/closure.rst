@@ -53,6 +53,23 @@ xcheck, read-bound, floorplan-check, equiv-final, check-views), and ``make
 own-check-cases`` saw every own check fail on its bad case, the two view
 checks included.
 
+``make scan-report`` on this layout (flow extraction, as in run
+``scan_shift``) keeps the same chains and lockup latches:
+
+=====================  ===================  ===================
+Lockup latch           Setup D / Q (ns),    Hold D / Q (ns),
+                       slow / fast          slow / fast
+=====================  ===================  ===================
+``scan_lockup_3``      19.305 / 19.261,     0.431 / 19.915,
+                       19.562 / 19.581      0.149 / 19.901
+``scan_lockup_6``      19.350 / 19.403,     0.374 / 19.790,
+                       19.583 / 19.636      0.125 / 19.857
+=====================  ===================  ===================
+
+``scan_in[3]`` and ``scan_in[6]``, now with their buffers beside the pins,
+keep 0.558 and 0.572 ns of hold at the slow corner and 0.190 and 0.197 ns
+at the fast.
+
 =========================  ====================  ====================
 Figure                     ``handshake_reset``   ``closure``
 =========================  ====================  ====================

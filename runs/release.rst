@@ -94,3 +94,11 @@ output_hold/func/fast, ``apb_pslverr``      0.13329      0.13329
 The Liberty models with the LEF around an empty top timed every port group
 within 15.5 ps of the netlist's figures at both corners, against limits of
 15 ps above and 50 ps below (``check-views``, ``VIEWS PASS``).
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit b2936fa (the release commit with its
+records) with an empty ``HOME`` passed 8 of 8 steps in 12 minutes, the
+two-worker bench, the own checks through the hand-off views and their bad
+cases included.
