@@ -147,8 +147,10 @@ VSS    0.103% (1.24 mV)    3% (36 mV)
 These are the block's own drops at the workload's power, from the TopMetal2
 crossings down; the chip adds its grid's drop and must keep the sum within
 its own budget.
-A different offset of the chip's straps moves the feed points along the
-TopMetal1 straps by up to 100 um; only the offset above was run.
+With the chip's straps 50 um and 100 um further north, the drop was 0.138%
+and 0.139% on VDD and 0.109% and 0.132% on VSS (runs ``feed_offset_50``
+and ``feed_offset_100``), so the block does not depend on where the chip's
+grid falls.
 
 Over the block, TopMetal2 belongs to the chip: the block draws nothing on
 it and its LEF claims nothing there, so the chip may route signals and its

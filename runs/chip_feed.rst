@@ -50,10 +50,30 @@ Almost all of it lies below TopMetal1, in the rails and their stacks to the
 straps, as the floorplan's estimate has it, so the 200 um between feed
 points along a strap adds little and the grid needs no change.
 
+Other offsets
+-------------
+
+On the final layout (run ``closure``, 57.2 mW), the same script wrote the
+feed points with the chip's straps 50 um and 100 um further north
+(``--first 150 250`` and ``--first 200 300``) into configurations under
+``build/``, and ``signoff run ... --only power,ir`` gave:
+
+==================  ===============  ===============  ===============
+Rail                Offset 0         Offset 50 um     Offset 100 um
+                    (``closure``)    (``feed_offset   (``feed_offset
+                                     _50``)           _100``)
+==================  ===============  ===============  ===============
+VDD                 0.134%           0.138%           0.139%
+VSS                 0.103%           0.109%           0.132%
+==================  ===============  ===============  ===============
+
+The worst VSS point moves to (934, 654) at the 100 um offset, beside the
+lower of the two short VSS pieces over the bank cluster (x = 922.58 um,
+y = 509.67 to 662.13 um), which no chip strap crosses at that offset.
+
 Unchecked
 ---------
 
-Only this alignment of the chip's straps was run; another offset moves the
-feed points along the straps by up to 100 um.
+Offsets other than these three were not run.
 The drop of the chip's own TopMetal2 grid and its current density are the
 chip's, and are not included.
