@@ -90,6 +90,7 @@ These items stay open or weak, and are described where named:
   and the two-worker build is not laid out (specification, Worker count).
 * The Liberty models cover ``func`` only, and both corners come from one
   extraction with the kit's nominal rules, scaled.
-* Static drop was computed for one offset of the chip's TopMetal2 straps.
+* Static drop was computed for three offsets of the chip's TopMetal2
+  straps on the release layout (at most 0.139%, ``runs/chip_feed.rst``).
 * Metal density, crosstalk, the inside of the SRAMs and crossings in
   ``scan_shift`` are not checked by the sign-off; droop was not simulated.

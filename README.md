@@ -79,8 +79,9 @@ Open or weak, each with its figure and cause in the documents named:
 - Not checked by the sign-off: the inside of the SRAMs, metal density,
   crosstalk, and crossings in `scan_shift`. The Liberty models cover `func`
   only.
-- Static drop is computed for one offset of the chip's TopMetal2 straps
-  (integration notes).
+- Static drop is computed for three offsets of the chip's TopMetal2 straps
+  (at most 0.139%, runs `closure`, `feed_offset_50` and `feed_offset_100`);
+  the chip's own grid drop is the chip's (integration notes).
 - Both Liberty models and SPEFs come from one extraction with the kit's
   nominal rules, scaled by 1.12 and 0.88, because the kit gives no
   extraction for each corner.
