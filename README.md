@@ -76,6 +76,10 @@ Open or weak, each with its figure and cause in the documents named:
 - At two workers, `core_reset_odd` and `core_reset_even` fail, because the
   testbench places the core reset by four-worker timing (specification,
   Worker count); the two-worker build is simulated but not laid out.
+- In scan shift the two clocks are timed together, but the 90 functional
+  crossings into the handshake registers' `D` pins are not cut by the
+  `scan_en` case analysis, because the kit's Liberty gives those checks no
+  `SCE` condition; they keep a 20 ns bound without hold (run `scan_shift`).
 - Not checked by the sign-off: the inside of the SRAMs, metal density,
   crosstalk, and crossings in `scan_shift`. The Liberty models cover `func`
   only.
