@@ -30,7 +30,7 @@ mkdir -p $(2) $(3)
 env STDCELL_SLOW_LIB=$(firstword $(SYNTH_LIBS)) MACRO_SLOW_LIBS="$(wordlist 2,9,$(SYNTH_LIBS))" \
   TECH_LEF=$(word 1,$(SYNTH_LEFS)) SC_LEF=$(word 2,$(SYNTH_LEFS)) MACRO_LEFS="$(wordlist 3,9,$(SYNTH_LEFS))" \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) DESIGN_NAME=$(DESIGN) WORKERS=$(4) \
-  RTL_INCLUDE=rtl RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+  RTL_INCLUDE=rtl RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) \
   SYNTH_STAGES=$(abspath $(3)) SYNTH_REPORTS=$(abspath $(2)) SYNTH_NETLIST=$(abspath $(1)) \
   gatesyn $(SYNTH_SCRIPT) 2>&1 | tee $(2)/synth.log
 endef
