@@ -1,0 +1,10 @@
+# Pirita-DEMOD, 140 MHz grade, on the layout shared with the 120 MHz grade
+include = ["signoff/pirita_demod_140.limits.toml", "signoff/pirita_demod.feed.toml", "signoff/pirita_demod.common.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pirita_demod_140_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/pirita_demod_scan.sdc"]
