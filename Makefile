@@ -9,7 +9,10 @@ OUTLINE_CORE ?= 1825.92 1406.16
 THREADS ?= 8
 
 FUNC_SDC := constraints/pirita_demod_func.sdc
+FUNC_140_SDC := constraints/pirita_demod_140_func.sdc
 SCAN_SDC := constraints/pirita_demod_scan.sdc
+# One layout serves both speed grades, so it is synthesized and laid out against the faster one.
+FLOW_SDC := $(FUNC_140_SDC)
 RTL_FILES ?= $(shell python3 flow/rtl_files.py)
 
 include tools/flow.mk
@@ -31,13 +34,13 @@ VIEW_DATABASE=$(RESULTS)/$(1).odb VIEW_DEF=$(RESULTS)/$(1).def VIEW_NETLIST=$(RE
 endef
 
 .PHONY: all synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt route do-route final do-final gds do-gds \
-  ci-flow equiv checks triage images synth-counts check-cases clean scan-report power-sources
+  ci-flow equiv checks triage images synth-counts check-cases clean scan-report branch-report power-sources
 
 all: gds images
 
 # synthesis and the outline derived from it
 synth:
-	@$(STAGE) --name synth --inputs $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/flow.mk flow/outline.py \
+	@$(STAGE) --name synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/flow.mk flow/outline.py \
 	  --settings "WORKERS=$(WORKERS)" "$(SYNTH_VERSION)" "$(SYNTH_DONT_USE)" $(if $(OUTLINE_CORE),"CORE=$(OUTLINE_CORE)") \
 	  --outputs $(RESULTS)/1_2_yosys.v $(FLOW)/outline.mk -- \
 	  $(MAKE) --no-print-directory do-synth
@@ -45,7 +48,7 @@ synth:
 do-synth:
 	mkdir -p $(RESULTS) $(REPORTS)
 	$(call synth_run,$(RESULTS)/1_2_yosys.v,$(REPORTS)/synth,$(FLOW)/synth_stages,$(WORKERS))
-	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	python3 flow/outline.py --netlist $(RESULTS)/1_2_yosys.v --lef $(SYNTH_LEFS) \
 	  $(if $(OUTLINE_CORE),--core $(OUTLINE_CORE)) --output $(FLOW)/outline.mk | tee $(REPORTS)/outline.txt
 	python3 flow/cell_count.py --lef $(SYNTH_LEFS) --netlist $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/synth/cell_count.txt
@@ -63,7 +66,7 @@ do-floorplan:
 	$(ORFS) do-1_synth do-floorplan
 	$(call write_views,2_floorplan)
 
-PLACE_INPUTS := flow/place.mk flow/scan_stitch.tcl flow/write_views.tcl flow/load_timing.tcl flow/report_paths.tcl \
+PLACE_INPUTS := flow/place.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_views.tcl flow/load_timing.tcl flow/report_paths.tcl \
   flow/triage.py
 
 place: floorplan
@@ -76,7 +79,7 @@ do-place:
 	$(call write_views,3_place)
 	$(MAKE) --no-print-directory triage
 
-CTS_INPUTS := flow/cts.mk flow/cts_post.tcl flow/write_views.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_post.tcl flow/read_branch.tcl flow/write_views.tcl
 
 cts: place
 	@$(STAGE) --name cts --after $(STAMPS)/place.sha256 --inputs $(CTS_INPUTS) \
@@ -130,7 +133,7 @@ ci-flow: place
 	$(MAKE) --no-print-directory equiv
 
 checks:
-	for sdc in $(FUNC_SDC) $(SCAN_SDC); do $(TIMING_ENV) CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
+	for sdc in $(FUNC_SDC) $(FUNC_140_SDC) $(SCAN_SDC); do $(TIMING_ENV) CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
 	  $(PNR_RUN) flow/ci_checks.tcl 2>&1 | tee $(REPORTS)/ci_checks_$$(basename $$sdc .sdc).log || exit 1; done
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v \
 	  --lef $(SYNTH_LEFS) | tee $(REPORTS)/check_floorplan.log
@@ -154,6 +157,20 @@ scan-report: final
 	  SCAN_DATABASE=$(RESULTS)/6_final.odb SCAN_SDC=$(SCAN_SDC) SCAN_REPORT=$(REPORTS)/scan_shift_fast.txt \
 	  $(PNR_RUN) flow/scan_report.tcl' > $(REPORTS)/scan_shift_fast.log 2>&1
 	cat $(REPORTS)/scan_shift_slow.txt $(REPORTS)/scan_shift_fast.txt
+
+# clock arrivals and slacks around the worker SRAM read branch and the bank reads, for each
+# grade's functional mode and for scan shift, at each corner, on the hand-off parasitics
+BRANCH_MODES := func:$(FUNC_SDC) func_140:$(FUNC_140_SDC) scan_shift:$(SCAN_SDC)
+
+branch-report: views
+	export $(TIMING_ENV); for corner in slow fast; do libs=$${corner^^}_LIBS; for mode in $(BRANCH_MODES); do \
+	  name=$${mode%%:*}_$$corner; \
+	  BRANCH_LIBS="$${!libs}" BRANCH_DATABASE=$(RESULTS)/6_final.odb BRANCH_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	    BRANCH_SDC=$${mode#*:} BRANCH_MODE=$${mode%%:*} BRANCH_CORNER=$$corner BRANCH_REPORT=$(REPORTS)/branch_$$name.txt \
+	    BRANCH_LATE_DERATE=$$(awk '/-late .*-cell_delay/ {print $$3}' $${mode#*:}) \
+	    $(PNR_RUN) flow/branch_report.tcl > $(REPORTS)/branch_$$name.log 2>&1 || { tail -5 $(REPORTS)/branch_$$name.log; exit 1; }; \
+	done; done
+	cat $(foreach corner,slow fast,$(foreach mode,$(BRANCH_MODES),$(REPORTS)/branch_$(firstword $(subst :, ,$(mode)))_$(corner).txt))
 
 # supply feed from the chip: TopMetal2 straps across, 10 um wide, VDD and VSS alternating
 # every 100 um from y = 100 um, crossing the block's TopMetal1 straps
@@ -191,7 +208,7 @@ check-cases:
 OWN_CHECKS := build/own_checks
 
 .PHONY: own-checks scan-sim xcheck read-bound floorplan-check equiv-final own-check-cases views do-views check-views \
-  check-views-cases signoff bench-workers2
+  check-views-cases check-outline check-outline-cases signoff bench-workers2
 
 scan-sim:
 	python3 scripts/scan_sim.py --results $(RESULTS) --report $(REPORTS)/scan_chains.txt --work $(OWN_CHECKS)/scan_sim
@@ -211,7 +228,7 @@ equiv-final: final
 
 own-checks:
 	@mkdir -p $(OWN_CHECKS); passed=0; failed=0; \
-	for check in scan-sim xcheck read-bound floorplan-check equiv-final check-views; do \
+	for check in scan-sim xcheck read-bound floorplan-check equiv-final check-views check-outline; do \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS)/$$check.log 2>&1; then \
 	    echo "PASS  $$check  $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
@@ -236,6 +253,7 @@ own-check-cases:
 	  > $(OWN_CHECKS)/cases/read_bound_$$(basename $$log); test $$? -eq 1 || exit 1; done
 	@echo "scan-sim, xcheck and read-bound fail on their bad cases as expected"
 	$(MAKE) --no-print-directory check-views-cases
+	$(MAKE) --no-print-directory check-outline-cases
 
 # the testbench at two workers against the model at two workers, with the four-worker workload beside it
 # the watchdog is twice the longest run's own, because a burst takes about twice as long at two workers
@@ -249,7 +267,8 @@ bench-workers2:
 
 # hand-off views: GDS, LEF, netlist, and Liberty, SPEF and SDC for each corner
 VIEWS ?= build/views
-VIEW_MODES := func:$(FUNC_SDC) scan_shift:$(SCAN_SDC)
+# modes of the 120 MHz grade, then those of the 140 MHz grade, whose names begin with 140_
+VIEW_MODES := func:$(FUNC_SDC) scan_shift:$(SCAN_SDC) 140_func:$(FUNC_140_SDC) 140_scan_shift:$(SCAN_SDC)
 # The kit's reference extraction rules are nominal only, so each corner scales their
 # capacitance by the sign-off's factor (max RC at slow, min RC at fast).
 VIEW_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -262,7 +281,7 @@ VIEW_LIBS = --libs slow "$$SLOW_LIBS" --libs fast "$$FAST_LIBS"
 PORT_SLACK = python3 scripts/compare_port_slack.py --views $(VIEWS) --design $(DESIGN) --netlist $(VIEWS)/$(DESIGN).v \
   --mode $(VIEW_MODES) $(VIEW_LIBS) --timer "$(STA_RUN)" --work $(VIEW_CHECK)/port_slack --jobs $(WORKERS)
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --def $(RESULTS)/6_final.def \
-  --tech-lef $(firstword $(SYNTH_LEFS)) --modes $(foreach mode,$(VIEW_MODES),$(firstword $(subst :, ,$(mode)))) \
+  --tech-lef $(firstword $(SYNTH_LEFS)) --modes $(foreach mode,$(VIEW_MODES),$(firstword $(subst :, ,$(mode)))) --timed func 140_func \
   $(VIEW_LIBS) --timer "$(PNR_RUN)" --figures $(VIEW_CHECK)/port_slack/figures.json
 
 views: gds
@@ -298,6 +317,20 @@ do-views:
 	done
 	rm $(VIEWS)/logs/nominal.spef
 	ls -l $(VIEWS)
+
+# outline, pins and macros of the new layout against release 1.0's, which the chip floorplan holds
+OUTLINE_CHECK = python3 scripts/compare_outline.py --lef $(VIEWS)/$(DESIGN).lef --def $(RESULTS)/6_final.def \
+  --reference-lef tests/fixtures/release_1.0/$(DESIGN).lef --reference-macros tests/fixtures/release_1.0/macros.json
+
+check-outline: views
+	$(OUTLINE_CHECK)
+
+# the outline check must fail on a pin moved by one track, on the pins alone
+check-outline-cases: views
+	mkdir -p $(VIEW_CHECK)
+	$(OUTLINE_CHECK) --bad > $(VIEW_CHECK)/bad_outline.log; test $$? -eq 1
+	grep '^CHECK' $(VIEW_CHECK)/bad_outline.log | grep FAIL | awk '{print $$2}' | diff - <(echo pins)
+	@echo "compare_outline fails on a moved pin as expected"
 
 # the hand-off SDCs against the project's on the final netlist, then the views in a session of their own
 check-views: views

@@ -8,3 +8,9 @@ export TIMING_SDC = $(SDC_FILE)
 
 # Hold into the SRAMs needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+# Setup margin for every repair after the tree: the sign-off's slow corner (extracted, max RC)
+# read the first 140 MHz layout 0.27 ns worse than the flow's own final figure.
+export SETUP_SLACK_MARGIN = 0.3
+
+# The worker SRAM read registers are clocked this much after the SRAM (flow/read_branch.tcl).
+export READ_BRANCH_LATE = 0.6

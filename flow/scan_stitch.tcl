@@ -133,6 +133,20 @@ foreach region [::split_even $flops $::scan_chains 0] {
     set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
   }
 
+  # Nor begin or end one on a worker SRAM read register: those move to a later clock branch
+  # after the tree (flow/read_branch.tcl), and registers on port paths stay near the mean
+  # clock arrival. The nearest other register along the chain takes the end's place.
+  set usable [lsearch -all -not -regexp -index 0 $order {read_data_held|stage1}]
+  if {![llength $usable]} {
+    utl::error FLW 936 "scan: chain $chain holds no register that may end it"
+  }
+  set last [lindex $usable end]
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  if {[regexp {read_data_held} [lindex $order 0 0]]} {
+    set first [lsearch -not -regexp -index 0 $order {read_data_held}]
+    set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+  }
+
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
