@@ -156,6 +156,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, type=Path)
     parser.add_argument("--tech-lef", required=True, type=Path)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--timed", nargs="+",
+                        help="modes timed from the views, one for each grade (default: the first of --modes)")
     parser.add_argument("--libs", nargs=2, action="append", required=True, metavar=("CORNER", "FILES"))
     parser.add_argument("--timer", required=True, help="command that runs a Tcl file with the views read")
     parser.add_argument("--figures", required=True, type=Path, help="figures.json of compare_port_slack.py")
@@ -264,22 +266,22 @@ def main():
     # the block from its views alone, against the project's figures
     figures = json.loads(args.figures.read_text())
     (args.work / f"{design}_top.v").write_text(wrapper(design, lef_pins))
-    timing_mode = args.modes[0]
-    for corner in CORNERS:
+    timed = args.timed or args.modes[:1]
+    for timing_mode, corner in ((mode, corner) for mode in timed for corner in CORNERS):
         model = liberty["fast" if corner == "slow" else "slow"] if args.bad == "corner" else liberty[corner]
         sdc = sdcs[(timing_mode, corner)]
         if args.bad == "budget":
-            changed = shift_budget(sdc, args.work / f"late_budget_{corner}.sdc")
-            sdc = args.work / f"late_budget_{corner}.sdc"
+            changed = shift_budget(sdc, args.work / f"late_budget_{timing_mode}_{corner}.sdc")
+            sdc = args.work / f"late_budget_{timing_mode}_{corner}.sdc"
             print(f"bad input: {changed} one period later in {sdc}")
         if args.bad == "corner":
             print(f"bad input: {model.name} for the {corner} corner")
         environment = {"CHECK_LEFS": f"{args.tech_lef} {lef_path}", "CHECK_LIBS": f"{corner_libs[corner]} {model}",
                        "CHECK_NETLISTS": str(args.work / f"{design}_top.v"), "CHECK_TOP": f"{design}_top",
                        "CHECK_SDC": str(sdc)}
-        result = port_slack(args.timer, args.work / f"timing_{corner}.log", environment, args.timeout)
+        result = port_slack(args.timer, args.work / f"timing_{timing_mode}_{corner}.log", environment, args.timeout)
         if isinstance(result, str):
-            report.check(f"timing {corner}", False, result)
+            report.check(f"timing {timing_mode} {corner}", False, result)
             continue
         expected = figures.get(timing_mode, {}).get(corner, {})
         rows = []
@@ -294,19 +296,20 @@ def main():
                 rows.append(f"{key} sign-off {ours} views {theirs}")
                 continue
             difference = theirs - ours
-            print(f"  {corner:<5} {key:<26} sign-off {ours:9.4f}  views {theirs:9.4f}  {difference * 1000:8.2f} ps")
+            print(f"  {timing_mode:<9} {corner:<5} {key:<26} sign-off {ours:9.4f}  views {theirs:9.4f}  {difference * 1000:8.2f} ps")
             if key.startswith("bound/"):
                 continue
             compared += 1
             above, below = max(above, difference * 1000), max(below, -difference * 1000)
-        report.check(f"timing {corner}", compared > 0 and above <= args.optimistic_ps and below <= args.pessimistic_ps
+        report.check(f"timing {timing_mode} {corner}", compared > 0 and above <= args.optimistic_ps and below <= args.pessimistic_ps
                      and not rows, f"{compared} port figures, views up to {above:.2f} ps above and {below:.2f} ps below"
                      f" the sign-off (limits {args.optimistic_ps:g} and {args.pessimistic_ps:g})"
                      + ("; " + "; ".join(rows) if rows else ""))
     print("NOTE bound/ rows: a port path bounded by set_max_delay -ignore_clock_latency is timed from the views "
           "with the model's clock latency inside it, so these are shown and not compared")
-    for mode in args.modes[1:]:
-        print(f"NOTE {mode}: not timed from the views; the Liberty models are written in {timing_mode} mode")
+    for mode in args.modes:
+        if mode not in timed:
+            print(f"NOTE {mode}: not timed from the views; the Liberty models are written in {args.modes[0]} mode")
 
     print("VIEWS " + ("FAIL: " + ", ".join(report.failed) if report.failed else "PASS"))
     return 1 if report.failed else 0
