@@ -9,7 +9,8 @@ synth = "build/flow/results/1_2_yosys.v"
 def = "build/flow/results/6_final.def"
 gds = "build/flow/results/6_final.gds"
 
-# hand-off text views, committed, against the ones that make views writes
+# hand-off text views of the shared layout, both grades' SDCs among them, committed, against
+# the ones that make views writes
 [[rebuilt]]
 committed = "views/pirita_demod.lef"
 built = "build/views/pirita_demod.lef"
@@ -29,6 +30,14 @@ built = "build/views/pirita_demod_func_*.sdc"
 [[rebuilt]]
 committed = "views/pirita_demod_scan_shift_*.sdc"
 built = "build/views/pirita_demod_scan_shift_*.sdc"
+
+[[rebuilt]]
+committed = "views/pirita_demod_140_func_*.sdc"
+built = "build/views/pirita_demod_140_func_*.sdc"
+
+[[rebuilt]]
+committed = "views/pirita_demod_140_scan_shift_*.sdc"
+built = "build/views/pirita_demod_140_scan_shift_*.sdc"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
