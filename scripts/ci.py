@@ -6,6 +6,7 @@ import sys
 import time
 
 CONFIG = "signoff/pirita_demod.toml"
+CONFIG_140 = "signoff/pirita_demod_140.toml"
 PLACED_DEF = "build/flow/results/3_place.def"
 
 STEPS = [
@@ -18,6 +19,7 @@ STEPS = [
     ("own_checks", ["make", "own-checks"]),
     ("own_check_cases", ["make", "own-check-cases"]),
     ("early", ["signoff", "run", CONFIG, "--early", PLACED_DEF]),
+    ("early_140", ["signoff", "run", CONFIG_140, "--early", PLACED_DEF]),
 ]
 
 
