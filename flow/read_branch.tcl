@@ -168,7 +168,7 @@ while {[llength [set registers [::rb_registers $worker]]] > 0} {
     if {$delays >= $::read_branch_most_delays} {
       utl::error FLW 943 "read branch: worker $w stays [format %.3f [expr {$mean - $sram_arrival}]] ns after A_CLK with $delays delay cells"
     }
-    set net [::rb_new_net "read_clk_delay_w${w}_$delays"]
+    set net [::rb_new_net "read_clk_delayed_w${w}_$delays"]
     $first_pin disconnect
     $first_pin connect $net
     set cell [::rb_new_cell $::read_branch_delay "read_clk_delay_w${w}_$delays" $cx $cy]
