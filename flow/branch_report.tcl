@@ -59,18 +59,11 @@ while {[llength [set registers [get_cells -quiet "g_worker\[$worker\].u_worker.r
     # the SRAM's access on its worst read path, at the slew and load of the layout, as timed
     # (with the late derate) and divided by that derate (the characterized figure)
     set read [lindex [find_timing_paths -path_delay max -group_path_count 1 -from [get_cells $sram] -to $data] 0]
-    set clock_arrival ""
-    set access ""
-    foreach point [get_property $read points] {
-      set name [get_full_name [get_property $point pin]]
-      if {[string match */A_CLK $name]} {
-        set clock_arrival [get_property $point arrival]
-      } elseif {[string match */A_DOUT* $name] && $clock_arrival ne ""} {
-        set access [expr {[get_property $point arrival] - $clock_arrival}]
-        set dout $name
-        break
-      }
-    }
+    # the path starts at A_DOUT with the clock's late arrival at A_CLK and the access inside
+    set clock_arrival [lindex [rise_arrival [get_pins $sram/A_CLK]] 1]
+    set first [lindex [get_property $read points] 0]
+    set dout [get_full_name [get_property $first pin]]
+    set access [expr {[string match */A_DOUT* $dout] ? [get_property $first arrival] - $clock_arrival : ""}]
     if {$access eq ""} {
       error "branch report: no A_CLK to A_DOUT arc on the worst read path of $sram"
     }
