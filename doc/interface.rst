@@ -11,7 +11,7 @@ Ports
 =================  =====  ======  =============  =============================================
 Port               Dir    Width   Clock          Description
 =================  =====  ======  =============  =============================================
-``clk``            in     1                      core clock, 120 MHz
+``clk``            in     1                      core clock, 120 or 140 MHz by speed grade
 ``rst_n``          in     1       async          core reset, active low
 ``smp_data``       in     16      ``clk``        sample, I in bits 15 to 8, Q in bits 7 to 0
 ``smp_sob``        in     1       ``clk``        first sample of a burst
@@ -169,8 +169,9 @@ A write to a read-only register, or any access to another address, ends
 with ``apb_pslverr`` high and changes nothing; such a read returns 0.
 
 The read-only registers are copies of core counters.
-They follow the core within 16 ``clk`` cycles plus 4 ``apb_clk`` cycles,
-and a read that meets an update returns either the old or the new value.
+A read that meets an update returns either the old or the new value.
+How soon they follow the core is set by the status handshake (below) and
+stated for each speed grade under Status crossing bound.
 
 Clock-domain crossings
 ----------------------
@@ -194,8 +195,50 @@ dropped.
 Each sender then sends its whole set once.
 The handshakes work at any ratio of the two clocks, so ``clk`` may also be
 slower than ``apb_clk`` at a lower sample rate.
-The resend bounds under Resets are for a 120 MHz ``clk`` and a 50 MHz
-``apb_clk``.
+The resend bounds under Resets are in cycles of each clock and hold for
+either speed grade (120 or 140 MHz ``clk``) with a 50 MHz ``apb_clk``.
+
+Status crossing bound
+~~~~~~~~~~~~~~~~~~~~~
+
+A counter change reaches the APB copy after at most one handshake round
+trip and one more send, counted here from the ``clk`` edge at which the
+counter takes its new value, in the worst case that the status sender has
+just sent the old value at that edge:
+
+==========================================================  =========================
+Step (``handshake_sender``, ``handshake_receiver``)         Cycles
+==========================================================  =========================
+old toggle to the receiver's first synchronizer stage       1 ``apb_clk``
+second stage; ``seen`` and ``copy``; ``data_out``, ``ack``   3 ``apb_clk``
+``ack`` to the sender's first stage; second stage; send     3 ``clk``
+new toggle to ``data_out``, as for the old one              4 ``apb_clk``
+Total                                                       8 ``apb_clk`` + 3 ``clk``
+==========================================================  =========================
+
+A synchronizer samples one cycle late when its input changes too close to
+the sampling edge, which the crossing wire's bound of one core period
+allows.
+With one late sample on each side, the bound is 9 ``apb_clk`` plus 4
+``clk`` cycles:
+
+============  =============  =============  ============================  ======================
+Grade         8 apb + 3 clk  9 apb + 4 clk  Stated bound                  Stated bound in ns
+============  =============  =============  ============================  ======================
+120 MHz       185.0 ns       213.3 ns       16 ``clk`` + 4 ``apb_clk``    133.3 + 80 = 213.3 ns
+140 MHz       181.4 ns       208.6 ns       19 ``clk`` + 4 ``apb_clk``    135.7 + 80 = 215.7 ns
+============  =============  =============  ============================  ======================
+
+At 140 MHz, 16 ``clk`` + 4 ``apb_clk`` cycles are 194.3 ns, less than
+208.6 ns, so the 140 MHz grade states 19 ``clk`` + 4 ``apb_clk`` cycles.
+Each grade's stated bound equals or exceeds 9 ``apb_clk`` + 4 ``clk``
+cycles at its own clock.
+If all three synchronizer passes sample late, the bound is 10 ``apb_clk`` +
+4 ``clk`` cycles: 233.3 ns at 120 MHz and 228.6 ns at 140 MHz, which
+neither stated bound covers.
+The testbench's crossing runs sample without metastability and check 16
+``clk`` + 4 ``apb_clk`` cycles (``FOLLOW_CLK``, ``FOLLOW_APB`` in
+``tb/crossing_tb.sv``), which the 8 + 3 cycles meet at both grades.
 
 Resets
 ------
