@@ -116,4 +116,20 @@ while {[llength [set macro [get_cells -quiet "u_network.g_bank\[$bank\].u_bank.u
 if {$bank == 0} {
   error "branch report: no interleaver banks found"
 }
+# the single-cycle loops of the 140 MHz plan: worst setup from the loop's registers to the data
+# inputs of the registers it updates each cycle
+if {$mode ne "scan_shift"} {
+  foreach {label from to} {
+    "state-metric loop (ACS slot)" "g_worker*.u_worker.u_acs.slot*" "g_worker*.u_worker.u_acs.slot*"
+    "CORDIC step (x, y, step)" "u_frontend.u_estimator.u_cordic.*" "u_frontend.u_estimator.u_cordic.x* u_frontend.u_estimator.u_cordic.y*"
+    "NCO phase accumulator" "u_frontend.u_derotator.phase* u_frontend.u_derotator.step*" "u_frontend.u_derotator.phase*"
+  } {
+    set sources [get_cells -quiet $from]
+    set ends [get_cells -quiet $to]
+    if {![llength $sources] || ![llength $ends]} {
+      error "branch report: no registers match $from or $to"
+    }
+    puts $report [worst "setup around $label" max -from $sources -to [lmap cell $ends {get_pins [get_full_name $cell]/D}]]
+  }
+}
 close $report
