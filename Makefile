@@ -349,7 +349,17 @@ check-views-cases: views
 	  ! grep '^CHECK' $(VIEW_CHECK)/bad_$$bad.log | grep -v '^CHECK timing' | grep -q FAIL || exit 1; done
 	@echo "compare_port_slack and check_views fail on their bad inputs as expected"
 
-# every level from a clean checkout to GDS, then the sign-off command and the own checks
+# every level from a clean checkout to GDS, then the sign-off of both grades on the one layout,
+# side by side, and the own checks; only SIGNOFF PASS of both passes this target
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_140
+
 signoff: views
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	mkdir -p build/signoff
+	pids=""; for name in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$name.toml --out build/signoff/$$name > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done; \
+	passed=0; for name in $(SIGNOFF_CONFIGS); do cat build/signoff/$$name.log; \
+	  tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF PASS' && passed=$$((passed + 1)); done; \
+	echo "sign-off: $$passed of $(words $(SIGNOFF_CONFIGS)) configurations SIGNOFF PASS"; \
+	test $$passed -eq $(words $(SIGNOFF_CONFIGS))
 	$(MAKE) --no-print-directory own-checks
