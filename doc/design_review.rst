@@ -95,3 +95,39 @@ R13   The block had no decoupling capacitance, on a rule        medium    2.2 nF
       (M1.b beside decap cells) that no run had shown.                    the SRAM pin edges, along the clock tree and in the narrowest    timing unchanged; ``scripts/decap_abutment.py``
                                                                           gaps.
 ====  ========================================================  ========  ===============================================================  ==============================================
+
+Speed grade findings
+--------------------
+
+A plan for a faster grade in the released outline was reviewed by reading,
+against the requirements, the released run records and the kit's SRAM
+models.
+Its findings set the grade at 140 MHz with the external delays kept in
+nanoseconds (specification, Speed grades).
+
+====  ========================================================  ========  ===============================================================  ==============================================
+ID    Failing case                                              Severity  Fix                                                              Test or run
+====  ========================================================  ========  ===============================================================  ==============================================
+S1    At 6.666 ns the period is shorter than the worker         high      The grade's period stays above the worst characterized access:   run ``grade140`` (``make branch-report``):
+      SRAM's slow-corner clock-to-output (6.31 to 6.73 ns);               7.142 ns, 0.41 ns above it. The specification states the rule    each worker SRAM's access at its layout's
+      useful skew would let static timing pass while the                  and the figure.                                                  slew and load, 6.45 ns at the slow corner,
+      macro starts an access before the last one ends.                                                                                     in the specification's budget
+S2    The single-cycle loops (state metrics, CORDIC step,       high      At 7.142 ns they keep one cycle an iteration; a loop that        run ``grade140``: the first 140 MHz placement
+      NCO accumulator) miss at 6.666 ns; a pipeline stage                 missed would be restructured bit-exact against the model.        lists the loops (+0.71, +0.44, +0.88 ns) and
+      does not help a recursion, and a two-cycle CORDIC step              None missed, so the RTL is unchanged.                            ``make branch-report`` the final layout's; the
+      lengthens the estimation pause at ``smp_ready``.                                                                                     locked testbench's runs pass unchanged
+S3    Scaling the sample budget with the period assumes a       high      Every external delay keeps its nanoseconds in the 140 MHz        sign-off ``pirita_demod_140`` port items;
+      faster channelizer: at 65% of 6.666 ns ``smp_ready``                limits and constraints: samples 5.4, descriptors 3.75, stream    the hand-off SDCs of both grades carry the
+      would sign off against 4.333 ns and miss on the chip.               3.3, APB 9 ns.                                                   same external delays (``make check-views``)
+S4    Useful skew counted without its costs: paths leaving a    medium    A late branch for the SRAM read registers alone, about 0.6 ns    run ``grade140``: arrivals of the read
+      later register lose the time, hold into it shrinks,                 after ``A_CLK`` (``flow/read_branch.tcl``), scan hops into it    registers and SRAM clock pins, slack of the
+      the insertion delay moves, and ``A_MEN``, ``A_WEN``,                behind the same delay cells, the control pins reported on their  paths leaving the read registers, setup and
+      ``A_REN`` need up to 0.97 ns of setup.                              own lines; the integration notes give the new insertion delays   hold at ``A_MEN``, ``A_WEN``, ``A_REN`` and
+                                                                          for both grades.                                                 scan hold into the read registers, at both
+                                                                                                                                           corners
+S5    A bank read keeps little room once the stall's enable     medium    At 140 MHz the bank read keeps over 1 ns, and each bank's        run ``grade140``: bank clocks against their
+      mux is counted, and fails if the bank clock comes later             ``A_CLK`` is reported against its read register's clock. The     read registers' at both corners; the
+      than its read register's; the status crossing bound of              interface specification restates the status bound for each       interface specification's status crossing
+      16 ``clk`` + 4 ``apb_clk`` cycles does not hold at the              grade from both clocks' cycles.                                  bound, worked out for both grades
+      faster clock with a late synchronizer sample.
+====  ========================================================  ========  ===============================================================  ==============================================

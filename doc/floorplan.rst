@@ -193,11 +193,19 @@ across x and y, and each region is walked in a serpentine.
 A chain that holds ``apb_clk`` flip-flops shifts them first and passes to the
 ``clk`` flip-flops through a lockup latch (``sg13g2_dllrq_1``, ``RESET_B``
 tied high) clocked by ``apb_clk``.
-No chain ends on a synchronizer's first stage.
+No chain ends on a synchronizer's first stage, and none begins or ends on
+a worker SRAM read register, because those move to a later clock branch
+after the tree (below) and registers on port paths stay near their clock's
+mean arrival.
 ``scan_en`` gets a buffer tree of fanout 8 at most, and every clock gate takes
 its test enable from it.
 The buffers at the ``scan_in`` and ``scan_out`` ports are kept under
 dont_touch, because timing repair otherwise removes some of them.
+Timing-driven placement can also fold a functional port's buffer into
+logic (``out_tready`` met two gates on the first 140 MHz layout), so after
+global placement every signal port whose net reaches anything but one
+buffer gets a buffer again beside its pin (``flow/port_buffers.tcl``), and
+every port buffer is kept from later repair.
 
 Clock tree
 ----------
@@ -228,6 +236,31 @@ the worker SRAM's read (``A_DOUT`` into ``read_data_held``) keeps the 1 ns that
 it had with ideal clocks and stays the worst setup path (+1.03 ns).
 The registers at the ports lie within 82 ps of their clock's mean arrival.
 
+Worker SRAM read branch
+^^^^^^^^^^^^^^^^^^^^^^^
+
+At 7.142 ns the worker SRAM read into ``read_data_held`` is about 0.25 ns
+short when the read registers are clocked with the SRAM (specification,
+Speed grades).
+After the tree is built, ``flow/read_branch.tcl`` takes each worker's 64
+read registers off the tree's leaves and hangs them on a branch of their
+own from the worker's logic clock gate: delay cells
+(``sg13g2_dlygate4sd1_1``, about 0.19 ns each at the slow corner), one
+trunk buffer and one leaf buffer for each eight registers, placed at their
+centres, all named ``read_clk_*``.
+It adds delay cells one at a time until the registers' mean arrival is at
+least 0.6 ns (``READ_BRANCH_LATE``) after the SRAM's ``A_CLK`` at the slow
+corner with placement parasitics: one cell for worker 0, two for worker 1
+and three for workers 2 and 3, whose SRAM clocks arrive later.
+A leaf buffer left without loads is removed.
+Each scan hop that enters a branch from a register off it gets the same
+delay cells ahead of the scan data pin (``read_scan_*``), so that shift
+keeps its hold margin at both corners.
+Only the read registers' insertion delay rises; run ``grade140`` gives the
+arrivals, the read slack, the slack of the paths that leave the registers,
+setup and hold at the SRAM control pins, and the banks' clocks against
+their read registers, at both corners.
+
 The port budgets count from the mean clock arrival at the registers, which
 exists only once the tree is built.
 The hook therefore sets ``::clock_tree_built`` and reads the functional
@@ -235,7 +268,10 @@ constraints again (their path is passed as ``TIMING_SDC``, because the flow
 clears ``SDC_FILE`` by then), and only then repairs setup and hold and
 legalizes the placement.
 Repair runs at the slow and the fast corner, with the SRAM views in both, and
-keeps 0.1 ns of hold in hand, which the SRAM inputs need at the fast corner.
+keeps 0.1 ns of hold in hand, which the SRAM inputs need at the fast corner,
+and 0.3 ns of setup, because the sign-off's slow corner read the first
+140 MHz layout 0.27 ns worse than the flow's own final figure (run
+``grade140``).
 The detailed routes take about 60 to 80 ps of it, and the worst hold end, an
 SRAM data input, keeps 22 ps at sign-off (run ``closure``).
 

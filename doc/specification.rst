@@ -3,9 +3,10 @@ Pirita-DEMOD specification
 
 Pirita-DEMOD demodulates and decodes return-link bursts of binary 2RC CPM
 for the satellite gateway chip.
-It is one flat IHP SG13G2 block, ``pirita_demod``, clocked at 120.0 MHz
-(8.333 ns), with four SISO workers, four extrinsic banks and eight SRAM
-macros.
+It is one flat IHP SG13G2 block, ``pirita_demod``, with four SISO workers,
+four extrinsic banks and eight SRAM macros, in two speed grades from one
+layout: 120.0 MHz (8.333 ns) and 140.0 MHz (7.142 ns), described under
+Speed grades.
 Each burst carries a 32-symbol preamble and 1,024 coded bits: 510
 information bits and two tail bits, coded by a 4-state rate-1/2
 convolutional code (generators 5 and 7 octal) and interleaved by an
@@ -218,12 +219,12 @@ The write direction uses the same two switch stages.
 Clocks, resets and modes
 ------------------------
 
-=============  ===========  ==========  ==========  ========================================
-Clock          Port         func        scan_shift  Domain
-=============  ===========  ==========  ==========  ========================================
-``clk``        ``clk``      8.333 ns    40 ns       everything but the APB slave
-``apb_clk``    ``apb_clk``  20 ns       40 ns       APB slave and its registers
-=============  ===========  ==========  ==========  ========================================
+=============  ===========  ======================  ==========  ========================================
+Clock          Port         func                    scan_shift  Domain
+=============  ===========  ======================  ==========  ========================================
+``clk``        ``clk``      8.333 ns or 7.142 ns    40 ns       everything but the APB slave
+``apb_clk``    ``apb_clk``  20 ns                   40 ns       APB slave and its registers
+=============  ===========  ======================  ==========  ========================================
 
 The two clocks are asynchronous in ``func``.
 In ``scan_shift`` the tester drives them in phase, and they are timed
@@ -250,6 +251,8 @@ Timing budgets at the slow corner
 Setup is timed at the slow corner (1.08 V, 125 C) with 5% on-chip
 variation and 250 ps of uncertainty; hold at the slow and fast corners with
 50 ps.
+This table is the 120 MHz grade's plan at RTL freeze; the 140 MHz grade's
+budgets, with figures from the shared layout, are under Speed grades.
 
 ==============================================  ===================================================
 Path                                            Budget
@@ -264,6 +267,90 @@ state-metric loop                               one cycle, about 4.5 ns of logic
 stall replicas to the worker clock gates        one cycle across about 1.3 mm
 hold into the SRAMs at the fast corner          0.34 ns on ``A_ADDR`` and 0.41 ns on ``A_DIN``
 ==============================================  ===================================================
+
+Speed grades
+------------
+
+One layout is signed off twice: as ``pirita_demod`` against the 120 MHz
+limits of release 1.0 and as ``pirita_demod_140`` against the 140 MHz
+limits, for a channelizer at 70 Msample/s whose ``clk`` is twice its
+sample rate.
+The die, the macros, the pins (edge, layer, order and place), the RTL, its
+ports and its cycle behaviour at the ports are the same in both, so the
+chip floorplan does not change, and every cycle target of this
+specification holds in cycles at either clock: at most 1,088 cycles an
+iteration, a burst every 9,400 cycles at most (78.3 us at 120 MHz,
+67.1 us at 140 MHz, about 15.3 Mb/s of coded bits), an a-priori read within
+six cycles of its address, and the estimation pause as the interface
+specification states it.
+The layout is synthesized and laid out against the 140 MHz constraints.
+
+=====================================  ============================  ============================
+Item                                   120 MHz grade                 140 MHz grade
+=====================================  ============================  ============================
+``clk`` period, uncertainty, OCV       8.333 ns, 0.25/0.05 ns, 5%    7.142 ns, 0.25/0.05 ns, 5%
+``smp_*`` in and out                   5.4 ns                        5.4 ns
+``desc_*`` in and out                  3.75 ns                       3.75 ns
+``out_*`` in and out                   3.3 ns                        3.3 ns
+``apb_p*`` on ``apb_clk`` (20 ns)      9 ns                          9 ns
+scan shift                             40 ns, both clocks in phase   40 ns, both clocks in phase
+crossing and reset bounds in ``func``  8.0 ns                        7.1 ns
+status crossing bound                  16 ``clk`` + 4 ``apb_clk``    19 ``clk`` + 4 ``apb_clk``
+=====================================  ============================  ============================
+
+The external delays keep their nanoseconds in both grades, because they
+come from the neighbours' logic and wires, which do not get faster with
+this block: the channelizer drives its last filter stage out unregistered
+from across the die.
+The status crossing bound is worked out in :doc:`interface`.
+
+The worker SRAM access rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No grade's period is shorter than the worker SRAM's slow-corner access.
+The 512x64 macro's characterized clock-to-output at the slow corner is 6.31
+to 6.73 ns over its slew and load tables, and the macro is specified for a
+one-cycle access with no cycle time of its own; a shorter period would
+start an access before the last one is complete, whatever useful skew
+would let static timing pass.
+At 7.142 ns the period exceeds the worst characterized access by 0.41 ns.
+On the shared layout, each worker SRAM's access at its real slew and load
+is 6.45 ns at the slow corner (6.448 to 6.453 ns; 6.77 to 6.78 ns with the
+5% late derate), 0.69 ns below the period (``make branch-report``, run
+``grade140``).
+
+Budgets of the 140 MHz grade at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are from ``make branch-report`` on the hand-off parasitics of
+the shared layout (run ``grade140``).
+
+==============================================  =====================================================================
+Path                                            Budget and figure
+==============================================  =====================================================================
+worker SRAM ``A_DOUT`` to its read register     6.78 ns derated access, about 0.35 ns setup and 0.25 ns uncertainty
+                                                against 7.142 ns: about 0.25 ns short with the SRAM's clock. The
+                                                read registers (``read_data_held`` of each worker) are clocked 0.68
+                                                to 0.80 ns after the SRAM's ``A_CLK`` on a clock branch of their own
+                                                (:doc:`floorplan`), which leaves 0.33 to 0.42 ns
+paths that leave the read registers             the branch's delay taken off: at least 2.86 ns left
+``A_MEN``, ``A_WEN``, ``A_REN`` (setup up to    each its own line in the report: at least 2.4 ns left
+0.97 ns)
+bank ``A_DOUT`` to its register                 each bank's ``A_CLK`` 0.37 to 0.40 ns before its read register's
+                                                clock; at least 1.3 ns left
+state-metric loop                               one cycle: 0.73 ns left
+CORDIC step, NCO phase accumulator              one cycle each: 0.53 and 0.90 ns left
+``smp_*`` input to register, ``smp_ready`` out  7.142 - 5.4 - 0.25 = 1.49 ns inside the block
+``desc_*``                                      7.142 - 3.75 - 0.25 = 3.14 ns
+``out_*``                                       7.142 - 3.3 - 0.25 = 3.59 ns
+``apb_p*`` (on ``apb_clk``)                     20 - 9 - 0.25 = 10.75 ns
+hold into the worker SRAMs at the fast corner   see run ``grade140`` for each worker's ``A_DIN`` and ``A_ADDR``
+==============================================  =====================================================================
+
+No RTL change was needed for the grade: every loop keeps one cycle an
+iteration, and the testbench is the same as release 1.0's.
+Power rises with the clock; the sign-off's figure for each grade on the
+sustained workload is in the README and run ``grade140``.
 
 Outline
 -------
@@ -303,6 +390,7 @@ The self-checking testbench (``tb/``) is written from this specification
 and :doc:`interface`, and drives only the block's ports.
 Its runs are listed in ``tb/README.rst``; the findings of the design
 review and the runs that cover them are in :doc:`design_review`.
-Sign-off is the ``signoff`` command with ``signoff/pirita_demod.toml``.
+Sign-off is the ``signoff`` command with ``signoff/pirita_demod.toml``
+(120 MHz) and ``signoff/pirita_demod_140.toml`` (140 MHz) on the one layout.
 The block is flat, so its one sign-off level is the whole design and
 flat timing across a hierarchy is that level's own timing.
