@@ -45,9 +45,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-[power]
-mode = "func"
-workload = "test=workload"
 
 [[inserted]]
 hold = { scan_en = 0 }

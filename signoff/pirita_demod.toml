@@ -8,3 +8,8 @@ sdc = ["constraints/pirita_demod_func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/pirita_demod_scan.sdc"]
+
+# power on the sustained workload, with the bench's clock at this grade's period
+[power]
+mode = "func"
+workload = "test=workload"
