@@ -4,10 +4,19 @@ Integration notes
 ``pirita_demod`` is delivered as a hard block of 1,846.08 x 1,428.84 um
 with its pins on the four edges, its supply pins on TopMetal1 and nothing
 drawn on TopMetal2.
-The views that the chip reads stand in ``views/`` (LEF, Liberty models and
-SDCs, committed) and ``build/views/`` after ``make views`` (GDS, netlist
-and SPEF).
-The figures below come from run ``closure`` unless another run is named.
+One layout serves two speed grades: ``clk`` at 120 MHz (8.333 ns), as in
+release 1.0, and at 140 MHz (7.142 ns).
+The channelizer's clock is twice its sample rate: 120 MHz for 60 Msample/s
+or 140 MHz for 70 Msample/s.
+The outline, the pins (edge, layer, order and place) and the macros are
+those of release 1.0 (``make check-outline`` compares the LEF's pin shapes
+and the macro placements with release 1.0's), so a chip floorplan made for
+release 1.0 holds.
+The views that the chip reads stand in ``views/`` (one LEF and one pair of
+Liberty models for the layout, and an SDC for each grade, mode and corner,
+committed) and ``build/views/`` after ``make views`` (GDS, netlist and
+SPEF).
+The figures below come from run ``grade140`` unless another run is named.
 
 Pins
 ----
@@ -33,8 +42,11 @@ east   Metal3   2.52        y 671.58 to 757.26     ``out_tdata[0:31]``, ``out_tv
                                                    ``out_tready``
 =====  =======  ==========  =====================  ===============================================================
 
-Every functional input goes to a register and every functional output
-comes from one, through a buffer beside the pin.
+Every functional output comes from a register, and every functional input
+reaches registers, through a buffer beside the pin.
+``out_tready`` reaches the output unit's packet and short-packet counters
+through up to 19 gates (the placement triage in run ``grade140``); that
+path is the worst setup path of the 140 MHz grade.
 The scan ports have a buffer beside the pin too.
 The LEF gives each pin its drawn shape, and the obstructions on Metal1 to
 TopMetal1 leave a gap of one spacing around each pin.
@@ -42,17 +54,31 @@ TopMetal1 leave a gap of one spacing around each pin.
 Clocks
 ------
 
-=============  ==========  ==========  ============================  ============================
-Clock          ``func``    Shift       Insertion delay, slow (ns)    Insertion delay, fast (ns)
-=============  ==========  ==========  ============================  ============================
-``clk``        8.333 ns    40 ns       1.380 early, 1.525 late       0.573 early, 0.633 late
-``apb_clk``    20 ns       40 ns       0.519 early, 0.574 late       0.214 early, 0.236 late
-=============  ==========  ==========  ============================  ============================
+=============================  ====================  ==========  ============================  ============================
+Clock                          ``func``              Shift       Insertion delay, slow (ns)    Insertion delay, fast (ns)
+=============================  ====================  ==========  ============================  ============================
+``clk``                        8.333 or 7.142 ns     40 ns       1.529 early, 1.690 late       0.611 early, 0.676 late
+``clk``, worker SRAM read      (as ``clk``)          40 ns       1.79 to 2.15 late             0.70 to 0.86 late
+registers (``read_clk_*``)
+``apb_clk``                    20 ns                 40 ns       0.468 early, 0.517 late       0.199 early, 0.220 late
+=============================  ====================  ==========  ============================  ============================
 
 The insertion delay is the arrival at the register that lies nearest the
-mean of the tree's arrivals, at each corner.
+mean of the tree's arrivals, at each corner; the tree is the same in both
+grades.
+The worker SRAM read registers (``read_data_held``, 64 in each worker) sit
+on a clock branch of their own, 0.65 to 0.80 ns after their SRAM's
+``A_CLK`` at the slow corner (0.22 to 0.28 ns at the fast), because at
+140 MHz the SRAM's access leaves them short otherwise (specification, Speed
+grades); only their insertion delay rises.
+They lie on no port path, so the chip need not balance against them.
+Against release 1.0 the mean ``clk`` arrival moved from 1.525 to 1.690 ns
+late at the slow corner and from 0.633 to 0.676 ns at the fast (the
+hand-off SDCs give both), so a chip that balanced its clock to release 1.0
+must move it by that difference.
 ``clk`` must come from the channelizer's clock source at twice its sample
-rate (120 MHz for 60 Msample/s).
+rate: 120 MHz for 60 Msample/s, or 140 MHz for 70 Msample/s with the
+140 MHz grade's views.
 ``apb_clk`` may be any clock up to 50 MHz and is asynchronous to ``clk`` in
 ``func``; the block's crossings work at any ratio of the two.
 In scan shift the tester drives both clocks in phase.
@@ -64,31 +90,37 @@ Each budget is the share of the clock period that the chip takes outside
 the block, counted from the clock's arrival at the block's registers, not
 at its pin.
 The hand-off SDCs write that arrival into each delay, so an input budget of
-5.4 ns on ``smp_*`` becomes an input delay of 6.925 ns after the edge at the
+5.4 ns on ``smp_*`` becomes an input delay of 7.090 ns after the edge at the
 ``clk`` pin at the slow corner, and an output budget of 5.4 ns an output
-delay of 3.875 ns.
+delay of 3.710 ns, in either grade.
 A chip whose clock reaches the block's pin earlier or later than its own
 registers must move the budgets by the difference.
+The budgets are the same nanoseconds in both grades, because they come from
+the neighbours' logic and wires; at 140 MHz the block keeps 1.49 ns of
+the 7.142 ns period for ``smp_*`` (design review S3).
 
-=================  ============  ===========  ===================  ===================
-Ports              Clock         Budget (ns)  Worst setup slack    Worst hold slack
-                                              slow / fast (ns)     slow / fast (ns)
-=================  ============  ===========  ===================  ===================
-``smp_*`` in       ``clk``       5.4          1.750 / 2.301        0.310 / 0.091
-``smp_ready``      ``clk``       5.4          1.590 / 2.279        0.869 / 0.292
-``desc_*`` in      ``clk``       3.75         3.436 / 3.976        0.323 / 0.092
-``desc_ready``     ``clk``       3.75         3.102 / 3.885        0.976 / 0.324
-``out_tready``     ``clk``       3.3          1.456 / 3.461        0.594 / 0.190
-``out_*`` out      ``clk``       3.3          3.142 / 4.194        0.783 / 0.277
-``apb_p*`` in      ``apb_clk``   9.0          6.904 / 9.205        0.430 / 0.145
-``apb_p*`` out     ``apb_clk``   9.0          10.090 / 10.493      0.407 / 0.133
-=================  ============  ===========  ===================  ===================
+=================  ============  ===========  ==========================  ==========================  ===================
+Ports              Clock         Budget (ns)  Worst setup slack, 120 MHz  Worst setup slack, 140 MHz  Worst hold slack
+                                              slow / fast (ns)            slow / fast (ns)            slow / fast (ns)
+=================  ============  ===========  ==========================  ==========================  ===================
+``smp_*`` in       ``clk``       5.4          1.469 / 2.227               0.278 / 1.036               0.592 / 0.179
+``smp_ready``      ``clk``       5.4          2.279 / 2.493               1.088 / 1.302               0.295 / 0.116
+``desc_*`` in      ``clk``       3.75         3.098 / 3.881               1.907 / 2.690               0.605 / 0.175
+``desc_ready``     ``clk``       3.75         3.846 / 4.114               2.655 / 2.923               0.358 / 0.137
+``out_tready``     ``clk``       3.3          1.301 / 3.411               0.110 / 2.220               0.992 / 0.337
+``out_*`` out      ``clk``       3.3          3.386 / 4.259               2.195 / 3.068               0.497 / 0.181
+``apb_p*`` in      ``apb_clk``   9.0          6.749 / 9.216               6.749 / 9.216               0.449 / 0.145
+``apb_p*`` out     ``apb_clk``   9.0          10.092 / 10.489             10.092 / 10.489             0.411 / 0.137
+=================  ============  ===========  ==========================  ==========================  ===================
 
-The slacks are those of the final netlist with its SPEF and the project
-constraints (``make check-views``); the Liberty models alone give the same
-within 16 ps.
-The resets are bounded from the pins to every flip-flop by 8 ns
-in ``func`` and by 10 ns in shift, and have no hold relation.
+The slacks are those of the final netlist with its SPEF and each grade's
+project constraints (``make check-views``); the Liberty models alone, with
+each grade's hand-off SDC, give the same within 15.5 ps at both grades.
+Hold does not depend on the grade.
+The resets are bounded from the pins to every flip-flop by one core period
+in ``func`` (8.0 ns at 120 MHz, 7.1 ns at 140 MHz) and by 10 ns in shift,
+and have no hold relation; the crossings between ``clk`` and ``apb_clk``
+keep the same one-period bound.
 
 Resets
 ------
@@ -172,10 +204,10 @@ Chain  Length  First flip-flops                        Lockup latch
 0      588     ``clk``                                 none
 1      589     ``clk``                                 none
 2      588     ``clk``                                 none
-3      589     40 on ``apb_clk``, then 549 on ``clk``  ``scan_lockup_3``
+3      589     60 on ``apb_clk``, then 529 on ``clk``  ``scan_lockup_3``
 4      588     ``clk``                                 none
 5      589     ``clk``                                 none
-6      588     99 on ``apb_clk``, then 489 on ``clk``  ``scan_lockup_6``
+6      588     79 on ``apb_clk``, then 509 on ``clk``  ``scan_lockup_6``
 7      589     ``clk``                                 none
 =====  ======  ======================================  ===========================
 
@@ -186,6 +218,9 @@ for the tester on either side.
 Each lockup latch (``sg13g2_dllrq_1``) is open while ``apb_clk`` is low, so
 the first ``clk`` flip-flop after it has half a period of setup and of hold
 margin (run ``scan_shift``).
+No chain begins or ends on a worker SRAM read register, and each scan hop
+into a read register's branch passes the branch's own delay cells, so that
+shift keeps its hold margin (run ``grade140``).
 The chains were shifted in simulation through every flip-flop (own check
 ``scan-sim``).
 No capture mode is constrained and no test patterns are delivered.
