@@ -178,8 +178,10 @@ The chip feeds the block from its TopMetal2 grid (integration notes), so the
 sign-off takes its feed points where those straps cross the block's
 TopMetal1 straps: 168 on VDD and 170 on VSS, 200 um apart along each strap.
 With that feed the drop is 0.105% on VDD and 0.100% on VSS before decap
-(run ``chip_feed``), and 0.134% and 0.103% on the final layout with its
-decap and 57.2 mW (run ``closure``).
+(run ``chip_feed``), 0.134% and 0.103% on release 1.0's layout with its
+decap and 57.2 mW (run ``closure``), and on the shared layout 0.103% and
+0.077% at 120 MHz (56.8 mW) and 0.120% and 0.090% at 140 MHz (66.2 mW)
+(run ``grade140``).
 
 Scan
 ----
@@ -273,7 +275,9 @@ and 0.3 ns of setup, because the sign-off's slow corner read the first
 140 MHz layout 0.27 ns worse than the flow's own final figure (run
 ``grade140``).
 The detailed routes take about 60 to 80 ps of it, and the worst hold end, an
-SRAM data input, keeps 22 ps at sign-off (run ``closure``).
+SRAM data input, keeps 22 ps at sign-off on release 1.0's layout (run
+``closure``) and 37 ps on the shared layout of both grades (run
+``grade140``).
 
 Routing
 -------

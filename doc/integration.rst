@@ -115,7 +115,7 @@ Ports              Clock         Budget (ns)  Worst setup slack, 120 MHz  Worst 
 
 The slacks are those of the final netlist with its SPEF and each grade's
 project constraints (``make check-views``); the Liberty models alone, with
-each grade's hand-off SDC, give the same within 15.5 ps at both grades.
+each grade's hand-off SDC, give the same within 9.5 ps at both grades.
 Hold does not depend on the grade.
 The resets are bounded from the pins to every flip-flop by one core period
 in ``func`` (8.0 ns at 120 MHz, 7.1 ns at 140 MHz) and by 10 ns in shift,
@@ -169,20 +169,21 @@ the first VSS strap 200 um above the block's south edge: 168 points on VDD
 and 170 on VSS (``signoff/pirita_demod.feed.toml``, written by ``make
 power-sources``).
 
-=====  ==================  ==================
-Rail   Static drop         Limit (block)
-=====  ==================  ==================
-VDD    0.134% (1.61 mV)    3% (36 mV)
-VSS    0.103% (1.24 mV)    3% (36 mV)
-=====  ==================  ==================
+=====  ============================  ============================  ==================
+Rail   Static drop, 120 MHz          Static drop, 140 MHz          Limit (block)
+=====  ============================  ============================  ==================
+VDD    0.103% (1.23 mV)              0.120% (1.44 mV)              3% (36 mV)
+VSS    0.077% (0.92 mV)              0.090% (1.08 mV)              3% (36 mV)
+=====  ============================  ============================  ==================
 
-These are the block's own drops at the workload's power, from the TopMetal2
-crossings down; the chip adds its grid's drop and must keep the sum within
-its own budget.
-With the chip's straps 50 um and 100 um further north, the drop was 0.138%
-and 0.139% on VDD and 0.109% and 0.132% on VSS (runs ``feed_offset_50``
-and ``feed_offset_100``), so the block does not depend on where the chip's
-grid falls.
+These are the block's own drops at each grade's workload power, from the
+TopMetal2 crossings down; the chip adds its grid's drop and must keep the
+sum within its own budget.
+On release 1.0's layout, with the chip's straps 50 um and 100 um further
+north, the drop at 120 MHz was at most 0.139% on VDD and 0.132% on VSS
+(runs ``feed_offset_50`` and ``feed_offset_100``), so the block did not
+depend on where the chip's grid falls; those offsets were not run again on
+the new layout, whose grid and feed points are the same.
 
 Over the block, TopMetal2 belongs to the chip: the block draws nothing on
 it and its LEF claims nothing there, so the chip may route signals and its
@@ -228,11 +229,19 @@ No capture mode is constrained and no test patterns are delivered.
 Power
 -----
 
-On the sustained workload (five bursts back to back, ``clk`` at 120 MHz,
-``apb_clk`` at 50 MHz), the block takes 57.2 mW at the typical corner, of
-which 18.0 mW is in the SRAMs and 9.5 mW in the clock tree, and the rest in
-the registers and logic (46.6 mW internal, 10.5 mW switching, 0.06 mW
-leakage).
+On the sustained workload (five bursts back to back, ``apb_clk`` at
+50 MHz), at the typical corner:
+
+=====================  ==========================  ==========================
+Figure                 ``clk`` at 120 MHz          ``clk`` at 140 MHz
+=====================  ==========================  ==========================
+total                  56.8 mW                     66.2 mW
+in the SRAMs           18.0 mW                     21.0 mW
+in the clock tree      9.3 mW                      10.8 mW
+internal / switching   46.5 / 10.3 mW              54.2 / 12.0 mW
+leakage                0.06 mW                     0.06 mW
+=====================  ==========================  ==========================
+
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
 The block holds 2.2 nF of decap cells.
@@ -243,7 +252,12 @@ Known limits
 * The frequency estimate from the 64-sample preamble limits the block to
   bursts above about 18 dB sample SNR (specification, Known limits).
 * ``WORKERS`` is 4; the two-worker build is simulated but not laid out.
-* Hold into a worker SRAM data input passes by 22 ps at the fast corner.
+* Hold into a worker SRAM data input passes by 37 ps at the fast corner.
+* The 140 MHz grade keeps 0.110 ns of setup at the slow corner, on
+  ``out_tready`` to the output unit's packet counter; the worker SRAM read
+  keeps 0.33 ns with its read registers on the late branch.
+* The worker SRAM read registers' late branch is built after the tree by
+  the project's own script; the sign-off sees it as ordinary clock tree.
 * The Liberty models cover ``func`` only; shift is timed from the netlist
   with its SPEF and the shift SDC.
 * Both Liberty models and both SPEFs come from one parasitic extraction with

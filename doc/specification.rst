@@ -330,21 +330,22 @@ Path                                            Budget and figure
 ==============================================  =====================================================================
 worker SRAM ``A_DOUT`` to its read register     6.78 ns derated access, about 0.35 ns setup and 0.25 ns uncertainty
                                                 against 7.142 ns: about 0.25 ns short with the SRAM's clock. The
-                                                read registers (``read_data_held`` of each worker) are clocked 0.68
+                                                read registers (``read_data_held`` of each worker) are clocked 0.65
                                                 to 0.80 ns after the SRAM's ``A_CLK`` on a clock branch of their own
                                                 (:doc:`floorplan`), which leaves 0.33 to 0.42 ns
-paths that leave the read registers             the branch's delay taken off: at least 2.86 ns left
+paths that leave the read registers             the branch's delay taken off: at least 2.57 ns left
 ``A_MEN``, ``A_WEN``, ``A_REN`` (setup up to    each its own line in the report: at least 2.4 ns left
 0.97 ns)
-bank ``A_DOUT`` to its register                 each bank's ``A_CLK`` 0.37 to 0.40 ns before its read register's
-                                                clock; at least 1.3 ns left
+bank ``A_DOUT`` to its register                 each bank's ``A_CLK`` 0.37 to 0.39 ns before its read register's
+                                                clock; at least 1.19 ns left
 state-metric loop                               one cycle: 0.73 ns left
 CORDIC step, NCO phase accumulator              one cycle each: 0.53 and 0.90 ns left
 ``smp_*`` input to register, ``smp_ready`` out  7.142 - 5.4 - 0.25 = 1.49 ns inside the block
 ``desc_*``                                      7.142 - 3.75 - 0.25 = 3.14 ns
 ``out_*``                                       7.142 - 3.3 - 0.25 = 3.59 ns
 ``apb_p*`` (on ``apb_clk``)                     20 - 9 - 0.25 = 10.75 ns
-hold into the worker SRAMs at the fast corner   see run ``grade140`` for each worker's ``A_DIN`` and ``A_ADDR``
+hold into the worker SRAMs at the fast corner   0.037 ns on ``A_DIN`` and 0.064 ns on ``A_ADDR`` at worst (22 ps on
+                                                ``A_DIN`` in release 1.0)
 ==============================================  =====================================================================
 
 No RTL change was needed for the grade: every loop keeps one cycle an

@@ -1,7 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow on the real RTL, at 8.333 ns.
+Each row is one run of the flow on the real RTL.
+Up to run ``release`` the flow and the sign-off ran at 8.333 ns; from run
+``grade140_before`` on, the layout is built against the 140 MHz grade
+(7.142 ns), and the figures are those of the 140 MHz sign-off unless the
+row names the 120 MHz grade.
 The runs up to placement used six threads, and the later ones eight.
 Setup is timed at the slow corner (1.08 V, 125 C) and hold at the fast corner
 (1.32 V, -40 C), with 5% derates and 250 ps of setup uncertainty.
@@ -37,6 +41,14 @@ closure           sign-off         +0.920     0.000     +0.022     0          0 
 release_clean     sign-off         +0.920     0.000     +0.022     0          0      583,094 routed
 release           sign-off,        +0.920     0.000     +0.022     0          0      583,094 routed
                   --release
+grade140_before   sign-off, part   -0.271     -48.55    \-         \-         \-     583,094 routed
+                  (release 1.0's
+                  layout at
+                  140 MHz)
+grade140_place    placement        -0.200     -49.986   -0.337     \-         \-     \-
+grade140_trial1   sign-off, part   +0.289     0.000     +0.022     \-         \-     \-
+grade140_trial2   sign-off, part   +0.001     0.000     +0.051     \-         \-     \-
+grade140_trial3   sign-off, part   +0.110     0.000     +0.037     \-         \-     \-
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -70,6 +82,12 @@ Records
   (``release_clean``) and ``signoff run --release`` (``release``), which
   both passed.
 
+* ``grade140.rst``: the 140 MHz grade from release 1.0's outline: release
+  1.0's layout timed at 140 MHz, the first placement, the trials of the
+  read branch, port buffers and repair margin, the arrivals and slacks of
+  the read branch and the banks at both corners, before and after.
+
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
---record`` (run ``closure``), and the sign-off's record check compares
-later runs with it.
+--record`` and ``signoff run signoff/pirita_demod_140.toml --record`` (run
+``grade140``), one row a figure and grade, and the sign-off's record check
+compares later runs with it.
