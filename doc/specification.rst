@@ -350,8 +350,9 @@ hold into the worker SRAMs at the fast corner   0.037 ns on ``A_DIN`` and 0.064 
 
 No RTL change was needed for the grade: every loop keeps one cycle an
 iteration, and the testbench is the same as release 1.0's.
-Power rises with the clock; the sign-off's figure for each grade on the
-sustained workload is in the README and run ``grade140``.
+Power rises with the clock: on the sustained workload at the typical
+corner the sign-off gives 56.8 mW at 120 MHz and 66.2 mW at 140 MHz, with
+the bench's clock at each grade's period (run ``grade140``).
 
 Outline
 -------

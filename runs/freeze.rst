@@ -21,3 +21,20 @@ Both are byte for byte those of layout ``port_buffer``, on which
 ``signoff_second`` passed, so that run stands for the frozen outline.
 ``make views`` then wrote the hand-off views from the same database.
 Nothing else was rerun.
+
+RTL changes after the freeze
+----------------------------
+
+====================  ==================================================  ==========================================
+Change                Reason                                              Signed off in
+====================  ==================================================  ==========================================
+``a_decisions_wait``  design review R7; an assertion, no logic            run ``handshake_reset``
+assertion
+shared reset of the   design review R10 (stale status after a             run ``handshake_reset``
+crossings             minimum-width reset)
+none for the 140 MHz  the first 140 MHz placement and the final layout    runs ``grade140`` (both grades; CI's
+grade                 keep every loop at one cycle (state metrics +0.71,  equivalence check and the sign-off's RTL
+                      CORDIC step +0.44, NCO accumulator +0.88 ns at      comparison pass on the new netlist)
+                      placement); the worker SRAM read was mended in the
+                      clock tree, not the RTL
+====================  ==================================================  ==========================================
