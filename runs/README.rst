@@ -49,6 +49,16 @@ grade140_place    placement        -0.200     -49.986   -0.337     \-         \-
 grade140_trial1   sign-off, part   +0.289     0.000     +0.022     \-         \-     \-
 grade140_trial2   sign-off, part   +0.001     0.000     +0.051     \-         \-     \-
 grade140_trial3   sign-off, part   +0.110     0.000     +0.037     \-         \-     \-
+grade140          sign-off, both   +0.110     0.000     +0.037     0          0      582,789 routed
+                  grades; 120 MHz
+                  WNS +1.301
+release2_clean    sign-off, both   +0.110     0.000     +0.037     0          0      582,789 routed
+                  grades
+release2          sign-off,        +1.301     0.000     +0.037     0          0      582,789 routed
+                  --release,
+                  120 MHz
+release2_140      sign-off,        +0.110     0.000     +0.037     0          0      582,789 routed
+                  --release
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -86,6 +96,10 @@ Records
   1.0's layout timed at 140 MHz, the first placement, the trials of the
   read branch, port buffers and repair margin, the arrivals and slacks of
   the read branch and the banks at both corners, before and after.
+
+* ``release2.rst``: release 2.0, ``make signoff`` from a clean checkout
+  (``release2_clean``) and ``signoff run --release`` for each grade
+  (``release2``, ``release2_140``), which all passed.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` and ``signoff run signoff/pirita_demod_140.toml --record`` (run

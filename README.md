@@ -16,16 +16,19 @@ packet of decisions and status per burst on AXI4-Stream.
 
 ## Targets and measured results
 
+Release 2.0 is commit f925074 (release notes in `doc/release.rst`).
 One layout, in release 1.0's outline, pins and macros, is signed off twice:
 as `pirita_demod` against release 1.0's 120 MHz limits and as
 `pirita_demod_140` against the 140 MHz limits.
-Both gave SIGNOFF PASS with 30 checks passed in run `grade140`, on the
-layout that commit 9af3a26's flow builds (6_final.def sha256
-cc7dd51934de4002), and wrote `runs/signoff.csv` (`runs/grade140.rst`).
-Release 2.0 is being signed off from a clean checkout; release 1.0 stays
-commit 5b78ac4, rebuilt with `make signoff` there (`doc/release.rst`).
+`make signoff` from a clean checkout of commit f925074 (run
+`release2_clean`) gave SIGNOFF PASS for both configurations with 30 checks
+passed each, the record check among them, and the project's own checks
+passed 7 of 7; `signoff run --release` for each on the same build (runs
+`release2` and `release2_140`) gave SIGNOFF PASS with 30 checks passed
+(`runs/release2.rst`).
+Release 1.0 stays commit 5b78ac4, rebuilt with `make signoff` there.
 
-| Target (run `grade140`) | Specification | 120 MHz grade | 140 MHz grade |
+| Target (release 2.0, commit f925074) | Specification | 120 MHz grade (`release2`) | 140 MHz grade (`release2_140`) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Setup, slow corner, 5% OCV, 250 ps uncertainty | clk 8.333 / 7.142 ns, apb_clk 20 ns | WNS +1.301 ns | WNS +0.110 ns |
@@ -43,10 +46,11 @@ commit 5b78ac4, rebuilt with `make signoff` there (`doc/release.rst`).
 | A-priori read bound | 6 cycles | 5 to 6 cycles under random stalls | in cycles, as at 120 MHz |
 | Two workers (`WORKERS` = 2) | legal, not the build | 16,900 cycles a burst; 10 of 12 runs pass, 2 listed misses | not laid out |
 
-Every figure of the table comes from run `grade140` (the sign-off of both
-configurations with `--record` on the layout of commit 9af3a26's flow),
-except the read bound (`make read-bound`) and the two-worker row (`make
-bench-workers2`).
+Every figure of the table comes from runs `release2` and `release2_140` of
+commit f925074, and equals those of run `grade140`, which wrote them to
+`runs/signoff.csv` (`runs/grade140.rst`), except the read bound (`make
+read-bound`) and the two-worker row (`make bench-workers2`).
+Later commits change documents and records only.
 The RTL and the testbench are those of release 1.0.
 
 ## Status
