@@ -105,3 +105,14 @@ its DRC, and gave these verdicts as they stand:
 At a release, coverage and mutants count the top-level testbench alone; the
 figures were the same as with the unit benches (99.6% and 99.0%, 86.7% and
 85%).
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit 5cda856 (the release commit with its
+records) with an empty ``HOME`` passed 9 of 9 steps in 14.6 minutes: the
+model's tests, the function checks, the two-worker bench, the flow through
+placement with equivalence, the floorplan check's bad case, the own checks
+through the hand-off views and the outline check, their bad cases (the
+moved pin among them), and the early sign-off of each grade on the placed
+design.
