@@ -66,7 +66,7 @@ do-floorplan:
 	$(ORFS) do-1_synth do-floorplan
 	$(call write_views,2_floorplan)
 
-PLACE_INPUTS := flow/place.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/write_views.tcl flow/load_timing.tcl flow/report_paths.tcl \
+PLACE_INPUTS := flow/place.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl flow/write_views.tcl flow/load_timing.tcl flow/report_paths.tcl \
   flow/triage.py
 
 place: floorplan
@@ -290,6 +290,7 @@ views: gds
 do-views:
 	mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/spares.json $(VIEWS)/$(DESIGN)_spares.json
 # The sign-off's extractor, because the router's own gave 3.4% more capacitance with the same
 # rules, and the port budgets then moved by up to 28 ps.
 	VIEW_LEFS="$(SYNTH_LEFS)" VIEW_DEF=$(RESULTS)/6_final.def VIEW_RULES=$(VIEW_RULES) \

@@ -1,5 +1,6 @@
-# Liberty's fanout limit of 8 binds the tree as well, so leaves take 8 sinks at most.
-export CTS_CLUSTER_SIZE = 8
+# Liberty's fanout limit of 8 binds the tree as well, and one load stays free for a metal-only
+# fix, so leaves take 7 sinks at most.
+export CTS_CLUSTER_SIZE = 7
 
 # Port budgets follow the built tree, so the hook reads the constraints again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1

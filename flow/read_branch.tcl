@@ -5,7 +5,8 @@
 # built, each worker's read registers are taken off the tree's leaves and hung on a branch of
 # their own from the worker's clock gate:
 #
-#   gate output -> delay cells -> trunk buffer -> one leaf buffer for each eight registers
+#   gate output -> delay cells -> trunk buffer -> middle buffers -> one leaf buffer for each
+#   seven registers
 #
 # Delay cells are added one at a time until the registers' mean clock arrival is at least
 # READ_BRANCH_LATE ns after the SRAM's A_CLK at the slow corner (placement parasitics).
@@ -16,7 +17,7 @@
 set ::read_branch_late $::env(READ_BRANCH_LATE)
 set ::read_branch_delay sg13g2_dlygate4sd1_1
 set ::read_branch_buffer sg13g2_buf_8
-set ::read_branch_fanout 8
+set ::read_branch_fanout 7
 set ::read_branch_most_delays 8
 set ::read_branch_delays {}
 
@@ -135,12 +136,33 @@ while {[llength [set registers [::rb_registers $worker]]] > 0} {
   set trunk_net [::rb_new_net "read_clk_w$w"]
   [$trunk findITerm X] connect $trunk_net
   set ordered [lsort -integer -index 1 [lmap inst $registers {list $inst [lindex [::rb_centre [list $inst]] 0]}]]
+  set leaves [expr {([llength $ordered] + $::read_branch_fanout - 1) / $::read_branch_fanout}]
+  set middles [expr {($leaves + $::read_branch_fanout - 1) / $::read_branch_fanout}]
+  set per_middle [expr {($leaves + $middles - 1) / $middles}]
+  set groups {}
+  for {set i 0} {$i < $leaves} {incr i} {
+    set first [expr {$i * [llength $ordered] / $leaves}]
+    set last [expr {($i + 1) * [llength $ordered] / $leaves - 1}]
+    lappend groups [lmap entry [lrange $ordered $first $last] {lindex $entry 0}]
+  }
+
+  # middle buffers, each over the registers of its leaves
+  set middle_nets {}
+  for {set m 0} {$m < $middles} {incr m} {
+    set members [concat {*}[lrange $groups [expr {$m * $per_middle}] [expr {($m + 1) * $per_middle - 1}]]]
+    lassign [::rb_centre $members] mx my
+    set middle [::rb_new_cell $::read_branch_buffer "read_clk_middle_w${w}_$m" $mx $my]
+    [$middle findITerm A] connect $trunk_net
+    set middle_net [::rb_new_net "read_clk_w${w}_m$m"]
+    [$middle findITerm X] connect $middle_net
+    lappend middle_nets $middle_net
+  }
+
   set group 0
-  for {set i 0} {$i < [llength $ordered]} {incr i $::read_branch_fanout} {
-    set members [lmap entry [lrange $ordered $i [expr {$i + $::read_branch_fanout - 1}]] {lindex $entry 0}]
+  foreach members $groups {
     lassign [::rb_centre $members] gx gy
     set leaf [::rb_new_cell $::read_branch_buffer "read_clk_leaf_w${w}_$group" $gx $gy]
-    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm A] connect [lindex $middle_nets [expr {$group / $per_middle}]]
     set leaf_net [::rb_new_net "read_clk_w${w}_$group"]
     [$leaf findITerm X] connect $leaf_net
     foreach inst $members {

@@ -16,6 +16,10 @@ committed = "views/pirita_demod.lef"
 built = "build/views/pirita_demod.lef"
 
 [[rebuilt]]
+committed = "views/pirita_demod_spares.json"
+built = "build/views/pirita_demod_spares.json"
+
+[[rebuilt]]
 committed = "views/pirita_demod_slow.lib"
 built = "build/views/pirita_demod_slow.lib"
 
