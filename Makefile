@@ -132,11 +132,15 @@ ci-flow: place
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory equiv
 
+# spare clusters of the placed layout, whose flops are exempt from the scan and clock checks once tied off
+SPARES := $(RESULTS)/spares.json
+
 checks:
-	for sdc in $(FUNC_SDC) $(FUNC_140_SDC) $(SCAN_SDC); do $(TIMING_ENV) CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
+	for sdc in $(FUNC_SDC) $(FUNC_140_SDC) $(SCAN_SDC); do $(TIMING_ENV) SPARE_LIST=$(SPARES) \
+	  CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
 	  $(PNR_RUN) flow/ci_checks.tcl 2>&1 | tee $(REPORTS)/ci_checks_$$(basename $$sdc .sdc).log || exit 1; done
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v \
-	  --lef $(SYNTH_LEFS) | tee $(REPORTS)/check_floorplan.log
+	  --lef $(SYNTH_LEFS) --spares $(SPARES) | tee $(REPORTS)/check_floorplan.log
 
 equiv:
 	$(call equiv_run,$(RESULTS)/3_place.v,$(FLOW)/equiv,$(FLOW)/synth_stages)
@@ -220,15 +224,55 @@ read-bound:
 	python3 scripts/read_bound.py --work $(OWN_CHECKS)/read_bound
 
 floorplan-check:
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v --lef $(SYNTH_LEFS)
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v --lef $(SYNTH_LEFS) \
+	  --spares $(SPARES)
 
 # the final netlist against the RTL, a full proof where the sign-off's comparison leaves points to random cycles
 equiv-final: final
 	$(call equiv_run,$(RESULTS)/6_final.v,$(FLOW)/equiv_final,$(FLOW)/synth_stages)
 
+# spare clusters of the final layout against the spare list, and the free load on every net
+.PHONY: check-spares fanout-report spare-check-cases
+
+check-spares: final
+	python3 scripts/check_spares.py --def $(RESULTS)/6_final.def --netlist $(RESULTS)/6_final.v --spares $(SPARES) \
+	  --lef $(SYNTH_LEFS)
+
+fanout-report: final
+	python3 scripts/fanout_report.py --netlist $(RESULTS)/6_final.v --lef $(SYNTH_LEFS)
+
+# The spare check fails on each edit of its small layout and the fanout report on its netlist. The floorplan
+# and database checks fail on edits of the placed layout with its spares, each on exactly its listed checks.
+SPARE_CASES := $(OWN_CHECKS)/cases/spares
+failed_checks = grep -o '^CHECK [A-Za-z_]* *FAIL' $(1) | awk '{print $$2}'
+
+spare-check-cases:
+	mkdir -p $(SPARE_CASES)
+	python3 scripts/check_spares.py --def tests/cases/spares/base.def --netlist tests/cases/spares/base.v \
+	  --spares tests/cases/spares/base.json --lef $(SYNTH_LEFS) > $(SPARE_CASES)/base.log
+	for case in removed input_on_net far_cell; do python3 scripts/check_spares.py --def tests/cases/spares/$$case.def \
+	  --netlist tests/cases/spares/$$case.v --spares tests/cases/spares/base.json --lef $(SYNTH_LEFS) \
+	  > $(SPARE_CASES)/$$case.log; test $$? -eq 1 || exit 1; \
+	  $(call failed_checks,$(SPARE_CASES)/$$case.log) | diff - tests/cases/spares/$$case.fails || exit 1; done
+	python3 scripts/fanout_report.py --netlist tests/cases/spares/base.v --lef $(SYNTH_LEFS) > $(SPARE_CASES)/fanout_base.log
+	python3 scripts/fanout_report.py --netlist tests/cases/fanout/overloaded.v --lef $(SYNTH_LEFS) \
+	  > $(SPARE_CASES)/overloaded.log; test $$? -eq 1
+	grep '^  over ' $(SPARE_CASES)/overloaded.log | awk '{print $$2, $$4}' | diff - tests/cases/fanout/overloaded.fails
+	python3 tests/cases/floorplan/make_spare_cases.py --def $(RESULTS)/3_place.def --spares $(SPARES) --out $(SPARE_CASES)
+	for case in unstitched tied_clock untied_spare; do python3 scripts/check_floorplan.py --def $(SPARE_CASES)/$$case.def \
+	  --lef $(SYNTH_LEFS) --spares $(SPARES) > $(SPARE_CASES)/floorplan_$$case.log; test $$? -eq 1 || exit 1; \
+	  $(call failed_checks,$(SPARE_CASES)/floorplan_$$case.log) | diff - tests/cases/floorplan/$$case.fails || exit 1; \
+	  grep -qF "$$(cat tests/cases/floorplan/$$case.reason)" $(SPARE_CASES)/floorplan_$$case.log || exit 1; done
+	for case in tied_clock untied_spare; do $(TIMING_ENV) CHECK_CASE=$$case SPARE_LIST=$(SPARES) \
+	  CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SDC=$(FUNC_SDC) $(PNR_RUN) flow/ci_checks.tcl \
+	  > $(SPARE_CASES)/ci_$$case.log 2>&1; test $$? -eq 1 || exit 1; \
+	  $(call failed_checks,$(SPARE_CASES)/ci_$$case.log) | diff - tests/cases/spares/ci_$$case.fails || exit 1; \
+	  grep -qF "$$(cat tests/cases/spares/ci_$$case.reason)" $(SPARE_CASES)/ci_$$case.log || exit 1; done
+	@echo "check_spares, fanout_report, check_floorplan and ci_checks fail on their spare cases as expected"
+
 own-checks:
 	@mkdir -p $(OWN_CHECKS); passed=0; failed=0; \
-	for check in scan-sim xcheck read-bound floorplan-check equiv-final check-views check-outline; do \
+	for check in scan-sim xcheck read-bound floorplan-check equiv-final check-views check-outline check-spares fanout-report; do \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS)/$$check.log 2>&1; then \
 	    echo "PASS  $$check  $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
@@ -254,6 +298,7 @@ own-check-cases:
 	@echo "scan-sim, xcheck and read-bound fail on their bad cases as expected"
 	$(MAKE) --no-print-directory check-views-cases
 	$(MAKE) --no-print-directory check-outline-cases
+	$(MAKE) --no-print-directory spare-check-cases
 
 # the testbench at two workers against the model at two workers, with the four-worker workload beside it
 # the watchdog is twice the longest run's own, because a burst takes about twice as long at two workers

@@ -2,10 +2,13 @@
 """Hold a placed DEF and the flow settings to the floorplan and scan targets.
 
 Checks: outline and utilization, keep-outs around macros, pin edges and layers, macro
-orientation and position, clock gates and their test enables, scan chains, scan_en buffer
-tree and routing layers. Prints one line per check and exits 1 if any fails or cannot run.
+orientation and position, clock gates and their test enables, scan chains, register clocks,
+scan_en buffer tree and routing layers. Prints one line per check and exits 1 if any fails
+or cannot run. Spare flops of the spare list are left off the chains and clocks only when
+every input is on their cluster's tie-low net.
 """
 import argparse
+import json
 import re
 import sys
 from collections import defaultdict
@@ -109,18 +112,47 @@ def read_lef(paths):
         text = open(path).read()
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
-            kind = re.search(r"CLASS\s+(\w+)", body)
+            kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?", body)
             pins = {}
             for pin, pin_body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
                 pins[pin] = direction.group(1) if direction else "INPUT"
             masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
-                             "class": kind.group(1) if kind else "", "pins": pins}
+                             "class": kind.group(1) if kind else "", "subclass": kind.group(2) if kind else None,
+                             "pins": pins}
     return masters
 
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def read_spares(path):
+    """Spare list of the flow's spare stage, with each cluster's own cells found by name."""
+    spares = json.load(open(path))
+    for key in ("kinds", "clusters"):
+        if key not in spares:
+            raise ValueError(f"{path} has no {key}")
+    for cluster in spares["clusters"]:
+        for key in ("name", "tielo", "tiehi", "spares"):
+            if key not in cluster:
+                raise ValueError(f"cluster {cluster.get('name')} has no {key}")
+        if "inst" not in cluster["tielo"] or "net" not in cluster["tielo"] or "inst" not in cluster["tiehi"]:
+            raise ValueError(f"cluster {cluster['name']} has no tielo instance and net, or no tiehi instance")
+        for spare in cluster["spares"]:
+            for key in ("inst", "master", "kind", "inputs", "outputs"):
+                if key not in spare:
+                    raise ValueError(f"spare {spare.get('inst')} of {cluster['name']} has no {key}")
+    return spares
+
+
+def untied_pins(cluster, spare, pins, net_of, drivers):
+    """Pins of a spare that are not on its cluster's tie-low net, or a tie-low net not driven by the cluster's tielo."""
+    low = cluster["tielo"]["net"]
+    faults = [f"{spare}/{pin} on {net_of.get((spare, pin)) or 'nothing'}" for pin in pins if net_of.get((spare, pin)) != low]
+    if drivers.get(low, []) != [(cluster["tielo"]["inst"], "L_LO")]:
+        faults.append(f"{low} is driven by {', '.join('/'.join(d) for d in drivers.get(low, [])) or 'nothing'}")
+    return faults
 
 
 class Checker:
@@ -146,6 +178,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", default="flow", help="folder of the flow settings")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--spares", help="spare list; its flops are exempt from the scan chains once found tied off")
     args = parser.parse_args()
 
     try:
@@ -155,7 +188,8 @@ def main():
         max_layer = setting(f"{args.flow}/floorplan.mk", r"^export MAX_ROUTING_LAYER\s*=\s*(\S+)", "MAX_ROUTING_LAYER")
         fastroute = open(f"{args.flow}/fastroute.tcl").read()
         pdn = open(f"{args.flow}/pdn.tcl").read()
-    except (OSError, ValueError, AttributeError) as error:
+        spare_list = read_spares(args.spares) if args.spares else {"clusters": []}
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         print(f"CHECK {'inputs':24} FAIL  {error}")
         sys.exit(1)
     unknown = sorted({c["master"] for c in design.components.values()} - set(masters))
@@ -381,9 +415,36 @@ def main():
     check.report("scan_enable_tree", len(tree) > 1 and not overloaded,
                  f"{len(tree)} nets; " + ("; ".join(overloaded[:3]) if overloaded else f"fanout at most {MAX_FANOUT}"))
 
+    # spare flops, exempt from the chains only when every input is tied off
+    drivers = defaultdict(list)
+    for net, members in design.nets.items():
+        for inst, pin in members:
+            if inst != "PIN" and masters[components[inst]["master"]]["pins"].get(pin) == "OUTPUT":
+                drivers[net].append((inst, pin))
+    spares = set()
+    spare_faults = []
+    for cluster in spare_list["clusters"]:
+        for spare in cluster["spares"]:
+            name = spare["inst"]
+            if spare["master"] not in SCAN_FLOPS + PLAIN_FLOPS:
+                continue
+            if name not in components:
+                spare_faults.append(f"spare {name} is not in the layout")
+                continue
+            master = components[name]["master"]
+            pins = [p for p, d in masters[master]["pins"].items() if d == "INPUT" and p in ("D", "SCD", "SCE", "CLK", "RESET_B")]
+            if master != spare["master"] or "CLK" not in pins:
+                spare_faults.append(f"spare {name} is {master}, listed as {spare['master']}")
+                continue
+            untied = untied_pins(cluster, name, pins, net_of, drivers)
+            if untied:
+                spare_faults.append(f"spare {name} is not tied off ({'; '.join(untied[:2])})")
+            else:
+                spares.add(name)
+
     # scan chains
-    flops = {n for n, c in cells.items() if c["master"] in SCAN_FLOPS}
-    plain_flops = [n for n, c in cells.items() if c["master"] in PLAIN_FLOPS]
+    flops = {n for n, c in cells.items() if c["master"] in SCAN_FLOPS and n not in spares}
+    plain_flops = [n for n, c in cells.items() if c["master"] in PLAIN_FLOPS and n not in spares]
 
     def domain(inst):
         return source_port(net_of.get((inst, "CLK")), through_gates=True)[0]
@@ -460,11 +521,27 @@ def main():
     lengths = [c[1] for c in chains]
     if len(chains) == CHAINS and max(lengths) - min(lengths) > 1:
         faults.append(f"lengths {min(lengths)} to {max(lengths)}")
+    faults = spare_faults + faults
     check.report("scan_chains", not faults and len(chains) == CHAINS,
                  "; ".join(faults[:5]) if faults else
-                 f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(c[2] for c in chains)} lockup latches, {len(flops)} scan flops")
+                 f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(c[2] for c in chains)} lockup latches, "
+                 f"{len(flops)} scan flops, {len(spares)} spare flops tied off")
     for index, length, lockups in chains:
         print(f"  chain {index}: {length} flops, {lockups} lockup latches")
+
+    # every register but a spare clocked from clk or apb_clk
+    registers = sorted(n for n, c in cells.items() if c["master"] in SCAN_FLOPS + PLAIN_FLOPS + (LOCKUP,) and n not in spares)
+    clocks = defaultdict(int)
+    unclocked = []
+    for inst in registers:
+        pin = "GATE_N" if components[inst]["master"] == LOCKUP else "CLK"
+        port = source_port(net_of.get((inst, pin)), through_gates=True)[0]
+        clocks[port] += 1
+        if port not in ("clk", "apb_clk"):
+            unclocked.append(f"{plain(inst)} clocked from {plain(net_of.get((inst, pin)) or 'nothing')}")
+    check.report("register_clocks", bool(registers) and not unclocked,
+                 f"{len(unclocked)} registers off the clock ports, such as {'; '.join(unclocked[:3])}" if unclocked else
+                 ", ".join(f"{clocks[p]} on {p}" for p in ("clk", "apb_clk")))
 
     # routing layers
     order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
