@@ -55,3 +55,6 @@ FOURSTATE_SIM = poppy sim -f {files} --top {top} --seed 1 -nospecify
 
 # testbench at another worker count: Poppy compiles and runs at once, the run's plusargs follow
 BENCH_SIM = poppy sim -f {files} --top {top} --seed 1 -nospecify
+
+# ECO patch mapping onto the spare kinds: gatesyn with every other cell barred
+ECO_MAP_RUN = gatesyn $(abspath tools/eco_map.tcl)
