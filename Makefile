@@ -409,3 +409,6 @@ signoff: views
 	echo "sign-off: $$passed of $(words $(SIGNOFF_CONFIGS)) configurations SIGNOFF PASS"; \
 	test $$passed -eq $(words $(SIGNOFF_CONFIGS))
 	$(MAKE) --no-print-directory own-checks
+
+# metal-only ECOs on the routed base
+include eco.mk

@@ -1,5 +1,6 @@
 # Pirita-DEMOD, 120 MHz grade (release 1.0's limits), on the layout shared with the 140 MHz grade
-include = ["signoff/pirita_demod.limits.toml", "signoff/pirita_demod.feed.toml", "signoff/pirita_demod.common.toml"]
+include = ["signoff/pirita_demod.limits.toml", "signoff/pirita_demod.feed.toml", "signoff/pirita_demod.common.toml",
+  "signoff/pirita_demod.layout.toml"]
 
 [[mode]]
 name = "func"

@@ -1,5 +1,6 @@
 # Pirita-DEMOD, 140 MHz grade, on the layout shared with the 120 MHz grade
-include = ["signoff/pirita_demod_140.limits.toml", "signoff/pirita_demod.feed.toml", "signoff/pirita_demod.common.toml"]
+include = ["signoff/pirita_demod_140.limits.toml", "signoff/pirita_demod.feed.toml", "signoff/pirita_demod.common.toml",
+  "signoff/pirita_demod.layout.toml"]
 
 [[mode]]
 name = "func"

@@ -1,0 +1,431 @@
+from layout import LayoutError, centroid, distance
+
+TAP_LOAD_LIMIT = 7
+
+
+class AssignError(Exception):
+    pass
+
+
+class Item:
+    def __init__(self, name, kind, role):
+        self.name = name
+        self.kind = kind
+        self.role = role
+        self.inputs = {}
+        self.outputs = {}
+        self.spare = None
+        self.position = None
+        self.rename = None
+
+
+class Spares:
+    def __init__(self, data, placement, base_netlist):
+        self.data = data
+        self.reach = float(data["reach_um"])
+        self.placement = placement
+        self.clusters = {}
+        self.free = {}
+        self.notes = []
+        for cluster in data["clusters"]:
+            name = cluster["name"]
+            tielo = cluster["tielo"]
+            centre = placement.cells.get(tielo["inst"], (float(cluster["x_um"]), float(cluster["y_um"])))
+            self.clusters[name] = {"centre": centre, "lo": tielo["net"], "tiehi": cluster["tiehi"]["inst"],
+                                   "tiehi_used": False}
+            for spare in cluster["spares"]:
+                if spare["kind"] == "antennanp":
+                    continue
+                instance = base_netlist.instances.get(spare["inst"])
+                if instance is not None and any(instance.pins.get(pin) for pin in spare["outputs"]):
+                    continue
+                if spare["inst"] not in placement.cells:
+                    raise AssignError(f"spare {spare['inst']} has no placement in the DEF")
+                if instance is None:
+                    self.notes.append(spare["inst"])
+                entry = dict(spare)
+                entry["cluster"] = name
+                entry["position"] = placement.cells[spare["inst"]]
+                self.free.setdefault(spare["kind"], []).append(entry)
+
+    def take(self, kind, point, owner):
+        candidates = self.free.get(kind, [])
+        if not candidates:
+            raise AssignError(f"no free spare {kind} left (for {owner})")
+        best = min(candidates, key=lambda spare: (distance(spare["position"], point), spare["inst"]))
+        if distance(best["position"], point) > self.reach:
+            raise AssignError(f"no free spare {kind} within {self.reach:.0f} um of ({point[0]:.1f}, {point[1]:.1f}) "
+                              f"for {owner}: the nearest, {best['inst']}, is "
+                              f"{distance(best['position'], point):.1f} um away")
+        candidates.remove(best)
+        return best
+
+    def give_back(self, spare):
+        self.free.setdefault(spare["kind"], []).append(spare)
+
+    def nearest_cluster(self, point):
+        return min(self.clusters, key=lambda name: (distance(self.clusters[name]["centre"], point), name))
+
+
+class Assignment:
+    """Spare cells, taps and dead gates for one patch."""
+
+    def __init__(self, base, placement, spares, eco):
+        self.base = base
+        self.placement = placement
+        self.spares = spares
+        self.eco = eco
+        self.items = []
+        self.sources = {}
+        self.sinks = {}
+        self.tap_nets = {}
+        self.clock_like = set()
+        self.new_nets = []
+        self.net_of = {}
+        self.connect = []
+        self.taps = []
+        self.dead = []
+        self.cells = []
+        self.renames = []
+        self.added_loads = {}
+        self.removed_loads = {}
+        self.tap_notes = []
+
+    # endpoints
+    def add_item(self, item):
+        self.items.append(item)
+        for pin, signal in item.outputs.items():
+            self.sources[signal] = ("item", item, pin)
+        for pin, signal in item.inputs.items():
+            self.sinks.setdefault(signal, []).append(("item", item, pin))
+
+    def add_base_sink(self, signal, instance, pin):
+        self.sinks.setdefault(signal, []).append(("base", instance, pin))
+
+    def add_port_sink(self, signal, bit):
+        self.sinks.setdefault(signal, []).append(("port", bit, None))
+
+    def set_tap(self, signal, nets, clock_like=False, clock=False):
+        if not nets:
+            raise AssignError(f"patch input {signal} has no proved equal base net")
+        if clock:
+            # a new flop joins a leaf of the clock tree, never a trunk net between tree buffers
+            leaves = [net for net in nets if self.clock_leaf(net)]
+            nets = leaves or nets
+        self.sources[signal] = ("tap", nets)
+        if clock_like:
+            self.clock_like.add(signal)
+
+    def clock_leaf(self, net):
+        for instance, pin in self.base.loads.get(net, []):
+            register = self.base.registers.get(instance)
+            if register is not None and register.kind == "register" and \
+                    net in self.base.fanins(register.aspects.get("clocked_on", "")):
+                return True
+        return False
+
+    def set_constant(self, signal, value):
+        self.sources[signal] = ("const", value)
+
+    def base_position(self, instance):
+        try:
+            return self.placement.position(instance)
+        except LayoutError as error:
+            raise AssignError(str(error))
+
+    def endpoint_position(self, endpoint):
+        kind, owner, pin = endpoint
+        if kind == "item":
+            return owner.position
+        if kind == "base":
+            try:
+                return self.placement.pin_position(owner, pin)
+            except LayoutError as error:
+                raise AssignError(str(error))
+        if owner not in self.placement.ports:
+            raise AssignError(f"port {owner} has no position in the DEF")
+        return self.placement.ports[owner]
+
+    def net_points(self, net):
+        points = []
+        source = self.base.driver.get(net)
+        for endpoint in ([source] if source else []) + self.base.loads.get(net, []):
+            if endpoint[0] == "port":
+                if endpoint[1] in self.placement.ports:
+                    points.append(self.placement.ports[endpoint[1]])
+            elif endpoint[0] in self.placement.cells:
+                points.append(self.placement.cells[endpoint[0]])
+        return points
+
+    def net_distance(self, net, point):
+        points = self.net_points(net)
+        if not points:
+            return float("inf")
+        return min(distance(point, p) for p in points)
+
+    def eligible(self, signal):
+        nets = self.sources[signal][1]
+        light = [net for net in nets if self.base.load_count(net) <= TAP_LOAD_LIMIT]
+        return light
+
+    def source_point(self, signal, near):
+        source = self.sources.get(signal)
+        if source is None:
+            raise AssignError(f"signal {signal} has no source")
+        if source[0] == "item":
+            return source[1].position
+        if source[0] == "tap":
+            nets = self.eligible(signal) or source[1]
+            best = min(nets, key=lambda net: self.net_distance(net, near))
+            points = self.net_points(best)
+            return min(points, key=lambda p: distance(p, near)) if points else None
+        return None
+
+    def connection_points(self, item, near):
+        points = []
+        for signal in item.inputs.values():
+            point = self.source_point(signal, near)
+            if point is not None:
+                points.append(point)
+        for signal in item.outputs.values():
+            for endpoint in self.sinks.get(signal, []):
+                if endpoint[0] == "item" and endpoint[1] is item:
+                    continue
+                point = self.endpoint_position(endpoint)
+                if point is not None:
+                    points.append(point)
+        return points
+
+    # spare choice
+    def place(self, rounds=4):
+        fixed = []
+        for endpoints in self.sinks.values():
+            for endpoint in endpoints:
+                if endpoint[0] != "item":
+                    fixed.append(self.endpoint_position(endpoint))
+        if not fixed:
+            for signal, source in self.sources.items():
+                if source[0] == "tap":
+                    fixed.extend(self.net_points(source[1][0])[:1])
+        if not fixed:
+            raise AssignError("the patch touches no placed pin")
+        start = centroid(fixed)
+        for item in self.items:
+            item.position = start
+        for round_index in range(rounds):
+            for item in self.items:
+                if item.spare is not None:
+                    self.spares.give_back(item.spare)
+                    item.spare = None
+            for item in self.items:
+                points = self.connection_points(item, item.position) or [start]
+                target = centroid(points)
+                item.spare = self.spares.take(item.kind, target, item.name)
+                item.position = item.spare["position"]
+
+    def buffer_taps(self):
+        for signal, source in list(self.sources.items()):
+            if source[0] != "tap" or len(self.sinks.get(signal, [])) < 2:
+                continue
+            sinks = self.sinks[signal]
+            target = centroid([self.endpoint_position(endpoint) for endpoint in sinks])
+            buffer = Item(f"tap buffer of {signal}", "buf_4", "buffer")
+            buffer.spare = self.spares.take("buf_4", target, buffer.name)
+            buffer.position = buffer.spare["position"]
+            inner = f"{signal}#buffered"
+            buffer.inputs["A"] = signal
+            buffer.outputs["X"] = inner
+            self.sinks[inner] = sinks
+            self.sinks[signal] = [("item", buffer, "A")]
+            self.items.append(buffer)
+            self.sources[inner] = ("item", buffer, "X")
+
+    def choose_taps(self):
+        for signal, source in self.sources.items():
+            if source[0] != "tap":
+                continue
+            sinks = self.sinks.get(signal, [])
+            if not sinks:
+                continue
+            if len(sinks) != 1:
+                raise AssignError(f"patch input {signal} still has {len(sinks)} new loads")
+            point = self.endpoint_position(sinks[0])
+            light = self.eligible(signal)
+            if light:
+                best = min(light, key=lambda net: (self.net_distance(net, point), net))
+            elif signal in self.clock_like:
+                best = min(source[1], key=lambda net: (self.net_distance(net, point), net))
+                self.tap_notes.append(f"{best}: every base net equal to {signal} has more than "
+                                      f"{TAP_LOAD_LIMIT} loads; the nearest clock or reset net is tapped")
+            else:
+                raise AssignError(f"every base net equal to patch input {signal} has more than "
+                                  f"{TAP_LOAD_LIMIT} loads ({len(source[1])} nets)")
+            self.tap_nets[signal] = best
+            self.added_loads[best] = self.added_loads.get(best, 0) + 1
+
+    # change list
+    def name_nets(self):
+        for item in self.items:
+            for signal in item.outputs.values():
+                if signal not in self.net_of:
+                    name = f"eco_{self.eco}_n{len(self.new_nets)}"
+                    self.new_nets.append(name)
+                    self.net_of[signal] = name
+        for signal, net in self.tap_nets.items():
+            self.net_of[signal] = net
+
+    def constant_net(self, value, point):
+        cluster = self.spares.clusters[self.spares.nearest_cluster(point)]
+        if value == 0:
+            return cluster["lo"], []
+        name = f"eco_{self.eco}_n{len(self.new_nets)}"
+        if cluster["tiehi_used"]:
+            return cluster["tiehi_net"], []
+        cluster["tiehi_used"] = True
+        cluster["tiehi_net"] = name
+        self.new_nets.append(name)
+        return name, [{"inst": cluster["tiehi"], "pin": "L_HI", "net": name}]
+
+    def net_for(self, signal, point):
+        source = self.sources[signal]
+        if source[0] == "const":
+            net, entries = self.constant_net(source[1], point)
+            self.connect.extend(entries)
+            return net
+        return self.net_of[signal]
+
+    def build_connections(self, moves):
+        for item in self.items:
+            instance = item.spare["inst"]
+            for pin, signal in item.outputs.items():
+                self.connect.append({"inst": instance, "pin": pin, "net": self.net_of[signal]})
+            for pin, signal in item.inputs.items():
+                self.connect.append({"inst": instance, "pin": pin, "net": self.net_for(signal, item.position)})
+            points = self.connection_points(item, item.position)
+            target = centroid(points) if points else item.position
+            self.cells.append({"inst": instance, "kind": item.kind, "cluster": item.spare["cluster"],
+                               "distance_um": round(distance(item.position, target), 1), "role": item.role})
+            if item.rename:
+                self.renames.append({"inst": instance, "name": item.rename})
+        for signal, endpoints in self.sinks.items():
+            for endpoint in endpoints:
+                if endpoint[0] == "item":
+                    continue
+                if endpoint[0] == "port":
+                    moves.append(("port", endpoint[1], signal))
+                    continue
+                instance, pin = endpoint[1], endpoint[2]
+                old = self.base.netlist_pin_net(instance, pin)
+                if old is not None:
+                    self.removed_loads[old] = self.removed_loads.get(old, 0) + 1
+                net = self.net_for(signal, self.base_position(instance))
+                self.connect.append({"inst": instance, "pin": pin, "net": net})
+        for move in moves:
+            if move[0] == "port":
+                self.move_port(move[1], move[2])
+
+    def move_port(self, bit, signal):
+        driver = self.base.driver.get(self.base.net(bit))
+        if driver is None or driver[0] == "port":
+            raise AssignError(f"output {bit} has no driving cell in the base")
+        instance = self.base.netlist.instances[driver[0]]
+        cell = self.base.cells[instance.cell]
+        inputs = cell.inputs()
+        point = self.base_position(driver[0])
+        if len(inputs) == 1 and cell.pins[driver[1]].function == ("var", inputs[0]):
+            old = self.base.netlist_pin_net(driver[0], inputs[0])
+            self.removed_loads[old] = self.removed_loads.get(old, 0) + 1
+            self.connect.append({"inst": driver[0], "pin": inputs[0], "net": self.net_for(signal, point)})
+            return
+        raise AssignError(f"output {bit} is driven by {driver[0]} ({instance.cell}), not a port buffer")
+
+    def tap_report(self):
+        for net in sorted(set(self.added_loads) | set(self.removed_loads)):
+            before = self.base.load_count(net)
+            after = before + self.added_loads.get(net, 0) - self.removed_loads.get(net, 0)
+            self.taps.append({"net": net, "loads_before": before, "loads_after": after})
+
+    # dead logic
+    def protected(self):
+        base = self.base
+        protected = set()
+        clock_nets = set()
+        for register in base.registers.values():
+            for aspect in ("clocked_on", "enable"):
+                virtual = register.aspects.get(aspect)
+                if virtual:
+                    clock_nets.update(base.fanins(virtual))
+        for instance, kind in base.kind_of.items():
+            if kind in ("clock_gate", "macro"):
+                for pin, bits in base.netlist.instances[instance].pins.items():
+                    if "CLK" in pin.upper():
+                        clock_nets.update(base.net(bit) for bit in bits)
+        stack = list(clock_nets)
+        while stack:
+            net = stack.pop()
+            driver = base.driver.get(net)
+            if driver is None or driver[0] == "port" or driver[0] not in base.netlist.instances:
+                continue
+            protected.add(driver[0])
+            if base.kind_of.get(driver[0]) == "logic":
+                for fanin in base.fanins(net):
+                    if fanin not in clock_nets:
+                        clock_nets.add(fanin)
+                        stack.append(fanin)
+        ports = {base.net(bit) for bit in base.inputs + base.outputs}
+        for name, instance in base.netlist.instances.items():
+            if name.startswith("spare_"):
+                protected.add(name)
+            cell = base.cells[instance.cell]
+            outputs = cell.outputs()
+            if len(cell.inputs()) != 1 or len(outputs) != 1:
+                continue
+            if cell.pins[outputs[0]].function != ("var", cell.inputs()[0]):
+                continue
+            nets = [base.net(bit) for bits in instance.pins.values() for bit in bits]
+            if any(net in ports for net in nets):
+                protected.add(name)
+        return protected
+
+    def find_dead(self):
+        base = self.base
+        protected = self.protected()
+        loads = {}
+
+        def load_count(net):
+            if net not in loads:
+                loads[net] = base.load_count(net) + self.added_loads.get(net, 0) - self.removed_loads.get(net, 0)
+            return loads[net]
+
+        dead = []
+        stack = list(self.removed_loads)
+        while stack:
+            net = stack.pop()
+            if load_count(net) > 0:
+                continue
+            driver = base.driver.get(net)
+            if driver is None or driver[0] == "port" or driver[0] not in base.netlist.instances:
+                continue
+            name = driver[0]
+            if name in protected or name in dead or base.kind_of.get(name) != "logic":
+                continue
+            instance = base.netlist.instances[name]
+            cell = base.cells[instance.cell]
+            if not cell.inputs():
+                continue
+            if any(load_count(base.net(bits[0])) > 0 for pin, bits in instance.pins.items()
+                   if pin in cell.outputs() and bits):
+                continue
+            dead.append(name)
+            point = self.base_position(name)
+            cluster = self.spares.clusters[self.spares.nearest_cluster(point)]
+            for pin in cell.inputs():
+                bits = instance.pins.get(pin)
+                if not bits:
+                    continue
+                fanin = base.net(bits[0])
+                loads[fanin] = load_count(fanin) - 1
+                self.connect.append({"inst": name, "pin": pin, "net": cluster["lo"]})
+                stack.append(fanin)
+        self.dead = dead
+        return dead
