@@ -53,3 +53,65 @@ eco-patch: eco-synth
 	  $(if $(ECO_RTL_PATCH),--new $(ECO_DIR)/synth/1_2_yosys.v --map-run "$(ECO_MAP_RUN)") \
 	  $(foreach insert,$(ECO_INSERT),--insert "$(insert)") \
 	  $(foreach lib,$(SYNTH_LIBS),--liberty $(lib)) $(foreach lef,$(SYNTH_LEFS),--lef $(lef)) --out $(ECO_DIR)/patch
+
+# Only the new pieces are routed, on Metal1 to Metal3, every other shape held as it is. A pin that
+# leaves a net takes with it the net's dead-ended wiring back to the first branch, within Metal1
+# to Metal3 (--trim): the stub that a bare cut leaves over the pin blocks the new via there.
+# ports whose paths each timing report gives before and after the change
+ECO_WATCH ?= out_tready
+ECO_ROUTE = export $(TIMING_ENV); ECO_WATCH="$(ECO_WATCH)" python3 scripts/eco/route_eco.py \
+  --changes $(ECO_DIR)/patch/$(ECO).json --base-def $(ECO_DIR)/base/6_final.def --base-gds $(ECO_DIR)/base/6_final.gds \
+  --lef $(SYNTH_LEFS) --router "$(PNR_EXE) -no_init -threads $(THREADS) -exit" --threads $(THREADS) \
+  --rules $(VIEW_RULES) --map $(PLATFORM_DIR)/sg13g2.map --spares $(ECO_DIR)/base/spares.json
+
+eco-route:
+	$(ECO_ROUTE) --work $(ECO_DIR)/route --trim
+	cp $(ECO_DIR)/route/eco.def $(ECO_DIR)/6_eco.def
+	cp $(ECO_DIR)/route/eco.gds $(ECO_DIR)/6_eco.gds
+
+# the base timed the same way, for the report's before column
+eco-base-timing:
+	$(ECO_ROUTE) --work $(ECO_DIR)/base_timing --timing-only $(ECO_DIR)/base/6_final.def
+
+eco: eco-patch
+	$(MAKE) --no-print-directory eco-base-timing ECO=$(ECO)
+	$(MAKE) --no-print-directory eco-route ECO=$(ECO)
+	( echo "== patch"; cat $(ECO_DIR)/patch/$(ECO).txt; echo "== base timing"; cat $(ECO_DIR)/base_timing/timing.txt; \
+	  echo "== ECO timing"; cat $(ECO_DIR)/route/timing.txt; echo "== masks"; cat $(ECO_DIR)/route/logs/compare.log; \
+	  echo "== layout check"; cat $(ECO_DIR)/route/logs/check.log ) > $(ECO_DIR)/report.txt
+	@echo "eco: report in $(ECO_DIR)/report.txt"
+
+# the ECO's sign-off at both grades; the record of each run names the checks left out
+ECO_CHECKS := frozen,equiv,rtl,structure,crossings,placement,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+
+eco-signoff:
+	mkdir -p build/signoff
+	pids=""; for config in $(DESIGN)_eco $(DESIGN)_140_eco; do \
+	  signoff run signoff/$$config.toml -D eco=$(ECO) --only $(ECO_CHECKS) --out build/signoff/$(ECO)_$$config \
+	    > build/signoff/$(ECO)_$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done; \
+	for config in $(DESIGN)_eco $(DESIGN)_140_eco; do tail -n 1 build/signoff/$(ECO)_$$config.log; done
+
+# each ECO check must fail on its bad case, for that reason alone
+ECO_CASES := build/eco/cases
+
+eco-cases:
+	mkdir -p $(ECO_CASES)
+	python3 scripts/eco/route_check.py --base tests/cases/eco_route/small_base.def \
+	  --eco tests/cases/eco_route/small_eco_bad.def --changes tests/cases/eco_route/small_changes.json \
+	  --lef $(wordlist 1,2,$(SYNTH_LEFS)) > $(ECO_CASES)/bad_route.log; test $$? -eq 1
+	grep '^CHECK' $(ECO_CASES)/bad_route.log | grep FAIL | awk '{print $$2}' | diff - tests/cases/eco_route/small_eco_bad.fails
+	$(PYTHON_EXE) tests/cases/eco_route/gds_cases.py $(ECO_CASES)/gds
+	$(PYTHON_EXE) scripts/eco/gds_compare.py --base $(ECO_CASES)/gds/base.gds --eco $(ECO_CASES)/gds/bad.gds \
+	  --map $(PLATFORM_DIR)/sg13g2.map --allow Metal1 Via1 Metal2 Via2 Metal3 > $(ECO_CASES)/bad_gds.log; test $$? -eq 1
+	grep 'NOT ALLOWED' $(ECO_CASES)/bad_gds.log | awk '{print $$2}' | diff - tests/cases/eco_route/gds_bad.fails
+	@echo "route_check and gds_compare fail on their bad cases as expected"
+
+# the two trials of the base, each on a scratch copy under build/eco
+ECO_TRIAL_BASE = $(shell sha256sum $(RESULTS)/6_final.def | cut -c1-16)
+
+eco-trials: gds
+	$(MAKE) --no-print-directory eco ECO=status_bit23 ECO_BASE_SHA256=$(ECO_TRIAL_BASE) \
+	  ECO_RTL_PATCH=tests/cases/eco_trials/status_bit23.patch
+	$(MAKE) --no-print-directory eco ECO=adin_hold ECO_BASE_SHA256=$(ECO_TRIAL_BASE) \
+	  ECO_INSERT="$$(cat tests/cases/eco_trials/adin_hold.insert)"

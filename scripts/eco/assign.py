@@ -398,6 +398,7 @@ class Assignment:
             return loads[net]
 
         dead = []
+        released = {}
         stack = list(self.removed_loads)
         while stack:
             net = stack.pop()
@@ -425,7 +426,11 @@ class Assignment:
                     continue
                 fanin = base.net(bits[0])
                 loads[fanin] = load_count(fanin) - 1
+                released[fanin] = released.get(fanin, 0) + 1
                 self.connect.append({"inst": name, "pin": pin, "net": cluster["lo"]})
                 stack.append(fanin)
+        # the dead gates' inputs leave their nets, which the tap report counts
+        for net, count in released.items():
+            self.removed_loads[net] = self.removed_loads.get(net, 0) + count
         self.dead = dead
         return dead

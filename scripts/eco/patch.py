@@ -385,8 +385,8 @@ def main(argv=None):
         work.name_nets()
         work.build_connections([])
     insert_cells(work, options.insert, base_model)
-    work.tap_report()
     work.find_dead()
+    work.tap_report()
     change = {
         "eco": options.eco,
         "base_def": options.base_def,
