@@ -11,6 +11,8 @@ PLACED_DEF = "build/flow/results/3_place.def"
 
 STEPS = [
     ("model", ["python3", "-m", "pytest", "-q", "tests/test_model.py"]),
+    ("eco_logic", ["python3", "-m", "pytest", "-q", "tests/test_eco.py"]),
+    ("eco_cases", ["make", "eco-cases"]),
     ("function", ["signoff", "run", CONFIG, "--only", "lock,design,bench,coverage,mutants",
                   "--out", "build/signoff/ci_function"]),
     ("bench_workers2", ["make", "bench-workers2"]),
