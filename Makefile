@@ -33,6 +33,8 @@ define write_views
 VIEW_DATABASE=$(RESULTS)/$(1).odb VIEW_DEF=$(RESULTS)/$(1).def VIEW_NETLIST=$(RESULTS)/$(1).v $(PNR_RUN) flow/write_views.tcl
 endef
 
+
+.PHONY: spare-picture
 .PHONY: all synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt route do-route final do-final gds do-gds \
   ci-flow equiv checks triage images synth-counts check-cases clean scan-report branch-report power-sources
 
@@ -189,6 +191,11 @@ images:
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(SYNTH_LEFS)" IMAGE_DEF=$(abspath $(RESULTS))/$(IMAGE_STAGE).def \
 	  IMAGE_PNG=$(abspath $(REPORTS))/$(IMAGE_STAGE).png \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/save_image.tcl 2>&1 | tail -3
+
+# the final layout with its spare clusters marked
+spare-picture: final
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py --def $(RESULTS)/6_final.def \
+	  --lef $(wordlist 2,9,$(SYNTH_LEFS)) --png $(REPORTS)/spares.png
 
 # first synthesis at both worker counts
 synth-counts:

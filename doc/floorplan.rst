@@ -231,8 +231,9 @@ Clock                    Sinks     Buffers   Latency at the sinks, slow (ns)
 
 The figures are those of run ``port_buffer``, the means those of the
 sign-off.
-Leaves drive eight sinks at most (``CTS_CLUSTER_SIZE``), because the cells'
-Liberty sets a fanout limit of 8, which binds clock nets too.
+Leaves drive seven sinks at most (``CTS_CLUSTER_SIZE``), because the cells'
+Liberty sets a fanout limit of 8, which binds clock nets too, and one load
+stays free for a metal-only ECO (see Spare cells).
 The SRAM clock pins arrive at 1.04 to 1.46 ns, within the registers' range, so
 the worker SRAM's read (``A_DOUT`` into ``read_data_held``) keeps the 1 ns that
 it had with ideal clocks and stays the worst setup path (+1.03 ns).
@@ -248,12 +249,13 @@ After the tree is built, ``flow/read_branch.tcl`` takes each worker's 64
 read registers off the tree's leaves and hangs them on a branch of their
 own from the worker's logic clock gate: delay cells
 (``sg13g2_dlygate4sd1_1``, about 0.19 ns each at the slow corner), one
-trunk buffer and one leaf buffer for each eight registers, placed at their
-centres, all named ``read_clk_*``.
+trunk buffer, two middle buffers and ten leaf buffers of six or seven
+registers each, placed at their centres, all named ``read_clk_*``.
 It adds delay cells one at a time until the registers' mean arrival is at
 least 0.6 ns (``READ_BRANCH_LATE``) after the SRAM's ``A_CLK`` at the slow
-corner with placement parasitics: one cell for worker 0, two for worker 1
-and three for workers 2 and 3, whose SRAM clocks arrive later.
+corner with placement parasitics: two cells for every worker in run
+``spares`` (one, two, three and three in run ``grade140``, before the
+middle level).
 A leaf buffer left without loads is removed.
 Each scan hop that enters a branch from a register off it gets the same
 delay cells ahead of the scan data pin (``read_scan_*``), so that shift
@@ -276,8 +278,90 @@ and 0.3 ns of setup, because the sign-off's slow corner read the first
 ``grade140``).
 The detailed routes take about 60 to 80 ps of it, and the worst hold end, an
 SRAM data input, keeps 22 ps at sign-off on release 1.0's layout (run
-``closure``) and 37 ps on the shared layout of both grades (run
-``grade140``).
+``closure``), 37 ps on the shared layout of both grades (run
+``grade140``) and 35 ps on the layout with spare cells (run ``spares``).
+
+Spare cells
+-----------
+
+The base layers hold 53 clusters of spare cells, so that a fix after the
+base masks is made in metal alone (see the metal-only ECO flow).
+Each cluster holds 23 cells: one ``sg13g2_tielo``, one ``sg13g2_tiehi``
+and 21 spares.
+
+=================  =====  ===========================================================
+Kind               Count  Use
+=================  =====  ===========================================================
+``nand2_1``        2      logic
+``nor2_1``         2      logic
+``inv_2``          2      logic
+``buf_4``          2      logic, and a split of a net that needs two new loads
+``mux2_1``         2      logic, register enables
+``nand3_1``        1      logic
+``nor3_1``         1      logic
+``a21oi_1``        1      logic
+``o21ai_1``        1      logic
+``xor2_1``         1      logic
+``xnor2_1``        1      logic
+``dlygate4sd3_1``  1      hold delay in front of an SRAM input
+``sdfrbp_1``       2      registers
+``antennanp``      2      antenna diodes of new wiring, unconnected in the base
+=================  =====  ===========================================================
+
+Every gate input, and each flop's ``D``, ``SCD``, ``SCE``, ``CLK`` and
+``RESET_B``, is on the cluster's tie-low net (``spare_cN_lo``), so every
+spare holds 0 and draws no clock power; the tie-high cell's output is free.
+Spare gates and ties are ``dont_touch``.
+The flops are left free, because the tree builder stops on a ``dont_touch``
+flop, and the checks after routing confirm that each one survives with its
+inputs tied.
+The spare flops are on no scan chain, and the chains keep their lengths.
+Names are ``spare_cN_KIND_M``, ``spare_cN_tielo`` and ``spare_cN_tiehi``.
+
+``flow/spares.tcl`` creates the clusters after global placement, scan
+stitching and the port buffers, ahead of repair and the tree, and writes
+the spare list (``results/spares.json``, committed as
+``views/pirita_demod_spares.json``) that every later script and check
+reads, with a report of the places, the counts and the reach.
+Clusters sit on a grid of 220 x 200 um whose alternate rows are shifted by
+half a pitch, which brings every point of the open rows within about
+three quarters of a pitch (Manhattan) of a cluster, where a square grid of
+200 um would leave exactly 200 um at the centre of each square.
+Grid points inside a macro halo or in a channel between facing macros less
+than 200 um apart (the switch channel and the gaps between the bank columns)
+are left out.
+Each worker and the network then get a cluster among their own registers
+where the grid left none (one, for the network, in the switch channel), and
+further clusters go to the cell farthest from any cluster until every cell,
+and every pin, is within 180 um at insertion.
+Of the 53 clusters, 37 are on the grid, one is the network's and 15 were
+added for reach, mostly along the worker SRAMs' pin edges and the die edges.
+The clusters take 18,700 um2 (0.7% of the core) and 1,219 cells.
+
+.. image:: ../runs/spares.png
+   :width: 100%
+
+On the final layout of run ``spares`` every placed logic cell lies within
+180.7 um (Manhattan, cell centre to cluster centre) of a cluster, against
+the limit of 200 um (``make check-spares``).
+
+Free loads
+^^^^^^^^^^
+
+Every net of the base has at most seven loads, against the Liberty's limit of
+eight, so that an ECO can tap any data, reset or clock net once; no buffer can
+be added in metal.
+The functional and scan constraints set ``set_max_fanout 7``, which
+synthesis and every repair work to, and the tree's leaves drive seven sinks
+at most.
+The read branch gets a middle level for the same reason.
+The tie-low nets of the clusters (45 loads each) are constants and exempt.
+On the final layout of run ``spares`` the largest fanout is 7 for data,
+reset, scan-enable and clock-leaf nets, and 6 inside the clock trees
+(``make fanout-report``).
+The headroom and the spares cost 28,800 um2 of cell area (611,560 um2
+against 582,789 um2 in run ``grade140``) and 676 synthesized cells, and the
+worst hold end moved from 37 to 35 ps.
 
 Routing
 -------
