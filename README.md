@@ -53,6 +53,21 @@ read-bound`) and the two-worker row (`make bench-workers2`).
 Later commits change documents and records only.
 The RTL and the testbench are those of release 1.0.
 
+## Release 2.1 in progress
+
+Release 2.1 adds spare cell clusters to the base layers, one free load on
+every net and a metal-only ECO flow (`doc/eco.rst`), with the RTL, the
+testbench, the outline, the pins and both grades' limits of release 2.0.
+The layout with 53 spare clusters (run `spares`, `runs/spares.rst`, from
+commit d1d7ad6 on) gave SIGNOFF PASS for both grades with 30 checks each:
+setup +1.370 ns at 120 MHz and +0.179 ns at 140 MHz, hold +0.035 ns, 31,023
+synthesized cells, power 57.6 and 67.1 mW, every non-constant net at most
+seven loads, every logic cell within 180.7 um of a cluster.
+Two trial ECOs went through the flow on that layout (a status bit from a
+new register, and a spare delay cell before a worker SRAM data input);
+their records and the release runs are still to come, so the table below
+is still release 2.0's.
+
 ## Status
 
 Closed: the specification (`doc/`, with both speed grades), the reference
