@@ -12,11 +12,18 @@ The outline, the pins (edge, layer, order and place) and the macros are
 those of release 1.0 (``make check-outline`` compares the LEF's pin shapes
 and the macro placements with release 1.0's), so a chip floorplan made for
 release 1.0 holds.
+Release 2.1 keeps release 2.0's RTL, outline, pins and macros.
+Its layout adds 53 clusters of spare cells in the base layers and leaves one
+load free on every net, so that a later fix can be made in metal alone
+(see Spare cells and Metal-only ECOs).
 The views that the chip reads stand in ``views/`` (one LEF and one pair of
-Liberty models for the layout, and an SDC for each grade, mode and corner,
-committed) and ``build/views/`` after ``make views`` (GDS, netlist and
-SPEF).
-The figures below come from run ``grade140`` unless another run is named.
+Liberty models for the layout, an SDC for each grade, mode and corner, and
+the spare list, committed) and ``build/views/`` after ``make views`` (GDS,
+netlist and SPEF).
+The figures below come from run ``spares``, the layout of release 2.1
+(``6_final.def`` sha256 ``36118ada17d80552``, named in the header of every
+hand-off SDC), unless another run is named.
+Both grades were signed off on it.
 
 Pins
 ----
@@ -45,8 +52,9 @@ east   Metal3   2.52        y 671.58 to 757.26     ``out_tdata[0:31]``, ``out_tv
 Every functional output comes from a register, and every functional input
 reaches registers, through a buffer beside the pin.
 ``out_tready`` reaches the output unit's packet and short-packet counters
-through up to 19 gates (the placement triage in run ``grade140``); that
-path is the worst setup path of the 140 MHz grade.
+through up to 19 gates (the placement triage in run ``spares``).
+The path to the short-packet counter is the worst setup path of the 140 MHz
+grade.
 The scan ports have a buffer beside the pin too.
 The LEF gives each pin its drawn shape, and the obstructions on Metal1 to
 TopMetal1 leave a gap of one spacing around each pin.
@@ -57,25 +65,27 @@ Clocks
 =============================  ====================  ==========  ============================  ============================
 Clock                          ``func``              Shift       Insertion delay, slow (ns)    Insertion delay, fast (ns)
 =============================  ====================  ==========  ============================  ============================
-``clk``                        8.333 or 7.142 ns     40 ns       1.529 early, 1.690 late       0.611 early, 0.676 late
-``clk``, worker SRAM read      (as ``clk``)          40 ns       1.79 to 2.15 late             0.70 to 0.86 late
+``clk``                        8.333 or 7.142 ns     40 ns       1.557 early, 1.721 late       0.623 early, 0.689 late
+``clk``, worker SRAM read      (as ``clk``)          40 ns       1.97 to 2.26 late             0.79 to 0.88 late
 registers (``read_clk_*``)
-``apb_clk``                    20 ns                 40 ns       0.468 early, 0.517 late       0.199 early, 0.220 late
+``apb_clk``                    20 ns                 40 ns       0.487 early, 0.539 late       0.207 early, 0.229 late
 =============================  ====================  ==========  ============================  ============================
 
 The insertion delay is the arrival at the register that lies nearest the
 mean of the tree's arrivals, at each corner; the tree is the same in both
 grades.
 The worker SRAM read registers (``read_data_held``, 64 in each worker) sit
-on a clock branch of their own, 0.65 to 0.80 ns after their SRAM's
-``A_CLK`` at the slow corner (0.22 to 0.28 ns at the fast), because at
+on a clock branch of their own, 0.66 to 0.76 ns after their SRAM's
+``A_CLK`` at the slow corner (0.25 to 0.27 ns at the fast), because at
 140 MHz the SRAM's access leaves them short otherwise (specification, Speed
 grades); only their insertion delay rises.
 They lie on no port path, so the chip need not balance against them.
-Against release 1.0 the mean ``clk`` arrival moved from 1.525 to 1.690 ns
-late at the slow corner and from 0.633 to 0.676 ns at the fast (the
-hand-off SDCs give both), so a chip that balanced its clock to release 1.0
-must move it by that difference.
+Against release 1.0 the mean ``clk`` arrival moved from 1.525 to 1.721 ns
+late at the slow corner and from 0.633 to 0.689 ns at the fast (the
+hand-off SDCs give both).
+In run ``grade140`` of release 2.0 it was 1.690 and 0.676 ns.
+A chip that balanced its clock to an earlier release must move it by the
+difference.
 ``clk`` must come from the channelizer's clock source at twice its sample
 rate: 120 MHz for 60 Msample/s, or 140 MHz for 70 Msample/s with the
 140 MHz grade's views.
@@ -90,9 +100,9 @@ Each budget is the share of the clock period that the chip takes outside
 the block, counted from the clock's arrival at the block's registers, not
 at its pin.
 The hand-off SDCs write that arrival into each delay, so an input budget of
-5.4 ns on ``smp_*`` becomes an input delay of 7.090 ns after the edge at the
+5.4 ns on ``smp_*`` becomes an input delay of 7.121 ns after the edge at the
 ``clk`` pin at the slow corner, and an output budget of 5.4 ns an output
-delay of 3.710 ns, in either grade.
+delay of 3.679 ns, in either grade.
 A chip whose clock reaches the block's pin earlier or later than its own
 registers must move the budgets by the difference.
 The budgets are the same nanoseconds in both grades, because they come from
@@ -103,19 +113,19 @@ the 7.142 ns period for ``smp_*`` (design review S3).
 Ports              Clock         Budget (ns)  Worst setup slack, 120 MHz  Worst setup slack, 140 MHz  Worst hold slack
                                               slow / fast (ns)            slow / fast (ns)            slow / fast (ns)
 =================  ============  ===========  ==========================  ==========================  ===================
-``smp_*`` in       ``clk``       5.4          1.469 / 2.227               0.278 / 1.036               0.592 / 0.179
-``smp_ready``      ``clk``       5.4          2.279 / 2.493               1.088 / 1.302               0.295 / 0.116
-``desc_*`` in      ``clk``       3.75         3.098 / 3.881               1.907 / 2.690               0.605 / 0.175
-``desc_ready``     ``clk``       3.75         3.846 / 4.114               2.655 / 2.923               0.358 / 0.137
-``out_tready``     ``clk``       3.3          1.301 / 3.411               0.110 / 2.220               0.992 / 0.337
-``out_*`` out      ``clk``       3.3          3.386 / 4.259               2.195 / 3.068               0.497 / 0.181
-``apb_p*`` in      ``apb_clk``   9.0          6.749 / 9.216               6.749 / 9.216               0.449 / 0.145
-``apb_p*`` out     ``apb_clk``   9.0          10.092 / 10.489             10.092 / 10.489             0.411 / 0.137
+``smp_*`` in       ``clk``       5.4          1.462 / 2.213               0.271 / 1.022               0.663 / 0.227
+``smp_ready``      ``clk``       5.4          2.120 / 2.450               0.929 / 1.259               0.437 / 0.152
+``desc_*`` in      ``clk``       3.75         3.085 / 3.856               1.894 / 2.665               0.603 / 0.185
+``desc_ready``     ``clk``       3.75         3.697 / 4.082               2.506 / 2.891               0.483 / 0.162
+``out_tready``     ``clk``       3.3          1.370 / 3.413               0.179 / 2.222               0.752 / 0.263
+``out_*`` out      ``clk``       3.3          3.354 / 4.268               2.163 / 3.077               0.699 / 0.233
+``apb_p*`` in      ``apb_clk``   9.0          7.148 / 9.317               7.148 / 9.317               0.443 / 0.146
+``apb_p*`` out     ``apb_clk``   9.0          10.092 / 10.495             10.092 / 10.495             0.421 / 0.138
 =================  ============  ===========  ==========================  ==========================  ===================
 
 The slacks are those of the final netlist with its SPEF and each grade's
 project constraints (``make check-views``); the Liberty models alone, with
-each grade's hand-off SDC, give the same within 9.5 ps at both grades.
+each grade's hand-off SDC, give the same within 11.1 ps at both grades.
 Hold does not depend on the grade.
 The resets are bounded from the pins to every flip-flop by one core period
 in ``func`` (8.0 ns at 120 MHz, 7.1 ns at 140 MHz) and by 10 ns in shift,
@@ -172,18 +182,24 @@ power-sources``).
 =====  ============================  ============================  ==================
 Rail   Static drop, 120 MHz          Static drop, 140 MHz          Limit (block)
 =====  ============================  ============================  ==================
-VDD    0.103% (1.23 mV)              0.120% (1.44 mV)              3% (36 mV)
-VSS    0.077% (0.92 mV)              0.090% (1.08 mV)              3% (36 mV)
+VDD    0.139% (1.67 mV)              0.163% (1.95 mV)              3% (36 mV)
+VSS    0.074% (0.89 mV)              0.086% (1.04 mV)              3% (36 mV)
 =====  ============================  ============================  ==================
 
 These are the block's own drops at each grade's workload power, from the
 TopMetal2 crossings down; the chip adds its grid's drop and must keep the
 sum within its own budget.
+The worst VDD point lies among worker 1's read registers near the east
+edge.
+Against run ``grade140`` the VDD drop rose from 0.103% to 0.139% at
+120 MHz and from 0.120% to 0.163% at 140 MHz, while the VSS drop fell
+slightly (0.077% and 0.090% there).
 On release 1.0's layout, with the chip's straps 50 um and 100 um further
 north, the drop at 120 MHz was at most 0.139% on VDD and 0.132% on VSS
 (runs ``feed_offset_50`` and ``feed_offset_100``), so the block did not
-depend on where the chip's grid falls; those offsets were not run again on
-the new layout, whose grid and feed points are the same.
+depend on where the chip's grid falls.
+Those offsets were not run again on the later layouts, whose grid and feed
+points are the same.
 
 Over the block, TopMetal2 belongs to the chip: the block draws nothing on
 it and its LEF claims nothing there, so the chip may route signals and its
@@ -205,10 +221,10 @@ Chain  Length  First flip-flops                        Lockup latch
 0      588     ``clk``                                 none
 1      589     ``clk``                                 none
 2      588     ``clk``                                 none
-3      589     60 on ``apb_clk``, then 529 on ``clk``  ``scan_lockup_3``
+3      589     48 on ``apb_clk``, then 541 on ``clk``  ``scan_lockup_3``
 4      588     ``clk``                                 none
 5      589     ``clk``                                 none
-6      588     79 on ``apb_clk``, then 509 on ``clk``  ``scan_lockup_6``
+6      588     91 on ``apb_clk``, then 497 on ``clk``  ``scan_lockup_6``
 7      589     ``clk``                                 none
 =====  ======  ======================================  ===========================
 
@@ -221,7 +237,8 @@ the first ``clk`` flip-flop after it has half a period of setup and of hold
 margin (run ``scan_shift``).
 No chain begins or ends on a worker SRAM read register, and each scan hop
 into a read register's branch passes the branch's own delay cells, so that
-shift keeps its hold margin (run ``grade140``).
+shift keeps its hold margin (at least 0.152 ns into a read register's scan
+input at the fast corner, run ``spares``).
 The chains were shifted in simulation through every flip-flop (own check
 ``scan-sim``).
 No capture mode is constrained and no test patterns are delivered.
@@ -235,16 +252,110 @@ On the sustained workload (five bursts back to back, ``apb_clk`` at
 =====================  ==========================  ==========================
 Figure                 ``clk`` at 120 MHz          ``clk`` at 140 MHz
 =====================  ==========================  ==========================
-total                  56.8 mW                     66.2 mW
+total                  57.6 mW                     67.1 mW
 in the SRAMs           18.0 mW                     21.0 mW
-in the clock tree      9.3 mW                      10.8 mW
-internal / switching   46.5 / 10.3 mW              54.2 / 12.0 mW
+in the clock tree      9.9 mW                      11.5 mW
+internal / switching   47.1 / 10.4 mW              54.8 / 12.2 mW
 leakage                0.06 mW                     0.06 mW
 =====================  ==========================  ==========================
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
+Run ``grade140`` of release 2.0 drew 56.8 and 66.2 mW in all, of which
+9.3 and 10.8 mW were in the clock tree.
 The block holds 2.2 nF of decap cells.
+
+Spare cells
+-----------
+
+The base layers hold 53 clusters of spare cells for fixes made in metal
+alone (see Metal-only ECOs).
+Every cluster contains the same 23 cells: one tie-low cell, one tie-high
+cell and 21 spares.
+
+========================  =======  ======  ========================================
+Cell                      In each  In all  Use
+                          cluster
+========================  =======  ======  ========================================
+``sg13g2_nand2_1``        2        106     logic
+``sg13g2_nor2_1``         2        106     logic
+``sg13g2_inv_2``          2        106     logic
+``sg13g2_buf_4``          2        106     logic, or a net that needs two new loads
+``sg13g2_mux2_1``         2        106     logic, register enables
+``sg13g2_nand3_1``        1        53      logic
+``sg13g2_nor3_1``         1        53      logic
+``sg13g2_a21oi_1``        1        53      logic
+``sg13g2_o21ai_1``        1        53      logic
+``sg13g2_xor2_1``         1        53      logic
+``sg13g2_xnor2_1``        1        53      logic
+``sg13g2_dlygate4sd3_1``  1        53      hold delay
+``sg13g2_sdfrbp_1``       2        106     registers
+``sg13g2_antennanp``      2        106     antenna diodes for new wiring
+``sg13g2_tielo``          1        53      drives the cluster's tie-low net
+``sg13g2_tiehi``          1        53      a constant 1 for an ECO
+all                       23       1,219
+========================  =======  ======  ========================================
+
+Of the clusters, 37 sit on a grid of 220 x 200 um whose alternate rows are
+shifted by half a pitch, one is placed in the network's switch channel, and
+15 were added where cells were left farther than 180 um from a cluster.
+The picture in :doc:`floorplan` (Spare cells) shows them on the final
+layout.
+Every logic cell lies within 180.7 um (Manhattan) of a cluster centre.
+
+The cells of cluster ``cN`` (``c0`` to ``c52``) are named
+``spare_cN_KIND_M``, for example ``spare_c12_mux2_1_0``, and the ties
+``spare_cN_tielo`` and ``spare_cN_tiehi``.
+Every spare input, each flop's ``D``, ``SCD``, ``SCE``, ``CLK`` and
+``RESET_B`` included, is on the cluster's tie-low net ``spare_cN_lo``, so
+every spare sees constant inputs and draws no clock power.
+The tie-high output is left free, and the antenna diodes are unconnected
+until an ECO needs them.
+The spare flops are tied off and on no scan chain, so the chains keep the
+lengths given under Scan.
+The spares are part of the netlist, the SPEF and the GDS like any other
+cell, and their outputs drive nothing.
+
+Every net of the block drives at most seven loads, one below the cells'
+Liberty limit of eight, so that an ECO can tap any data, reset, scan-enable
+or clock net once (``make fanout-report``).
+The hand-off SDCs carry ``set_max_fanout 7`` for this reason.
+The tie-low nets (45 loads each) are constants and exempt.
+
+The spare list ships as ``views/pirita_demod_spares.json``:
+
+================  ==================================================================
+Field             Meaning
+================  ==================================================================
+``kinds``         the spare kinds and their count in each cluster
+``clusters``      for each cluster its name, centre (``x_um``, ``y_um``), origin
+                  (``grid``, ``region`` or ``reach``), tie cells and tie-low net,
+                  and each spare's instance, cell, kind, inputs and outputs
+``pitch_um``      the grid's pitch along a row
+``row_pitch_um``  the pitch between the grid's rows
+``reach_um``      the greatest distance allowed from a logic cell to a cluster
+                  centre
+================  ==================================================================
+
+Metal-only ECOs
+---------------
+
+A fix after the base masks is built from spare cells and new wiring on
+Metal1 to Metal3, so an ECO changes five masks only: Metal1, Via1, Metal2,
+Via2 and Metal3.
+Everything else stays as in the base: the base layers, the pins and their
+order, the outline and every layer from Via3 up.
+The sign-off's frozen check compares each ECO layout with the base on these
+points, and the ECO's GDS is compared with the base's layer by layer.
+The LEF and the chip floorplan therefore stay valid through an ECO, and the
+chip's use of TopMetal2 over the block is not affected.
+The Liberty models and the hand-off SDCs change only by the timing of the
+patched paths, and are issued again with each ECO, together with the GDS,
+the netlist and the SPEF.
+A register added by an ECO takes a spare flop, which stays off the scan
+chains.
+:doc:`eco` describes the flow and the checks that an ECO must pass before
+release.
 
 Known limits
 ------------
@@ -252,10 +363,12 @@ Known limits
 * The frequency estimate from the 64-sample preamble limits the block to
   bursts above about 18 dB sample SNR (specification, Known limits).
 * ``WORKERS`` is 4; the two-worker build is simulated but not laid out.
-* Hold into a worker SRAM data input passes by 37 ps at the fast corner.
-* The 140 MHz grade keeps 0.110 ns of setup at the slow corner, on
-  ``out_tready`` to the output unit's packet counter; the worker SRAM read
-  keeps 0.33 ns with its read registers on the late branch.
+* Hold into a worker SRAM data input passes by 35 ps at the fast corner
+  (worker 0's ``A_DIN[55]``, from the front end's packer).
+* The 140 MHz grade keeps 0.179 ns of setup at the slow corner, on
+  ``out_tready`` to the output unit's short-packet counter.
+  The worker SRAM read keeps 0.32 ns with its read registers on the late
+  branch.
 * The worker SRAM read registers' late branch is built after the tree by
   the project's own script; the sign-off sees it as ordinary clock tree.
 * The Liberty models cover ``func`` only; shift is timed from the netlist
@@ -270,7 +383,8 @@ Hand-off views
 
 ``make views`` builds the GDS, the LEF abstract, the Liberty models at the
 slow and fast corners, the netlist with a SPEF for each corner and an SDC
-for each mode and corner, and ``make check-views`` checks them (own checks).
+for each mode and corner, copies the spare list, and ``make check-views``
+checks them (own checks).
 The reference model (``model/``) and its format notes (:doc:`format`,
 :doc:`model`) are part of the hand-off: :doc:`model` tells how to run it on
 one burst and how its packet is compared with the RTL's.
