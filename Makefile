@@ -12,7 +12,9 @@ FUNC_SDC := constraints/pirita_demod_func.sdc
 FUNC_140_SDC := constraints/pirita_demod_140_func.sdc
 SCAN_SDC := constraints/pirita_demod_scan.sdc
 # One layout serves both speed grades, so it is synthesized and laid out against the faster one.
-FLOW_SDC := $(FUNC_140_SDC)
+# The layout's own copy also keeps one of the Liberty's eight loads free on every net, so that a
+# metal-only ECO can tap any net once; the sign-off and the hand-off views keep the Liberty's limit.
+FLOW_SDC = $(FLOW)/flow.sdc
 RTL_FILES ?= $(shell python3 flow/rtl_files.py)
 
 include tools/flow.mk
@@ -40,8 +42,13 @@ endef
 
 all: gds images
 
+$(FLOW)/flow.sdc: $(FUNC_140_SDC)
+	mkdir -p $(FLOW)
+	{ echo "# written by the Makefile: $(FUNC_140_SDC) and the fanout that the layout keeps"; cat $<; \
+	  echo "set_max_fanout 7 [current_design]"; } > $@
+
 # synthesis and the outline derived from it
-synth:
+synth: $(FLOW_SDC)
 	@$(STAGE) --name synth --inputs $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/flow.mk flow/outline.py \
 	  --settings "WORKERS=$(WORKERS)" "$(SYNTH_VERSION)" "$(SYNTH_DONT_USE)" $(if $(OUTLINE_CORE),"CORE=$(OUTLINE_CORE)") \
 	  --outputs $(RESULTS)/1_2_yosys.v $(FLOW)/outline.mk -- \

@@ -42,7 +42,7 @@ else
 	cp $(ECO_DIR)/base/1_2_yosys.v $(ECO_DIR)/synth/1_2_yosys.v
 endif
 
-eco-synth-run:
+eco-synth-run: $(FLOW_SDC)
 	$(call synth_run,$(ECO_DIR)/synth/1_2_yosys.v,$(ECO_DIR)/synth,$(ECO_DIR)/synth/stages,$(WORKERS))
 
 # the patch: changed and added registers cut at every net equal to a base net, mapped onto the

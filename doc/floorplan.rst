@@ -351,9 +351,13 @@ Free loads
 Every net of the base has at most seven loads, against the Liberty's limit of
 eight, so that an ECO can tap any data, reset or clock net once; no buffer can
 be added in metal.
-The functional and scan constraints set ``set_max_fanout 7``, which
-synthesis and every repair work to, and the tree's leaves drive seven sinks
-at most.
+The layout's own copy of the 140 MHz constraints (``build/flow/flow.sdc``,
+written by the Makefile) adds ``set_max_fanout 7``, which synthesis and
+every repair work to, and the tree's leaves drive seven sinks at most.
+The constraints in ``constraints/``, which the sign-off and the hand-off
+views use, keep the Liberty's limit of eight, because an ECO's taps take a
+net to eight loads (run ``eco_trials``: the sign-off's fanout check failed
+on the functional trial's two taps while the constraints carried seven).
 The read branch gets a middle level for the same reason.
 The tie-low nets of the clusters (45 loads each) are constants and exempt.
 On the final layout of run ``spares`` the largest fanout is 7 for data,

@@ -319,7 +319,8 @@ cell, and their outputs drive nothing.
 Every net of the block drives at most seven loads, one below the cells'
 Liberty limit of eight, so that an ECO can tap any data, reset, scan-enable
 or clock net once (``make fanout-report``).
-The hand-off SDCs carry ``set_max_fanout 7`` for this reason.
+The hand-off SDCs keep the Liberty's limit of eight, which an ECO's tap
+may reach.
 The tie-low nets (45 loads each) are constants and exempt.
 
 The spare list ships as ``views/pirita_demod_spares.json``:

@@ -7,9 +7,10 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
 # synthesized netlist and constraints are written by the synthesis step
-# The layout is closed against the 140 MHz grade's constraints and signed off against both grades.
+# The layout is closed against the 140 MHz grade's constraints (the Makefile's flow.sdc, which
+# keeps one load free on every net) and signed off against both grades.
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
-export SDC_FILE = $(abspath $(FLOW_SCRIPTS)/../constraints)/pirita_demod_140_func.sdc
+export SDC_FILE = $(WORK_HOME)/flow.sdc
 
 # macros and corners
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)

@@ -47,8 +47,10 @@ which gave the 53rd cluster.
 Fanout headroom
 ---------------
 
-``set_max_fanout 7`` in the three constraint files made synthesis and every
-repair keep a free load; the tree builder's leaves take seven sinks
+``set_max_fanout 7`` in the layout's copy of the constraints made synthesis
+and every repair keep a free load (first in the three constraint files
+themselves, until the functional ECO trial failed the sign-off's fanout
+check at eight loads; see ``eco_trials.rst``); the tree builder's leaves take seven sinks
 (``CTS_CLUSTER_SIZE``), and the worker read branch gained two middle
 buffers, since its trunk would otherwise drive ten leaves.
 The fanout report fails on release 2.0's layout with 798 data, 169 reset,
@@ -68,6 +70,10 @@ Sign-off
 
 The record check was not applicable, because ``--record`` wrote these
 figures to ``runs/signoff.csv``; every later run compares against them.
+These two runs read constraints that still carried ``set_max_fanout 7``.
+Moving that line into the layout's own copy rebuilt the same layout byte
+for byte (sha256 ``36118ada17d80552``), and only the hand-off SDCs lost the
+line.
 The worst 140 MHz path is now ``out_tready`` to the output unit's
 short-packet counter (+0.179 ns), which the placement also put first.
 The worst hold end is worker 0's SRAM ``A_DIN[55]`` from the front end's

@@ -27,9 +27,6 @@ set_case_analysis 0 [get_ports scan_en]
 # board drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
-# One of the Liberty's eight loads stays free on every net, so that a metal-only fix can
-# tap any net once.
-set_max_fanout 7 [current_design]
 
 # channelizer samples
 set_input_delay -clock clk -max 7.1212 [get_ports {smp_data[*] smp_sob smp_eob smp_valid}]

@@ -23,9 +23,6 @@ set_case_analysis 1 [get_ports scan_en]
 # tester drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
-# One of the Liberty's eight loads stays free on every net, so that a metal-only fix can
-# tap any net once.
-set_max_fanout 7 [current_design]
 
 # scan chains
 # Chains 3 and 6 begin with the apb_clk flops and pass to the clk flops through a lockup
