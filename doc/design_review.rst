@@ -131,3 +131,41 @@ S5    A bank read keeps little room once the stall's enable     medium    At 140
       16 ``clk`` + 4 ``apb_clk`` cycles does not hold at the              grade from both clocks' cycles.                                  bound, worked out for both grades
       faster clock with a late synchronizer sample.
 ====  ========================================================  ========  ===============================================================  ==============================================
+
+Spare cell and ECO findings
+---------------------------
+
+A plan for spare cells in the base layers and a metal-only ECO flow was
+reviewed by working its trial changes through the released layout on
+paper.
+Its findings shaped the cluster mix, the fanout headroom and the ECO flow
+(the floorplan document, Spare cells, and the metal-only ECO flow).
+
+====  ========================================================  ========  ===============================================================  ==============================================
+ID    Failing case                                              Severity  Fix                                                              Test or run
+====  ========================================================  ========  ===============================================================  ==============================================
+E1    Status bit 23 is a constant 0, so copying its whole       high      The patch is cut at every net proved equal to a base net         run ``eco_status_bit23``: one spare flop and
+      fan-in cone maps the output unit's word multiplexer,                (``scripts/eco/patch.py``), so only new logic is mapped; a used  two ``mux2_1`` from clusters c45 and c49,
+      its load enable and ``out_tready`` onto about 18                    spare flop takes the register's synthesized name.                44 to 96 um from their connections;
+      ``mux2_1`` up to 800 um apart, and the rebuilt enable                                                                                ``out_tready`` keeps +0.179 ns at 140 MHz
+      lands on the 140 MHz grade's worst path.                                                                                             before and after; its sign-off at both grades
+E2    A net that gains a load and is rerouted whole loses its   high      Every wire of the base is held; only the new pieces are          runs ``eco_status_bit23`` and ``eco_adin_hold``:
+      upper-metal wiring, so ``[frozen]`` fails on the held               routed, on Metal1 to Metal3 in a scratch layout where every      the per-layer GDS comparison shows Metal1,
+      layers; kept, a new branch may carry only 220 to                    other net is special; a pin that leaves a net takes the net's    Via1, Metal2, Via2 and Metal3 alone changed;
+      390 um of Metal2 under the antenna ratio, with diodes               dead-ended wiring on those layers with it; each cluster          ``frozen`` with Via3 to TopMetal2 held and
+      barred.                                                             carries two unconnected ``antennanp`` for new wiring.            ``antenna`` pass at both grades; the functional
+                                                                                                                                           trial used one spare diode on the clock tap
+E3    Every net that an ECO taps is at the fanout limit of 8,   high      Repair and synthesis work to a fanout of 7 (``set_max_fanout``)  run ``spares``: ``make fanout-report`` gives 7
+      so a spare flop's clock on a leaf, or a tap on an                   and the tree's leaves take 7 sinks; a net that needs two new     at most on data, reset, scan-enable and clock
+      enable or reset, is a ninth load, and no buffer can be              loads is split with a spare ``buf_4``.                           leaves; the trials' ``electrical``, ``clocks``
+      added in metal.                                                                                                                      and fast hold pass, and the ECO report gives
+                                                                                                                                           each tapped net's loads (clock leaf 7 to 8)
+E4    The floorplan check counts every ``sdfrbp_1`` as a scan   medium    Spares are created after global placement, stitching and the     ``make spare-check-cases`` (a real flop
+      flop on no chain, CI's timing check fails on the tied               port buffers and written to the spare list; the checks exempt    unstitched, a real flop with a tied clock, a
+      clocks' unclocked registers, and spares made before                 exactly the listed flops once their inputs are found tied, and   spare not tied off, each still fails); CI with
+      stitching stop the stitcher.                                        a used spare flop is reported unscanned.                         the spare stage in
+E5    With no delay cell, hold at a re-driven worker SRAM       medium    Each cluster holds a ``dlygate4sd3_1`` and a second ``buf_4``;   run ``eco_adin_hold``: a spare delay cell
+      input (0.34 to 0.41 ns needed) takes ten ``inv_2``                  the ECO report gives fast hold on every patched path, and a      before worker 0's ``A_DIN[55]`` takes its fast
+      from five clusters, and a status-bit trial would not                second trial re-drives one worker SRAM ``A_DIN`` bit through a   hold from +0.035 to +0.280 ns; its sign-off at
+      show it.                                                            spare.                                                           both grades
+====  ========================================================  ========  ===============================================================  ==============================================

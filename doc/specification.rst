@@ -383,6 +383,25 @@ Two such changes followed: the assertion ``a_decisions_wait`` in
 of the register block's crossings (R10), which left the outline as it was.
 Both are signed off in run ``handshake_reset``.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 2.1 the base layers hold spare cells, so that a fix found
+after the base masks are made changes only Metal1, Via1, Metal2, Via2 and
+Metal3.
+Each of the 53 clusters holds one tie-low and one tie-high cell and 21
+spares (two each of ``nand2_1``, ``nor2_1``, ``inv_2``, ``buf_4`` and
+``mux2_1``; one each of ``nand3_1``, ``nor3_1``, ``a21oi_1``, ``o21ai_1``,
+``xor2_1``, ``xnor2_1`` and ``dlygate4sd3_1``; two ``sdfrbp_1``; two
+``antennanp``), with every input tied low, and every placed logic cell must
+lie within 200 um (Manhattan) of a cluster.
+Every net other than a constant has at most seven loads, one below the
+Liberty's limit of eight, so that a change can tap any net once.
+The spares add no function: the RTL, the cycle behaviour, the ports and the
+limits of both grades are those of release 2.0.
+:doc:`floorplan` gives the clusters and the headroom, and :doc:`eco` the
+flow that maps and routes a change onto them.
+
 Verification
 ------------
 

@@ -59,6 +59,15 @@ release2          sign-off,        +1.301     0.000     +0.037     0          0 
                   120 MHz
 release2_140      sign-off,        +0.110     0.000     +0.037     0          0      582,789 routed
                   --release
+spares            sign-off, both   +0.179     0.000     +0.035     0          0      611,560 routed
+                  grades; 120 MHz
+                  WNS +1.370
+eco_status_bit23  ECO sign-off,    +0.179     0.000     +0.035     0          0      \-
+                  part, both
+                  grades
+eco_adin_hold     ECO sign-off,    +0.179     0.000     +0.053     0          0      \-
+                  part, both
+                  grades
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -100,8 +109,14 @@ Records
 * ``release2.rst``: release 2.0, ``make signoff`` from a clean checkout
   (``release2_clean``) and ``signoff run --release`` for each grade
   (``release2``, ``release2_140``), which all passed.
+* ``spares.rst``: the base of release 2.1, with 53 spare clusters and at
+  most seven loads on every net, signed off at both grades with
+  ``--record``.
+* ``eco_trials.rst``: the two trial ECOs on that base, a status bit from a
+  new register and a spare delay cell before a worker SRAM data input,
+  through the metal-only flow and the sign-off of both grades.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` and ``signoff run signoff/pirita_demod_140.toml --record`` (run
-``grade140``), one row a figure and grade, and the sign-off's record check
+``spares``), one row a figure and grade, and the sign-off's record check
 compares later runs with it.
