@@ -15,7 +15,20 @@ ECO_INSERT ?=
 ECO_FILES := 6_final.def 6_final.gds 6_final.v 1_2_yosys.v spares.json
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco eco-base eco-rtl eco-synth eco-patch eco-route eco-gds eco-timing eco-signoff eco-trials eco-cases
+.PHONY: eco eco-base-build eco-base eco-rtl eco-synth eco-patch eco-route eco-gds eco-timing eco-signoff eco-trials eco-cases
+
+# the base rebuilt from a release commit in a clone of its own, at the release's eight threads;
+# then make eco ECO_BASE=$(ECO_BASE_CLONE)/build/flow/results ECO_BASE_SHA256=...
+ECO_BASE_COMMIT ?=
+ECO_BASE_CLONE = build/eco_base/$(ECO_BASE_COMMIT)
+
+eco-base-build:
+	@test -n "$(ECO_BASE_COMMIT)" || { echo "eco: name the release commit with ECO_BASE_COMMIT"; exit 1; }
+	rm -rf $(ECO_BASE_CLONE)
+	git clone -q --no-checkout . $(ECO_BASE_CLONE)
+	git -C $(ECO_BASE_CLONE) checkout -q $(ECO_BASE_COMMIT)
+	$(MAKE) -C $(ECO_BASE_CLONE) --no-print-directory gds THREADS=8
+	sha256sum $(ECO_BASE_CLONE)/build/flow/results/6_final.def
 
 eco-base:
 	@test -n "$(ECO)" || { echo "eco: name the change with ECO=name"; exit 1; }

@@ -30,11 +30,14 @@ Make variable                     Meaning
 ================================  =============================================================================
 
 The base is the release's routed database.
-It is rebuilt from the release commit with ``make gds`` in a clean checkout,
-and its DEF checksum is compared with the one that the release notes give;
-the flow copies ``6_final.def``, ``6_final.gds``, ``6_final.v``, the
-synthesized netlist and the spare list of that build into
-``build/eco/ECO/base``.
+``make eco-base-build ECO_BASE_COMMIT=commit`` rebuilds it from the release
+commit in a clone of its own (``build/eco_base/commit``, eight threads, as
+the release was built) and prints its DEF checksum, which must equal the
+one that the release notes give; ``make eco`` then takes that clone's
+results folder as ``ECO_BASE``.
+The flow checks the checksum again and copies ``6_final.def``,
+``6_final.gds``, ``6_final.v``, the synthesized netlist and the spare list
+into ``build/eco/ECO/base``.
 
 Running an ECO
 --------------
