@@ -1,6 +1,151 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of ``pirita_demod`` is commit 6ca16ce of the main branch.
+It is release 2.0 with spare cells in the base layers, one free load on
+every net and a metal-only ECO flow: 53 spare clusters of 23 cells each
+(:doc:`floorplan`, Spare cells), at most seven loads on every net other
+than a constant, and ``make eco`` with its sign-off configurations
+(:doc:`eco`).
+The RTL, the testbench, both grades' limits, the outline, the pins and the
+macros are those of release 2.0, and ``make check-outline`` finds them
+equal to release 1.0's.
+Two trial ECOs went through the flow on this base before the release
+(``runs/eco_trials.rst``): a status bit from a new register took one spare
+flop and two ``mux2_1``, and a spare delay cell before worker 0's SRAM
+``A_DIN[55]`` took its fast hold from +0.035 to +0.280 ns; each changed
+Metal1, Via1, Metal2, Via2 and Metal3 alone; the timing trial passed the
+18 checks of its ECO sign-off at both grades, and the functional trial 16,
+with ``routing`` and ``drc`` run again on their own
+(``runs/eco_trials.rst``).
+
+Release 2.0 stays commit f925074 and release 1.0 commit 5b78ac4: ``make
+signoff`` in a checkout of either rebuilds its layout, views and sign-off.
+
+Base database
+^^^^^^^^^^^^^
+
+The base for a later ECO is the routed layout of the release commit,
+rebuilt with ``make eco-base-build ECO_BASE_COMMIT=6ca16ce`` (eight
+threads).
+Its ``6_final.def`` has sha256
+``36118ada17d805529c1716c2d675a85aff1db00536951b1cdac01a634f7076d5``; the
+build of run ``release21_clean`` and a clone built by ``make
+eco-base-build`` both gave it, as did run ``spares``.
+
+Sign-off
+^^^^^^^^
+
+``make signoff THREADS=8`` ran in a fresh clone of the release commit with
+an empty build folder (run ``release21_clean``, 91 minutes): it rebuilt the
+layout of run ``spares`` and the views, and gave SIGNOFF PASS for
+``pirita_demod`` and for ``pirita_demod_140``, each with 30 checks passed,
+the record check among them (16 figures of each equal to run ``spares``'s);
+the own checks passed 9 of 9, the spare check and the fanout report among
+them.
+
+``signoff run --release`` then ran for each configuration on the same build
+(runs ``release21`` and ``release21_140``) and gave SIGNOFF PASS with 30
+checks passed for each; lock, frozen, levels and faults were not applicable
+(there is no lock in a clone, and nothing is frozen, hardened or planted in
+the base).
+As releases of over 10,000 cells they left out the kit's extra DRC rules,
+which run ``release21_clean`` ran and passed.
+
+Both runs are recorded in ``runs/release21.rst``.
+
+====================================  ============================  ============================
+Figure                                120 MHz (``release21``)       140 MHz (``release21_140``)
+====================================  ============================  ============================
+setup WNS, slow corner                +1.370 ns                     +0.179 ns
+hold WNS, fast corner                 +0.035 ns                     +0.035 ns
+die area                              2,637,753 um2                 same layout
+synthesized cells                     31,023 (29,199 without        same layout
+                                      buffers and ties)
+spare clusters                        53 (1,219 cells), farthest    same layout
+                                      logic cell 180.7 um
+largest fanout, non-constant nets     7                             same layout
+sustained burst interval              8,712 cycles                  8,712 cycles
+power on the workload                 57.6 mW                       67.1 mW
+static IR drop, VDD / VSS             0.139% / 0.074%               0.163% / 0.086%
+coverage, lines / branches            99.6% / 99.0%                 same bench
+mutants, all / control                86.7% / 85%                   same bench
+DRC, LVS, antennas                    0 markers, clean, 0           same layout
+====================================  ============================  ============================
+
+Views
+^^^^^
+
+The views below come from the clean build of run ``release21_clean``.
+The text views equal the committed ones in ``views/`` byte for byte.
+The GDS carries the time of its build, so its checksum changes with every
+build; the others repeat exactly at eight threads.
+
+==========================================  ====================================================================
+File (``build/views/``)                     SHA-256
+==========================================  ====================================================================
+``pirita_demod.gds``                        ``b1ab88738d51248152c3bd6deea4269860905199193d723763a8f2316a42203e``
+``pirita_demod.lef``                        ``31d1b90745d705d83992c648d47ca4980e352082f3c7e72db27c46665ca4b19c``
+``pirita_demod_slow.lib``                   ``8067bb82cf9a9faad28f2ae446bf87d9e1d3f03167da800f5507b368d2aaf8c0``
+``pirita_demod_fast.lib``                   ``d7e9339df26ea45aee4892bf436ee0fb892bb8f4af3a6ec2d5c3bcf657803070``
+``pirita_demod.v``                          ``7efb9faa2c822d306f9583451c51cf734802e7833df2398720fa445608a49367``
+``pirita_demod_slow.spef``                  ``55a16f25b32133fc25a3afcd02984cedb16016a209572ff1f72e69472cb762d7``
+``pirita_demod_fast.spef``                  ``bba90ac4b1a734585900249ed6ad8511fed835816ead175c075169f9e8f78663``
+``pirita_demod_spares.json``                ``d58aea65002e00122c8ad359273fb3a39fc9359e2704ff0fd6627cf95b70b551``
+``pirita_demod_func_slow.sdc``              ``9a5a37a6101bbe671bddc7e94e882c3a819db4acd3f0dbd9edf515444396ee2a``
+``pirita_demod_func_fast.sdc``              ``b5619be885f38a97d72913ddd5dfef3a8e253fc9a0defe0fa1e4b844d02042c2``
+``pirita_demod_scan_shift_slow.sdc``        ``df8b99e66b65286e9fedf2e296891d1d8b5ac12a9d749d4001ee978ec6309c4e``
+``pirita_demod_scan_shift_fast.sdc``        ``5bfc494d33090332242c82cbdf0f701398567c08bb6a88afb1fed36cb32239dc``
+``pirita_demod_140_func_slow.sdc``          ``4d45ba676187073b175b747a865f2763f42851cd89ec03ea7c956862b1be3ff7``
+``pirita_demod_140_func_fast.sdc``          ``33a03380d2248765466dce3570e0dac54493765592f541c5db55671e309a651f``
+``pirita_demod_140_scan_shift_slow.sdc``    ``0e24a704b56e7dc97ee87d21d6e2f29a3532f8631f34e878353b9543a4820484``
+``pirita_demod_140_scan_shift_fast.sdc``    ``c0ece82d77d3e7df4f91c33dda003a9eb8bab0fc0c301c3c69a5f2ca28a4ba85``
+==========================================  ====================================================================
+
+The integration notes (:doc:`integration`) describe how the chip uses them,
+with the spare inventory and the masks that an ECO changes, and the
+reference model (:doc:`model`) is part of the hand-off.
+
+Open at release
+^^^^^^^^^^^^^^^
+
+Nothing is listed in ``tb/pending`` or ``signoff/pending``.
+These items stay open or weak, and are described where named:
+
+* The 140 MHz grade keeps 0.179 ns of setup on ``out_tready`` to the
+  output unit's short-packet counter.
+* Hold into a worker SRAM data input passes by 35 ps at the fast corner in
+  the base; the timing trial shows the spare that mends it in metal.
+* The base holds 53 clusters where the plan expected about 40, for the
+  reach with margin (``runs/spares.rst``).
+* The ECO flow's cut takes a pin's dead-ended wiring on Metal1 to Metal3
+  with it and routes a cluster's tie-low net again whole; an antenna is
+  mended by a spare diode only; removed registers stay; only the two trials
+  went through the flow, without the testbench, coverage, mutants, power or
+  drop (:doc:`eco`, Limits).
+* The frequency estimate limits the block below about 18 dB sample SNR
+  (specification, Known limits).
+* The status crossing bound holds with one late synchronizer sample a side
+  only (interface specification, Status crossing bound).
+* The sign-off's comparison with the RTL leaves 130 of 15,710 compare
+  points, register bits behind products, to random cycles; the project's
+  own equivalence check proves the final netlist in full
+  (``tools/README.rst``, Equivalence).
+* Four mutants survive, analysed as invisible at the ports
+  (``tb/README.rst``).
+* At two workers, two core reset runs of the testbench are listed misses,
+  and the two-worker build is not laid out (specification, Worker count).
+* One pair of Liberty models serves both grades; they cover ``func`` only,
+  and both corners come from one extraction with the kit's nominal rules,
+  scaled.
+* The chip-strap offsets of 50 and 100 um were run on release 1.0's layout
+  only.
+* Metal density, crosstalk, the inside of the SRAMs and crossings in
+  ``scan_shift`` are not checked by the sign-off; droop was not simulated.
+
 Release 2.0
 -----------
 

@@ -62,12 +62,19 @@ release2_140      sign-off,        +0.110     0.000     +0.037     0          0 
 spares            sign-off, both   +0.179     0.000     +0.035     0          0      611,560 routed
                   grades; 120 MHz
                   WNS +1.370
-eco_status_bit23  ECO sign-off,    +0.179     0.000     +0.035     0          0      \-
+eco_status_bit23  ECO sign-off,    +0.179     0.000     +0.035     \-         \-     \-
                   part, both
                   grades
 eco_adin_hold     ECO sign-off,    +0.179     0.000     +0.053     0          0      \-
                   part, both
                   grades
+release21_clean   sign-off, both   +0.179     0.000     +0.035     0          0      611,560 routed
+                  grades
+release21         sign-off,        +1.370     0.000     +0.035     0          0      611,560 routed
+                  --release,
+                  120 MHz
+release21_140     sign-off,        +0.179     0.000     +0.035     0          0      611,560 routed
+                  --release
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -112,6 +119,10 @@ Records
 * ``spares.rst``: the base of release 2.1, with 53 spare clusters and at
   most seven loads on every net, signed off at both grades with
   ``--record``.
+* ``release21.rst``: release 2.1, ``make signoff`` from a clean checkout
+  (``release21_clean``) and ``signoff run --release`` for each grade
+  (``release21``, ``release21_140``), which all passed, and CI on a fresh
+  clone.
 * ``eco_trials.rst``: the two trial ECOs on that base, a status bit from a
   new register and a spare delay cell before a worker SRAM data input,
   through the metal-only flow and the sign-off of both grades.
