@@ -62,8 +62,9 @@ written to `runs/signoff.csv`), except the spare reach and the free load
 read-bound`), the two-worker row (`make bench-workers2`), the SRAM access
 (`make branch-report`) and the two ECO rows (runs `eco_status_bit23` and
 `eco_adin_hold`; the timing trial passed all 18 checks of its ECO sign-off
-at each grade, the functional trial 16 of them, with its `routing` and
-`drc` run again on their own, `runs/eco_trials.rst`).
+at each grade, and the functional trial 16 of them at each grade, with
+`routing` and `drc` run again on their own and passed at 120 MHz,
+`runs/eco_trials.rst`).
 The RTL and the testbench are those of release 1.0.
 
 ## Status
