@@ -99,3 +99,6 @@ and the ECO check cases, the function checks, the testbench at two workers,
 the flow through placement with its checks and equivalence, the floorplan
 check's bad case, the own checks (9 of 9), their bad cases, and
 ``--early`` at both grades.
+
+A second run on a fresh clone of the records commit 17d3bc2 passed the same
+11 steps in 19.3 minutes.
