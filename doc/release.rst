@@ -18,9 +18,9 @@ Two trial ECOs went through the flow on this base before the release
 flop and two ``mux2_1``, and a spare delay cell before worker 0's SRAM
 ``A_DIN[55]`` took its fast hold from +0.035 to +0.280 ns; each changed
 Metal1, Via1, Metal2, Via2 and Metal3 alone; the timing trial passed the
-18 checks of its ECO sign-off at both grades, and the functional trial 16
-at both grades, with ``routing`` and ``drc`` run again on their own and
-passed at 120 MHz (``runs/eco_trials.rst``).
+18 checks of its ECO sign-off at both grades, and so did the functional
+trial, whose ``routing`` and ``drc`` ran again on their own
+(``runs/eco_trials.rst``).
 
 Release 2.0 stays commit f925074 and release 1.0 commit 5b78ac4: ``make
 signoff`` in a checkout of either rebuilds its layout, views and sign-off.

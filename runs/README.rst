@@ -62,7 +62,7 @@ release2_140      sign-off,        +0.110     0.000     +0.037     0          0 
 spares            sign-off, both   +0.179     0.000     +0.035     0          0      611,560 routed
                   grades; 120 MHz
                   WNS +1.370
-eco_status_bit23  ECO sign-off,    +0.179     0.000     +0.035     \-         \-     \-
+eco_status_bit23  ECO sign-off,    +0.179     0.000     +0.035     0          0      \-
                   part, both
                   grades
 eco_adin_hold     ECO sign-off,    +0.179     0.000     +0.053     0          0      \-

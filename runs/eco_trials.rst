@@ -161,9 +161,8 @@ With the final constraints 16 of the 18 checks passed at each grade,
 ``routing`` and ``drc`` were stopped when the machine ran short of memory
 beside the release's sign-off, and ran again on their own
 (``build/signoff/status_bit23_layout_*``).
-At the 120 MHz configuration both passed, so that configuration passed all
-18 checks across its two runs; the 140 MHz configuration judges the same
-layout with the same two checks, and its run is given in the last section.
+Both passed at each grade, so each configuration passed all 18 checks
+across its two runs.
 
 The checks left out of both trials' runs, and why:
 
@@ -207,5 +206,7 @@ Layout checks of the functional trial
   PASS  drc          3 of 3 items passed, 4026 s
   SIGNOFF PARTIAL pirita_demod_eco-status_bit23 (not signed off): 2 passed; not run: ...
 
-The same two checks at the 140 MHz configuration were still running when
-this record was written.
+  pirita_demod_140_eco-status_bit23 (--only routing,drc)
+  PASS  routing      6 of 6 items passed, 1584 s
+  PASS  drc          3 of 3 items passed, 2568 s
+  SIGNOFF PARTIAL pirita_demod_140_eco-status_bit23 (not signed off): 2 passed; not run: ...

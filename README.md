@@ -61,10 +61,9 @@ written to `runs/signoff.csv`), except the spare reach and the free load
 (`make check-spares`, `make fanout-report`), the read bound (`make
 read-bound`), the two-worker row (`make bench-workers2`), the SRAM access
 (`make branch-report`) and the two ECO rows (runs `eco_status_bit23` and
-`eco_adin_hold`; the timing trial passed all 18 checks of its ECO sign-off
-at each grade, and the functional trial 16 of them at each grade, with
-`routing` and `drc` run again on their own and passed at 120 MHz,
-`runs/eco_trials.rst`).
+`eco_adin_hold`; each trial passed all 18 checks of its ECO sign-off at
+each grade, the functional trial's `routing` and `drc` in a run of their
+own, `runs/eco_trials.rst`).
 The RTL and the testbench are those of release 1.0.
 
 ## Status
