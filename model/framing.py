@@ -79,9 +79,9 @@ def context(burst, config):
                    phase_en=(config >> 5) & 1)
 
 
-def status_word(ctx, phase):
+def status_word(ctx, phase, no_preamble=0):
     return (ctx.tag | ctx.iterations << 16 | ctx.short << 20 | ctx.freq_en << 21
-            | ctx.phase_en << 22 | phase << 24)
+            | ctx.phase_en << 22 | no_preamble << 23 | phase << 24)
 
 
 def packet(decisions, status):
@@ -105,11 +105,13 @@ class BurstResult:
     words: list
 
 
-def run_burst(burst, config, workers=4, trace=None):
+# no_preamble=True gives the status word of release 2.2, with bit 23
+def run_burst(burst, config, workers=4, trace=None, no_preamble=False):
     ctx = context(burst, config)
     front = front_end(burst.samples, ctx.freq_en, ctx.phase_en)
     result = decode(front, ctx.iterations, workers, trace)
-    words = packet(result.decisions, status_word(ctx, front.status_phase))
+    flag = front.no_preamble if no_preamble else 0
+    words = packet(result.decisions, status_word(ctx, front.status_phase, flag))
     return BurstResult(burst, ctx, front, result.decisions, words)
 
 
@@ -120,13 +122,13 @@ class Counters:
     dropped: int
 
 
-def run_stream(stream, descriptors, config, workers=4):
+def run_stream(stream, descriptors, config, workers=4, no_preamble=False):
     # config is one value for every burst, or a function of the burst index
     bursts, dropped = frame(stream, descriptors)
     results = []
     for burst in bursts:
         burst_config = config(burst.index) if callable(config) else config
-        results.append(run_burst(burst, burst_config, workers))
+        results.append(run_burst(burst, burst_config, workers, no_preamble=no_preamble))
     counters = Counters(packets=len(results) & 0xFFFF,
                         short=sum(result.context.short for result in results) & 0xFFFF,
                         dropped=dropped & 0xFFFF)

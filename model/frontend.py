@@ -7,6 +7,9 @@ PHASE_BITS = 24
 PHASE_MASK = (1 << PHASE_BITS) - 1
 TILT_STEP = 1 << 21
 
+# a half is weak when the CORDIC's final x is below this power of two
+NO_PREAMBLE_THRESHOLD = 1 << 13
+
 
 def derotate(sample, phi):
     index = (phi >> 16) & 0xFF
@@ -42,6 +45,11 @@ def correlate(z, first, last):
     return re, im
 
 
+def correlations(padded):
+    z = [derotate(padded[m], (m * TILT_STEP) & PHASE_MASK) for m in range(tables.PREAMBLE_SAMPLES)]
+    return z, correlate(z, 0, 32), correlate(z, 32, 64)
+
+
 def cordic(vector):
     x, y = vector
     angle = 0
@@ -53,7 +61,11 @@ def cordic(vector):
         else:
             x, y, angle = x - (y >> i), y + (x >> i), angle - tables.ATAN[i]
         assert fits(x, 20) and fits(y, 20)
-    return angle & 0xFFFF
+    return angle & 0xFFFF, x
+
+
+def weak(magnitude, threshold=NO_PREAMBLE_THRESHOLD):
+    return int(magnitude < threshold)
 
 
 @dataclass
@@ -66,6 +78,8 @@ class FrontEndResult:
     corr_b: tuple
     angle_a: int
     angle_b: int
+    magnitude_a: int
+    magnitude_b: int
     delta: int
     frequency: int
     phase: int
@@ -74,6 +88,10 @@ class FrontEndResult:
     @property
     def status_phase(self):
         return (self.phase >> 16) & 0xFF
+
+    @property
+    def no_preamble(self):
+        return weak(self.magnitude_a) & weak(self.magnitude_b)
 
     @property
     def samples(self):
@@ -102,11 +120,9 @@ def front_end(samples, freq_en=1, phase_en=1):
     assert 0 < length <= tables.SAMPLES_PER_BURST
     padded = list(samples) + [(0, 0)] * (tables.SAMPLES_PER_BURST - length)
 
-    z = [derotate(padded[m], (m * TILT_STEP) & PHASE_MASK) for m in range(tables.PREAMBLE_SAMPLES)]
-    corr_a = correlate(z, 0, 32)
-    corr_b = correlate(z, 32, 64)
-    angle_a = cordic(corr_a)
-    angle_b = cordic(corr_b)
+    z, corr_a, corr_b = correlations(padded)
+    angle_a, magnitude_a = cordic(corr_a)
+    angle_b, magnitude_b = cordic(corr_b)
 
     delta = signed(angle_b - angle_a, 16) if freq_en else 0
     frequency = 8 * delta
@@ -118,4 +134,4 @@ def front_end(samples, freq_en=1, phase_en=1):
         data.append(derotate(padded[m], phi))
 
     return FrontEndResult(length, freq_en, phase_en, z, corr_a, corr_b, angle_a, angle_b,
-                          delta, frequency, phase, data)
+                          magnitude_a, magnitude_b, delta, frequency, phase, data)

@@ -1,5 +1,7 @@
 import filecmp
 import re
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -9,7 +11,8 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model import decoder, framing, frontend, gen_cases, interleaver, tables, transmitter  # noqa: E402
+from model import (decoder, framing, frontend, gen_cases, interleaver, preamble_threshold, tables,  # noqa: E402
+                   transmitter)
 
 CASES = ROOT / "tests" / "cases"
 
@@ -182,3 +185,125 @@ def test_case_files_decode_back():
     words = [(int(index == 16) << 32) | word for result in results for index, word in enumerate(result.words)]
     assert words + [0xFFFFFFFFF] == expected
     assert gen_cases.read_hex(folder / "counts_38.txt") == [7, 4, 30, 0xFFFFFFFF]
+
+
+# no_preamble status bit
+
+CORDIC_GAIN = float(np.prod([np.sqrt(1 + 2.0 ** (-2 * i)) for i in range(tables.CORDIC_STEPS)]))
+PATCH = ROOT / "eco" / "no_preamble" / "cases.patch"
+
+
+def float_magnitudes(samples):
+    padded = np.zeros(tables.PREAMBLE_SAMPLES, dtype=complex)
+    padded[:min(len(samples), tables.PREAMBLE_SAMPLES)] = [complex(*s) for s in samples[:tables.PREAMBLE_SAMPLES]]
+    m = np.arange(tables.PREAMBLE_SAMPLES)
+    z = padded * np.exp(1j * np.pi * m / 4) * 127 / 128
+    reference = np.array([complex(*t) for t in frontend.PREAMBLE_REFERENCE])
+    products = z * np.conj(reference)
+    return CORDIC_GAIN * abs(products[:32].sum()), CORDIC_GAIN * abs(products[32:].sum())
+
+
+@pytest.mark.parametrize("seed, sigma, frequency, phase", [
+    (41, 0.0, 0.0, 0.3), (42, 0.0, -0.003, 2.5), (43, gen_cases.TEN_DB_SIGMA, 0.002, -1.0),
+    (44, gen_cases.TEN_DB_SIGMA, -0.001, 1.9)])
+def test_no_preamble_by_length(seed, sigma, frequency, phase):
+    _, samples = make_burst(seed, sigma, frequency, phase)
+    threshold = frontend.NO_PREAMBLE_THRESHOLD
+    checked = []
+    for length in range(1, tables.PREAMBLE_SAMPLES + 1):
+        front = frontend.front_end(samples[:length])
+        estimates = float_magnitudes(samples[:length])
+        if length == 1:
+            assert front.no_preamble == 1
+        if length == tables.PREAMBLE_SAMPLES and sigma == 0:
+            assert front.no_preamble == 0
+        if any(abs(value - threshold) < 0.02 * threshold for value in estimates):
+            continue
+        assert front.no_preamble == int(max(estimates) < threshold), (length, estimates)
+        checked.append(length)
+    print("lengths checked against the float magnitudes: %d of 64" % len(checked))
+    assert len(checked) >= 60
+
+
+def test_status_word_option():
+    ctx = framing.Context(tag=0xBEEF, iterations=5, short=1, freq_en=0, phase_en=1)
+    assert framing.status_word(ctx, 0xA5, 1) == 0xA5D5BEEF
+
+    # off, the one-sample burst of malformed keeps release 2.1's status word
+    case = gen_cases.case_malformed()
+    bursts, _ = framing.frame(case.stream, case.descriptors)
+    assert bursts[5].length == 1
+    assert framing.run_burst(bursts[5], 0x38).words[16] == 0x0771C306
+    assert framing.run_burst(bursts[5], 0x38, no_preamble=True).words[16] == 0x07F1C306
+    expected = gen_cases.read_hex(CASES / "malformed" / "expect_38.txt")
+    assert expected[17 * 5 + 16] == (1 << 32) | 0x0771C306
+
+
+def test_preamble_case_tags():
+    case = gen_cases.case_preamble()
+    bursts, _ = framing.frame(case.stream, case.descriptors)
+    assert len(bursts) == 11
+    for burst in bursts:
+        front = frontend.front_end(burst.samples)
+        tag = burst.descriptor & 0xFFFF
+        assert burst.length == tables.SAMPLES_PER_BURST and (burst.descriptor >> 16) & 0xF == 1
+        assert front.no_preamble == {0xF1: 1, 0xF0: 0}[tag >> 8], hex(tag)
+    targets = {5: (7 / 8, 7 / 8), 6: (9 / 8, 9 / 8), 7: (1 / 2, None), 8: (None, 1 / 2),
+               9: (7 / 8, 9 / 8), 10: (9 / 8, 7 / 8)}
+    for index, parts in targets.items():
+        front = frontend.front_end(bursts[index].samples)
+        for part, magnitude in zip(parts, (front.magnitude_a, front.magnitude_b)):
+            if part is not None:
+                assert abs(magnitude - part * frontend.NO_PREAMBLE_THRESHOLD) <= 0.01 * part * frontend.NO_PREAMBLE_THRESHOLD
+
+
+def test_threshold_study_small(capsys):
+    assert preamble_threshold.main(["--slots", "100"]) == 0
+    assert "THRESHOLD PASS" in capsys.readouterr().out
+
+
+def test_threshold_study_fails_low_threshold(capsys):
+    assert preamble_threshold.main(["--threshold", "2048"]) == 1
+    output = capsys.readouterr().out
+    assert "THRESHOLD FAIL" in output and "not flagged: slot 308" in output
+
+
+def test_threshold_study_fails_high_threshold(capsys):
+    assert preamble_threshold.main(["--threshold", "32768", "--slots", "20"]) == 1
+    assert "flagged: burst" in capsys.readouterr().out
+
+
+def compare_files(generated, reference):
+    differences = []
+    for path in sorted(generated.rglob("*.txt")):
+        other = reference / path.relative_to(generated)
+        if not other.exists() or not filecmp.cmp(path, other, shallow=False):
+            differences.append(str(path.relative_to(generated)))
+    return differences
+
+
+def test_no_preamble_patch(tmp_path):
+    repository = tmp_path / "repository"
+    shutil.copytree(CASES, repository / "tests" / "cases")
+    with PATCH.open() as patch:
+        subprocess.run(["patch", "-p1", "-s", "-d", str(repository)], stdin=patch, check=True)
+    patched = repository / "tests" / "cases"
+
+    # the option changes only these cases, the others must stay as released
+    names = ["malformed", "preamble", "preamble_lengths"]
+    generated = tmp_path / "generated"
+    assert gen_cases.main(["--no-preamble", "--out", str(generated)] + names) == 0
+    assert gen_cases.main(["--no-preamble", "--workers", "2", "--stimulus", str(generated),
+                           "--out", str(generated / "workers2")] + names) == 0
+    assert len(list(generated.rglob("*.txt"))) == 15
+    assert compare_files(generated, patched) == []
+    for name in set(gen_cases.CASES) - set(names):
+        for folder in (name, "workers2/" + name):
+            assert compare_files(CASES / folder, patched / folder) == []
+
+    # a changed line must be seen
+    tampered = generated / "preamble" / "expect_38.txt"
+    lines = tampered.read_text().splitlines()
+    lines[17] = "1%08X" % (int(lines[17], 16) & 0xFFFFFFFF ^ (1 << 23))
+    tampered.write_text("\n".join(lines) + "\n")
+    assert compare_files(generated, patched) == ["preamble/expect_38.txt"]
