@@ -12,9 +12,12 @@ ECO_BASE ?= $(RESULTS)
 ECO_BASE_SHA256 ?=
 ECO_RTL_PATCH ?=
 ECO_INSERT ?=
+# new flops whose scan input gets a spare delay cell, for hold in shift at the fast corner
+ECO_SCAN_DELAY ?=
 ECO_FILES := 6_final.def 6_final.gds 6_final.v 1_2_yosys.v spares.json
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 
+.PHONY: eco-sources eco-no-preamble eco-finish eco-no-preamble-sources eco-no-preamble-workers2
 .PHONY: eco eco-base-build eco-base eco-rtl eco-synth eco-patch eco-route eco-gds eco-timing eco-signoff eco-trials eco-cases
 
 # the base rebuilt from a release commit in a clone of its own, at the release's eight threads;
@@ -44,7 +47,25 @@ eco-base:
 eco-rtl: eco-base
 	cp -r rtl $(ECO_DIR)/rtl
 	$(if $(ECO_RTL_PATCH),patch -p1 -d $(ECO_DIR) < $(ECO_RTL_PATCH))
+ifeq ($(ECO_SOURCES),)
 	sed 's#"rtl/#"$(ECO_DIR)/rtl/#' design.json > $(ECO_DIR)/design.json
+else
+	$(MAKE) --no-print-directory eco-sources ECO=$(ECO) ECO_SOURCES=$(ECO_SOURCES)
+endif
+
+# A functional ECO also patches copies of the testbench, the test cases and the design description
+# (ECO_SOURCES/tb.patch, cases.patch, design.patch); its bench reads the cases from the copy.
+ECO_SOURCES ?=
+
+eco-sources:
+	rm -rf $(ECO_DIR)/tb $(ECO_DIR)/tests
+	mkdir -p $(ECO_DIR)/tests
+	cp -r tb $(ECO_DIR)/tb
+	cp -r tests/cases $(ECO_DIR)/tests/cases
+	cp design.json $(ECO_DIR)/design.json
+	for part in tb cases design; do test ! -f $(ECO_SOURCES)/$$part.patch \
+	  || patch -s -p1 -d $(ECO_DIR) < $(ECO_SOURCES)/$$part.patch || exit 1; done
+	python3 scripts/eco/design_json.py --design $(ECO_DIR)/design.json --folder $(ECO_DIR)
 
 # resynthesis with the release's script; a netlist change keeps the base's netlist
 eco-synth: eco-rtl
@@ -65,11 +86,14 @@ eco-patch: eco-synth
 	  --base-def $(ECO_DIR)/base/6_final.def --spares $(ECO_DIR)/base/spares.json \
 	  $(if $(ECO_RTL_PATCH),--new $(ECO_DIR)/synth/1_2_yosys.v --map-run "$(ECO_MAP_RUN)") \
 	  $(foreach insert,$(ECO_INSERT),--insert "$(insert)") \
+	  $(foreach register,$(ECO_SCAN_DELAY),--scan-delay '$(register)') \
 	  $(foreach lib,$(SYNTH_LIBS),--liberty $(lib)) $(foreach lef,$(SYNTH_LEFS),--lef $(lef)) --out $(ECO_DIR)/patch
 
 # Only the new pieces are routed, on Metal1 to Metal3, every other shape held as it is. A pin that
 # leaves a net takes with it the net's dead-ended wiring back to the first branch, within Metal1
-# to Metal3 (--trim): the stub that a bare cut leaves over the pin blocks the new via there.
+# to Metal3 (--trim): the stub that a bare cut leaves over the pin blocks the new via there. A
+# touched base net whose wiring lies on Metal1 to Metal3 is routed again whole (--rebuild-touched),
+# because held wiring at a dense pin left the router no clean way on.
 # ports whose paths each timing report gives before and after the change
 ECO_WATCH ?= out_tready
 ECO_ROUTE = export $(TIMING_ENV); ECO_WATCH="$(ECO_WATCH)" python3 scripts/eco/route_eco.py \
@@ -78,7 +102,7 @@ ECO_ROUTE = export $(TIMING_ENV); ECO_WATCH="$(ECO_WATCH)" python3 scripts/eco/r
   --rules $(VIEW_RULES) --map $(PLATFORM_DIR)/sg13g2.map --spares $(ECO_DIR)/base/spares.json
 
 eco-route:
-	$(ECO_ROUTE) --work $(ECO_DIR)/route --trim
+	$(ECO_ROUTE) --work $(ECO_DIR)/route --trim --rebuild-touched
 	cp $(ECO_DIR)/route/eco.def $(ECO_DIR)/6_eco.def
 	cp $(ECO_DIR)/route/eco.gds $(ECO_DIR)/6_eco.gds
 
@@ -89,9 +113,20 @@ eco-base-timing:
 eco: eco-patch
 	$(MAKE) --no-print-directory eco-base-timing ECO=$(ECO)
 	$(MAKE) --no-print-directory eco-route ECO=$(ECO)
+	$(MAKE) --no-print-directory eco-finish ECO=$(ECO)
+
+# the spare list and chain report of the patched layout, and the ECO report
+eco-finish:
+	python3 scripts/eco/spares_left.py --spares $(ECO_DIR)/base/spares.json \
+	  --changes $$(ls $(ECO_DIR)/route/changes_mended.json 2>/dev/null || echo $(ECO_DIR)/patch/$(ECO).json) \
+	  --output $(ECO_DIR)/spares.json
+	test ! -f $(ECO_DIR)/patch/scan_chains.txt || cp $(ECO_DIR)/patch/scan_chains.txt $(ECO_DIR)/scan_chains.txt
+	python3 scripts/eco/hop_hold.py --timing $(ECO_DIR)/route/timing/scan_shift_fast.txt \
+	  --changes $(ECO_DIR)/patch/$(ECO).json | tee $(ECO_DIR)/hop_hold.txt
 	( echo "== patch"; cat $(ECO_DIR)/patch/$(ECO).txt; echo "== base timing"; cat $(ECO_DIR)/base_timing/timing.txt; \
 	  echo "== ECO timing"; cat $(ECO_DIR)/route/timing.txt; echo "== masks"; cat $(ECO_DIR)/route/logs/compare.log; \
-	  echo "== layout check"; cat $(ECO_DIR)/route/logs/check.log ) > $(ECO_DIR)/report.txt
+	  echo "== layout check"; cat $(ECO_DIR)/route/logs/check.log; echo "== scan hops, hold in shift at the fast corner"; \
+	  cat $(ECO_DIR)/hop_hold.txt ) > $(ECO_DIR)/report.txt
 	@echo "eco: report in $(ECO_DIR)/report.txt"
 
 # the ECO's sign-off at both grades; the record of each run names the checks left out
@@ -128,3 +163,36 @@ eco-trials: gds
 	  ECO_RTL_PATCH=tests/cases/eco_trials/status_bit23.patch
 	$(MAKE) --no-print-directory eco ECO=adin_hold ECO_BASE_SHA256=$(ECO_TRIAL_BASE) \
 	  ECO_INSERT="$$(cat tests/cases/eco_trials/adin_hold.insert)"
+
+# Release 2.2: the no_preamble status bit on release 2.1's routed database, which make rebuilds from
+# the frozen design; its checksum is release 2.1's
+RELEASE_21_DEF_SHA256 := 36118ada17d805529c1716c2d675a85aff1db00536951b1cdac01a634f7076d5
+
+# The scan hop from ca_weak into worker 3's raw[0][10] missed hold in shift at the fast corner by
+# 23 ps without a delay cell.
+NO_PREAMBLE_SCAN_DELAY := g_worker[3].u_worker.u_channel.raw[0][10]
+
+eco-no-preamble: gds
+	$(MAKE) --no-print-directory eco ECO=no_preamble ECO_BASE_SHA256=$(RELEASE_21_DEF_SHA256) \
+	  ECO_RTL_PATCH=eco/no_preamble/rtl.patch ECO_SOURCES=eco/no_preamble ECO_SCAN_DELAY="$(NO_PREAMBLE_SCAN_DELAY)"
+
+# the release's ECO sources alone, patched copies of the RTL, the testbench and the cases, for the
+# function checks of its configurations without a layout
+NO_PREAMBLE_DIR := build/eco/no_preamble
+
+eco-no-preamble-sources:
+	rm -rf $(NO_PREAMBLE_DIR)/rtl
+	mkdir -p $(NO_PREAMBLE_DIR)
+	cp -r rtl $(NO_PREAMBLE_DIR)/rtl
+	patch -s -p1 -d $(NO_PREAMBLE_DIR) < eco/no_preamble/rtl.patch
+	$(MAKE) --no-print-directory eco-sources ECO=no_preamble ECO_SOURCES=eco/no_preamble
+
+# its testbench at two workers against the model, with the four-worker workload beside it, as bench-workers2
+eco-no-preamble-workers2:
+	python3 scripts/bench_workers.py --design $(NO_PREAMBLE_DIR)/design.json --simulator '$(BENCH_SIM)' --workers 4 \
+	  --runs "+case_folder=$(NO_PREAMBLE_DIR)/tests/cases +test=workload" --figure 8712 --work build/workers2/no_preamble_w4; \
+	  four=$$?; \
+	python3 scripts/bench_workers.py --design $(NO_PREAMBLE_DIR)/design.json --simulator '$(BENCH_SIM)' --workers 2 \
+	  --figure 16900 --expect-folder $(NO_PREAMBLE_DIR)/tests/cases/workers2 --watchdog 240000 \
+	  --misses tests/cases/workers2/misses.txt --work build/workers2/no_preamble_w2; \
+	  test $$? -eq 0 -a $$four -eq 0

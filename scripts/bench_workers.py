@@ -131,12 +131,13 @@ def main():
     parser.add_argument("--watchdog", type=int, help="watchdog in clk cycles for every run, passed as +watchdog_cycles")
     parser.add_argument("--misses", help="file of the runs expected to fail, a test name and a reason a line")
     parser.add_argument("--work", default="build/workers2")
+    parser.add_argument("--design", default="design.json", help="design description whose bench and RTL are run")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     arguments = parser.parse_args()
 
     if not arguments.simulator or "{files}" not in arguments.simulator or "{top}" not in arguments.simulator:
         raise CheckError("no simulator command with {files} and {top} (set BENCH_SIM in tools/flow.mk)")
-    with open("design.json") as handle:
+    with open(arguments.design) as handle:
         design = json.load(handle)
     runs = arguments.runs or design["bench"]["plusargs"]
     names = [run_name(plusargs) for plusargs in runs]

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Draw a placed or routed DEF with its spare clusters marked, as a PNG."""
 import argparse
+import json
 import re
 
 import klayout.db as db
 import klayout.lay as lay
 
-DIE, MACRO, CELL, SPARE, CENTRE = range(1, 6)
+DIE, MACRO, CELL, SPARE, CENTRE, USED = range(1, 7)
 # fill, frame and dither (0 solid, 1 hollow) of each layer
 STYLE = {
     DIE: (0x808080, 0x808080, 1),
@@ -14,6 +15,7 @@ STYLE = {
     CELL: (0x505050, 0x505050, 0),
     SPARE: (0xff2020, 0xff2020, 0),
     CENTRE: (0xffff00, 0xffff00, 1),
+    USED: (0x00ff60, 0x00ff60, 0),
 }
 
 
@@ -36,6 +38,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--used", help="an ECO's change list, whose spares are marked in green")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -50,6 +53,13 @@ def main():
     layers = {number: layout.layer(number, 0) for number in STYLE}
     top.shapes(layers[DIE]).insert(db.DPath([db.DPoint(die[0], die[1]), db.DPoint(die[2], die[1]), db.DPoint(die[2], die[3]),
                                              db.DPoint(die[0], die[3]), db.DPoint(die[0], die[1])], 2.0))
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            changes = json.load(handle)
+        used = {cell["inst"] for cell in changes.get("cells", [])}
+        used |= {entry["name"] for entry in changes.get("rename", []) if entry["inst"] in used}
+    used_points = []
     clusters = {}
     pattern = r"^\s+- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)"
     for name, master, x, y, orient in re.findall(pattern, components, re.M):
@@ -60,6 +70,8 @@ def main():
             width, height = height, width
         box = db.DBox(int(x) / unit, int(y) / unit, int(x) / unit + width, int(y) / unit + height)
         spare = re.match(r"spare_(c\d+)_", name)
+        if name.replace("\\", "") in used:
+            used_points.append(box.center())
         if spare:
             clusters.setdefault(spare.group(1), []).append(box.center())
             kind = SPARE
@@ -73,6 +85,12 @@ def main():
         cx = sum(p.x for p in points) / len(points)
         cy = sum(p.y for p in points) / len(points)
         top.shapes(layers[CENTRE]).insert(db.DBox(cx - mark, cy - mark, cx + mark, cy + mark))
+
+    for point in used_points:
+        top.shapes(layers[USED]).insert(db.DBox(point.x - 1.5 * mark, point.y - 1.5 * mark,
+                                                point.x + 1.5 * mark, point.y + 1.5 * mark))
+    if args.used and len(used_points) != len(used):
+        raise SystemExit(f"{len(used_points)} of the {len(used)} used spares found in {args.def_file}")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
@@ -89,7 +107,7 @@ def main():
     view.zoom_box(db.DBox(*die).enlarged(10, 10))
     height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.png, args.width, height)
-    print(f"{args.png}: {len(clusters)} clusters marked")
+    print(f"{args.png}: {len(clusters)} clusters marked, {len(used_points)} used spares")
 
 
 if __name__ == "__main__":

@@ -171,7 +171,7 @@ def run_patch(tmp_path, spares, *extra):
 
 def test_assignment_of_r3(tmp_path):
     change, report = run_patch(tmp_path, "spares.json", "--new", str(LOGIC / "new_r3.v"),
-                               "--mapped", str(LOGIC / "r3_mapped.v"))
+                               "--mapped", str(LOGIC / "r3_mapped.v"), "--no-stitch")
     cells = change["cells"]
     assert [(c["inst"], c["kind"], c["cluster"]) for c in cells] == [("spare_c0_xor2_1_0", "xor2_1", "c0")]
     assert cells[0]["distance_um"] > 0

@@ -1,6 +1,10 @@
 from layout import LayoutError, centroid, distance
 
 TAP_LOAD_LIMIT = 7
+# A tap on a net that reaches the held layers must join its held wiring at a pin among dense cells,
+# where the router was seen to leave violations; a net on Metal1 to Metal3 is laid again whole. The
+# latter is preferred unless it lies this much farther away (um).
+HELD_NET_PENALTY = 150.0
 
 
 class AssignError(Exception):
@@ -20,19 +24,23 @@ class Item:
 
 
 class Spares:
-    def __init__(self, data, placement, base_netlist):
+    def __init__(self, data, placement, base_netlist, blocked=()):
         self.data = data
+        self.blocked = sorted(blocked)
         self.reach = float(data["reach_um"])
         self.placement = placement
         self.clusters = {}
         self.free = {}
         self.notes = []
+        self.stock_notes = []
         for cluster in data["clusters"]:
             name = cluster["name"]
             tielo = cluster["tielo"]
             centre = placement.cells.get(tielo["inst"], (float(cluster["x_um"]), float(cluster["y_um"])))
             self.clusters[name] = {"centre": centre, "lo": tielo["net"], "tiehi": cluster["tiehi"]["inst"],
                                    "tiehi_used": False}
+            if name in blocked:
+                continue
             for spare in cluster["spares"]:
                 if spare["kind"] == "antennanp":
                     continue
@@ -58,6 +66,12 @@ class Spares:
                               f"for {owner}: the nearest, {best['inst']}, is "
                               f"{distance(best['position'], point):.1f} um away")
         candidates.remove(best)
+        # stock: the nearest cluster may have run out of this kind, and the next free one is taken
+        nearest = self.nearest_cluster(point)
+        best["nearest_cluster"] = nearest
+        if best["cluster"] != nearest:
+            self.stock_notes.append(f"{owner}: cluster {nearest} has no free {kind}; {best['inst']} of "
+                                    f"{best['cluster']} taken, {distance(best['position'], point):.1f} um away")
         return best
 
     def give_back(self, spare):
@@ -90,6 +104,7 @@ class Assignment:
         self.added_loads = {}
         self.removed_loads = {}
         self.tap_notes = []
+        self.held_nets = set()
 
     # endpoints
     def add_item(self, item):
@@ -165,7 +180,8 @@ class Assignment:
 
     def eligible(self, signal):
         nets = self.sources[signal][1]
-        light = [net for net in nets if self.base.load_count(net) <= TAP_LOAD_LIMIT]
+        light = [net for net in nets
+                 if self.base.load_count(net) + self.added_loads.get(net, 0) <= TAP_LOAD_LIMIT]
         return light
 
     def source_point(self, signal, near):
@@ -213,6 +229,7 @@ class Assignment:
         for item in self.items:
             item.position = start
         for round_index in range(rounds):
+            self.spares.stock_notes = []
             for item in self.items:
                 if item.spare is not None:
                     self.spares.give_back(item.spare)
@@ -227,6 +244,9 @@ class Assignment:
         for signal, source in list(self.sources.items()):
             if source[0] != "tap" or len(self.sinks.get(signal, [])) < 2:
                 continue
+            if signal in self.clock_like:
+                self.split_tap(signal)
+                continue
             sinks = self.sinks[signal]
             target = centroid([self.endpoint_position(endpoint) for endpoint in sinks])
             buffer = Item(f"tap buffer of {signal}", "buf_4", "buffer")
@@ -237,8 +257,22 @@ class Assignment:
             buffer.outputs["X"] = inner
             self.sinks[inner] = sinks
             self.sinks[signal] = [("item", buffer, "A")]
+            for endpoint in sinks:
+                if endpoint[0] == "item":
+                    endpoint[1].inputs[endpoint[2]] = inner
             self.items.append(buffer)
             self.sources[inner] = ("item", buffer, "X")
+
+    def split_tap(self, signal):
+        # a clock or reset pin taps its own leaf net, with no buffer between
+        for index, endpoint in enumerate(self.sinks.pop(signal)):
+            part = f"{signal}#{index}"
+            self.sources[part] = self.sources[signal]
+            self.sinks[part] = [endpoint]
+            self.clock_like.add(part)
+            if endpoint[0] == "item":
+                endpoint[1].inputs[endpoint[2]] = part
+        del self.sources[signal]
 
     def choose_taps(self):
         for signal, source in self.sources.items():
@@ -252,11 +286,8 @@ class Assignment:
             point = self.endpoint_position(sinks[0])
             light = self.eligible(signal)
             if light:
-                best = min(light, key=lambda net: (self.net_distance(net, point), net))
-            elif signal in self.clock_like:
-                best = min(source[1], key=lambda net: (self.net_distance(net, point), net))
-                self.tap_notes.append(f"{best}: every base net equal to {signal} has more than "
-                                      f"{TAP_LOAD_LIMIT} loads; the nearest clock or reset net is tapped")
+                best = min(light, key=lambda net: (self.net_distance(net, point) +
+                                                   (HELD_NET_PENALTY if net in self.held_nets else 0.0), net))
             else:
                 raise AssignError(f"every base net equal to patch input {signal} has more than "
                                   f"{TAP_LOAD_LIMIT} loads ({len(source[1])} nets)")
@@ -304,6 +335,7 @@ class Assignment:
             points = self.connection_points(item, item.position)
             target = centroid(points) if points else item.position
             self.cells.append({"inst": instance, "kind": item.kind, "cluster": item.spare["cluster"],
+                               "nearest_cluster": item.spare.get("nearest_cluster", "-"),
                                "distance_um": round(distance(item.position, target), 1), "role": item.role})
             if item.rename:
                 self.renames.append({"inst": instance, "name": item.rename})

@@ -557,7 +557,10 @@ def normalized(net, library, design):
 
 # change list
 
-def apply_changes(design, library, changes, trim=False, rebuild=()):
+AVOID_RADIUS = 8000
+
+
+def apply_changes(design, library, changes, trim=False, rebuild=(), rebuild_touched=False, avoid=None):
     log = {"moves": [], "cuts": [], "renames": [], "taps": {}, "route": {}, "rebuilt": []}
     pin_owner = {}
     for index, net in enumerate(design.nets):
@@ -646,6 +649,25 @@ def apply_changes(design, library, changes, trim=False, rebuild=()):
         if len(net.connections) > 1:
             log["route"][name] = {"pins": [[plain(i), p] for i, p in net.connections], "new": True}
 
+    # A base net that gains or loses a pin among dense cells can leave the router no clean way onto
+    # its held wiring. With rebuild_touched, such a net is routed again whole when all its wiring lies
+    # on Metal1 to Metal3, it has no non-default rule and no block pin; other nets keep their wiring.
+    if rebuild_touched:
+        low = set(ROUTE_LAYERS + ("Via1", "Via2"))
+        for name in sorted(set(joined) | cut_nets):
+            net = design.net(name)
+            if name in new_nets or name in log["rebuilt"] or net is None or net.ndr():
+                continue
+            if any(inst == "PIN" for inst, _ in net.connections) or len(net.connections) < 2:
+                continue
+            if any(not {layer for layer, _, _ in statement_shapes(statement, net, library, design)} <= low
+                   for statement in normalized(net, library, design)):
+                continue
+            net.statements = []
+            net.touched = True
+            log["rebuilt"].append(name)
+            log["route"][name] = {"pins": [[plain(i), p] for i, p in net.connections], "new": True}
+
     # pieces to route: a new net whole, a base net from each new pin to its nearest held pin
     for name, keys in joined.items():
         if not keys or name in log["rebuilt"]:
@@ -659,9 +681,13 @@ def apply_changes(design, library, changes, trim=False, rebuild=()):
         if not held:
             raise EcoError("net %s keeps no pin of the base to join" % name)
         targets = []
+        # held pins where an earlier route left violations are passed over while others remain
+        marks = (avoid or {}).get(name, [])
+        usable = [c for c in held if not any(manhattan(centre(pin_shapes(design, library, c[0], c[1])), mark)
+                                             < AVOID_RADIUS for mark in marks)] or held
         for inst, pin in sorted(added):
             here = centre(pin_shapes(design, library, inst, pin))
-            nearest = min(held, key=lambda c: manhattan(here, centre(pin_shapes(design, library, c[0], c[1]))))
+            nearest = min(usable, key=lambda c: manhattan(here, centre(pin_shapes(design, library, c[0], c[1]))))
             if nearest not in targets:
                 targets.append(nearest)
         log["route"][name] = {"pins": [[plain(i), p] for i, p in sorted(added)] + [[plain(i), p] for i, p in targets],
@@ -969,6 +995,9 @@ def main():
                          help="patterns of nets that are routed again whole once a pin leaves them")
     prepare.add_argument("--trim", action="store_true",
                          help="also take back the wire that the cut leaves ending over the pin")
+    prepare.add_argument("--avoid", help="JSON: for a held net, points (DEF units) near which no pin is joined")
+    prepare.add_argument("--rebuild-touched", action="store_true",
+                         help="route again whole every touched base net whose wiring lies on Metal1 to Metal3")
     join = commands.add_parser("splice", help="add the routed new pieces to the patched DEF")
     join.add_argument("--patched", required=True)
     join.add_argument("--routed", required=True)
@@ -985,7 +1014,12 @@ def main():
                 changes = json.load(handle)
             design = Design(arguments.def_file)
             library = load_library(arguments.lef, design)
-            log = apply_changes(design, library, changes, arguments.trim, arguments.rebuild)
+            avoid = None
+            if arguments.avoid:
+                with open(arguments.avoid) as handle:
+                    avoid = json.load(handle)
+            log = apply_changes(design, library, changes, arguments.trim, arguments.rebuild,
+                                arguments.rebuild_touched, avoid)
             log["trim"] = arguments.trim
             log["eco"] = changes.get("eco")
             log["base_def"] = arguments.def_file

@@ -15,6 +15,7 @@ import liberty  # noqa: E402
 import logic  # noqa: E402
 import mapping  # noqa: E402
 import netlist as verilog  # noqa: E402
+import scan  # noqa: E402
 
 PLATFORM = "/opt/orfs/flow/platforms/ihp-sg13g2"
 SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram")
@@ -48,6 +49,9 @@ def arguments(argv):
                         help="output port left out of the comparison")
     parser.add_argument("--out", required=True, help="folder for the change list, report and patch files")
     parser.add_argument("--timeout-ms", type=int, default=20000)
+    parser.add_argument("--no-stitch", action="store_true", help="leave new spare flops out of the scan chains")
+    parser.add_argument("--scan-delay", action="append", default=[], metavar="REGISTER",
+                        help="a spare delay cell ahead of this new flop's scan input, for hold in shift")
     return parser.parse_args(argv)
 
 
@@ -63,6 +67,41 @@ def read_cells(paths, netlists):
     if missing:
         raise EcoError(f"no Liberty cell for {', '.join(missing[:8])}")
     return cells
+
+
+def clusters_above_metal3(def_path, spare_data):
+    """Clusters whose tie-low net reaches Metal4 or above: a spare that leaves such a net would make the
+    router rebuild it on held layers, so these clusters give up no spare."""
+    with open(def_path) as handle:
+        text = handle.read()
+    start, end = text.find("\nNETS"), text.find("END NETS")
+    if start < 0 and end < 0:
+        return set()
+    if start < 0 or end < 0:
+        raise EcoError(f"{def_path} has a broken NETS section")
+    tie = {cluster["tielo"]["net"]: cluster["name"] for cluster in spare_data["clusters"]}
+    blocked = set()
+    for chunk in text[start:end].split(" ;"):
+        match = re.search(r"- (\S+) ", chunk)
+        if match and match.group(1) in tie and re.search(r"\b(Via3|Metal4|Via4|Metal5|TopVia\d|TopMetal\d)\b", chunk):
+            blocked.add(tie[match.group(1)])
+    return blocked
+
+
+def nets_on_held_layers(def_path):
+    """Nets whose wiring reaches Via3 or above, or that have a non-default rule or a block pin: the
+    route can't lay them again whole, so a new piece must join their held wiring at a pin."""
+    with open(def_path) as handle:
+        text = handle.read()
+    start, end = text.find("\nNETS"), text.find("END NETS")
+    if start < 0 and end < 0:
+        return set()
+    found = set()
+    for chunk in text[start:end].split(" ;"):
+        match = re.search(r"- (\S+) ", chunk)
+        if match and re.search(r"\b(Via3|Metal4|Via4|Metal5|TopVia\d|TopMetal\d|NONDEFAULTRULE)\b|\( PIN ", chunk):
+            found.add(match.group(1).replace("\\", ""))
+    return found
 
 
 def constants(options):
@@ -167,7 +206,8 @@ def map_patch(options, cells, new_model, patch, out, capacity):
     return module, mapped_module, mapped_model, method
 
 
-def build_items(work, module, mapped_module, mapped_model, patch, new_model, equal_nets, representative):
+def build_items(work, module, mapped_module, mapped_model, patch, new_model, equal_nets, representative,
+                mode_free=None):
     input_signal = {local: representative.get(net, net) for net, local in module.inputs.items()}
     output_signal = {local: net for net, local in module.outputs.items()}
     constant_nets = {}
@@ -248,9 +288,126 @@ def build_items(work, module, mapped_module, mapped_model, patch, new_model, equ
         if signal.startswith("const:"):
             work.set_constant(signal, int(signal[6:]))
         elif signal in equal_nets:
-            work.set_tap(signal, equal_nets[signal], signal in clock_like, signal in clocks)
+            nets = equal_nets[signal]
+            if signal in clock_like and mode_free is not None:
+                nets = mode_free(signal, nets)
+            work.set_tap(signal, nets, signal in clock_like, signal in clocks)
         elif signal not in work.sources:
             raise EcoError(f"patch signal {signal} has no source")
+
+
+def mode_free_check(prover, facts):
+    """Clock and reset taps must equal their new nets in every mode, scan_en and test_mode free."""
+    results = facts.setdefault("mode_free", {})
+
+    def check(signal, nets):
+        kept = [net for net in nets if prover.prove(net, signal, retry=False)]
+        results[signal] = (len(nets), len(kept))
+        if not kept:
+            raise EcoError(f"no base net equals {signal} in every mode (scan_en and test_mode free)")
+        return kept
+    return check
+
+
+def scan_enable_nets(base_model, prover):
+    """Nets of the scan_en tree, each proved equal to the port with every input free."""
+    found = []
+    stack = [(base_model.net("scan_en"), 0)]
+    seen = set()
+    while stack:
+        net, inverted = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if not inverted:
+            found.append(net)
+        for sink in base_model.loads.get(net, []):
+            if sink[0] == "port":
+                continue
+            instance = base_model.netlist.instances[sink[0]]
+            if not scan.PASS_CELL.match(instance.cell):
+                continue
+            output = base_model.cells[instance.cell].outputs()[0]
+            step = 1 if scan.INVERTING_CELL.match(instance.cell) else 0
+            stack.append((base_model.netlist_pin_net(sink[0], output), inverted ^ step))
+    proved = [net for net in found if prover.prove(net, "scan_en", retry=False)]
+    if not proved:
+        raise EcoError("no net of the base proved equal to scan_en")
+    return proved
+
+
+def stitch(work, base_model, prover, facts, delayed=()):
+    """Each new flop into a currently shortest chain, at a clk hop near it, with its scan enable tapped."""
+    flops = {item.spare["inst"]: item for item in work.items if item.role == "flop"}
+    if not flops:
+        return
+    chains = scan.Chains(base_model)
+    before = {chain: chains.summary(chain) for chain in chains.chains}
+    choices = scan.plan(chains, sorted(flops), lambda name: flops[name].position,
+                        lambda instance, pin: work.placement.pin_position(instance, pin))
+    enable_nets = scan_enable_nets(base_model, prover)
+    added = {}
+    for choice in choices:
+        item = flops[choice["flop"]]
+        spare = item.spare["inst"]
+        if "Q" not in item.outputs:
+            raise EcoError(f"new flop {item.name} has no Q output to carry the chain on")
+        output = work.net_of[item.outputs["Q"]]
+        name = item.rename or spare
+        scan_input = choice["net"]
+        if name in delayed or name.split("$")[0] in delayed:
+            delay = work.spares.take("dlygate4sd3_1", item.position, f"scan hold of {name}")
+            scan_input = f"eco_{work.eco}_n{len(work.new_nets)}"
+            work.new_nets.append(scan_input)
+            work.connect.append({"inst": delay["inst"], "pin": "A", "net": choice["net"]})
+            work.connect.append({"inst": delay["inst"], "pin": "X", "net": scan_input})
+            work.cells.append({"inst": delay["inst"], "kind": "dlygate4sd3_1", "cluster": delay["cluster"],
+                               "nearest_cluster": delay.get("nearest_cluster", "-"),
+                               "distance_um": round(layout.distance(delay["position"], item.position), 1),
+                               "role": "scan delay"})
+            choice["delay"] = delay["inst"]
+        work.connect.append({"inst": spare, "pin": "SCD", "net": scan_input})
+        scan_output = output
+        if choice["after"] in delayed or choice["after"].split("$")[0] in delayed:
+            delay = work.spares.take("dlygate4sd3_1", item.position, f"scan hold of {choice['after']}")
+            scan_output = f"eco_{work.eco}_n{len(work.new_nets)}"
+            work.new_nets.append(scan_output)
+            work.connect.append({"inst": delay["inst"], "pin": "A", "net": output})
+            work.connect.append({"inst": delay["inst"], "pin": "X", "net": scan_output})
+            work.cells.append({"inst": delay["inst"], "kind": "dlygate4sd3_1", "cluster": delay["cluster"],
+                               "nearest_cluster": delay.get("nearest_cluster", "-"),
+                               "distance_um": round(layout.distance(delay["position"], item.position), 1),
+                               "role": "scan delay"})
+            choice["delay_after"] = delay["inst"]
+        work.connect.append({"inst": choice["after"], "pin": "SCD", "net": scan_output})
+        work.added_loads[choice["net"]] = work.added_loads.get(choice["net"], 0) + 1
+        work.removed_loads[choice["net"]] = work.removed_loads.get(choice["net"], 0) + 1
+        light = [net for net in enable_nets
+                 if base_model.load_count(net) + work.added_loads.get(net, 0) <= assign.TAP_LOAD_LIMIT]
+        if not light:
+            raise EcoError("every net of the scan_en tree is at its load limit")
+        enable = min(light, key=lambda net: (work.net_distance(net, item.position), net))
+        work.connect.append({"inst": spare, "pin": "SCE", "net": enable})
+        work.added_loads[enable] = work.added_loads.get(enable, 0) + 1
+        choice["name"] = name
+        choice["spare"] = spare
+        choice["scan_enable"] = enable
+        added[choice["chain"]] = added.get(choice["chain"], 0) + 1
+    after = {chain: chains.summary(chain, added.get(chain, 0)) for chain in chains.chains}
+    lengths = [entry["length"] for entry in after.values()]
+    if max(lengths) - min(lengths) > 1:
+        raise EcoError(f"chain lengths {lengths} are more than one flop apart")
+    facts["stitch"] = {"choices": choices, "before": before, "after": after, "enable_nets": len(enable_nets)}
+    work.stitch = choices
+
+
+def chain_report(path, after):
+    def escaped(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+    with open(path, "w") as handle:
+        for chain, entry in sorted(after.items()):
+            handle.write(f"chain {chain} length {entry['length']} apb_clk {entry['apb_clk']} clk {entry['clk']} "
+                         f"lockup {entry['lockup']} first {escaped(entry['first'])} last {escaped(entry['last'])}\n")
 
 
 def insert_cells(work, requests, base_model):
@@ -309,8 +466,10 @@ def write_report(path, options, work, patch, equal_nets, facts):
     lines += table(["kind", "count"], sorted(kinds.items())) if kinds else ["  none"]
     lines.append("")
     lines.append("Cells")
-    rows = [(c["inst"], c["kind"], c["role"], c["cluster"], f"{c['distance_um']:.1f}") for c in work.cells]
-    lines += table(["spare", "kind", "role", "cluster", "um to centroid"], rows) if rows else ["  none"]
+    rows = [(c["inst"], c["kind"], c["role"], c["cluster"], c.get("nearest_cluster", "-"), f"{c['distance_um']:.1f}")
+            for c in work.cells]
+    lines += table(["spare", "kind", "role", "cluster", "nearest cluster", "um to centroid"], rows) \
+        if rows else ["  none"]
     clusters = sorted({c["cluster"] for c in work.cells})
     lines.append(f"clusters used: {', '.join(clusters) if clusters else 'none'}")
     if work.renames:
@@ -329,6 +488,44 @@ def write_report(path, options, work, patch, equal_nets, facts):
     rows = [(t["net"], str(t["loads_before"]), str(t["loads_after"])) for t in work.taps]
     lines += table(["net", "loads before", "loads after"], rows) if rows else ["  none"]
     lines.append("")
+    if "mode_free" in facts:
+        lines.append("Clock and reset taps, proved in every mode (scan_en and test_mode free)")
+        rows = [(signal, str(total), str(kept)) for signal, (total, kept) in sorted(facts["mode_free"].items())]
+        lines += table(["new net", "equal with scan held", "equal in every mode"], rows)
+        lines.append("")
+    flop_rows = []
+    for cell in work.cells:
+        if cell["role"] != "flop":
+            continue
+        nets = {entry["pin"]: entry["net"] for entry in work.connect if entry["inst"] == cell["inst"]}
+        name = next((r["name"] for r in work.renames if r["inst"] == cell["inst"]), cell["inst"])
+        flop_rows.append((name, cell["inst"], nets.get("CLK", "-"), nets.get("RESET_B", "-")))
+    if flop_rows:
+        lines.append("Clock and reset of each new flop")
+        lines += table(["register", "spare", "clock net", "reset net"], flop_rows)
+        lines.append("")
+    if "stitch" in facts:
+        stitching = facts["stitch"]
+        lines.append("Scan stitching (each new flop between two clk flops of a shortest chain)")
+        rows = [(c["name"], str(c["chain"]), c["before"], c["after"], f"{c['added_um']:.1f}", c["scan_enable"],
+                 " ".join(filter(None, [c.get("delay"), c.get("delay_after")])) or "-")
+                for c in stitching["choices"]]
+        lines += table(["register", "chain", "after flop", "before flop", "added um", "scan enable net", "delay cell"],
+                       rows)
+        lines.append(f"  scan enable: {stitching['enable_nets']} nets of the scan_en tree proved equal to the port")
+        lines.append("")
+        lines.append("Chain lengths")
+        rows = [(str(chain), str(stitching["before"][chain]["length"]), str(stitching["after"][chain]["length"]))
+                for chain in sorted(stitching["before"])]
+        lines += table(["chain", "before", "after"], rows)
+        lines.append("")
+    if work.spares.blocked:
+        lines.append(f"Clusters left out, their tie-low nets reaching Metal4: {', '.join(work.spares.blocked)}")
+        lines.append("")
+    if work.spares.stock_notes:
+        lines.append("Stock")
+        lines += [f"  {note}" for note in work.spares.stock_notes]
+        lines.append("")
     lines.append("Dead gates (inputs tied low)")
     lines += [f"  {name}" for name in work.dead] or ["  none"]
     if work.spares.notes:
@@ -364,8 +561,11 @@ def main(argv=None):
     sizes = layout.read_lef_sizes(options.lef)
     placement = layout.read_def([options.base_def] + options.extra_defs, sizes)
     placement.pins = layout.read_lef_pins(options.lef, {master for master, size in sizes.items() if size[0] > 50})
-    spares = assign.Spares(layout.read_spares(options.spares), placement, base_netlist)
+    spare_data = layout.read_spares(options.spares)
+    blocked = clusters_above_metal3(options.base_def, spare_data)
+    spares = assign.Spares(spare_data, placement, base_netlist, blocked)
     work = assign.Assignment(base_model, placement, spares, options.eco)
+    work.held_nets = nets_on_held_layers(options.base_def)
     facts = {}
     patch = None
     equal_nets = {}
@@ -376,14 +576,26 @@ def main(argv=None):
                                                                     spares.data.get("kinds", {}))
         if method:
             facts["mapping"] = f"passed ({method})"
-        build_items(work, module, mapped_module, mapped_model, patch, new_model, equal_nets,
-                    facts["representative"])
-        if work.items:
-            work.place()
-        work.buffer_taps()
-        work.choose_taps()
-        work.name_nets()
-        work.build_connections([])
+        free_solver = logic.Solver(options.timeout_ms)
+        try:
+            free_prover = logic.Prover(logic.Model(base_netlist, cells), logic.Model(new_netlist, cells), free_solver)
+            build_items(work, module, mapped_module, mapped_model, patch, new_model, equal_nets,
+                        facts["representative"], mode_free_check(free_prover, facts))
+            if work.items:
+                work.place()
+            work.buffer_taps()
+            work.choose_taps()
+            work.name_nets()
+            work.build_connections([])
+            if not options.no_stitch:
+                registers = {item.rename for item in work.items if item.role == "flop"}
+                registers |= {stop.name for chain in scan.Chains(base_model).chains.values() for stop in chain}
+                missing = set(options.scan_delay) - registers - {name.split("$")[0] for name in registers}
+                if missing:
+                    raise EcoError(f"--scan-delay names no new flop: {', '.join(sorted(missing))}")
+                stitch(work, base_model, free_prover, facts, set(options.scan_delay))
+        finally:
+            free_solver.close()
     insert_cells(work, options.insert, base_model)
     work.find_dead()
     work.tap_report()
@@ -396,7 +608,10 @@ def main(argv=None):
         "cells": work.cells,
         "taps": work.taps,
         "dead": work.dead,
+        "stitch": getattr(work, "stitch", []),
     }
+    if "stitch" in facts:
+        chain_report(os.path.join(options.out, "scan_chains.txt"), facts["stitch"]["after"])
     json_path = os.path.join(options.out, f"{options.eco}.json")
     with open(json_path, "w") as handle:
         json.dump(change, handle, indent=1)
@@ -411,7 +626,7 @@ def main(argv=None):
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (EcoError, assign.AssignError, cut.LogicError, layout.LayoutError, liberty.LibertyError,
+    except (EcoError, assign.AssignError, scan.ScanError, cut.LogicError, layout.LayoutError, liberty.LibertyError,
             mapping.MappingError, verilog.NetlistError) as error:
         print(f"eco: error: {error}", file=sys.stderr)
         sys.exit(1)

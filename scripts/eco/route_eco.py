@@ -80,10 +80,13 @@ def main():
     parser.add_argument("--rules", required=True, help="extraction rules")
     parser.add_argument("--corners", nargs="+", default=["slow:1.12", "fast:0.88"])
     parser.add_argument("--grades", nargs="+",
-                        default=["func:constraints/pirita_demod_func.sdc", "func_140:constraints/pirita_demod_140_func.sdc"])
+                        default=["func:constraints/pirita_demod_func.sdc", "func_140:constraints/pirita_demod_140_func.sdc",
+                                 "scan_shift:constraints/pirita_demod_scan.sdc"])
     parser.add_argument("--map", required=True, help="the flow's GDS layer map")
     parser.add_argument("--spares", help="spare list, for antenna diodes")
     parser.add_argument("--trim", action="store_true", help="also take back the wire left ending over a moved pin")
+    parser.add_argument("--rebuild-touched", action="store_true",
+                        help="route again whole each touched base net that lies on Metal1 to Metal3")
     parser.add_argument("--timing-only", metavar="DEF",
                         help="time this layout alone, with no patched cell, moved pin or tap to report")
     arguments = parser.parse_args()
@@ -96,6 +99,7 @@ def main():
     with open(changes_path) as handle:
         changes = json.load(handle)
     trim = ["--trim"] if arguments.trim else []
+    rebuild_touched = ["--rebuild-touched"] if arguments.rebuild_touched else []
     tie_nets = []
     if arguments.spares:
         with open(arguments.spares) as handle:
@@ -110,11 +114,17 @@ def main():
             with open(files["points.txt"], "w") as handle:
                 handle.write("# the layout alone\n")
         else:
-            for attempt in range(2):
+            avoid = {}
+            avoid_path = os.path.join(work, "avoid.json")
+            mended = False
+            for attempt in range(4):
+                with open(avoid_path, "w") as handle:
+                    json.dump(avoid, handle, indent=1)
                 run.step("prepare", [python, os.path.join(HERE, "def_edit.py"), "prepare", "--def", arguments.base_def,
                                      "--changes", changes_path, "--lef", *lefs, "--patched", files["patched.def"],
                                      "--scratch", files["scratch.def"], "--plan", files["plan.json"],
                                      "--nets", files["route_nets.txt"], "--points", files["points.txt"], *trim,
+                                     *rebuild_touched, "--avoid", avoid_path,
                                      "--rebuild", *tie_nets])
                 _, log = run.step("route", shlex.split(arguments.router) + [os.path.join(ROOT, "flow", "eco_route.tcl")], env={
                     "ECO_LEFS": " ".join(lefs), "ECO_SCRATCH_DEF": files["scratch.def"], "ECO_NETS": files["route_nets.txt"],
@@ -124,22 +134,43 @@ def main():
                 if not re.search(r"^antenna violations on new pieces: \d+$", log, re.M):
                     raise StepError("the routing log has no antenna count")
                 failing = [name for name, count in antennas.items() if count]
-                if not failing:
+                if failing:
+                    if mended or not arguments.spares:
+                        raise StepError("antenna violations on %s, no spare diode %s" %
+                                        (", ".join(failing), "left" if mended else "list given"))
+                    picks = nearest_antennas(changes, arguments.spares, arguments.base_def,
+                                             [name.replace("\\", "") for name in failing])
+                    if not picks:
+                        raise StepError("no free spare antenna diode for %s" % ", ".join(failing))
+                    changes = dict(changes, connect=changes["connect"] + [
+                        {"inst": inst, "pin": "A", "net": net} for net, inst in picks.items()])
+                    changes_path = os.path.join(work, "changes_mended.json")
+                    with open(changes_path, "w") as handle:
+                        json.dump(changes, handle, indent=1)
+                    for net, inst in picks.items():
+                        notes.append("antenna on %s mended by spare diode %s (change list %s)" % (net, inst, changes_path))
+                    mended = True
+                    continue
+                # Violations where a new piece joins a held net at a pin hemmed in by held wiring:
+                # the next attempt joins that net at another of its pins.
+                with open(files["plan.json"]) as handle:
+                    plan = json.load(handle)
+                held_nets = {name for name, entry in plan["route"].items() if not entry["new"]}
+                sys.path.insert(0, HERE)
+                from def_edit import plain, read_violations
+                marks = 0
+                for violation in read_violations(os.path.join(work, "reports", "drc.rpt")):
+                    box = violation["box"]
+                    point = [(box[0] + box[2]) // 2, (box[1] + box[3]) // 2]
+                    for source in violation["sources"]:
+                        name = plain(source[4:]) if source.startswith("net:") else None
+                        if name in held_nets and point not in avoid.get(name, []):
+                            avoid.setdefault(name, []).append(point)
+                            marks += 1
+                if not marks:
                     break
-                if attempt or not arguments.spares:
-                    raise StepError("antenna violations on %s, no spare diode %s" %
-                                    (", ".join(failing), "left" if attempt else "list given"))
-                picks = nearest_antennas(changes, arguments.spares, arguments.base_def,
-                                         [name.replace("\\", "") for name in failing])
-                if not picks:
-                    raise StepError("no free spare antenna diode for %s" % ", ".join(failing))
-                changes = dict(changes, connect=changes["connect"] + [
-                    {"inst": inst, "pin": "A", "net": net} for net, inst in picks.items()])
-                changes_path = os.path.join(work, "changes_mended.json")
-                with open(changes_path, "w") as handle:
-                    json.dump(changes, handle, indent=1)
-                for net, inst in picks.items():
-                    notes.append("antenna on %s mended by spare diode %s (change list %s)" % (net, inst, changes_path))
+                notes.append("attempt %d: %d places on held nets passed over next (%s)" %
+                             (attempt + 1, marks, ", ".join(sorted(avoid))))
 
             run.step("splice", [python, os.path.join(HERE, "def_edit.py"), "splice", "--patched", files["patched.def"],
                                 "--routed", files["routed.def"], "--plan", files["plan.json"], "--lef", *lefs,
@@ -179,7 +210,9 @@ def main():
                          [os.path.join(ROOT, "flow", "eco_timing.tcl")], env={
                              "ECO_LIBS": libs, "ECO_LEFS": " ".join(lefs), "ECO_DEF": files["eco.def"], "ECO_SPEF": spef,
                              "ECO_SDC": sdc, "ECO_POINTS": files["points.txt"], "ECO_NAME": str(changes.get("eco")),
-                             "ECO_GRADE": mode, "ECO_CORNER": name, "ECO_REPORT": report})
+                             "ECO_GRADE": mode, "ECO_CORNER": name, "ECO_REPORT": report,
+                             # the watched ports carry no path in scan shift
+                             **({"ECO_WATCH": ""} if mode.startswith("scan") else {})})
                 reports.append(report)
         with open(os.path.join(work, "timing.txt"), "w") as handle:
             for report in reports:
