@@ -226,7 +226,7 @@ check-cases:
 OWN_CHECKS := build/own_checks
 
 .PHONY: own-checks scan-sim xcheck read-bound floorplan-check equiv-final own-check-cases views do-views check-views \
-  check-views-cases check-outline check-outline-cases signoff bench-workers2
+  check-views-cases check-outline check-outline-cases signoff signoff-eco signoff-eco-layout signoff-configs bench-workers2
 
 scan-sim:
 	python3 scripts/scan_sim.py --results $(RESULTS) --report $(REPORTS)/scan_chains.txt --work $(OWN_CHECKS)/scan_sim
@@ -284,17 +284,22 @@ spare-check-cases:
 	  grep -qF "$$(cat tests/cases/spares/ci_$$case.reason)" $(SPARE_CASES)/ci_$$case.log || exit 1; done
 	@echo "check_spares, fanout_report, check_floorplan and ci_checks fail on their spare cases as expected"
 
+# $(1) checks, $(2) folder of their logs: a line for each, and a failure if any fails
+define run_checks
+@mkdir -p $(2); passed=0; failed=0; \
+for check in $(1); do \
+  start=$$SECONDS; \
+  if $(MAKE) --no-print-directory $$check > $(2)/$$check.log 2>&1; then \
+    echo "PASS  $$check  $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
+  else \
+    echo "FAIL  $$check  $$((SECONDS - start)) s  (log $(2)/$$check.log)"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
 own-checks:
-	@mkdir -p $(OWN_CHECKS); passed=0; failed=0; \
-	for check in scan-sim xcheck read-bound floorplan-check equiv-final check-views check-outline check-spares fanout-report; do \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$check > $(OWN_CHECKS)/$$check.log 2>&1; then \
-	    echo "PASS  $$check  $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL  $$check  $$((SECONDS - start)) s  (log $(OWN_CHECKS)/$$check.log)"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call run_checks,scan-sim xcheck read-bound floorplan-check equiv-final check-views check-outline check-spares fanout-report,$(OWN_CHECKS))
 
 # each own check must fail on its bad case, for the expected reason
 own-check-cases:
@@ -313,6 +318,7 @@ own-check-cases:
 	$(MAKE) --no-print-directory check-views-cases
 	$(MAKE) --no-print-directory check-outline-cases
 	$(MAKE) --no-print-directory spare-check-cases
+	$(MAKE) --no-print-directory eco-own-check-cases
 
 # the testbench at two workers against the model at two workers, with the four-worker workload beside it
 # the watchdog is twice the longest run's own, because a burst takes about twice as long at two workers
@@ -335,6 +341,8 @@ VIEW_CORNERS := slow:1.12 fast:0.88
 # Each mode gets one hand-off SDC per corner, because the clock latencies in its budgets are
 # those of one corner, as are the Liberty model and SPEF that a session reads with it.
 VIEW_CHECK ?= build/check_views
+# the layout that the views' first lines name; the results folder holds it as 6_final.def
+VIEW_LAYOUT_FILE ?= 6_final.def
 STA_RUN := sta -no_init -no_splash -exit
 VIEW_LIBS = --libs slow "$$SLOW_LIBS" --libs fast "$$FAST_LIBS"
 PORT_SLACK = python3 scripts/compare_port_slack.py --views $(VIEWS) --design $(DESIGN) --netlist $(VIEWS)/$(DESIGN).v \
@@ -358,7 +366,7 @@ do-views:
 	grep -q '^\*C_UNIT 1 PF$$' $(VIEWS)/logs/nominal.spef
 	rm -f $(VIEWS)/slow.log $(VIEWS)/fast.log $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_views.sdc \
 	  $(VIEWS)/$(notdir $(FUNC_SDC)) $(VIEWS)/$(notdir $(SCAN_SDC))
-	export $(TIMING_ENV); layout="6_final.def sha256 $$(sha256sum $(RESULTS)/6_final.def | cut -c1-16)"; \
+	export $(TIMING_ENV); layout="$(VIEW_LAYOUT_FILE) sha256 $$(sha256sum $(RESULTS)/6_final.def | cut -c1-16)"; \
 	for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%:*}; libs=$${corner^^}_LIBS; spef=$(VIEWS)/$(DESIGN)_$$corner.spef; \
 	  sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT '$${entry#*:}' PF/' -e '0,/^\*DATE .*/s//*DATE ""/' \
@@ -409,20 +417,147 @@ check-views-cases: views
 	  ! grep '^CHECK' $(VIEW_CHECK)/bad_$$bad.log | grep -v '^CHECK timing' | grep -q FAIL || exit 1; done
 	@echo "compare_port_slack and check_views fail on their bad inputs as expected"
 
-# every level from a clean checkout to GDS, then the sign-off of both grades on the one layout,
-# side by side, and the own checks; only SIGNOFF PASS of both passes this target
+# Every level from a clean checkout to GDS, the sign-off of both grades on the one layout, then the
+# release's ECO on that database with the sign-off of both grades on its layout, and the own checks
+# of both layouts. Only SIGNOFF PASS of all four configurations and passing own checks pass this target.
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_140
+RELEASE_ECO := no_preamble
+ECO_SIGNOFF_CONFIGS := $(DESIGN)_$(RELEASE_ECO) $(DESIGN)_140_$(RELEASE_ECO)
 
+# A sign-off takes up to 15 GB during DRC, so no more than two run at once: the frozen pair, then
+# the ECO's pair. The ECO is built beside the frozen pair, since it needs only the routed base.
 signoff: views
 	mkdir -p build/signoff
-	pids=""; for name in $(SIGNOFF_CONFIGS); do \
+	$(MAKE) --no-print-directory eco-no-preamble > build/signoff/eco_$(RELEASE_ECO).log 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory signoff-configs CONFIGS="$(SIGNOFF_CONFIGS)"; frozen=$$?; \
+	  wait $$eco || { tail -20 build/signoff/eco_$(RELEASE_ECO).log; echo "ECO build failed"; exit 1; }; \
+	  test $$frozen -eq 0
+	$(MAKE) --no-print-directory signoff-eco-layout
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-own-checks ECO=$(RELEASE_ECO)
+
+# the ECO half alone, on a frozen layout already signed off
+signoff-eco:
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory eco-no-preamble > build/signoff/eco_$(RELEASE_ECO).log 2>&1 \
+	  || { tail -20 build/signoff/eco_$(RELEASE_ECO).log; echo "ECO build failed"; exit 1; }
+	$(MAKE) --no-print-directory signoff-eco-layout
+	$(MAKE) --no-print-directory eco-own-checks ECO=$(RELEASE_ECO)
+
+# the ECO's views, which its sign-off compares with the committed ones, then its two configurations
+signoff-eco-layout:
+	$(MAKE) --no-print-directory eco-views ECO=$(RELEASE_ECO)
+	$(MAKE) --no-print-directory signoff-configs CONFIGS="$(ECO_SIGNOFF_CONFIGS)"
+
+# the configurations of CONFIGS side by side
+signoff-configs:
+	mkdir -p build/signoff
+	pids=""; for name in $(CONFIGS); do \
 	  signoff run signoff/$$name.toml --out build/signoff/$$name > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid; done; \
-	passed=0; for name in $(SIGNOFF_CONFIGS); do cat build/signoff/$$name.log; \
+	passed=0; for name in $(CONFIGS); do cat build/signoff/$$name.log; \
 	  tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF PASS' && passed=$$((passed + 1)); done; \
-	echo "sign-off: $$passed of $(words $(SIGNOFF_CONFIGS)) configurations SIGNOFF PASS"; \
-	test $$passed -eq $(words $(SIGNOFF_CONFIGS))
-	$(MAKE) --no-print-directory own-checks
+	echo "sign-off: $$passed of $(words $(CONFIGS)) configurations SIGNOFF PASS"; \
+	test $$passed -eq $(words $(CONFIGS))
 
 # metal-only ECOs on the routed base
 include eco.mk
+
+# An ECO's layout as a release: its database and netlist, its hand-off views and the own checks.
+# The views recipe reads a results folder, which links the ECO's files under the flow's names.
+ECO_RESULTS = $(ECO_DIR)/results
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_SPARES ?= $(ECO_DIR)/spares.json
+ECO_CHAINS ?= $(ECO_DIR)/scan_chains.txt
+
+.PHONY: eco-database eco-views eco-own-checks eco-scan-sim eco-floorplan-check eco-equiv-final eco-equiv-run \
+  eco-check-views eco-check-outline eco-check-spares eco-fanout-report eco-own-check-cases
+
+eco-database:
+	@test -n "$(ECO)" || { echo "eco: name the change with ECO=name"; exit 1; }
+	@test -f $(ECO_DIR)/6_eco.def || { echo "eco: no routed layout $(ECO_DIR)/6_eco.def"; exit 1; }
+	rm -f $(ECO_DIR)/6_eco.odb $(ECO_DIR)/6_eco.v
+	ECO_LEFS="$(SYNTH_LEFS)" ECO_DEF=$(ECO_DIR)/6_eco.def ECO_DATABASE=$(ECO_DIR)/6_eco.odb ECO_NETLIST=$(ECO_DIR)/6_eco.v \
+	  $(PNR_RUN) scripts/eco/database.tcl > $(ECO_DIR)/database.log 2>&1 || { tail -5 $(ECO_DIR)/database.log; exit 1; }
+
+eco-views: eco-database
+	rm -rf $(ECO_RESULTS) $(ECO_VIEWS)
+	mkdir -p $(ECO_RESULTS)
+	for kind in odb def gds v; do ln -sr $(ECO_DIR)/6_eco.$$kind $(ECO_RESULTS)/6_final.$$kind; done
+	test -f $(ECO_SPARES) || { echo "eco: no spare list $(ECO_SPARES)"; exit 1; }
+	ln -sr $(ECO_SPARES) $(ECO_RESULTS)/spares.json
+	$(MAKE) --no-print-directory do-views RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) VIEW_LAYOUT_FILE=6_eco.def
+	sed -i "1i // Generated by flow/handoff_views.tcl from layout 6_eco.def sha256 $$(sha256sum $(ECO_DIR)/6_eco.def \
+	  | cut -c1-16)." $(ECO_VIEWS)/$(DESIGN).v
+
+# own checks of the ECO's layout, on the views of make eco-views
+eco-own-checks: eco-database
+	$(call run_checks,eco-scan-sim eco-floorplan-check eco-equiv-final eco-check-views eco-check-outline eco-check-spares \
+	  eco-fanout-report,$(ECO_DIR)/own_checks)
+
+eco-scan-sim:
+	python3 scripts/scan_sim.py --results $(ECO_DIR) --report $(ECO_CHAINS) --work $(ECO_DIR)/own_checks/scan_sim
+
+# the routed layout, whose scan hops and clock paths hold delay cells, with the lengths of the ECO's chains
+eco-floorplan-check:
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/6_eco.def --netlist $(ECO_DIR)/synth/1_2_yosys.v \
+	  --lef $(SYNTH_LEFS) --spares $(ECO_SPARES) --routed --chains $(ECO_CHAINS)
+
+# the ECO's netlist against its patched RTL
+eco-equiv-final:
+	$(MAKE) --no-print-directory eco-equiv-run RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-equiv-run:
+	$(call equiv_run,$(ECO_DIR)/6_eco.v,$(ECO_DIR)/equiv_final,$(ECO_DIR)/synth/stages)
+
+eco-check-views eco-check-outline: RESULTS = $(ECO_RESULTS)
+eco-check-views eco-check-outline: VIEWS = $(ECO_VIEWS)
+eco-check-views: VIEW_CHECK = $(ECO_DIR)/check_views
+
+eco-check-views:
+	export $(TIMING_ENV); $(PORT_SLACK)
+	export $(TIMING_ENV); $(CHECK_VIEWS) --work $(VIEW_CHECK)/views
+
+eco-check-outline:
+	$(OUTLINE_CHECK)
+
+# the spares that the ECO took are those that only the base's list holds
+eco-check-spares:
+	python3 scripts/check_spares.py --def $(ECO_DIR)/6_eco.def --netlist $(ECO_DIR)/6_eco.v --spares $(ECO_SPARES) \
+	  --base-spares $(ECO_DIR)/base/spares.json --lef $(SYNTH_LEFS)
+
+# every net within the free load, but the tapped nets, which may have taken it
+eco-fanout-report:
+	python3 scripts/fanout_report.py --netlist $(ECO_DIR)/6_eco.v --lef $(SYNTH_LEFS) --taps $(ECO_DIR)/patch/$(ECO).json
+
+# The ECO options of the own checks fail on their bad inputs: chain lengths other than the report's,
+# a flop unstitched in the routed layout, a free spare left out of the list and a tap whose loads
+# differ from the change list's.
+ECO_CHECK_CASES := eco/no_preamble/cases
+ECO_CASE_WORK = $(ECO_CASES)/own
+
+eco-own-check-cases:
+	mkdir -p $(ECO_CASE_WORK)
+	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --lef $(SYNTH_LEFS) --spares $(SPARES) --routed \
+	  --chains $(REPORTS)/scan_chains.txt > $(ECO_CASE_WORK)/floorplan_final.log
+	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --lef $(SYNTH_LEFS) --spares $(SPARES) --routed \
+	  --chains $(ECO_CHECK_CASES)/short_chain.txt > $(ECO_CASE_WORK)/floorplan_short_chain.log; test $$? -eq 1
+	$(call failed_checks,$(ECO_CASE_WORK)/floorplan_short_chain.log) | diff - $(ECO_CHECK_CASES)/short_chain.fails
+	grep -qF "$$(cat $(ECO_CHECK_CASES)/short_chain.reason)" $(ECO_CASE_WORK)/floorplan_short_chain.log
+	python3 tests/cases/floorplan/make_spare_cases.py --def $(RESULTS)/6_final.def --spares $(SPARES) --out $(ECO_CASE_WORK)
+	python3 scripts/check_floorplan.py --def $(ECO_CASE_WORK)/unstitched.def --lef $(SYNTH_LEFS) --spares $(SPARES) \
+	  --routed --chains $(REPORTS)/scan_chains.txt > $(ECO_CASE_WORK)/floorplan_unstitched.log; test $$? -eq 1
+	$(call failed_checks,$(ECO_CASE_WORK)/floorplan_unstitched.log) | diff - tests/cases/floorplan/unstitched.fails
+	python3 scripts/check_spares.py --def tests/cases/spares/base.def --netlist tests/cases/spares/base.v \
+	  --spares tests/cases/spares/base.json --base-spares tests/cases/spares/base.json --lef $(SYNTH_LEFS) \
+	  > $(ECO_CASE_WORK)/spares_base.log
+	python3 scripts/check_spares.py --def tests/cases/spares/base.def --netlist tests/cases/spares/base.v \
+	  --spares $(ECO_CHECK_CASES)/free_spare_taken.json --base-spares tests/cases/spares/base.json --lef $(SYNTH_LEFS) \
+	  > $(ECO_CASE_WORK)/spares_free_spare_taken.log; test $$? -eq 1
+	$(call failed_checks,$(ECO_CASE_WORK)/spares_free_spare_taken.log) | diff - $(ECO_CHECK_CASES)/free_spare_taken.fails
+	python3 scripts/fanout_report.py --netlist tests/cases/spares/base.v --lef $(SYNTH_LEFS) \
+	  --taps $(ECO_CHECK_CASES)/taps.json > $(ECO_CASE_WORK)/fanout_taps.log
+	python3 scripts/fanout_report.py --netlist tests/cases/spares/base.v --lef $(SYNTH_LEFS) \
+	  --taps $(ECO_CHECK_CASES)/wrong_taps.json > $(ECO_CASE_WORK)/fanout_wrong_taps.log; test $$? -eq 1
+	$(call failed_checks,$(ECO_CASE_WORK)/fanout_wrong_taps.log) | diff - $(ECO_CHECK_CASES)/wrong_taps.fails
+	@echo "check_floorplan, check_spares and fanout_report fail on their ECO cases as expected"

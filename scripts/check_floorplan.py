@@ -13,6 +13,8 @@ import re
 import sys
 from collections import defaultdict
 
+from scan_sim import CheckError, read_report
+
 WORKER_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 BANK_MASTER = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 CLOCK_GATE = "sg13g2_slgcp_1"
@@ -179,6 +181,9 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the flow settings")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--spares", help="spare list; its flops are exempt from the scan chains once found tied off")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is the routed layout, whose scan and clock paths also pass delay cells")
+    parser.add_argument("--chains", help="chain report (scan_chains.txt) whose lengths each chain must have")
     args = parser.parse_args()
 
     try:
@@ -189,7 +194,8 @@ def main():
         fastroute = open(f"{args.flow}/fastroute.tcl").read()
         pdn = open(f"{args.flow}/pdn.tcl").read()
         spare_list = read_spares(args.spares) if args.spares else {"clusters": []}
-    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        expected = {index: chain["length"] for index, chain in read_report(args.chains).items()} if args.chains else None
+    except (OSError, ValueError, KeyError, TypeError, AttributeError, CheckError) as error:
         print(f"CHECK {'inputs':24} FAIL  {error}")
         sys.exit(1)
     unknown = sorted({c["master"] for c in design.components.values()} - set(masters))
@@ -352,9 +358,12 @@ def main():
                 result.append((inst, pin))
         return result
 
+    # hold repair and the read branch put delay cells into scan hops and clock paths after placement
+    repeaters = r"sg13g2_(buf_|inv_|dlygate)" if args.routed else r"sg13g2_(buf|inv)_"
+
     def is_repeater(inst):
         """A buffer or an inverter, as repair puts them into trees."""
-        return inst != "PIN" and re.match(r"sg13g2_(buf|inv)_", components[inst]["master"])
+        return inst != "PIN" and re.match(repeaters, components[inst]["master"])
 
     def inverts(inst):
         return components[inst]["master"].startswith("sg13g2_inv_")
@@ -521,11 +530,17 @@ def main():
     lengths = [c[1] for c in chains]
     if len(chains) == CHAINS and max(lengths) - min(lengths) > 1:
         faults.append(f"lengths {min(lengths)} to {max(lengths)}")
+    if expected is not None:
+        if sorted(expected) != list(range(CHAINS)):
+            faults.append(f"the chain report gives chains {sorted(expected)}")
+        faults.extend(f"chain {index} has {length} flops, the chain report gives {expected[index]}"
+                      for index, length, _ in chains if index in expected and length != expected[index])
     faults = spare_faults + faults
     check.report("scan_chains", not faults and len(chains) == CHAINS,
                  "; ".join(faults[:5]) if faults else
                  f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(c[2] for c in chains)} lockup latches, "
-                 f"{len(flops)} scan flops, {len(spares)} spare flops tied off")
+                 f"{len(flops)} scan flops, {len(spares)} spare flops tied off"
+                 + (", lengths as the chain report gives" if expected is not None else ""))
     for index, length, lockups in chains:
         print(f"  chain {index}: {length} flops, {lockups} lockup latches")
 

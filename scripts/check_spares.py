@@ -64,12 +64,15 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spares", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--base-spares", help="spare list of the base, when --spares is an ECO's: "
+                        "the spares that only the base lists are taken by the ECO")
     args = parser.parse_args()
 
     check = Checker()
     try:
         masters = read_lef(args.lef)
         spare_list = read_spares(args.spares)
+        base_list = read_spares(args.base_spares) if args.base_spares else None
         design = Def(args.def_path)
         unknown = sorted({c["master"] for c in design.components.values()} - set(masters))
         if unknown:
@@ -83,11 +86,28 @@ def main():
     views = (("netlist", netlist), ("DEF", layout))
     cells = netlist.netlist.cells
 
-    # the list itself: names, masters and pins as the LEF has them, each cluster complete
+    # spares of the base that an ECO has taken, which its list leaves out
     clusters = spare_list["clusters"]
+    entries = {spare["inst"]: spare for cluster in clusters for spare in cluster["spares"]}
+    used = {}
+    faults = []
+    if base_list is not None:
+        base_clusters = {cluster["name"]: cluster for cluster in base_list["clusters"]}
+        base_entries = {spare["inst"]: spare for cluster in base_list["clusters"] for spare in cluster["spares"]}
+        if [c["name"] for c in clusters] != list(base_clusters) or spare_list["kinds"] != base_list["kinds"]:
+            faults.append("clusters or kinds differ from the base list")
+        for cluster in clusters:
+            base = base_clusters.get(cluster["name"], {})
+            if (cluster["tielo"], cluster["tiehi"]) != (base.get("tielo"), base.get("tiehi")):
+                faults.append(f"tie cells of {cluster['name']} differ from the base list")
+        faults.extend(f"{inst} is not in the base list as it is here" for inst, spare in entries.items()
+                      if base_entries.get(inst) != spare)
+        used = {spare["inst"]: (cluster, spare) for cluster in base_list["clusters"] for spare in cluster["spares"]
+                if spare["inst"] not in entries}
+
+    # the list itself: names, masters and pins as the LEF has them, each cluster complete
     listed = {}
     cluster_of = {}
-    faults = []
     if spare_list["kinds"] != CLUSTER:
         faults.append(f"kinds {spare_list['kinds']} differ from the cluster's own mix")
     for cluster in clusters:
@@ -102,6 +122,7 @@ def main():
         if cluster["tielo"]["net"] != f"spare_{name}_lo":
             faults.append(f"tie-low net {cluster['tielo']['net']} of {name}")
         counts = Counter(s["kind"] for s in cluster["spares"])
+        counts.update(spare["kind"] for owner, spare in used.values() if owner["name"] == name)
         if counts != Counter(spare_list["kinds"]):
             missing = Counter(spare_list["kinds"]) - counts
             extra = counts - Counter(spare_list["kinds"])
@@ -123,7 +144,26 @@ def main():
                 faults.append(f"{inst} lists pins {spare['inputs']} {spare['outputs']}")
     check.report("spare_list", bool(clusters) and not faults,
                  "; ".join(faults[:4]) if faults else
-                 f"{len(clusters)} clusters of {sum(spare_list['kinds'].values())} spares, a tielo and a tiehi each")
+                 f"{len(clusters)} clusters of {sum(spare_list['kinds'].values())} spares, a tielo and a tiehi each"
+                 + (f", {len(used)} of them taken" if base_list is not None else ""))
+
+    # A taken spare is on a net of the change, or renamed after the register that it became. The
+    # layout check of the ECO holds every cell of the base in its place, so a missing name is a rename.
+    if base_list is not None:
+        faults = []
+        renamed = []
+        for inst, (cluster, spare) in sorted(used.items()):
+            if inst not in layout.components:
+                renamed.append(inst)
+                continue
+            pins = [pin for pin in spare["inputs"] + spare["outputs"] if pin in masters[spare["master"]]["pins"]]
+            if spare["master"] == ANTENNA:
+                pins = [pin for pin in masters[ANTENNA]["pins"] if pin not in ("VDD", "VSS")]
+            if not any(layout.pin_net.get((inst, pin)) not in (None, cluster["tielo"]["net"]) for pin in pins):
+                faults.append(f"{inst} is left out of the list but still free")
+        check.report("taken_spares", not faults, "; ".join(faults[:4]) if faults else
+                     f"{len(used)} taken" + (": " + ", ".join(sorted(used)[:8]) if used else "")
+                     + (", ..." if len(used) > 8 else "") + (f" ({len(renamed)} renamed)" if renamed else ""))
 
     # every listed cell in the DEF and the netlist, with its master
     faults = []
@@ -148,7 +188,8 @@ def main():
     print(f"  {len(clusters)} clusters: " + ", ".join(f"{m.removeprefix('sg13g2_')} {n}" for m, n in sorted(count.items())))
 
     # no cell named as a spare that the list leaves out
-    strays = sorted({i for i in list(layout.components) + list(cells) if i.startswith("spare_") and i not in listed})
+    strays = sorted({i for i in list(layout.components) + list(cells) if i.startswith("spare_") and i not in listed
+                     and i not in used})
     check.report("spare_names", not strays,
                  f"{len(strays)} unlisted: {', '.join(strays[:4])}" if strays else "every spare_ cell is listed")
 

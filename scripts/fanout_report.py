@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Largest fanout of each kind of net in the final netlist, against the limit that keeps a load free on every net."""
 import argparse
+import json
 import re
 import sys
 from collections import defaultdict
@@ -250,12 +251,14 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=int, default=LIMIT, help="most loads allowed on a net that is not constant")
+    parser.add_argument("--taps", help="an ECO's change list, whose tapped nets may take the free load")
     args = parser.parse_args()
 
     try:
         connectivity = Connectivity(Netlist(args.netlist), read_lef(args.lef))
         kinds = classify(connectivity)
-    except (OSError, ValueError, IndexError) as error:
+        taps = {tap["net"]: tap["loads_after"] for tap in json.load(open(args.taps))["taps"]} if args.taps else {}
+    except (OSError, ValueError, IndexError, KeyError, TypeError) as error:
         print(f"CHECK {'inputs':24} FAIL  {error}")
         sys.exit(1)
 
@@ -266,7 +269,7 @@ def main():
     over = []
     for kind in KINDS:
         fanouts = sorted(by_kind[kind], key=lambda f: (-f[0], f[1]))
-        heavy = [f for f in fanouts if f[0] > args.limit]
+        heavy = [f for f in fanouts if f[0] > args.limit + (f[1] in taps)]
         over.extend((kind, loads, net) for loads, net in heavy)
         if not fanouts:
             passed = kind not in REQUIRED
@@ -281,13 +284,24 @@ def main():
     for kind, loads, net in over:
         print(f"  over      {kind:12} {loads:5}  {net}")
 
+    # each tapped net with the loads that the change list gives it
+    if args.taps:
+        faults = [net for net in taps if net not in kinds or len(connectivity.loads[net]) != taps[net]]
+        failed += bool(faults) or not taps
+        print(f"CHECK {'fanout_taps':24} {'FAIL' if faults or not taps else 'PASS'}  {len(taps)} tapped nets"
+              + (f", {len(faults)} not as the change list gives them" if faults else ", loads as the change list gives them"))
+        for net, expected in sorted(taps.items()):
+            found = f"{kinds[net]:12} {len(connectivity.loads[net]):5}" if net in kinds else f"{'absent':12} {'-':>5}"
+            print(f"  tap       {found}  {net} (change list {expected})")
+
     constants = sorted(by_kind["constant"], key=lambda f: (-f[0], f[1]))
     exempt = [f for f in constants if f[0] > args.limit]
     print(f"constant nets, exempt: {len(constants)}, {len(exempt)} with {args.limit + 1} or more loads"
           + (f", largest {constants[0][0]} on {constants[0][1]}" if constants else ""))
     for loads, net in exempt:
         print(f"  exempt    constant     {loads:5}  {net}")
-    print(f"fanout_report: {len(KINDS) - failed} passed, {failed} failed, limit {args.limit} loads")
+    print(f"fanout_report: {len(KINDS) + bool(args.taps) - failed} passed, {failed} failed, limit {args.limit} loads"
+          + (", a tapped net one more" if args.taps else ""))
     sys.exit(1 if failed else 0)
 
 

@@ -11,7 +11,8 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sim_models
 
-STAGES = ["6_final", "5_route", "5_1_grt", "4_cts", "3_place"]
+# an ECO folder holds its routed netlist as 6_eco.v
+STAGES = ["6_eco", "6_final", "5_route", "5_1_grt", "4_cts", "3_place"]
 REPORT_LINE = re.compile(r"chain (\d+) length (\d+) apb_clk (\d+) clk (\d+) lockup (\d+) first (\S+) last (\S+)")
 CHAIN_LINE = re.compile(r"CHAIN (\d+) delay (\d+) bits (\d+) mismatches (\d+)(?: first (\d+) returns (\d+|none))?")
 INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)

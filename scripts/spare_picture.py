@@ -57,8 +57,9 @@ def main():
     if args.used:
         with open(args.used) as handle:
             changes = json.load(handle)
-        used = {cell["inst"] for cell in changes.get("cells", [])}
-        used |= {entry["name"] for entry in changes.get("rename", []) if entry["inst"] in used}
+        cells = {cell["inst"] for cell in changes.get("cells", [])}
+        renamed = {entry["inst"]: entry["name"] for entry in changes.get("rename", []) if entry["inst"] in cells}
+        used = {renamed.get(inst, inst) for inst in cells}
     used_points = []
     clusters = {}
     pattern = r"^\s+- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)"

@@ -1,0 +1,24 @@
+{
+ "taps": [
+  {
+   "net": "clk_leaf_0",
+   "loads_before": 5,
+   "loads_after": 6
+  },
+  {
+   "net": "mix",
+   "loads_before": 4,
+   "loads_after": 4
+  },
+  {
+   "net": "rst_tree_1",
+   "loads_before": 3,
+   "loads_after": 4
+  },
+  {
+   "net": "q9",
+   "loads_before": 0,
+   "loads_after": 1
+  }
+ ]
+}
