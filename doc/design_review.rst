@@ -169,3 +169,45 @@ E5    With no delay cell, hold at a re-driven worker SRAM       medium    Each c
       from five clusters, and a status-bit trial would not                second trial re-drives one worker SRAM ``A_DIN`` bit through a   hold from +0.035 to +0.280 ns; its sign-off at
       show it.                                                            spare.                                                           both grades
 ====  ========================================================  ========  ===============================================================  ==============================================
+
+Preamble-absent flag findings
+-----------------------------
+
+A plan for the ``no_preamble`` status bit of release 2.2 was reviewed by
+working its cases through release 2.1's design, test cases and scan chains.
+Its findings made the bit a metal-only ECO on the frozen design, set the
+rule and the tests around the threshold, and fixed how new flops join the
+scan chains (specification, Preamble-absent flag).
+
+====  ========================================================  ========  ===============================================================  ==============================================
+ID    Failing case                                              Severity  Fix                                                              Test or run
+====  ========================================================  ========  ===============================================================  ==============================================
+N1    Editing ``rtl/``, the testbench, the test cases and both  high      The frozen design stays as released 2.1, testbench lock          ``make`` on a clean clone gives release 2.1's
+      grades' configurations, with the testbench unlocked,                included. The RTL, testbench and case changes are patches in     DEF checksum; ``signoff lock``;
+      changes the frozen design. ``make`` on the release                  ``eco/no_preamble`` applied to a copy, the model takes the flag  ``git diff 6ca16ce -- rtl tb tests/cases`` is
+      checkout then lays out the changed RTL from scratch, so             as an option, and each grade has an ECO sign-off configuration   empty; ``make signoff`` (run
+      CI's placement, the floorplan check and the views judge             with the same limits and a ``[frozen]`` table.                   ``release22_clean``)
+      a database that does not ship.
+N2    Burst 6 of ``malformed`` is one sample long, so its       medium    The flag needs both halves weak. A burst of fewer than 64        ``tests/test_model.py`` length sweep 1 to 64
+      ``CA`` is one term (725 in ``x``) and its ``CB`` is 0,              samples is judged on its zero-padded correlation, is left out    and the three 1,000-slot sets
+      below any threshold that flags every noise-only slot at             of the clear set and takes its flag from the model.              (``python3 -m model.preamble_threshold``); the
+      standard deviation 9. A rule that every existing burst                                                                               ECO's bench on ``malformed`` at four and two
+      is clear fails on it, and burst 7 (41 samples) fails                                                                                 workers
+      under the rule of either half weak.
+N3    The planned slots lie at 0, at about 2,300 at most        medium    The ``preamble`` case holds noiseless slots with both halves at  the ``preamble`` case's slots at 7/8 and 9/8
+      (noise) and at about 21,000 or more (bursts), so                    7/8 and at 9/8 of the threshold, one with only ``CA`` weak, one  of the threshold and the one-half-weak slots;
+      thresholds of 2^12, 2^13 and 2^14, or the rule of either            with only ``CB`` weak and two with one half on each side. Two    ``signoff run --only bench,mutants,faults`` on
+      half weak, give the same flags on every test. ``equiv``             planted faults move the threshold down one bit and change the    the ECO configurations (both planted faults
+      and ``rtl`` only compare the layout with the RTL, and               rule to either half weak.                                        fail the bench)
+      the mutant bar has one mutant to spare.
+N4    Chains 0, 2, 4 and 6 hold 588 flops and chains 1, 3, 5    high      Each new flop joins a currently shortest chain at a              the floorplan check and the scan-shift
+      and 7 hold 589, and the floorplan check fails lengths               ``clk``-domain hop near it, never ahead of a lockup latch or at  simulation on the ECO's layout; scan-shift
+      more than one apart. Three or four new flops near the               a chain's end, and the check takes the ECO's lengths. Clock and  hold at the fast corner on every new hop in
+      front end on their nearest chain give 590 or more, one              reset taps are proved equal in every mode, so ``RESET_B`` is     the ECO report; the report names each new
+      on a 589 chain fails too, and a hop inside the                      taken after the ``test_mode`` bypass.                            flop's clock and reset net
+      ``apb_clk`` part of chains 3 and 6 has no lockup latch.
+      Taps proved equal with ``test_mode`` at 0 take the reset
+      synchronizer's second stage, ahead of its bypass, for
+      the core reset, so a new flop could be reset from it and
+      cleared during shift.
+====  ========================================================  ========  ===============================================================  ==============================================

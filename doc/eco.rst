@@ -27,6 +27,10 @@ Make variable                     Meaning
 ``ECO_INSERT``                    ``KIND:INSTANCE/PIN``, a spare of a one-input kind put between a pin and its
                                   net, for a change of timing alone
 ``ECO_WATCH``                     ports whose worst paths each timing report gives, ``out_tready`` by default
+``ECO_SOURCES``                   a folder of patches against ``tb/``, ``tests/cases/`` and ``design.json``
+                                  (``tb.patch``, ``cases.patch``, ``design.patch``), for a change of function
+                                  that the testbench must see
+``ECO_SCAN_DELAY``                new registers whose scan input gets a spare delay cell, for hold in shift
 ================================  =============================================================================
 
 The base is the release's routed database.
@@ -52,6 +56,10 @@ Running an ECO
 #. Base: the base files are copied and their checksum is checked.
 #. RTL: ``rtl/`` is copied and patched, and ``design.json`` is rewritten to
    point at the copy, for the sign-off's ``rtl`` check.
+   With ``ECO_SOURCES``, ``tb/``, ``tests/cases/`` and ``design.json`` are
+   copied and patched as well, and the copy's ``design.json`` names the
+   copied testbench and cases, with ``+case_folder`` on every run
+   (``scripts/eco/design_json.py``).
 #. Synthesis: the copy is synthesized with the release's script.
    A netlist change keeps the base's synthesized netlist.
 #. Patch (``scripts/eco/patch.py``): registers and outputs of the new
@@ -67,11 +75,34 @@ Running an ECO
    The patch is then mapped onto the spare kinds, the mapped netlist is
    proved equal to the patch, and each gate is given the nearest free spare
    of its kind.
+   Where the nearest cluster has no free spare of that kind left, the next
+   free one within the reach is taken and the report says so.
+   Clusters whose tie-low net climbs to Metal4 give up no spare, because
+   the route could not lay that net again on Metal1 to Metal3.
    A patch input taps, among the base nets proved equal to it, the nearest
-   one with seven loads or fewer; a net that needs two new loads gets a spare
-   ``buf_4``.
+   one with seven loads or fewer, so that no net passes the Liberty's eight.
+   A net that lies on Metal1 to Metal3 alone is preferred to one that
+   reaches Metal4 unless it is 150 um farther, because the route can lay it
+   again whole.
+   A data input that feeds two new pins gets a spare ``buf_4``.
+   Clock and reset inputs get no buffer: each new flop taps a clock leaf
+   and a reset net of its own.
+   These taps are proved a second time with ``scan_en`` and ``test_mode``
+   free, so that only nets equal in every mode remain: a reset is then taken
+   after the reset synchronizer's ``test_mode`` bypass, and a flop is never
+   cleared during shift.
    An added register takes a spare ``sdfrbp_1``, which is renamed to the
-   register's synthesized name, with ``SCD`` and ``SCE`` left tied low.
+   register's synthesized name.
+#. Scan: each new flop is stitched into a chain in metal, between two
+   ``clk`` flops that follow each other in the chain (never at a chain's
+   ends and never ahead of a lockup latch), so that the previous flop's
+   output reaches its ``SCD`` and its ``Q`` the next flop's ``SCD``.
+   New flops go to the currently shortest chains first, so that the eight
+   lengths stay within one flop of each other, and among those orders the
+   one with the least added wire is taken.
+   Its ``SCE`` taps the nearest net of the ``scan_en`` tree with a free
+   load, each such net proved equal to the port.
+   The step writes the new chain report (``scan_chains.txt``).
    Every base gate that the patch leaves unloaded has its inputs moved to the
    nearest cluster's tie-low net.
    The step writes the change list, a JSON list of pin moves, and a report.
@@ -80,7 +111,12 @@ Running an ECO
    Each pin that leaves a net is cut there, together with the net's wiring
    that then ends dead, back to its first branch, on Metal1 to Metal3 only.
    A cluster's tie-low net, which runs from pin to pin of its spares, is
-   routed again whole when a spare leaves it.
+   routed again whole when a spare leaves it, and so is every other touched
+   base net whose wiring lies on Metal1 to Metal3 alone.
+   A touched net that reaches Metal4 keeps its wiring, and the new piece
+   joins it at its nearest held pin.
+   Where the router leaves violations at such a pin, the route is repeated
+   with that net joined at another of its pins, up to four attempts in all.
    The new pieces are routed on Metal1 to Metal3 in a scratch layout in which
    every other net is special, so that the router can't move it, and are
    then spliced into the DEF.
@@ -92,10 +128,16 @@ Running an ECO
    ECO is compared with the base's layer by layer.
    Either fails the run on a fault.
 #. Timing: the base and the ECO are extracted as the hand-off views are and
-   timed at both corners for both grades, one corner a session.
+   timed at both corners for both grades and for scan shift, one corner a
+   session.
+#. Scan hops: hold in shift at the fast corner into every moved scan input
+   (``scripts/eco/hop_hold.py``) must be met.
+   A miss names the register, which ``ECO_SCAN_DELAY`` then gives a spare
+   ``dlygate4sd3_1`` ahead of its ``SCD``.
 
 ``make eco-signoff`` runs ``signoff/pirita_demod_eco.toml`` and
-``signoff/pirita_demod_140_eco.toml`` with ``-D eco=ECO``, side by side.
+``signoff/pirita_demod_140_eco.toml`` with ``-D eco=ECO``, side by side,
+for a trial.
 Each adds ``[frozen]`` with the base DEF as its start, keeping
 ``base_layers``, ``pins``, ``pin_order`` and ``outline``, with Via3 to
 TopMetal2 held; ``equiv`` compares the layout with the resynthesized netlist
@@ -109,14 +151,61 @@ changed here.
 Power and drop are left out because the patch adds a handful of cells to the
 base's 29,000.
 
+Release 2.2: a change of function
+---------------------------------
+
+Release 2.2 sets bit 23 of the status word, ``no_preamble`` (specification,
+Preamble-absent flag), as a metal-only ECO on release 2.1's routed database.
+The frozen design stays as released: ``rtl/``, ``tb/``, ``tests/cases/``,
+``constraints/``, ``flow/`` and both grades' configurations are those of
+commit 6ca16ce, and ``make`` rebuilds release 2.1's database byte for byte.
+The change lives in ``eco/no_preamble/``:
+
+=====================  ===========================================================================
+File                   Contents
+=====================  ===========================================================================
+``rtl.patch``          the flag's capture, comparison, context copies and status bit
+``tb.patch``           the testbench reads its cases from ``+case_folder`` and checks bit 23
+``cases.patch``        the cases as the model writes them with its ``no_preamble`` option
+                       (``python3 -m model.gen_cases --no-preamble --patch``)
+``design.patch``       the bench's last run also plays the ``preamble`` and ``preamble_lengths`` cases
+``faults/``            the two planted faults of the ECO's configurations
+``cases.rst``          the ECO's test cases
+=====================  ===========================================================================
+
+``make eco-no-preamble`` builds the layout: it checks the base against
+release 2.1's full DEF checksum, copies and patches the sources into
+``build/eco/no_preamble``, resynthesizes, patches, routes and times, and
+writes the report.
+``NO_PREAMBLE_SCAN_DELAY`` in ``eco.mk`` names the one scan hop that needed
+a delay cell.
+``make eco-views ECO=no_preamble`` writes the layout's database, netlist and
+hand-off views, whose text views are committed in ``views/no_preamble/``.
+``signoff/pirita_demod_no_preamble.toml`` and
+``signoff/pirita_demod_140_no_preamble.toml`` sign the layout off with every
+check of the frozen configurations, the same locked limits, ``[frozen]``
+against the base and goals of no cell resized or moved and no cell added
+without one renamed away, plus the two planted faults, each of which must
+fail the bench.
+``make signoff`` runs the frozen configurations, the ECO and its
+configurations, and the own checks on both layouts.
+``make eco-no-preamble-sources`` patches the sources alone, without a
+layout, for the function checks in CI.
+The run record is ``runs/no_preamble.rst``.
+
 The report
 ----------
 
 ``build/eco/ECO/report.txt`` collects:
 
 * the registers and outputs that changed, the patch cells by kind, each
-  spare used with its cluster and its distance from the centroid of its
-  connections, and the equal nets used as cuts;
+  spare used with its cluster, the nearest cluster and its distance from the
+  centroid of its connections, and the equal nets used as cuts;
+* the clock and reset taps with the number of base nets equal to each with
+  scan held and in every mode, and each new flop's clock and reset net;
+* the scan stitching (chain, the flops on either side, the wire added, the
+  scan enable net) and the chain lengths before and after;
+* the stock notes, where a nearer cluster had run out of a kind;
 * each tapped or released net's loads before and after (antenna diodes
   aside, as the fanout limit counts);
 * the dead gates tied off;
@@ -126,7 +215,8 @@ The report
   pin;
 * the per-layer comparison with the base's GDS, naming each changed layer
   and its changed area;
-* the layout check.
+* the layout check;
+* hold in scan shift at the fast corner into every moved scan input.
 
 A change is ready for release when both ECO configurations pass the checks
 of ``eco-signoff``, every changed layer is one of the five, no tapped net
@@ -138,15 +228,19 @@ Limits
 * The patch keeps removed registers in place; their logic stays live.
 * Only changed outputs driven through a port buffer are handled.
   An added register with a preset, and a latch, are refused.
-* Mapping does not weigh the clusters' stock: it keeps the best of three
-  mappings (all kinds, without ``nand2_1``, without ``nor2_1``).
+* Mapping keeps the best of three mappings (all kinds, without
+  ``nand2_1``, without ``nor2_1``) by the clusters it needs; the stock is
+  weighed only when each gate is given its spare.
 * The cut removes dead-ended wiring on Metal1 to Metal3 beyond the pin
-  itself, and tie-low nets are routed again whole; wiring above Metal3 is
-  never touched.
+  itself, and tie-low nets and touched nets on Metal1 to Metal3 are routed
+  again whole, so more wiring changes than the new pieces alone.
+  Wiring above Metal3 is never touched.
 * An antenna is mended by a spare diode only.
   A layer change within Metal1 to Metal3 is not tried, and no trial has
   needed either.
-* A used spare flop stays off the scan chains, and the report lists it as
-  unscanned.
-* The two trials of the release were the only designs that went through the
-  flow.
+* A new flop's scan hop is placed by the chain order of the base, so a hop
+  near the flop on a shortest chain may not exist, and the scan wire added
+  can reach a few hundred um on Metal2 and Metal3.
+* Taps are proved with the inputs free or held as ``--constant`` says; a
+  clock or reset net is proved again in every mode, a data net only with
+  ``scan_en`` and ``test_mode`` at 0, which shift does not use.

@@ -16,6 +16,8 @@ Release 2.1 keeps release 2.0's RTL, outline, pins and macros.
 Its layout adds 53 clusters of spare cells in the base layers and leaves one
 load free on every net, so that a later fix can be made in metal alone
 (see Spare cells and Metal-only ECOs).
+Release 2.2 adds bit 23 of the status word as a metal-only change of
+release 2.1's layout (see Preamble-absent flag and Release 2.2 layout).
 The views that the chip reads stand in ``views/`` (one LEF and one pair of
 Liberty models for the layout, an SDC for each grade, mode and corner, and
 the spare list, committed) and ``build/views/`` after ``make views`` (GDS,
@@ -159,6 +161,36 @@ for the chip are these:
 Outside a burst, ``smp_ready`` stays low while no descriptor is queued, so
 the channelizer must be able to hold its output until the scheduler has
 sent the next descriptor.
+
+Preamble-absent flag
+--------------------
+
+From release 2.2, bit 23 of the status word (``no_preamble``) tells the
+packet processor that the block found no burst in the slot: both halves of
+the preamble correlation were below the threshold given in the
+specification (Preamble-absent flag).
+An empty or lost MF-TDMA slot, or a descriptor for a terminal that did not
+transmit, gives this result.
+In release 2.1 the bit is always 0.
+
+The block does not drop such a slot.
+A flagged burst is decoded in full and its packet is sent with all 17 words
+in the usual order, so packets still pair with descriptors by order and
+``PACKETS`` counts it as any other.
+Its decisions are decoded noise.
+The packet processor can discard a flagged packet without running its own
+checks on it, and can count flagged slots by terminal or by carrier to find
+terminals that have stopped transmitting or slots lost before the block.
+``LAST_STATUS`` gives the flag of the last packet sent.
+
+A clear flag does not make a packet valid, and every packet without the
+flag must still pass the packet processor's own checks.
+A real burst below about 10 dB sample SNR, or with a frequency offset
+beyond 0.003 cycles per sample, may be flagged, a slot with a strong
+interferer is not flagged, and a burst cut to fewer than 12 samples is
+flagged (specification, Known limits).
+Where a weak burst must not be lost, the packet processor can keep flagged
+packets and check them as it did with release 2.1.
 
 Supplies and the TopMetal2 feed
 -------------------------------
@@ -358,11 +390,53 @@ chains.
 :doc:`eco` describes the flow and the checks that an ECO must pass before
 release.
 
+Release 2.2 layout
+------------------
+
+Release 2.2's layout is release 2.1's with the change patched onto 24
+spare cells and wired on Metal1 to Metal3 (``runs/no_preamble.rst``).
+Only five masks differ from release 2.1's: Metal1, Via1, Metal2, Via2 and
+Metal3.
+The base layers, the outline, the pins and their order, and every layer
+from Via3 up are those of release 2.1, so a chip whose base masks are made
+takes release 2.2 by its five metal masks.
+Its views stand in ``views/no_preamble/`` (LEF, Liberty at both corners,
+the SDCs of both grades, modes and corners, the netlist and the spare
+list); its GDS and SPEF come from ``make eco-views ECO=no_preamble``, and
+the release notes give their checksums.
+The LEF has release 2.1's pins and obstructions.
+
+The five new flops are on the scan chains, so the chain lengths change:
+
+=====  =================  =================
+Chain  Release 2.1        Release 2.2
+=====  =================  =================
+0      588                589
+1      589                589
+2      588                589
+3      589                590
+4      588                589
+5      589                589
+6      588                589
+7      589                589
+=====  =================  =================
+
+The first and last flops of each chain, the lockup latches and the scan
+ports are those of release 2.1, so a test program changes only in the
+shift lengths and in the five bits at their places in chains 0, 2, 3, 4 and
+6 (``build/eco/no_preamble/scan_chains.txt``).
+The spare list of release 2.2 leaves out the 24 spares that the change
+uses, and 1,089 spares remain for later changes.
+
 Known limits
 ------------
 
 * The frequency estimate from the 64-sample preamble limits the block to
   bursts above about 18 dB sample SNR (specification, Known limits).
+* ``no_preamble`` (release 2.2) is specified for noise-only slots at the
+  test cases' noise level and for bursts of 64 samples or more at 10 dB or
+  better, within 0.003 cycles per sample of frequency offset
+  (specification, Known limits).
 * ``WORKERS`` is 4; the two-worker build is simulated but not laid out.
 * Hold into a worker SRAM data input passes by 35 ps at the fast corner
   (worker 0's ``A_DIN[55]``, from the front end's packer).

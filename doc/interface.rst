@@ -106,17 +106,28 @@ Word ``i`` (0 to 15) holds decisions ``32i`` to ``32i + 31``, decision
 Decisions 510 and 511 (the tail) are 0.
 Word 16 is the status word, with ``out_tlast`` high.
 
-=======  ==============  ======================================================
-Bits     Field           Meaning
-=======  ==============  ======================================================
-15:0     ``tag``         the descriptor's tag
-19:16    ``iter``        iterations run, 1 to 8
-20       ``short``       the burst had fewer than 2,112 samples
-21       ``freq_en``     ``CONFIG.freq_en`` taken for this burst
-22       ``phase_en``    ``CONFIG.phase_en`` taken for this burst
-23                       0
-31:24    ``phase``       phase estimate ``P0[23:16]`` as applied
-=======  ==============  ======================================================
+=======  ===============  ======================================================
+Bits     Field            Meaning
+=======  ===============  ======================================================
+15:0     ``tag``          the descriptor's tag
+19:16    ``iter``         iterations run, 1 to 8
+20       ``short``        the burst had fewer than 2,112 samples
+21       ``freq_en``      ``CONFIG.freq_en`` taken for this burst
+22       ``phase_en``     ``CONFIG.phase_en`` taken for this burst
+23       ``no_preamble``  release 2.2: both halves of the preamble correlation
+                          were below the threshold, and no burst was found in
+                          the slot; release 2.1: always 0
+31:24    ``phase``        phase estimate ``P0[23:16]`` as applied
+=======  ===============  ======================================================
+
+The rule and the threshold of ``no_preamble`` are given in the
+specification (Preamble-absent flag).
+Like the phase field, the flag is estimated from the burst's own preamble
+and travels with the burst, and ``LAST_STATUS`` holds it as part of the
+last status word.
+A flagged burst is decoded and sent in full.
+The ports, the packet format and the cycle behaviour of release 2.2 are
+otherwise those of release 2.1.
 
 ``out_tvalid`` may stay high across words, and ``out_tready`` may be held
 low for any time.
@@ -138,6 +149,8 @@ When a burst starts, the front end takes a context of the descriptor
 A burst starts in the cycle after its first sample is accepted, or, for a
 ``smp_sob`` held inside an earlier burst, when it leaves the hold.
 The context stays with the burst's sample buffer.
+In release 2.2 the context also takes the burst's ``no_preamble`` flag once
+the preamble has been measured, in the same way as the phase estimate.
 A configuration write applies to every burst whose first sample is
 accepted after the new value reaches the core, which takes at most 8
 ``clk`` cycles after the APB transfer ends.

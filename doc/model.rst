@@ -14,20 +14,21 @@ configuration, and the testbench judges against the interface
 specification when the packet leaves and what back-pressure, resets and the
 crossings do.
 
-=============================  ================================================================
-Module                         Contents
-=============================  ================================================================
-``model/tables.py``            preamble, reference table ``R``, NCO and CORDIC tables, interleaver constants, writes ``rtl/demod_tables_pkg.sv``
-``model/transmitter.py``       encoder, interleaver, tilted-phase modulator, channel
-``model/frontend.py``          derotator, preamble correlation, CORDIC, estimates, short bursts, sample words
-``model/decoder.py``           CPM and code SISO passes, sub-block edges, schedule, decisions
-``model/framing.py``           bursts from a sample stream, burst context, packets, status words, counters
-``model/interleaver.py``       permutation and contention check
-``model/gen_cases.py``         test cases in ``tests/cases/``
-``model/gen_unit_cases.py``    inputs and expected outputs of the worker bench
-``model/errors.py``            bit errors per iteration for the bursts of a case
-``model/dump.py``              intermediate values of one burst for RTL debug
-=============================  ================================================================
+=================================  ================================================================
+Module                             Contents
+=================================  ================================================================
+``model/tables.py``                preamble, reference table ``R``, NCO and CORDIC tables, interleaver constants, writes ``rtl/demod_tables_pkg.sv``
+``model/transmitter.py``           encoder, interleaver, tilted-phase modulator, channel
+``model/frontend.py``              derotator, preamble correlation, CORDIC, estimates, ``no_preamble``, short bursts, sample words
+``model/decoder.py``               CPM and code SISO passes, sub-block edges, schedule, decisions
+``model/framing.py``               bursts from a sample stream, burst context, packets, status words, counters
+``model/interleaver.py``           permutation and contention check
+``model/gen_cases.py``             test cases in ``tests/cases/``, and those of release 2.2
+``model/gen_unit_cases.py``        inputs and expected outputs of the worker bench
+``model/errors.py``                bit errors per iteration for the bursts of a case
+``model/dump.py``                  intermediate values of one burst for RTL debug
+``model/preamble_threshold.py``    the threshold study of ``no_preamble``
+=================================  ================================================================
 
 Running
 -------
@@ -43,6 +44,8 @@ Command                                                Result
 ``python3 -m model.gen_unit_cases [--out DIR]``        rewrites the worker bench files
 ``python3 -m model.errors CASE [--config CC]``         prints bit errors after 1 to 8 iterations
 ``python3 -m model.dump CASE BURST DIR``               writes the debug files of one burst into ``DIR``
+``python3 -m model.gen_cases --no-preamble``           writes the cases of release 2.2 into ``build/no_preamble_cases/``
+``python3 -m model.preamble_threshold``                runs the threshold study, exit status 1 when it fails
 ``python3 -m pytest tests/test_model.py``              runs the model's own tests
 =====================================================  =====================================================
 
@@ -92,13 +95,17 @@ descriptor         ``Burst.descriptor``   32-bit integer, ``tag`` in bits 15 to 
 configuration      ``config``             ``CONFIG`` value, of which only bits 5 to 0 are read (hexadecimal on
                                           the command line, as in ``--config 38``)
 worker count       ``workers``            4, or 2 for a two-worker build (expected packets in ``tests/cases/workers2``)
+status bit 23      ``no_preamble``        ``False`` for release 2.1's status word, with bit 23 at 0 (the default), or
+                                          ``True`` for release 2.2's, with ``no_preamble`` in bit 23
 packet             ``result.words``       17 integers of 32 bits, words 0 to 15 holding the decisions and word 16
                                           the status word
 decisions          ``result.decisions``   510 integers, 0 or 1, for ``b[0..509]``
 context            ``result.context``     ``tag``, ``iterations`` (1 to 8), ``short``, ``freq_en`` and
                                           ``phase_en`` as the burst took them
 front end          ``result.front``       correlations, angles, ``delta``, ``frequency`` (``F``, signed) and
-                                          ``phase`` (``P0``, 0 to 2^24 - 1), as listed in ``estimates.txt``
+                                          ``phase`` (``P0``, 0 to 2^24 - 1), as listed in ``estimates.txt``, and
+                                          the final CORDIC ``x`` of each half (``magnitude_a``, ``magnitude_b``)
+                                          with the flag ``no_preamble`` that follows from them
 counters           ``run_stream``         packets, short bursts and dropped samples, each modulo 2^16
 =================  =====================  ========================================================================
 
@@ -161,8 +168,13 @@ The status word must match the model's in every bit, tag, iterations, flags
 and phase included.
 It is also checked without the model against the fields that follow from
 the burst's descriptor and configuration (tag, iterations, ``short``,
-``freq_en``, ``phase_en``, bit 23 at 0, and the phase at 0 when
-``phase_en`` is 0).
+``freq_en``, ``phase_en``, bit 23, and the phase at 0 when ``phase_en`` is
+0).
+Release 2.1's testbench expects bit 23 at 0 there.
+Release 2.2's testbench takes bit 23 from the model's status word, and in
+its ``preamble`` run also from the slot's tag (``F1`` in bits 15 to 8 for a
+slot that must be flagged, ``F0`` for one that must be clear), which covers
+the ``CONFIG`` values that have no expected packets.
 The bench takes ``short`` from its own framing of the stimulus.
 Where the interface specification lets a burst take either of two
 configurations, the packet passes if all 17 words match one of the two
@@ -243,6 +255,57 @@ with 1.
 ``test_cases_reproducible`` in the model's tests makes the same comparison
 for ``model.gen_cases`` at four workers.
 
+Release 2.2 status word
+-----------------------
+
+The model gives release 2.1's status word, with bit 23 at 0, unless
+``run_burst`` or ``run_stream`` is called with ``no_preamble=True``.
+Bit 23 is then ``result.front.no_preamble``, which is 1 when the final
+``x`` of both CORDIC runs is below ``NO_PREAMBLE_THRESHOLD`` (8,192, in
+``model/frontend.py``).
+The rule and the threshold are those of the specification (Preamble-absent
+flag).
+With the option off, every case regenerates to the committed files, so
+``tests/cases/`` stays release 2.1's.
+
+``python3 -m model.gen_cases --no-preamble`` writes every case with the
+option, together with the two cases of release 2.2, ``preamble`` and
+``preamble_lengths``, into ``build/no_preamble_cases/``.
+A following run with ``--no-preamble --workers 2`` decodes their stimulus
+into ``workers2/`` of that folder, and ``--out`` and ``--stimulus`` choose
+other folders.
+The printed summary marks each flagged burst with ``/np``.
+Release 2.2's cases are kept as a patch against ``tests/cases/``, which
+this command writes::
+
+   python3 -m model.gen_cases --no-preamble --patch eco/no_preamble/cases.patch
+
+It generates every case at four and two workers in a scratch folder and
+writes the differences as a patch for ``patch -p1`` at the repository root,
+with the command in its first line.
+Of the existing cases, only burst 6 of ``malformed`` changes, whose status
+word goes from ``0771C306`` to ``07F1C306``.
+The new cases and their slots are described in
+``eco/no_preamble/cases.rst``.
+
+The threshold study is run with::
+
+   python3 -m model.preamble_threshold [--threshold N] [--slots N] [--cases DIR]
+
+It computes the final ``x`` of both halves for noise-only slots at a
+standard deviation of 9, for silent slots and for bursts at 10 dB, 1,000 of
+each by default and from fixed seeds, and for the bursts of the cases in
+``DIR`` (``tests/cases/`` by default).
+Only the 64 preamble samples of each slot are made, because the flag
+depends on nothing else.
+It prints the nearest point and the margin of each set, the flag of each
+short burst of the cases, and the largest noise level at which every
+noise-only slot is still flagged, found in steps of 0.5 and then 0.1.
+It ends with ``THRESHOLD PASS``, or with ``THRESHOLD FAIL`` and exit status
+1 when a slot lies on the wrong side of the threshold.
+The run takes about 25 s, and its figures are given in the specification
+(Preamble-absent flag).
+
 Test signal
 -----------
 
@@ -319,3 +382,26 @@ and that the test cases regenerate to identical files.
 The widths of ``CA``, ``CB`` and the CORDIC registers are checked by
 assertions on every burst the model runs.
 Expected packets are generated for four workers only.
+
+The tests of release 2.2's status bit take about 20 s:
+
+=============================================  ====================================================================
+Test                                           Check
+=============================================  ====================================================================
+``test_no_preamble_by_length``                 bursts cut at every length from 1 to 64 samples, two noiseless and
+                                               two at 10 dB, flagged exactly when magnitudes computed in floating
+                                               point lie below the threshold (lengths within 2% of it are left
+                                               out, and at least 60 of the 64 must be checked), with length 1
+                                               always flagged
+``test_status_word_option``                    bit 23 in the status word, and burst 6 of ``malformed`` with the
+                                               option off (``0771C306``, as committed) and on (``07F1C306``)
+``test_preamble_case_tags``                    every slot of ``preamble`` has the flag that its tag names, and each
+                                               noiseless half lies within 1% of its fraction of the threshold
+``test_threshold_study_small``                 the threshold study passes on 100 slots a set
+``test_threshold_study_fails_low_threshold``   the study fails at a threshold of 2,048, on a noise-only slot
+``test_threshold_study_fails_high_threshold``  the study fails at a threshold of 32,768, on a burst
+``test_no_preamble_patch``                     the cases regenerated with ``--no-preamble`` equal release 2.1's
+                                               cases with ``eco/no_preamble/cases.patch`` applied, the other
+                                               cases stay as committed, and a changed bit 23 in one expect file
+                                               is found
+=============================================  ====================================================================

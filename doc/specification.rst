@@ -139,6 +139,80 @@ the decoder sets the rate and the front end works one burst ahead.
 The measured figure is ``bench_burst_cycles`` from the workload run of the
 testbench: 8,712 cycles, with an iteration of 1,054 cycles (30 of fill).
 
+Preamble-absent flag
+--------------------
+
+From release 2.2, bit 23 of the status word, ``no_preamble``, is set when a
+burst's preamble correlation is too weak for a burst to be present.
+Such a slot is empty or lost, or its descriptor names a terminal that did
+not transmit.
+The block decodes it like any other burst, and the flag lets the packet
+processor tell it apart.
+In release 2.1 bit 23 is always 0.
+
+The CORDIC's ``x`` register ends each vectoring run at the magnitude of
+its input times the CORDIC gain, about 1.647.
+A half of the preamble is weak when this final ``x`` is below 8,192
+(2^13), which the RTL tests as a NOR of ``x[19:13]``.
+``no_preamble`` is 1 when both ``CA`` and ``CB`` are weak.
+The result for ``CA`` is captured in the cycle in which its run is done,
+because the next start loads ``CB`` into ``x``, and the flag is formed when
+the run on ``CB`` is done.
+
+The flag belongs to its burst.
+It is stored in the burst context beside the phase estimate, one copy for
+each burst in flight, and is taken into the status word when decoding
+starts, as the phase field is, so ``LAST_STATUS`` carries it as well.
+A core reset clears it with the rest of the context.
+The preamble is derotated by the tilt alone, so the flag is the same for
+every ``CONFIG`` setting (``freq_en`` and ``phase_en`` at 0 or 1).
+A burst of fewer than 64 samples is judged on its zero-padded correlation
+(:doc:`format`, Short bursts), so a one-sample burst is flagged.
+A flagged burst is still decoded in full.
+The decisions, the iteration count, the phase field, the throughput, the
+read bound and the cycle behaviour at every port are those of release 2.1.
+
+Threshold
+~~~~~~~~~
+
+The threshold was set with the reference model on 1,000 slots of each
+generated kind, and every figure below was made by ``python3 -m
+model.preamble_threshold``.
+A slot is flagged exactly when ``max(x_a, x_b)`` is below the threshold,
+where ``x_a`` and ``x_b`` are the final ``x`` of ``CA`` and ``CB``.
+The nearest point of a set that must be flagged is therefore its largest
+``max(x_a, x_b)``, and that of a set that must be clear its smallest.
+The margin is the ratio between the nearest point and 8,192.
+
+========================================  =====  ===========================  ==============  ====
+Set                                       Slots  Nearest ``max(x_a, x_b)``    Margin          Flag
+========================================  =====  ===========================  ==============  ====
+noise only, standard deviation 9          1,000  2,290                        3.58 (11.1 dB)  1
+silent, every sample 0                    1,000  0                            unbounded       1
+bursts at 10 dB sample SNR                1,000  21,415                       2.61 (8.3 dB)   0
+test-case bursts of 64 samples or more    22     23,268                       2.84 (9.1 dB)   0
+========================================  =====  ===========================  ==============  ====
+
+Every slot of every set lies on its own side of the threshold.
+Noise is given as a standard deviation per component, and 9 is the test
+cases' level.
+The bursts at 10 dB have the nominal amplitude of 64, noise of standard
+deviation 14.31 per component, a random carrier phase and a random
+frequency offset from -0.003 to 0.003 cycles per sample.
+No frequency range is stated for the estimator, so the study takes the
+range of the model's noiseless decoding checks (:doc:`model`, Checks).
+Noise alone keeps the flag set on all 1,000 slots up to a standard
+deviation of 31.3 per component, 3.48 times the test cases' level, and the
+first slot is missed at 31.4.
+
+Bursts shorter than the preamble are not part of the clear set and take
+their flag from the model.
+Burst 6 of the ``malformed`` case (one sample, ``x`` of 725 and 0) is
+flagged, and burst 7 (41 samples, ``x`` of 23,589 and 6,618) is clear.
+A noiseless burst at the nominal amplitude crosses the threshold between
+11 samples (``x_a`` = 8,043) and 12 samples (8,837), as the
+``preamble_lengths`` test case shows.
+
 Known limits
 ------------
 
@@ -155,6 +229,19 @@ work below about 18 dB; the block is specified for the preamble it has.
 These figures come from the reference model (``python3 -m model.errors
 noisy``) and a front-end sweep of 40 bursts a noise level that was not kept
 as a script, so they are estimates.
+
+The ``no_preamble`` flag of release 2.2 reports the strength of the
+preamble correlation, not whether a burst is there or was decoded
+correctly.
+It is specified for the sets under Preamble-absent flag only.
+A burst below about 10 dB sample SNR, or with a frequency offset beyond
+0.003 cycles per sample, loses correlation and may be flagged or not.
+A slot that holds a strong interferer is not flagged, because the
+threshold is a fixed magnitude, which enough power in the preamble window
+crosses whatever its source.
+Every burst shorter than 12 samples at the nominal amplitude is flagged,
+even without noise.
+The threshold is a constant of the RTL and no register changes it.
 
 Memories
 --------
@@ -399,6 +486,10 @@ Every net other than a constant has at most seven loads, one below the
 Liberty's limit of eight, so that a change can tap any net once.
 The spares add no function: the RTL, the cycle behaviour, the ports and the
 limits of both grades are those of release 2.0.
+Release 2.2 is the first change of function made this way: the
+preamble-absent flag (see Preamble-absent flag) is patched onto release
+2.1's routed layout, whose base layers, outline, pins and layers from Via3
+up stay as released.
 :doc:`floorplan` gives the clusters and the headroom, and :doc:`eco` the
 flow that maps and routes a change onto them.
 
@@ -413,5 +504,13 @@ Its runs are listed in ``tb/README.rst``; the findings of the design
 review and the runs that cover them are in :doc:`design_review`.
 Sign-off is the ``signoff`` command with ``signoff/pirita_demod.toml``
 (120 MHz) and ``signoff/pirita_demod_140.toml`` (140 MHz) on the one layout.
+Release 2.2 is signed off on its own layout with
+``signoff/pirita_demod_no_preamble.toml`` and
+``signoff/pirita_demod_140_no_preamble.toml``.
+Its testbench checks bit 23 against the model's status words, and its
+runs ``preamble`` and ``preamble_lengths`` add slots on both sides of the
+threshold and bursts cut inside the preamble.
+Two planted faults, the threshold one bit lower and the rule changed to
+either half weak, must each fail that testbench.
 The block is flat, so its one sign-off level is the whole design and
 flat timing across a hierarchy is that level's own timing.

@@ -37,4 +37,8 @@ grade                 keep every loop at one cycle (state metrics +0.71,  equiva
                       CORDIC step +0.44, NCO accumulator +0.88 ns at      comparison pass on the new netlist)
                       placement); the worker SRAM read was mended in the
                       clock tree, not the RTL
+status bit 23,        release 2.2 flags a slot without a burst; asked     runs ``no_preamble`` and
+``no_preamble``       for as an ECO, so ``rtl/`` keeps release 2.1's      ``no_preamble_140`` (the ECO's two
+                      RTL; the change is a patch in ``eco/no_preamble``   configurations), and the release run
+                      applied to a copy, laid onto spare cells in metal
 ====================  ==================================================  ==========================================
