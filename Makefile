@@ -468,10 +468,12 @@ include eco.mk
 ECO_RESULTS = $(ECO_DIR)/results
 ECO_VIEWS = $(ECO_DIR)/views
 ECO_SPARES ?= $(ECO_DIR)/spares.json
+# the RTL patch of a functional ECO, for its four-state reset check
+ECO_RTL_PATCH_FILE ?= eco/$(ECO)/rtl.patch
 ECO_CHAINS ?= $(ECO_DIR)/scan_chains.txt
 
 .PHONY: eco-database eco-views eco-own-checks eco-scan-sim eco-floorplan-check eco-equiv-final eco-equiv-run \
-  eco-check-views eco-check-outline eco-check-spares eco-fanout-report eco-own-check-cases
+  eco-check-views eco-check-outline eco-check-spares eco-fanout-report eco-own-check-cases eco-xcheck
 
 eco-database:
 	@test -n "$(ECO)" || { echo "eco: name the change with ECO=name"; exit 1; }
@@ -493,7 +495,11 @@ eco-views: eco-database
 # own checks of the ECO's layout, on the views of make eco-views
 eco-own-checks: eco-database
 	$(call run_checks,eco-scan-sim eco-floorplan-check eco-equiv-final eco-check-views eco-check-outline eco-check-spares \
-	  eco-fanout-report,$(ECO_DIR)/own_checks)
+	  eco-fanout-report eco-xcheck,$(ECO_DIR)/own_checks)
+
+# the four-state reset check on the ECO's patched RTL
+eco-xcheck:
+	python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --work $(ECO_DIR)/xcheck --patch $(ECO_RTL_PATCH_FILE)
 
 eco-scan-sim:
 	python3 scripts/scan_sim.py --results $(ECO_DIR) --report $(ECO_CHAINS) --work $(ECO_DIR)/own_checks/scan_sim

@@ -155,3 +155,76 @@ The 140 MHz grade's worst path still starts at ``out_tready`` (to
 changed.
 The worst setup path through any patched cell at 140 MHz has +1.921 ns
 (``ctx_buffer`` through the context mux into ``u_ctrl.no_preamble``).
+
+Sign-off
+--------
+
+``signoff run --record`` on ``pirita_demod_no_preamble`` (run
+``no_preamble``) and ``pirita_demod_140_no_preamble`` (run
+``no_preamble_140``) passed 30 checks each and failed ``power`` and ``ir``,
+because the configuration named the power workload ``test=workload`` while
+the ECO's bench names its runs ``case_folder=cases,test=workload`` (the
+``+case_folder`` plusarg comes first).
+With the configuration naming the run so, ``--only power,ir --record``
+passed both at each grade.
+``levels`` is not applicable (no hardened block), and ``record`` is written,
+not compared, in a recording run.
+
+::
+
+  PASS  frozen       12 of 12 items passed, 568 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 82 s
+  PASS  mutants      2 of 2 items passed
+          note: all: 90.0% by the design's own bench alone, which is what binds at a release
+  PASS  rtl          7 of 7 items passed, 1539 s
+          note: not a full proof: 134 of 15725 compare points rest on 20000 random cycles
+  PASS  drc          3 of 3 items passed, 3214 s
+  PASS  power        4 of 4 items passed, 202 s
+  PASS  ir           2 of 2 items passed, 665 s
+
+==================================  ==================  ==================
+Figure                              ``no_preamble``     ``no_preamble_140``
+==================================  ==================  ==================
+setup WNS, slow corner              +1.377 ns           +0.186 ns
+hold WNS, fast corner               +0.035 ns           +0.035 ns
+cells added / removed               5 / 5 (renamed)     same layout
+cells resized / moved               0 / 0               same layout
+nets routed again (frozen check)    66                  same layout
+synthesized cells (new netlist)     31,144              same netlist
+wire length                         1,803,363 um        same layout
+power on the workload               57.6 mW             67.1 mW
+static IR drop, worst rail          0.139%              0.163%
+coverage, lines / branches          99.6% / 99.0%       same bench
+mutants, all / control              90.0% / 85%         same bench
+DRC markers                         0                   0
+==================================  ==================  ==================
+
+Release 2.1's figures on the same checks were +1.370 / +0.179 ns of setup,
++0.035 ns of hold, 31,023 synthesized cells, 1,793,733 um of wire, 57.6 /
+67.1 mW and 86.7% of mutants (run ``spares``).
+The mutant draw of the patched RTL left three survivors of 30 (the frozen
+design's ``worker_sequencer``, ``handshake_receiver`` and ``sync_2ff``
+ones) and three of 20 in control logic (release 2.1's three); the one
+mutant drawn in the new logic, ``ca_weak`` never reset, was proved
+equivalent and redrawn.
+Both planted faults, the threshold at 2^12 and the flag on either weak
+half, fail the bench.
+
+The ECO's own checks (``make eco-own-checks ECO=no_preamble``) passed 7 of
+7: scan shift through all eight chains, the floorplan check with the chain
+lengths of the ECO's report, the final netlist proved against the patched
+RTL, the views timed alone, the outline against release 1.0, the spare list
+(24 taken, 5 renamed) and the fanout with the 35 tapped nets at the loads
+that the change list gives, 8 at most.
+
+Not checked
+-----------
+
+The release commit's own checks of the ECO left out the four-state reset
+check, which ``make xcheck`` runs on the frozen RTL only.
+``make eco-xcheck ECO=no_preamble``, added after the release, runs it on
+the patched RTL, and it passed: 3,070 ``clk`` and 1,274 ``apb_clk`` cycles,
+17 output words and two APB reads checked, no unknown output.
+No test distinguishes one flag copy per burst in flight from a single copy,
+because the flag is taken when decoding starts.
