@@ -1,6 +1,140 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 of ``pirita_demod`` is commit c12df23 of the main branch.
+It sets status bit 23, ``no_preamble``, when both halves of a burst's
+preamble correlation are below a fixed threshold (:doc:`specification`,
+Preamble-absent flag), and it is made as a metal-only ECO on release 2.1's
+routed database (:doc:`eco`, Release 2.2).
+The frozen design is release 2.1's: ``rtl/``, ``tb/``, ``tests/cases/``,
+``constraints/``, ``flow/`` and both grades' configurations equal commit
+6ca16ce, and ``make`` rebuilds release 2.1's database byte for byte.
+The change's RTL, testbench, cases and design description are patches in
+``eco/no_preamble/`` that make applies to a copy.
+Release 2.2's layout is that database with the change on 24 spare cells
+and new wiring on Metal1 to Metal3, so the masks that change are Metal1,
+Via1, Metal2, Via2 and Metal3; the base layers, the outline, the pins and
+their order, and Via3 to TopMetal2 stay as in release 2.1.
+Its five new flops are on the scan chains, which hold 589 flops each and
+590 on chain 3 (:doc:`integration`, Release 2.2 layout).
+
+Release 2.1 stays commit 6ca16ce, release 2.0 commit f925074 and release
+1.0 commit 5b78ac4: ``make signoff`` in a checkout of any of them rebuilds
+its layout, views and sign-off.
+Release 2.1's two ECO trials still run with ``make eco-trials``.
+
+Base and layout
+^^^^^^^^^^^^^^^
+
+The base is release 2.1's ``6_final.def``, sha256
+``36118ada17d805529c1716c2d675a85aff1db00536951b1cdac01a634f7076d5``,
+which ``make eco-no-preamble`` checks in full before it patches.
+The ECO's layout is ``build/eco/no_preamble/6_eco.def``, sha256
+``1cc8629d869e4ec551fd608b709641cfa5e4751a1231d56050fca712c7fa30c3``.
+
+Sign-off
+^^^^^^^^
+
+``make signoff THREADS=8`` ran in a fresh clone of the release commit with
+an empty build folder (run ``release22_clean``): it rebuilt release 2.1's
+layout (the DEF checksum above) and views, gave SIGNOFF PASS for
+``pirita_demod`` and ``pirita_demod_140`` with 30 checks each, the record
+check among them, built the ECO beside them (the same ``6_eco.def`` as run
+``no_preamble``) and its views, whose text views equal
+``views/no_preamble/``, gave SIGNOFF PASS for
+``pirita_demod_no_preamble`` and ``pirita_demod_140_no_preamble``
+(32 checks each, ``frozen``, ``goals``, both planted ``faults``, ``rebuilt`` and
+``record`` among them), and passed the own checks on both layouts
+(9 of 9 on release 2.1's layout and 7 of 7 on the ECO's), in 144 minutes.
+``signoff run --release`` then ran for each ECO configuration on the same
+build (runs ``release22`` and ``release22_140``) and gave SIGNOFF PASS with
+32 checks passed each; lock and levels were not applicable (there is no
+lock in a clone, and no hardened block).
+As releases of over 10,000 cells they left out the kit's extra DRC rules,
+which run ``release22_clean`` ran and passed.
+The runs are recorded in ``runs/release22.rst``, and the ECO's build and
+first sign-off in ``runs/no_preamble.rst``.
+
+==================================  ============================  ============================
+Figure                              120 MHz                       140 MHz
+==================================  ============================  ============================
+setup WNS, slow corner              +1.377 ns                     +0.186 ns (``out_tready``)
+hold WNS, fast corner               +0.035 ns                     +0.035 ns
+masks changed from release 2.1      Metal1, Via1, Metal2, Via2,   same layout
+                                    Metal3
+spares used                         24 (5 flops renamed)          same layout
+cells resized or moved              0                             same layout
+scan chains                         589 (seven), 590 (chain 3)    same layout
+tapped nets                         35, at most 8 loads           same layout
+sustained burst interval            8,712 cycles                  8,712 cycles
+power on the workload               57.6 mW                       67.1 mW
+static IR drop, worst rail          0.139%                        0.163%
+coverage, lines / branches          99.6% / 99.0%                 same bench
+mutants, all / control              90.0% / 85%                   same bench
+planted faults failing the bench    2 of 2                        2 of 2
+DRC, LVS, antennas                  0 markers, clean, 0           same layout
+==================================  ============================  ============================
+
+Views
+^^^^^
+
+The ECO's views come from the clean build of run ``release22_clean``,
+written by ``make eco-views ECO=no_preamble`` into
+``build/eco/no_preamble/views/``.
+The text views equal the committed ones in ``views/no_preamble/`` byte for
+byte; the GDS and the SPEFs are not committed, for their size.
+
+The GDS carries the time of its build, so its checksum changes with every
+build; the others repeat exactly at eight threads.
+
+==========================================  ====================================================================
+File (``build/eco/no_preamble/views/``)     SHA-256
+==========================================  ====================================================================
+``pirita_demod.gds``                        ``8a2d39816246ed80beac84981bca1598743feff218867a990e1defb009530974``
+``pirita_demod.lef``                        ``fa9274946c8a5cbe1b38be2b386f568ab15412b028888c3576c5becf3621e029``
+``pirita_demod.v``                          ``a808ec78ac311b864b57e0c0c7f4c2ead38dc9c75694f843232fa2c2ee1060c5``
+``pirita_demod_140_func_fast.sdc``          ``9fa3fb477fc27deaff5e93a441e91e5b880c326d8ac5d7d92ace209de9108b2e``
+``pirita_demod_140_func_slow.sdc``          ``63ceb6a8e3df5bd9883dcfea2f1e9ee545199e4144330289576668a57bdda033``
+``pirita_demod_140_scan_shift_fast.sdc``    ``78f6a65ea4e5109cf484a3d6932403f99d508d66d3e9b449e4769a7f63251598``
+``pirita_demod_140_scan_shift_slow.sdc``    ``bc11d02ab9792aed9995280eeacbf9dc0ac0f149324c3485ff8fbdf7399e4095``
+``pirita_demod_fast.lib``                   ``cecd30d1d7523360dbc4e742bda7c3cb4a198c74500c9b4fc6668ca0a39e3971``
+``pirita_demod_fast.spef``                  ``c330cafc5e942fb0ed95483955ea4e38edd5db8d70eef3547d9a8d952b05d561``
+``pirita_demod_func_fast.sdc``              ``80bbac8e328634bc9009839d6740e45db052b232f95090a4fedc1f8f49133eac``
+``pirita_demod_func_slow.sdc``              ``e1a8d5e84a8263cd0c5322a0ea2a209df0779f398a1e0604f9a3dee31f15f23c``
+``pirita_demod_scan_shift_fast.sdc``        ``2abc718e788a4c3183ee12a5f725de82d614d6dc516db86683ef367d3bb93e8f``
+``pirita_demod_scan_shift_slow.sdc``        ``5fededd11881384a0b27140cc693f5f2bab16abcd9fdd8f3d1a1ed54b08fc6da``
+``pirita_demod_slow.lib``                   ``02e8577835e343db663e74818844592f7e1f0ab9e2f0185b7338d1cec4350038``
+``pirita_demod_slow.spef``                  ``47f9125c5694cbb6b5da544acec559bb55d374e9498392f65aabd207479b2423``
+``pirita_demod_spares.json``                ``ee2be83899427e24d940bf364004f80a0e884c515205f3e77a70f2cd4e61294f``
+==========================================  ====================================================================
+
+Open at release
+^^^^^^^^^^^^^^^
+
+Nothing is listed in ``tb/pending`` or ``signoff/pending``.
+Release 2.1's open items (below) stay open, with these for release 2.2:
+
+* The 140 MHz grade keeps 0.186 ns of setup on ``out_tready``.
+* The flag rests on a fixed threshold, studied over the frequency range of
+  the model's tests because no estimator range is stated; a burst shorter
+  than 12 samples at full amplitude is flagged (specification, Known
+  limits).
+* One flag copy per burst in flight is not visible at the ports, so no test
+  tells it from a single copy.
+* The frozen check counts each renamed spare flop as removed and added, so
+  the goal holds the two counts equal rather than at 0.
+* A new flop's scan hop follows the base's chain order (1,369 um of added
+  scan wire on chain 0), and one hop needed a spare delay cell.
+* The route lays touched nets on Metal1 to Metal3 again whole, more wiring
+  than the new pieces alone (:doc:`eco`, Limits).
+* The sign-off's comparison with the RTL leaves 134 of 15,725 compare
+  points to random cycles on the ECO's layout; the own check proves the
+  ECO's final netlist against the patched RTL in full.
+
+
 Release 2.1
 -----------
 

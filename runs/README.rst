@@ -75,6 +75,17 @@ release21         sign-off,        +1.370     0.000     +0.035     0          0 
                   120 MHz
 release21_140     sign-off,        +0.179     0.000     +0.035     0          0      611,560 routed
                   --release
+no_preamble       ECO sign-off,    +1.377     0.000     +0.035     0          0      611,560 routed
+                  120 MHz, whole
+no_preamble_140   ECO sign-off,    +0.186     0.000     +0.035     0          0      611,560 routed
+                  140 MHz, whole
+release22_clean   sign-off, four   +0.186     0.000     +0.035     0          0      611,560 routed
+                  configurations
+release22         ECO sign-off,    +1.377     0.000     +0.035     0          0      611,560 routed
+                  --release,
+                  120 MHz
+release22_140     ECO sign-off,    +0.186     0.000     +0.035     0          0      611,560 routed
+                  --release
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -126,8 +137,18 @@ Records
 * ``eco_trials.rst``: the two trial ECOs on that base, a status bit from a
   new register and a spare delay cell before a worker SRAM data input,
   through the metal-only flow and the sign-off of both grades.
+* ``no_preamble.rst``: release 2.2's change, status bit 23, as a metal-only
+  ECO on release 2.1's database: the patch, the taps proved in every mode,
+  the scan stitching and the hop that needed a delay cell, the route that
+  first left 38 violations, and the sign-off of both grades (``no_preamble``,
+  ``no_preamble_140``).
+* ``release22.rst``: release 2.2, ``make signoff`` from a clean checkout
+  (``release22_clean``) and ``signoff run --release`` for each ECO
+  configuration (``release22``, ``release22_140``), and CI on a fresh
+  clone.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` and ``signoff run signoff/pirita_demod_140.toml --record`` (run
-``spares``), one row a figure and grade, and the sign-off's record check
+``spares``), and for release 2.2's configurations by runs ``no_preamble``
+and ``no_preamble_140``, one row a figure and configuration, and the sign-off's record check
 compares later runs with it.
