@@ -385,8 +385,8 @@ chip's use of TopMetal2 over the block is not affected.
 The Liberty models and the hand-off SDCs change only by the timing of the
 patched paths, and are issued again with each ECO, together with the GDS,
 the netlist and the SPEF.
-A register added by an ECO takes a spare flop, which stays off the scan
-chains.
+A register added by an ECO takes a spare flop, which is stitched in metal
+into a shortest chain, so the chain lengths change (release 2.2 below).
 :doc:`eco` describes the flow and the checks that an ECO must pass before
 release.
 

@@ -322,8 +322,9 @@ Scan
 
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and the tester drives
 ``clk`` and ``apb_clk`` at 25 MHz, in phase.
-There are eight chains of equal length from ``scan_in[i]`` to
-``scan_out[i]``.
+There are eight chains from ``scan_in[i]`` to ``scan_out[i]``, whose
+lengths differ by one flip-flop at most (588 and 589 in release 2.1, 589
+and 590 in release 2.2; integration notes, Release 2.2 layout).
 Chains 3 and 6 start with the ``apb_clk`` flip-flops and pass to the
 ``clk`` flip-flops through a lockup latch, so ``scan_in[3]`` and
 ``scan_in[6]`` are timed against ``apb_clk`` and the other inputs and every

@@ -328,7 +328,8 @@ wrapper, with its test enable on ``scan_en``: one for each worker's logic,
 each worker memory and each bank.
 Synthesis inserts no other clock gate, because the kit's other gate has no
 test enable.
-Full scan uses eight chains of equal length, stitched by placement.
+Full scan uses eight chains whose lengths differ by one flip-flop at most,
+stitched by placement.
 A chain that passes from ``apb_clk`` to ``clk`` flip-flops does so through
 a lockup latch, and no chain ends on a synchronizer's first stage.
 

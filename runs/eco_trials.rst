@@ -210,3 +210,15 @@ Layout checks of the functional trial
   PASS  routing      6 of 6 items passed, 1584 s
   PASS  drc          3 of 3 items passed, 2568 s
   SIGNOFF PARTIAL pirita_demod_140_eco-status_bit23 (not signed off): 2 passed; not run: ...
+
+Trials on release 2.2's flow
+----------------------------
+
+``make eco-trials THREADS=4`` ran both trials again with the flow of release
+2.2 (commit c12df23's ECO scripts): both routed and passed their layout
+checks and GDS comparisons.
+The functional trial's new flop is now stitched into chain 6, between
+``u_output.lane[0][0]`` and ``u_output.lane[0][8]``, with hold in shift at the fast
+corner of +0.186 ns into its scan input and +0.257 ns out of it; the timing
+trial adds no flop.
+The sign-off of the trials was not run again.
