@@ -417,37 +417,14 @@ check-views-cases: views
 	  ! grep '^CHECK' $(VIEW_CHECK)/bad_$$bad.log | grep -v '^CHECK timing' | grep -q FAIL || exit 1; done
 	@echo "compare_port_slack and check_views fail on their bad inputs as expected"
 
-# Every level from a clean checkout to GDS, the sign-off of both grades on the one layout, then the
-# release's ECO on that database with the sign-off of both grades on its layout, and the own checks
-# of both layouts. Only SIGNOFF PASS of all four configurations and passing own checks pass this target.
+# Every level from a clean checkout to GDS, the sign-off of both grades on the one layout and the
+# own checks. Only SIGNOFF PASS of both configurations and passing own checks pass this target.
 SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_140
-RELEASE_ECO := no_preamble
-ECO_SIGNOFF_CONFIGS := $(DESIGN)_$(RELEASE_ECO) $(DESIGN)_140_$(RELEASE_ECO)
 
-# A sign-off takes up to 15 GB during DRC, so no more than two run at once: the frozen pair, then
-# the ECO's pair. The ECO is built beside the frozen pair, since it needs only the routed base.
+# A sign-off takes up to 15 GB during DRC, so the two grades run side by side and no more.
 signoff: views
-	mkdir -p build/signoff
-	$(MAKE) --no-print-directory eco-no-preamble > build/signoff/eco_$(RELEASE_ECO).log 2>&1 & eco=$$!; \
-	  $(MAKE) --no-print-directory signoff-configs CONFIGS="$(SIGNOFF_CONFIGS)"; frozen=$$?; \
-	  wait $$eco || { tail -20 build/signoff/eco_$(RELEASE_ECO).log; echo "ECO build failed"; exit 1; }; \
-	  test $$frozen -eq 0
-	$(MAKE) --no-print-directory signoff-eco-layout
+	$(MAKE) --no-print-directory signoff-configs CONFIGS="$(SIGNOFF_CONFIGS)"
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-own-checks ECO=$(RELEASE_ECO)
-
-# the ECO half alone, on a frozen layout already signed off
-signoff-eco:
-	mkdir -p build/signoff
-	$(MAKE) --no-print-directory eco-no-preamble > build/signoff/eco_$(RELEASE_ECO).log 2>&1 \
-	  || { tail -20 build/signoff/eco_$(RELEASE_ECO).log; echo "ECO build failed"; exit 1; }
-	$(MAKE) --no-print-directory signoff-eco-layout
-	$(MAKE) --no-print-directory eco-own-checks ECO=$(RELEASE_ECO)
-
-# the ECO's views, which its sign-off compares with the committed ones, then its two configurations
-signoff-eco-layout:
-	$(MAKE) --no-print-directory eco-views ECO=$(RELEASE_ECO)
-	$(MAKE) --no-print-directory signoff-configs CONFIGS="$(ECO_SIGNOFF_CONFIGS)"
 
 # the configurations of CONFIGS side by side
 signoff-configs:
@@ -539,7 +516,7 @@ eco-fanout-report:
 # The ECO options of the own checks fail on their bad inputs: chain lengths other than the report's,
 # a flop unstitched in the routed layout, a free spare left out of the list and a tap whose loads
 # differ from the change list's.
-ECO_CHECK_CASES := eco/no_preamble/cases
+ECO_CHECK_CASES := tests/cases/eco_checks
 ECO_CASE_WORK = $(ECO_CASES)/own
 
 eco-own-check-cases:

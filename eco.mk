@@ -17,7 +17,7 @@ ECO_SCAN_DELAY ?=
 ECO_FILES := 6_final.def 6_final.gds 6_final.v 1_2_yosys.v spares.json
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
 
-.PHONY: eco-sources eco-no-preamble eco-finish eco-no-preamble-sources eco-no-preamble-workers2
+.PHONY: eco-sources eco-finish
 .PHONY: eco eco-base-build eco-base eco-rtl eco-synth eco-patch eco-route eco-gds eco-timing eco-signoff eco-trials eco-cases
 
 # the base rebuilt from a release commit in a clone of its own, at the release's eight threads;
@@ -82,7 +82,7 @@ eco-synth-run: $(FLOW_SDC)
 # the patch: changed and added registers cut at every net equal to a base net, mapped onto the
 # spare kinds and assigned to free spares
 eco-patch: eco-synth
-	python3 scripts/eco/patch.py --eco $(ECO) --base-netlist $(ECO_DIR)/base/6_final.v \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) python3 scripts/eco/patch.py --eco $(ECO) --base-netlist $(ECO_DIR)/base/6_final.v \
 	  --base-def $(ECO_DIR)/base/6_final.def --spares $(ECO_DIR)/base/spares.json \
 	  $(if $(ECO_RTL_PATCH),--new $(ECO_DIR)/synth/1_2_yosys.v --map-run "$(ECO_MAP_RUN)") \
 	  $(foreach insert,$(ECO_INSERT),--insert "$(insert)") \
@@ -163,36 +163,3 @@ eco-trials: gds
 	  ECO_RTL_PATCH=tests/cases/eco_trials/status_bit23.patch
 	$(MAKE) --no-print-directory eco ECO=adin_hold ECO_BASE_SHA256=$(ECO_TRIAL_BASE) \
 	  ECO_INSERT="$$(cat tests/cases/eco_trials/adin_hold.insert)"
-
-# Release 2.2: the no_preamble status bit on release 2.1's routed database, which make rebuilds from
-# the frozen design; its checksum is release 2.1's
-RELEASE_21_DEF_SHA256 := 36118ada17d805529c1716c2d675a85aff1db00536951b1cdac01a634f7076d5
-
-# The scan hop from ca_weak into worker 3's raw[0][10] missed hold in shift at the fast corner by
-# 23 ps without a delay cell.
-NO_PREAMBLE_SCAN_DELAY := g_worker[3].u_worker.u_channel.raw[0][10]
-
-eco-no-preamble: gds
-	$(MAKE) --no-print-directory eco ECO=no_preamble ECO_BASE_SHA256=$(RELEASE_21_DEF_SHA256) \
-	  ECO_RTL_PATCH=eco/no_preamble/rtl.patch ECO_SOURCES=eco/no_preamble ECO_SCAN_DELAY="$(NO_PREAMBLE_SCAN_DELAY)"
-
-# the release's ECO sources alone, patched copies of the RTL, the testbench and the cases, for the
-# function checks of its configurations without a layout
-NO_PREAMBLE_DIR := build/eco/no_preamble
-
-eco-no-preamble-sources:
-	rm -rf $(NO_PREAMBLE_DIR)/rtl
-	mkdir -p $(NO_PREAMBLE_DIR)
-	cp -r rtl $(NO_PREAMBLE_DIR)/rtl
-	patch -s -p1 -d $(NO_PREAMBLE_DIR) < eco/no_preamble/rtl.patch
-	$(MAKE) --no-print-directory eco-sources ECO=no_preamble ECO_SOURCES=eco/no_preamble
-
-# its testbench at two workers against the model, with the four-worker workload beside it, as bench-workers2
-eco-no-preamble-workers2:
-	python3 scripts/bench_workers.py --design $(NO_PREAMBLE_DIR)/design.json --simulator '$(BENCH_SIM)' --workers 4 \
-	  --runs "+case_folder=$(NO_PREAMBLE_DIR)/tests/cases +test=workload" --figure 8712 --work build/workers2/no_preamble_w4; \
-	  four=$$?; \
-	python3 scripts/bench_workers.py --design $(NO_PREAMBLE_DIR)/design.json --simulator '$(BENCH_SIM)' --workers 2 \
-	  --figure 16900 --expect-folder $(NO_PREAMBLE_DIR)/tests/cases/workers2 --watchdog 240000 \
-	  --misses tests/cases/workers2/misses.txt --work build/workers2/no_preamble_w2; \
-	  test $$? -eq 0 -a $$four -eq 0

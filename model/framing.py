@@ -105,8 +105,9 @@ class BurstResult:
     words: list
 
 
-# no_preamble=True gives the status word of release 2.2, with bit 23
-def run_burst(burst, config, workers=4, trace=None, no_preamble=False):
+# the status word carries no_preamble in bit 23 (release 2.2 on); no_preamble=False gives
+# release 2.1's word, with bit 23 at 0
+def run_burst(burst, config, workers=4, trace=None, no_preamble=True):
     ctx = context(burst, config)
     front = front_end(burst.samples, ctx.freq_en, ctx.phase_en)
     result = decode(front, ctx.iterations, workers, trace)
@@ -122,7 +123,7 @@ class Counters:
     dropped: int
 
 
-def run_stream(stream, descriptors, config, workers=4, no_preamble=False):
+def run_stream(stream, descriptors, config, workers=4, no_preamble=True):
     # config is one value for every burst, or a function of the burst index
     bursts, dropped = frame(stream, descriptors)
     results = []

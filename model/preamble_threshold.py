@@ -47,8 +47,14 @@ def signal_slot(slot):
     return channel(PREAMBLE_SIGNAL, rng, sigma=TEN_DB_SIGMA, frequency=frequency, phase=phase)
 
 
+# the flag's own cases put bursts on both sides of the threshold on purpose
+FLAG_CASES = ("preamble", "preamble_lengths")
+
+
 def case_bursts(folder):
     for name in CASES:
+        if name in FLAG_CASES:
+            continue
         bursts, _ = frame(read_stream(folder / name), read_descriptors(folder / name))
         for burst in bursts:
             yield name, burst

@@ -14,6 +14,7 @@ module burst_context (
   input  logic        estimate,
   input  logic        estimate_buffer,
   input  logic [7:0]  estimate_phase,
+  input  logic        estimate_no_preamble,
   input  logic [1:0]  written,
   output logic [1:0]  free,
   output logic        estimate_freq_en,
@@ -26,6 +27,7 @@ module burst_context (
   output logic        ctx_freq_en,
   output logic        ctx_phase_en,
   output logic [7:0]  ctx_phase,
+  output logic        ctx_no_preamble,
   output logic [9:0]  ctx_words,
   input  logic        ctx_release
 );
@@ -40,6 +42,7 @@ module burst_context (
   logic [1:0]  freq_en;
   logic [1:0]  phase_en;
   logic [7:0]  phase [2];
+  logic [1:0]  no_preamble;
   logic [1:0]  short;
   logic [9:0]  words [2];
 
@@ -71,6 +74,7 @@ module burst_context (
       freq_en <= '0;
       phase_en <= '0;
       short <= '0;
+      no_preamble <= '0;
       for (int b = 0; b < 2; b++) begin
         tag[b] <= '0;
         iterations[b] <= '0;
@@ -101,6 +105,7 @@ module burst_context (
         end
         if (estimate & (estimate_buffer == b[0])) begin
           phase[b] <= estimate_phase;
+          no_preamble[b] <= estimate_no_preamble;
         end
         if (finish & (finish_buffer == b[0])) begin
           short[b] <= finish_length != BURST_SAMPLES;
@@ -130,6 +135,7 @@ module burst_context (
   assign ctx_freq_en = freq_en[ctx_buffer];
   assign ctx_phase_en = phase_en[ctx_buffer];
   assign ctx_phase = phase[ctx_buffer];
+  assign ctx_no_preamble = no_preamble[ctx_buffer];
   assign ctx_words = words[ctx_buffer];
 
   assert property (@(posedge clk) disable iff (!rst_n) !start | !allocated[start_buffer]);

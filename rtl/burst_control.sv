@@ -15,6 +15,7 @@ module burst_control #(
   input  logic               ctx_freq_en,
   input  logic               ctx_phase_en,
   input  logic [7:0]         ctx_phase,
+  input  logic               ctx_no_preamble,
   input  logic [9:0]         ctx_words,
   output logic               ctx_release,
 
@@ -48,8 +49,9 @@ module burst_control #(
   logic        freq_en;
   logic        phase_en;
   logic [7:0]  phase;
+  logic        no_preamble;
 
-  assign pkt_status = {phase, 1'b0, phase_en, freq_en, short_burst, iterations, tag};
+  assign pkt_status = {phase, no_preamble, phase_en, freq_en, short_burst, iterations, tag};
 
   // half-iteration sequencer, a copy of the workers' counters
   logic                    stall;
@@ -79,6 +81,7 @@ module burst_control #(
       freq_en      <= 1'b0;
       phase_en     <= 1'b0;
       phase        <= '0;
+      no_preamble  <= 1'b0;
       running      <= 1'b0;
       cycle        <= '0;
       iteration    <= '0;
@@ -111,6 +114,7 @@ module burst_control #(
         freq_en      <= ctx_freq_en;
         phase_en     <= ctx_phase_en;
         phase        <= ctx_phase;
+        no_preamble  <= ctx_no_preamble;
         iteration    <= '0;
         start        <= 1'b1;
         start_cpm    <= 1'b1;

@@ -5,7 +5,8 @@ module cordic_vectoring (
   input  logic signed [17:0] x_in,
   input  logic signed [17:0] y_in,
   output logic               done,
-  output logic [15:0]        angle
+  output logic [15:0]        angle,
+  output logic [19:0]        magnitude
 );
 
   localparam logic [3:0] LAST_STEP = 4'(demod_tables_pkg::CORDIC_STEPS - 1);
@@ -17,6 +18,7 @@ module cordic_vectoring (
   logic [3:0]         step;
   logic               busy;
 
+  assign magnitude = x;
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
 

@@ -27,6 +27,7 @@ module frontend (
   output logic        ctx_freq_en,
   output logic        ctx_phase_en,
   output logic [7:0]  ctx_phase,
+  output logic        ctx_no_preamble,
   output logic [9:0]  ctx_words,
   input  logic        ctx_release,
   output logic [15:0] dropped_count
@@ -75,6 +76,7 @@ module frontend (
   logic [23:0]        load_phase;
   logic [23:0]        load_step;
   logic [7:0]         estimate_phase;
+  logic               estimate_no_preamble;
   logic [1:0]         written;
 
   // descriptor bits 31:20 are reserved
@@ -165,7 +167,8 @@ module frontend (
     .load             (load),
     .load_phase       (load_phase),
     .load_step        (load_step),
-    .phase            (estimate_phase)
+    .phase            (estimate_phase),
+    .no_preamble      (estimate_no_preamble)
   );
 
   sample_packer u_packer (
@@ -201,6 +204,7 @@ module frontend (
     .estimate          (load),
     .estimate_buffer   (current_buffer),
     .estimate_phase    (estimate_phase),
+    .estimate_no_preamble (estimate_no_preamble),
     .written           (written),
     .free              (buffer_free),
     .estimate_freq_en  (estimate_freq_en),
@@ -213,6 +217,7 @@ module frontend (
     .ctx_freq_en       (ctx_freq_en),
     .ctx_phase_en      (ctx_phase_en),
     .ctx_phase         (ctx_phase),
+    .ctx_no_preamble   (ctx_no_preamble),
     .ctx_words         (ctx_words),
     .ctx_release       (ctx_release)
   );

@@ -11,12 +11,16 @@ module phase_estimator (
   output logic               load,
   output logic [23:0]        load_phase,
   output logic [23:0]        load_step,
-  output logic [7:0]         phase
+  output logic [7:0]         phase,
+  output logic               no_preamble
 );
 
   logic               cordic_start;
   logic               cordic_done;
   logic [15:0]        cordic_angle;
+  logic [19:0]        cordic_magnitude;
+  logic               half_weak;
+  logic               ca_weak;
   logic               second;
   logic [15:0]        angle_a;
   logic               difference_valid;
@@ -34,7 +38,8 @@ module phase_estimator (
     .x_in  (correlation_done ? ca_re : cb_re),
     .y_in  (correlation_done ? ca_im : cb_im),
     .done  (cordic_done),
-    .angle (cordic_angle)
+    .angle     (cordic_angle),
+    .magnitude (cordic_magnitude)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,6 +52,24 @@ module phase_estimator (
         second <= 1'b1;
       end else if (cordic_done) begin
         second <= 1'b0;
+      end
+    end
+  end
+
+  // A half is weak below 2^13 in x, its magnitude times the CORDIC gain, so the test is a
+  // NOR of the top bits. CA's result is taken in the cycle of its done, because the next
+  // start loads CB into the CORDIC.
+  assign half_weak = ~|cordic_magnitude[19:13];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ca_weak <= 1'b0;
+      no_preamble <= 1'b0;
+    end else if (cordic_done) begin
+      if (!second) begin
+        ca_weak <= half_weak;
+      end else begin
+        no_preamble <= ca_weak & half_weak;
       end
     end
   end

@@ -78,6 +78,7 @@ module pirita_demod #(
   logic        ctx_freq_en;
   logic        ctx_phase_en;
   logic [7:0]  ctx_phase;
+  logic        ctx_no_preamble;
   logic [9:0]  ctx_words;
   logic        ctx_release;
   logic [15:0] dropped_count;
@@ -109,6 +110,7 @@ module pirita_demod #(
     .ctx_freq_en   (ctx_freq_en),
     .ctx_phase_en  (ctx_phase_en),
     .ctx_phase     (ctx_phase),
+    .ctx_no_preamble (ctx_no_preamble),
     .ctx_words     (ctx_words),
     .ctx_release   (ctx_release),
     .dropped_count (dropped_count)
@@ -141,6 +143,7 @@ module pirita_demod #(
     .ctx_freq_en   (ctx_freq_en),
     .ctx_phase_en  (ctx_phase_en),
     .ctx_phase     (ctx_phase),
+    .ctx_no_preamble (ctx_no_preamble),
     .ctx_words     (ctx_words),
     .ctx_release   (ctx_release),
     .wr_valid      (wr_valid),

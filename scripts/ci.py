@@ -7,20 +7,15 @@ import time
 
 CONFIG = "signoff/pirita_demod.toml"
 CONFIG_140 = "signoff/pirita_demod_140.toml"
-ECO_CONFIG = "signoff/pirita_demod_no_preamble.toml"
 PLACED_DEF = "build/flow/results/3_place.def"
 
 STEPS = [
     ("model", ["python3", "-m", "pytest", "-q", "tests/test_model.py"]),
     ("eco_logic", ["python3", "-m", "pytest", "-q", "tests/test_eco.py"]),
     ("eco_cases", ["make", "eco-cases"]),
-    ("function", ["signoff", "run", CONFIG, "--only", "lock,design,bench,coverage,mutants",
+    ("function", ["signoff", "run", CONFIG, "--only", "lock,design,bench,coverage,mutants,faults",
                   "--out", "build/signoff/ci_function"]),
     ("bench_workers2", ["make", "bench-workers2"]),
-    ("eco_sources", ["make", "eco-no-preamble-sources"]),
-    ("eco_function", ["signoff", "run", ECO_CONFIG, "--only", "lock,design,bench,coverage,mutants,faults",
-                      "--out", "build/signoff/ci_eco_function"]),
-    ("eco_workers2", ["make", "eco-no-preamble-workers2"]),
     ("flow", ["make", "ci-flow"]),
     ("floorplan_check_case", ["make", "check-cases"]),
     ("own_checks", ["make", "own-checks"]),

@@ -10,6 +10,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 
+# the preamble-absent flag's threshold one bit off, and the flag on either weak half instead of both
+[[fault]]
+patch = "tests/cases/faults/threshold_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/either_half.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -190,7 +190,6 @@ def test_case_files_decode_back():
 # no_preamble status bit
 
 CORDIC_GAIN = float(np.prod([np.sqrt(1 + 2.0 ** (-2 * i)) for i in range(tables.CORDIC_STEPS)]))
-PATCH = ROOT / "eco" / "no_preamble" / "cases.patch"
 
 
 def float_magnitudes(samples):
@@ -229,14 +228,14 @@ def test_status_word_option():
     ctx = framing.Context(tag=0xBEEF, iterations=5, short=1, freq_en=0, phase_en=1)
     assert framing.status_word(ctx, 0xA5, 1) == 0xA5D5BEEF
 
-    # off, the one-sample burst of malformed keeps release 2.1's status word
+    # the one-sample burst of malformed is flagged by default; off, it keeps release 2.1's word
     case = gen_cases.case_malformed()
     bursts, _ = framing.frame(case.stream, case.descriptors)
     assert bursts[5].length == 1
-    assert framing.run_burst(bursts[5], 0x38).words[16] == 0x0771C306
-    assert framing.run_burst(bursts[5], 0x38, no_preamble=True).words[16] == 0x07F1C306
+    assert framing.run_burst(bursts[5], 0x38).words[16] == 0x07F1C306
+    assert framing.run_burst(bursts[5], 0x38, no_preamble=False).words[16] == 0x0771C306
     expected = gen_cases.read_hex(CASES / "malformed" / "expect_38.txt")
-    assert expected[17 * 5 + 16] == (1 << 32) | 0x0771C306
+    assert expected[17 * 5 + 16] == (1 << 32) | 0x07F1C306
 
 
 def test_preamble_case_tags():
@@ -271,39 +270,3 @@ def test_threshold_study_fails_low_threshold(capsys):
 def test_threshold_study_fails_high_threshold(capsys):
     assert preamble_threshold.main(["--threshold", "32768", "--slots", "20"]) == 1
     assert "flagged: burst" in capsys.readouterr().out
-
-
-def compare_files(generated, reference):
-    differences = []
-    for path in sorted(generated.rglob("*.txt")):
-        other = reference / path.relative_to(generated)
-        if not other.exists() or not filecmp.cmp(path, other, shallow=False):
-            differences.append(str(path.relative_to(generated)))
-    return differences
-
-
-def test_no_preamble_patch(tmp_path):
-    repository = tmp_path / "repository"
-    shutil.copytree(CASES, repository / "tests" / "cases")
-    with PATCH.open() as patch:
-        subprocess.run(["patch", "-p1", "-s", "-d", str(repository)], stdin=patch, check=True)
-    patched = repository / "tests" / "cases"
-
-    # the option changes only these cases, the others must stay as released
-    names = ["malformed", "preamble", "preamble_lengths"]
-    generated = tmp_path / "generated"
-    assert gen_cases.main(["--no-preamble", "--out", str(generated)] + names) == 0
-    assert gen_cases.main(["--no-preamble", "--workers", "2", "--stimulus", str(generated),
-                           "--out", str(generated / "workers2")] + names) == 0
-    assert len(list(generated.rglob("*.txt"))) == 15
-    assert compare_files(generated, patched) == []
-    for name in set(gen_cases.CASES) - set(names):
-        for folder in (name, "workers2/" + name):
-            assert compare_files(CASES / folder, patched / folder) == []
-
-    # a changed line must be seen
-    tampered = generated / "preamble" / "expect_38.txt"
-    lines = tampered.read_text().splitlines()
-    lines[17] = "1%08X" % (int(lines[17], 16) & 0xFFFFFFFF ^ (1 << 23))
-    tampered.write_text("\n".join(lines) + "\n")
-    assert compare_files(generated, patched) == ["preamble/expect_38.txt"]

@@ -17,8 +17,18 @@ import mapping  # noqa: E402
 import netlist as verilog  # noqa: E402
 import scan  # noqa: E402
 
-PLATFORM = "/opt/orfs/flow/platforms/ihp-sg13g2"
-SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram")
+def kit_folder(name, parent, below):
+    # the kit's folders come from the environment, as in the rest of the flow: PLATFORM_DIR and
+    # SRAM_DIR, else FLOW_HOME and PDK_ROOT with the kit's own layout below them
+    if os.environ.get(name):
+        return os.environ[name]
+    if os.environ.get(parent):
+        return os.path.join(os.environ[parent], below)
+    sys.exit(f"patch: set {name} or {parent}")
+
+
+PLATFORM = kit_folder("PLATFORM_DIR", "FLOW_HOME", "platforms/ihp-sg13g2")
+SRAM = kit_folder("SRAM_DIR", "PDK_ROOT", "ihp-sg13g2/libs.ref/sg13g2_sram")
 MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"]
 DEFAULT_LIBERTY = [f"{PLATFORM}/lib/sg13g2_stdcell_slow_1p08V_125C.lib"] + \
     [f"{SRAM}/lib/{macro}_slow_1p08V_125C.lib" for macro in MACROS]
