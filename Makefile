@@ -191,6 +191,37 @@ power-sources: final
 	python3 scripts/power_sources.py --def $(RESULTS)/6_final.def --output signoff/$(DESIGN).feed.toml \
 	  --width 10 --pitch 200 --first 100 200 --height $$(awk '/DIE_AREA/ {print $$NF}' $(FLOW)/outline.mk)
 
+# power of the sign-off run RUN by unit and kind, with the register groups and enables that clock
+# gating would act on
+.PHONY: power-breakdown power-breakdown-case
+POWER_THREADS ?= 4
+POWER_GROUPS := 'framer=u_frontend\.u_framer\.' 'packer=u_frontend\.u_packer\.' \
+  'derotator=u_frontend\.u_derotator\.' 'correlator=u_frontend\.u_correlator\.' \
+  'estimator=u_frontend\.u_estimator\.' 'context=u_frontend\.u_context\.' 'queue=u_frontend\.u_queue\.' \
+  'ctrl=u_ctrl\.' 'output_lanes=u_output\.lane' 'output_other=u_output\.(?!lane)' \
+  'apb_status_receiver=u_apb\.u_status_receiver\.' 'apb_status_sender=u_apb\.u_status_sender\.' \
+  'apb_other=u_apb(_reset)?\.(?!u_status_)' 'main_clock_leaves=clkbuf_leaf_\d+_clk$$' \
+  'main_clock_upper=clkbuf_[\d_]+(f_)?clk$$' 'gated_clock_trees=clkbuf_.*__\d+_$$' \
+  'apb_clock_tree=clkbuf_.*apb_clk$$' 'read_branch=read_clk_'
+POWER_NETS := 'g_worker\[\d\]\.u_worker\.u_sequencer\.decision_valid' smp_ready 'u_output\.busy' \
+  'u_(frontend|ctrl)\..*(valid|busy|start).*'
+
+power-breakdown:
+	@test -n "$(RUN)" || { echo "power-breakdown: name the sign-off run with RUN=name"; exit 1; }
+	python3 scripts/power_breakdown.py --run build/signoff/$(RUN) --out build/power/$(RUN) --threads $(POWER_THREADS) \
+	  $(addprefix --group ,$(POWER_GROUPS)) $(addprefix --net ,$(POWER_NETS))
+
+# the breakdown must fail on an activity file that has lost most of its pins
+POWER_CASE_RUN ?= np_120_power
+
+power-breakdown-case:
+	mkdir -p build/power/case
+	python3 scripts/power_breakdown.py --run build/signoff/$(POWER_CASE_RUN) --out build/power/case \
+	  --threads $(POWER_THREADS) --activity tests/cases/power_breakdown/truncated_activity.tcl \
+	  > build/power/case/breakdown.log; test $$? -eq 1
+	grep -q '^BREAKDOWN FAIL .*NO ACTIVITY on [0-9]* pins' build/power/case/breakdown.log
+	@echo "power_breakdown fails on a truncated activity file as expected"
+
 # picture of the last stage built, or of IMAGE_STAGE
 IMAGE_STAGE ?= $(notdir $(basename $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).def)))))
 

@@ -86,6 +86,10 @@ release22         ECO sign-off,    +1.377     0.000     +0.035     0          0 
                   120 MHz
 release22_140     ECO sign-off,    +0.186     0.000     +0.035     0          0      611,560 routed
                   --release
+power_r22         power by unit,   \-         \-        \-         \-         \-     611,560 routed
+                  120 MHz (run
+                  no_preamble's
+                  power check)
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -146,6 +150,10 @@ Records
   (``release22_clean``) and ``signoff run --release`` for each ECO
   configuration (``release22``, ``release22_140``), and CI on a fresh
   clone.
+* ``power_breakdown_r22.rst``: release 2.2's power at 120 MHz by unit and
+  by kind (run ``power_r22``), recomputed from the power check of run
+  ``no_preamble``, with the register groups and clock trees that clock
+  gating would act on.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` and ``signoff run signoff/pirita_demod_140.toml --record`` (run

@@ -29,12 +29,10 @@ UNITS = [
 ]
 KINDS = [("sram", "SRAM"), ("clock", "clock tree and gates"), ("register_clock", "register clock pins"),
          ("register_data", "register data"), ("combinational", "combinational"), ("leakage", "leakage")]
-GROUPS = {"macro_power_mw": lambda name, parts: "sram" in parts,
-          "clock_power_mw": lambda name, parts: "clock" in parts,
-          "sequential_power_mw": lambda name, parts: "register_clock" in parts,
-          "combinational_power_mw": lambda name, parts: "combinational" in parts}
+CHECK_GROUPS = {"macro_power_mw": "sram", "clock_power_mw": "clock", "sequential_power_mw": "register_clock",
+                "combinational_power_mw": "combinational"}
 TOLERANCE = 0.005
-NUMBER = r"-?\d+(\.\d*)?([eE][-+]?\d+)?|nan|-?inf"
+NUMBER = r"-?\d+(\.\d*)?([eE][-+]?\d+)?"
 
 METHOD = ("Every instance's power is recomputed with the check's Liberty, parasitics and activity, then the "
           "registers again with every pin but the clock at zero toggle rate (duty kept, so that state-dependent "
@@ -157,7 +155,7 @@ def main():
     parser.add_argument("--activity", help="activity file instead of the one that the check used")
     parser.add_argument("--reuse", action="store_true", help="read the timer's results already in the work folder")
     parser.add_argument("--group", action="append", default=[], metavar="LABEL=REGEX",
-                        help="registers whose name matches, counted with their clock and data power")
+                        help="instances whose name matches, with the clock and data power of their registers")
     parser.add_argument("--net", action="append", default=[], metavar="REGEX", help="nets whose duty is listed")
     arguments = parser.parse_args()
     run = arguments.run.rstrip("/")
@@ -214,13 +212,12 @@ def main():
     by_kind = {kind: sum(matrix[key][kind] for key in matrix) for kind, _ in KINDS}
     if abs(total - figures["power_mw"]) > TOLERANCE * figures["power_mw"]:
         problems.append(f"total {total:.3f} mW against the sign-off's {figures['power_mw']:.3f} mW")
-    for figure, group in GROUPS.items():
-        value = sum(sum(parts.values()) for name, _, _, parts in rows if group(name, parts))
+    for figure, kind in CHECK_GROUPS.items():
+        value = sum(sum(parts.values()) for _, _, _, parts in rows if kind in parts)
         if figure in figures and abs(value - figures[figure]) > TOLERANCE * figures[figure]:
             problems.append(f"{figure} {value:.3f} mW against the sign-off's {figures[figure]:.3f} mW")
 
     # tables
-    labels = {key: label for key, label, _ in UNITS}
     lines = [f"Power of {run} by unit and kind (mW), at the activity of its power check", "", METHOD, ATTRIBUTION, "",
              f"{'unit':30}" + "".join(f"{label:>22}" for _, label in KINDS) + f"{'total':>10}{'%':>7}"]
     with open(os.path.join(out, "breakdown.tsv"), "w") as table:
@@ -240,12 +237,14 @@ def main():
             table.write("\t".join([name, cell, str(owner)] + [f"{parts.get(kind, 0):.6e}" for kind, _ in KINDS]) + "\n")
 
     if arguments.group:
-        lines += ["", f"{'register group':34}{'flops':>7}{'clock pins':>12}{'data':>12}{'leakage':>12}"]
+        lines += ["", f"{'group':40}{'cells':>7}{'flops':>7}{'clock pins':>12}{'data':>10}{'other':>10}"]
     for group in arguments.group:
         label, _, pattern = group.partition("=")
-        chosen = [parts for name, _, _, parts in rows if name in registers and re.match(pattern, name)]
-        sums = [sum(parts[kind] for parts in chosen) for kind in ("register_clock", "register_data", "leakage")]
-        lines.append(f"{label:34}{len(chosen):7d}" + "".join(f"{value:12.3f}" for value in sums))
+        chosen = [parts for name, _, _, parts in rows if re.match(pattern, name)]
+        flops = sum(1 for parts in chosen if "register_clock" in parts)
+        sums = [sum(parts.get(kind, 0) for parts in chosen) for kind in ("register_clock", "register_data")]
+        other = sum(sum(parts.values()) for parts in chosen) - sum(sums)
+        lines.append(f"{label:40}{len(chosen):7d}{flops:7d}{sums[0]:12.3f}{sums[1]:10.3f}{other:10.3f}")
     if arguments.net:
         lines += ["", f"{'net':52}{'driver pin':>44}{'toggles/cycle':>15}{'duty':>8}"]
     for pattern in arguments.net:

@@ -40,7 +40,7 @@ foreach net [get_nets *] {
     set loads {}
     foreach pin [get_pins -quiet -of_objects $net] {
         if {[get_property $pin direction] eq "output"} {
-            set driver [list [plain [$pin instance]] [get_property $pin lib_pin_name] {*}[lrange [get_property $pin activity] 0 1]]
+            set driver [list [plain [$pin instance]] [get_property $pin lib_pin_name] {*}$::so::activity([key $pin])]
         } else {
             lappend loads [plain [$pin instance]]
         }
@@ -62,12 +62,15 @@ set registers {}
 foreach inst [all_registers -cells] {
     if {![[sta::sta_to_db_inst $inst] isBlock]} { lappend registers $inst }
 }
+# Reading an activity after a change propagates them all again, so every duty is read first.
+set quiet {}
 foreach inst $registers {
     foreach pin [get_pins -of_objects $inst] {
         if {[$pin is_pwr_gnd] || [get_property $pin is_clock]} continue
-        sta::set_power_pin_activity $pin 0 [lindex [get_property $pin activity] 1]
+        lappend quiet $pin [lindex [get_property $pin activity] 1]
     }
 }
+foreach {pin duty} $quiet { sta::set_power_pin_activity $pin 0 $duty }
 set out [open $env(POWER_OUTPUT)/registers.tsv w]
 foreach inst $registers {
     puts $out [join [list [plain $inst] {*}[power $inst]] \t]
