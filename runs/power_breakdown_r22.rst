@@ -159,6 +159,80 @@ The output lanes load only when their worker shifts a decision out
 (``g_worker[w].u_worker.u_sequencer.decision_valid``, which is
 ``dec_shift[w]``), high in 1.34% of the cycles for every worker.
 
+Changes sized from the breakdown
+--------------------------------
+
+Each change below was sized from the tables above before it was made.
+A gate saves the clock-pin power of the registers behind it and the power
+of their leaf buffers in the cycles in which it is shut, so each expected
+saving is the group's register clock pins and its share of the unit's clock
+tree, times the fraction of cycles in which the gate is shut.
+The open fractions are the duties of the enables in the check's activity
+file, listed above.
+
+===  ============================================  ==========================  ==========================  ========
+#    Change                                        Registers and open          Breakdown figure (mW)       Expected
+                                                   fraction                                                (mW)
+===  ============================================  ==========================  ==========================  ========
+1    Output lanes, each on its worker's            638 of 647 flops; lanes     2.115 + 0.609 clock pins,   3.8
+     ``dec_shift``; status word on ``pkt_start``,  open 1.3% of cycles, the    1.133 tree
+     data word while sending, counters on the      rest below 0.3%
+     last word offered
+2    Sample path: framer port registers on         93 of 101 and 134 of 142;   0.419 + 0.552 clock pins,   1.1
+     ``smp_ready``, items on a sample or a cut,    open about 22%              0.379 tree
+     count and drops on a transfer; packer word
+     and write registers on their loads
+3    NCO on a load or a sample; derotator lookup,  160 of 208; open 22%        0.671 clock pins, 0.323     0.8
+     product and output stages each on its valid,                              tree, 0.35 data and logic
+     holding between samples
+4    Correlator terms on preamble samples (held    100 of 103; open 0.7%       0.417 clock pins, 0.191     0.6
+     between), half sums on ``term_valid``                                     tree
+5    CORDIC from start to its last step;           120 of 123; open 0.3%       0.525 clock pins, 0.191     0.7
+     estimator results on CORDIC done and the                                  tree
+     difference
+6    Burst context on a start, finish, release,    91 of 91; open below 1%     0.442 clock pins, 0.150     0.6
+     write or estimate                                                         tree
+7    Descriptor queue entries on a descriptor      82 of 109; open below 0.1%  0.420 clock pins, 0.104     0.5
+     taken                                                                     tree
+8    APB status copy: the sender's held word on a  160 of 169; open below      0.553 clock pins, 0.19      0.7
+     send, the receiver's copy on the handshake's  0.1%                        tree
+     copy
+9    Worker captures (held symbol, metric word,    128 and 48 to 96 a worker;  about 0.56 and 0.18 to      1.6
+     staging word, first LLR) on their captures,   captures open about half    0.36 a worker (register
+     and each sub-block edge pair on its save,     the running cycles, edges   power of run
+     behind the worker's gate                      once a half-iteration       ``no_preamble``), tree
+10   The gates themselves (34 ``sg13g2_slgcp_1``   \-                          12 existing gates draw      \-0.3
+     with their enables)                                                       0.09 mW
+11   Downsizing after global route where the 140   combinational and repair    6.409 combinational         0.2
+     MHz constraints leave setup slack beyond the  cells
+     repair margin
+===  ============================================  ==========================  ==========================  ========
+
+Together the changes are expected to save about 10.3 mW at 120 MHz, which
+would take the block from 57.6 to about 47.3 mW, below the goal of 51.8 mW.
+At 140 MHz the same cut scales with the clock, to about 12 mW of 67.1 mW.
+
+Three more items were looked at and left:
+
+* Worker SRAM accesses. Every access of the schedule is used on this
+  workload: a CPM half reads each sample word twice (forward and backward,
+  the backward branch metrics need the samples again) and writes and reads
+  each metric word once, and a code half writes and reads each metric word
+  once. The reads past a short burst's end, whose data the zero-sample path
+  replaces, do not occur on the workload's full-length bursts, so removing
+  them saves nothing here.
+* Holding the worker SRAMs' data inputs while the macros are disabled. The
+  inputs toggle at 2.1e7 per second a pin (0.165 pJ a toggle, about
+  0.22 mW a worker), but the hold needs a 64-bit register a worker, whose
+  clock pins would cost about as much. The address inputs draw under
+  0.01 mW. Neither was made.
+* Idle arithmetic in the workers. The branch-metric, add-compare-select
+  and LLR registers already load only on their captures; the CPM branch
+  metrics load in every cycle, but their input symbol holds still through
+  every code half, so they do not toggle then. No worker hold was added.
+  The front end's held stages (changes 2 to 4) are the idle arithmetic of
+  this release.
+
 Left out
 --------
 
