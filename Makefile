@@ -351,6 +351,25 @@ own-check-cases:
 	$(MAKE) --no-print-directory spare-check-cases
 	$(MAKE) --no-print-directory eco-own-check-cases
 
+# the RTL against release 2.2's, register by register, with every clock gate read as its registers' enable
+RTL_COMPARE := build/rtl_compare
+RTL_COMPARE_RUN = python3 scripts/rtl_compare.py --libraries $(SYNTH_LIBS) --threads 4
+
+.PHONY: rtl-compare rtl-compare-case
+
+rtl-compare:
+	$(RTL_COMPARE_RUN) --work $(RTL_COMPARE)
+
+# a lane gate opened by the wrong shift must fail the comparison on that lane alone
+rtl-compare-case:
+	mkdir -p $(RTL_COMPARE)
+	$(RTL_COMPARE_RUN) --work $(RTL_COMPARE)/case --patch tests/cases/rtl_compare/lane_gate_wrong.patch \
+	  > $(RTL_COMPARE)/case.log; test $$? -eq 1
+	grep -o '^  [^ ]* differs and is not an expected hold$$' $(RTL_COMPARE)/case.log | awk '{print $$1}' \
+	  | diff - tests/cases/rtl_compare/lane_gate_wrong.fails
+	tail -1 $(RTL_COMPARE)/case/report.txt | grep -qx 'RTL COMPARE FAIL'
+	@echo "rtl_compare fails on its bad case as expected"
+
 # the testbench at two workers against the model at two workers, with the four-worker workload beside it
 # the watchdog is twice the longest run's own, because a burst takes about twice as long at two workers
 bench-workers2:

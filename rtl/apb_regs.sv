@@ -14,6 +14,7 @@ module apb_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic [3:0]  cfg_iter,
   output logic        cfg_freq_en,
   output logic        cfg_phase_en,
@@ -120,8 +121,9 @@ module apb_regs (
   handshake_sender #(
     .WIDTH (6)
   ) u_config_sender (
-    .clk     (apb_clk),
-    .rst_n   (link_apb_rst_n),
+    .clk         (apb_clk),
+    .rst_n       (link_apb_rst_n),
+    .test_enable (scan_en),
     .data_in (config_next),
     .held    (config_held),
     .toggle  (config_toggle),
@@ -132,8 +134,9 @@ module apb_regs (
     .WIDTH       (6),
     .RESET_VALUE (CONFIG_RESET)
   ) u_config_receiver (
-    .clk        (clk),
-    .rst_n      (rst_n),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
     .link_rst_n (link_core_rst_n),
     .toggle     (config_toggle),
     .held       (config_held),
@@ -147,10 +150,12 @@ module apb_regs (
 
   // status to the register side
   handshake_sender #(
-    .WIDTH (80)
+    .WIDTH (80),
+    .GATED (1)
   ) u_status_sender (
-    .clk     (clk),
-    .rst_n   (link_core_rst_n),
+    .clk         (clk),
+    .rst_n       (link_core_rst_n),
+    .test_enable (scan_en),
     .data_in ({last_status, dropped_count, short_count, packet_count}),
     .held    (status_held),
     .toggle  (status_toggle),
@@ -158,10 +163,12 @@ module apb_regs (
   );
 
   handshake_receiver #(
-    .WIDTH (80)
+    .WIDTH (80),
+    .GATED (1)
   ) u_status_receiver (
-    .clk        (apb_clk),
-    .rst_n      (apb_rst_n),
+    .clk         (apb_clk),
+    .rst_n       (apb_rst_n),
+    .test_enable (scan_en),
     .link_rst_n (link_apb_rst_n),
     .toggle     (status_toggle),
     .held       (status_held),

@@ -1,6 +1,7 @@
 module burst_context (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  cfg_iter,
   input  logic        cfg_freq_en,
   input  logic        cfg_phase_en,
@@ -66,7 +67,17 @@ module burst_context (
   // data words, ceil((L - 64) / 4)
   assign finish_words = (finish_length > 12'd64) ? 10'((finish_length - 12'd61) >> 2) : 10'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the context moves on a start, a finish, a release, a write or an estimate
+  logic context_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start || finish || ctx_release || (written != 2'b00) || estimate),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       allocated <= '0;
       stored <= '0;
@@ -116,7 +127,7 @@ module burst_context (
   end
 
   // decode order, A first
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_buffer <= 1'b0;
     end else if (ctx_release) begin

@@ -1,6 +1,7 @@
 module burst_framer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] smp_data,
   input  logic        smp_sob,
   input  logic        smp_eob,
@@ -57,20 +58,42 @@ module burst_framer (
   logic        hold_next;
   logic        estimating_next;
 
-  // port registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // port registers. the sample pins are taken only while ready is high, and read only after
+  // a transfer, so their registers hold while ready is low
+  logic port_clk;
+  logic count_clk;
+  logic item_clk;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (!rst_n || smp_ready),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_data <= '0;
       port_sob <= 1'b0;
       port_eob <= 1'b0;
-      port_taken <= 1'b0;
     end else begin
       port_data <= smp_data;
       port_sob <= smp_sob;
       port_eob <= smp_eob;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_taken <= 1'b0;
+    end else begin
       port_taken <= smp_valid & smp_ready;
     end
   end
+
+  // after a transfer the port registers hold what registers loading in every cycle would hold
+  a_port_held: assert property (@(posedge clk) disable iff (!rst_n) port_taken |->
+    port_data == $past(smp_data) && port_sob == $past(smp_sob) && port_eob == $past(smp_eob));
 
   // classify the sample
   assign can_start = descriptor_available & buffer_free[next_buffer] & !estimating;
@@ -115,17 +138,31 @@ module burst_framer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_burst <= 1'b0;
-      count <= '0;
-      next_buffer <= 1'b0;
       estimating <= 1'b0;
       hold_valid <= 1'b0;
-      hold_data <= '0;
-      hold_eob <= 1'b0;
-      dropped_count <= '0;
     end else begin
       in_burst <= in_burst_next;
       estimating <= estimating_next;
       hold_valid <= hold_next;
+    end
+  end
+
+  // count, held sample and drops change only on a transfer or a held sample's start
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || port_taken || hold_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      next_buffer <= 1'b0;
+      hold_data <= '0;
+      hold_eob <= 1'b0;
+      dropped_count <= '0;
+    end else begin
       if (start) begin
         count <= 12'd1;
         next_buffer <= !next_buffer;
@@ -152,26 +189,45 @@ module burst_framer (
     end
   end
 
-  // item to the derotator
-  always_ff @(posedge clk or negedge rst_n) begin
+  // item to the derotator. its fields are read with item_valid, and the buffer also with
+  // the end of a cut burst, so they hold in the cycles between
+  clock_gate u_item_gate (
+    .clk         (clk),
+    .enable      (!rst_n || sample_valid || cut),
+    .test_enable (scan_en),
+    .gated_clk   (item_clk)
+  );
+
+  always_ff @(posedge item_clk or negedge rst_n) begin
     if (!rst_n) begin
-      item_valid <= 1'b0;
       item_sample <= '0;
       item_preamble <= 1'b0;
       item_index <= '0;
       item_buffer <= 1'b0;
-      item_preamble_end <= 1'b0;
-      item_burst_end <= 1'b0;
     end else begin
-      item_valid <= sample_valid;
       item_sample <= sample;
       item_preamble <= in_preamble;
       item_index <= {index[10:6] - {4'd0, !in_preamble}, index[5:0]};
       item_buffer <= finish_buffer;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+      item_preamble_end <= 1'b0;
+      item_burst_end <= 1'b0;
+    end else begin
+      item_valid <= sample_valid;
       item_preamble_end <= preamble_end;
       item_burst_end <= finish;
     end
   end
+
+  a_item_held: assert property (@(posedge clk) disable iff (!rst_n)
+    (item_valid | item_burst_end | item_preamble_end) |->
+    item_sample == $past(sample) && item_preamble == $past(in_preamble) && item_buffer == $past(finish_buffer)
+    && item_index == $past({index[10:6] - {4'd0, !in_preamble}, index[5:0]}));
 
   assert property (@(posedge clk) disable iff (!rst_n) !start_port | (can_start & !hold_valid));
   assert property (@(posedge clk) disable iff (!rst_n) !preamble_end | !estimating);

@@ -1,6 +1,7 @@
 module cordic_vectoring (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic signed [17:0] x_in,
   input  logic signed [17:0] y_in,
@@ -22,16 +23,32 @@ module cordic_vectoring (
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
 
+  // done clears in every cycle; the rest moves only from a start to the last step
+  logic cordic_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= busy && !start && step == LAST_STEP;
+    end
+  end
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start || busy),
+    .test_enable (scan_en),
+    .gated_clk   (cordic_clk)
+  );
+
+  always_ff @(posedge cordic_clk or negedge rst_n) begin
     if (!rst_n) begin
       x <= '0;
       y <= '0;
       angle <= '0;
       step <= '0;
       busy <= 1'b0;
-      done <= 1'b0;
     end else begin
-      done <= 1'b0;
       if (start) begin
         // left half plane turns by half a cycle first
         if (x_in < 0) begin
@@ -58,7 +75,6 @@ module cordic_vectoring (
         step <= step + 4'd1;
         if (step == LAST_STEP) begin
           busy <= 1'b0;
-          done <= 1'b1;
         end
       end
     end

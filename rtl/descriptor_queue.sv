@@ -1,6 +1,7 @@
 module descriptor_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [19:0] desc_data,
   input  logic        desc_valid,
   output logic        desc_ready,
@@ -31,20 +32,33 @@ module descriptor_queue (
 
   assign count_next = count + {2'b00, port_taken} - {2'b00, pop};
 
-  // storage
-  always_ff @(posedge clk or negedge rst_n) begin
+  // storage, open on a descriptor taken
+  logic entry_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!rst_n || port_taken),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         entry[i] <= '0;
       end
       write_pointer <= '0;
+    end else if (port_taken) begin
+      entry[write_pointer] <= port_data;
+      write_pointer <= write_pointer + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (port_taken) begin
-        entry[write_pointer] <= port_data;
-        write_pointer <= write_pointer + 2'd1;
-      end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end

@@ -1,6 +1,7 @@
 module frontend (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] smp_data,
   input  logic        smp_sob,
   input  logic        smp_eob,
@@ -83,6 +84,7 @@ module frontend (
   descriptor_queue u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .desc_data  (desc_data[19:0]),
     .desc_valid (desc_valid),
     .desc_ready (desc_ready),
@@ -95,6 +97,7 @@ module frontend (
   burst_framer u_framer (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .smp_data             (smp_data),
     .smp_sob              (smp_sob),
     .smp_eob              (smp_eob),
@@ -124,6 +127,7 @@ module frontend (
   ) u_derotator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (item_valid),
     .in_sample     (item_sample),
     .in_tilt       (item_preamble),
@@ -142,6 +146,7 @@ module frontend (
   preamble_correlator u_correlator (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (derotated_valid),
     .in_sample   (derotated_sample),
     .in_preamble (derotated_preamble),
@@ -157,6 +162,7 @@ module frontend (
   phase_estimator u_estimator (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .correlation_done (correlation_done),
     .ca_re            (ca_re),
     .ca_im            (ca_im),
@@ -174,6 +180,7 @@ module frontend (
   sample_packer u_packer (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (derotated_valid),
     .in_sample  (derotated_sample),
     .in_data    (!derotated_preamble),
@@ -191,6 +198,7 @@ module frontend (
   burst_context u_context (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cfg_iter          (cfg_iter),
     .cfg_freq_en       (cfg_freq_en),
     .cfg_phase_en      (cfg_phase_en),

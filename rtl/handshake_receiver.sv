@@ -1,9 +1,11 @@
 module handshake_receiver #(
   parameter int               WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit               GATED = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             link_rst_n,
   input  logic             toggle,
   input  logic [WIDTH-1:0] held,
@@ -36,7 +38,20 @@ module handshake_receiver #(
   end
 
   // the copy keeps its value through the other side's reset until the resend lands
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic copy_clk;
+
+  if (GATED) begin : g_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || copy),
+      .test_enable (test_enable),
+      .gated_clk   (copy_clk)
+    );
+  end else begin : g_free
+    assign copy_clk = clk;
+  end
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_out <= RESET_VALUE;
     end else if (copy) begin

@@ -1,8 +1,10 @@
 module handshake_sender #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit GATED = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] held,
   output logic             toggle,
@@ -39,7 +41,20 @@ module handshake_sender #(
 
   // held has no reset, so a reset of either side never changes it under a copy in progress.
   // the receiver takes it only after a toggle, and the first send follows every reset.
-  always_ff @(posedge clk) begin
+  logic held_clk;
+
+  if (GATED) begin : g_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || send),
+      .test_enable (test_enable),
+      .gated_clk   (held_clk)
+    );
+  end else begin : g_free
+    assign held_clk = clk;
+  end
+
+  always_ff @(posedge held_clk) begin
     if (send) begin
       held <= data_in;
     end

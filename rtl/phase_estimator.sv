@@ -1,6 +1,7 @@
 module phase_estimator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               correlation_done,
   input  logic signed [17:0] ca_re,
   input  logic signed [17:0] ca_im,
@@ -34,6 +35,7 @@ module phase_estimator (
   cordic_vectoring u_cordic (
     .clk   (clk),
     .rst_n (rst_n),
+    .scan_en (scan_en),
     .start (cordic_start),
     .x_in  (correlation_done ? ca_re : cb_re),
     .y_in  (correlation_done ? ca_im : cb_im),
@@ -42,7 +44,17 @@ module phase_estimator (
     .magnitude (cordic_magnitude)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // results move only on a CORDIC done and on the difference
+  logic estimate_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!rst_n || cordic_done || difference_valid),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       second <= 1'b0;
       angle_a <= '0;
@@ -61,7 +73,7 @@ module phase_estimator (
   // start loads CB into the CORDIC.
   assign half_weak = ~|cordic_magnitude[19:13];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       ca_weak <= 1'b0;
       no_preamble <= 1'b0;
@@ -78,15 +90,21 @@ module phase_estimator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       difference_valid <= 1'b0;
-      difference <= '0;
-      phase_zero <= '0;
       load <= 1'b0;
     end else begin
       difference_valid <= cordic_done & second;
+      load <= difference_valid;
+    end
+  end
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference <= '0;
+      phase_zero <= '0;
+    end else begin
       if (cordic_done & second) begin
         difference <= freq_enable ? cordic_angle - angle_a : 16'd0;
       end
-      load <= difference_valid;
       if (difference_valid) begin
         phase_zero <= phase_enable ? {angle_a, 8'd0} - 24'(124 * difference_wide) : 24'd0;
       end

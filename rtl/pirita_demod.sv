@@ -86,6 +86,7 @@ module pirita_demod #(
   frontend u_frontend (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .smp_data      (smp_data),
     .smp_sob       (smp_sob),
     .smp_eob       (smp_eob),
@@ -253,6 +254,7 @@ module pirita_demod #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .cfg_iter      (cfg_iter),
     .cfg_freq_en   (cfg_freq_en),
     .cfg_phase_en  (cfg_phase_en),
@@ -265,6 +267,7 @@ module pirita_demod #(
   output_unit u_output (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .dec_shift    (dec_shift),
     .dec_bit      (dec_bit),
     .pkt_start    (pkt_start),

@@ -1,6 +1,7 @@
 module preamble_correlator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic [15:0]        in_sample,
   input  logic               in_preamble,
@@ -66,35 +67,62 @@ module preamble_correlator (
   assign product_qi = sample_q * reference_i;
   assign product_iq = sample_i * reference_q;
 
-  // z * conj(T)
+  // z * conj(T), loaded for preamble samples only and read with term_valid
+  logic term_clk;
+  logic sum_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_valid <= 1'b0;
+      term_end <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      term_valid <= in_valid & in_preamble;
+      term_end <= in_end;
+      done <= term_end;
+    end
+  end
+
+  clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (in_valid & in_preamble)),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk or negedge rst_n) begin
+    if (!rst_n) begin
       term_second <= 1'b0;
       term_first <= 1'b0;
-      term_end <= 1'b0;
       term_re <= '0;
       term_im <= '0;
     end else begin
-      term_valid <= in_valid & in_preamble;
       term_second <= in_index[5];
       term_first <= in_index[4:0] == 5'd0;
-      term_end <= in_end;
       term_re <= 13'(product_ii) + 13'(product_qq);
       term_im <= 13'(product_qi) - 13'(product_iq);
     end
   end
 
+  a_term_held: assert property (@(posedge clk) disable iff (!rst_n) term_valid |->
+    term_second == $past(in_index[5]) && term_first == $past(in_index[4:0] == 5'd0)
+    && term_re == $past(13'(product_ii) + 13'(product_qq)) && term_im == $past(13'(product_qi) - 13'(product_iq)));
+
   // half sums, both cleared by sample 0
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (!rst_n || term_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       ca_re <= '0;
       ca_im <= '0;
       cb_re <= '0;
       cb_im <= '0;
-      done <= 1'b0;
     end else begin
-      done <= term_end;
       if (term_valid & !term_second) begin
         ca_re <= (term_first ? 18'sd0 : ca_re) + 18'(term_re);
         ca_im <= (term_first ? 18'sd0 : ca_im) + 18'(term_im);

@@ -1,6 +1,7 @@
 module sample_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_sample,
   input  logic        in_data,
@@ -33,8 +34,18 @@ module sample_packer (
   // few cycles, so it waits until eight cycles have passed since that write
   assign flush = partial_pending & closing[partial_buffer] & !wr_valid & (gap == 3'd7);
 
-  // word assembly
-  always_ff @(posedge clk or negedge rst_n) begin
+  // word assembly, open for data samples and the flush
+  logic partial_clk;
+  logic write_clk;
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (!rst_n || data_sample || flush),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial <= '0;
       partial_pending <= 1'b0;
@@ -62,13 +73,18 @@ module sample_packer (
   end
 
   // write register
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (!rst_n || complete_word || flush),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      wr_valid <= 1'b0;
       wr_worker <= '0;
       wr_address <= '0;
       wr_data <= '0;
-      gap <= 3'd7;
     end else begin
       if (complete_word) begin
         wr_worker <= in_index[10:9];
@@ -79,6 +95,14 @@ module sample_packer (
         wr_address <= {1'b0, partial_buffer, partial_word};
         wr_data <= {16'd0, partial};
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      gap <= 3'd7;
+    end else begin
       if (complete_word | flush) begin
         wr_valid <= 1'b1;
         gap <= '0;

@@ -207,17 +207,31 @@ module siso_worker #(
 
   always_ff @(posedge worker_clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol           <= '0;
+      symbol <= '0;
+    end else begin
+      symbol <= sample_capture ? first_symbol : held_symbol;
+    end
+  end
+
+  // words taken from the memory and the network, behind a gate that opens on their captures
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (worker_clk),
+    .enable      (!rst_n || sample_capture || metric_capture || staging_capture || first_llr_capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       held_symbol      <= '0;
       metric_word      <= '0;
       staging          <= '0;
       first_held       <= '0;
     end else begin
       if (sample_capture) begin
-        symbol      <= first_symbol;
         held_symbol <= second_symbol;
-      end else begin
-        symbol <= held_symbol;
       end
       if (metric_capture) begin
         metric_word <= read_word[55:0];
@@ -281,11 +295,20 @@ module siso_worker #(
     assign backward_end = first_iteration ? 24'd0 : backward_edge_in;
   end
 
+  // each edge is saved once a half-iteration
   if (INDEX < WORKERS - 1) begin : g_forward_out
     logic [23:0] cpm_forward;
     logic [23:0] code_forward;
+    logic        edge_clk;
 
-    always_ff @(posedge worker_clk or negedge rst_n) begin
+    clock_gate u_gate (
+      .clk         (worker_clk),
+      .enable      (!rst_n || save_forward_edge),
+      .test_enable (scan_en),
+      .gated_clk   (edge_clk)
+    );
+
+    always_ff @(posedge edge_clk or negedge rst_n) begin
       if (!rst_n) begin
         cpm_forward  <= '0;
         code_forward <= '0;
@@ -306,8 +329,16 @@ module siso_worker #(
   if (INDEX > 0) begin : g_backward_out
     logic [23:0] cpm_backward;
     logic [23:0] code_backward;
+    logic        edge_clk;
 
-    always_ff @(posedge worker_clk or negedge rst_n) begin
+    clock_gate u_gate (
+      .clk         (worker_clk),
+      .enable      (!rst_n || save_backward_edge),
+      .test_enable (scan_en),
+      .gated_clk   (edge_clk)
+    );
+
+    always_ff @(posedge edge_clk or negedge rst_n) begin
       if (!rst_n) begin
         cpm_backward  <= '0;
         code_backward <= '0;

@@ -19,6 +19,20 @@ fails = "bench"
 patch = "tests/cases/faults/either_half.patch"
 fails = "bench"
 
+# clock gates: a held stage opened a cycle early, the item gate without the end of a cut burst,
+# and the status copy's gate shut on every other handshake
+[[fault]]
+patch = "tests/cases/faults/product_gate_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/item_gate_no_cut.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/status_copy_shut.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
