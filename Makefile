@@ -75,7 +75,7 @@ do-floorplan:
 	$(ORFS) do-1_synth do-floorplan
 	$(call write_views,2_floorplan)
 
-PLACE_INPUTS := flow/place.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl flow/write_views.tcl flow/load_timing.tcl flow/report_paths.tcl \
+PLACE_INPUTS := flow/place.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl flow/gate_place.tcl flow/write_views.tcl flow/load_timing.tcl flow/report_paths.tcl \
   flow/triage.py
 
 place: floorplan

@@ -14,3 +14,8 @@ sdc = ["constraints/pirita_demod_scan.sdc"]
 [power]
 mode = "func"
 workload = "test=workload +period_ns=7.142"
+
+# release 3.0: at most 0.9 times release 2.2's 67.1 mW on this workload, rounded down
+[[goal]]
+figure = "power_mw"
+max = 60.3
