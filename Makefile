@@ -476,11 +476,13 @@ signoff: views
 	$(MAKE) --no-print-directory signoff-configs CONFIGS="$(SIGNOFF_CONFIGS)"
 	$(MAKE) --no-print-directory own-checks
 
-# the configurations of CONFIGS side by side
+# the configurations of CONFIGS side by side; SIGNOFF_FLAGS adds options such as --release
+SIGNOFF_FLAGS ?=
+
 signoff-configs:
 	mkdir -p build/signoff
 	pids=""; for name in $(CONFIGS); do \
-	  signoff run signoff/$$name.toml --out build/signoff/$$name > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid; done; \
 	passed=0; for name in $(CONFIGS); do cat build/signoff/$$name.log; \
 	  tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF PASS' && passed=$$((passed + 1)); done; \
