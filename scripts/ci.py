@@ -1,43 +1,67 @@
 #!/usr/bin/env python3
-"""Run the continuous-integration steps in order and report each one."""
+"""Run the continuous-integration steps side by side within the machine's cores, and report each one."""
 import argparse
+import os
+import signal
 import subprocess
 import sys
 import time
+from dataclasses import dataclass
+
+# thread budget
+CORES = 15
+FLOW_THREADS = 8
+FUNCTION_THREADS = 6
+EARLY_THREADS = 1
 
 CONFIG = "signoff/pirita_demod.toml"
 CONFIG_140 = "signoff/pirita_demod_140.toml"
 PLACED_DEF = "build/flow/results/3_place.def"
 
+
+@dataclass
+class Step:
+    name: str
+    command: list
+    threads: int = 1
+    after: tuple = ()
+
+
+# Listed in the order they start when threads come free, the placed design's chain first.
+# Every make step on the layout gets the same THREADS, because the flow's stamps hold it and a
+# step with another count would rebuild the layout under the steps beside it.
+# The own check cases read the port figures that the own checks write, and both rebuild the
+# hand-off views, so the two never run side by side.
+# The sign-off starts a tool that wants several cores once one is free, so the function step
+# can go a few threads over its -j for a while.
 STEPS = [
-    ("model", ["python3", "-m", "pytest", "-q", "tests/test_model.py"]),
-    ("eco_logic", ["python3", "-m", "pytest", "-q", "tests/test_eco.py"]),
-    ("eco_cases", ["make", "eco-cases"]),
-    ("function", ["signoff", "run", CONFIG, "--only", "lock,design,bench,coverage,mutants,faults",
-                  "--out", "build/signoff/ci_function"]),
-    ("bench_workers2", ["make", "bench-workers2"]),
-    ("flow", ["make", "ci-flow"]),
-    ("floorplan_check_case", ["make", "check-cases"]),
-    ("own_checks", ["make", "own-checks"]),
-    ("own_check_cases", ["make", "own-check-cases"]),
-    ("early", ["signoff", "run", CONFIG, "--early", PLACED_DEF]),
-    ("early_140", ["signoff", "run", CONFIG_140, "--early", PLACED_DEF]),
+    Step("flow", ["make", "ci-flow", f"THREADS={FLOW_THREADS}"], FLOW_THREADS),
+    Step("own_checks", ["make", "own-checks", f"THREADS={FLOW_THREADS}"], FLOW_THREADS, ("flow",)),
+    Step("own_check_cases", ["make", "own-check-cases", f"THREADS={FLOW_THREADS}"], FLOW_THREADS, ("own_checks",)),
+    Step("function", ["signoff", "run", CONFIG, "-j", str(FUNCTION_THREADS),
+                      "--only", "lock,design,bench,coverage,mutants,faults", "--out", "build/signoff/ci_function"],
+         FUNCTION_THREADS),
+    Step("model", ["python3", "-m", "pytest", "-q", "tests/test_model.py"]),
+    Step("eco_logic", ["python3", "-m", "pytest", "-q", "tests/test_eco.py"]),
+    Step("eco_cases", ["make", "eco-cases"]),
+    Step("bench_workers2", ["make", "bench-workers2"]),
+    Step("early", ["signoff", "run", CONFIG, "-j", str(EARLY_THREADS), "--early", PLACED_DEF],
+         EARLY_THREADS, ("flow",)),
+    Step("early_140", ["signoff", "run", CONFIG_140, "-j", str(EARLY_THREADS), "--early", PLACED_DEF],
+         EARLY_THREADS, ("flow",)),
+    Step("floorplan_check_case", ["make", "check-cases"], 1, ("flow",)),
 ]
 
 
-def run_step(name, command, log_folder):
-    log_path = f"{log_folder}/{name}.log"
-    start = time.time()
-    with open(log_path, "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    minutes = (time.time() - start) / 60
+def report(step, passed, minutes, log_path, reason=""):
+    verdict = "PASS" if passed else "FAIL"
+    print(f"{verdict}  {step.name:22s} {minutes:5.1f} min  {' '.join(step.command)}", flush=True)
+    if reason:
+        print(f"      {reason}")
+        return
     with open(log_path) as log:
-        tail = log.read().splitlines()[-6:]
-    verdict = "PASS" if result.returncode == 0 else "FAIL"
-    print(f"{verdict}  {name:22s} {minutes:5.1f} min  {' '.join(command)}", flush=True)
-    for line in tail:
-        print(f"      {line}")
-    return result.returncode == 0
+        for line in log.read().splitlines()[-6:]:
+            print(f"      {line}")
 
 
 def main():
@@ -47,18 +71,56 @@ def main():
     arguments = parser.parse_args()
 
     subprocess.run(["mkdir", "-p", arguments.logs], check=True)
-    selected = [step for step in STEPS if not arguments.only or step[0] in arguments.only]
-    if not selected:
+    waiting = [step for step in STEPS if not arguments.only or step.name in arguments.only]
+    if not waiting:
         sys.exit("ci: no step selected")
+    selected = {step.name for step in waiting}
 
-    passed = 0
-    failed = 0
-    for name, command in selected:
-        if run_step(name, command, arguments.logs):
-            passed += 1
-        else:
-            failed += 1
+    results = {}
+    running = {}
+    signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(128 + number))
+    try:
+        while waiting or running:
+            for step in list(waiting):
+                # a step left out by --only is not waited for
+                needed = [name for name in step.after if name in selected]
+                if any(results.get(name) is False for name in needed):
+                    waiting.remove(step)
+                    results[step.name] = False
+                    broken = ", ".join(name for name in needed if results.get(name) is False)
+                    report(step, False, 0, None, f"not run, because {broken} failed")
+                    continue
+                if not all(results.get(name) for name in needed):
+                    continue
+                if sum(entry[0].threads for entry in running.values()) + step.threads > CORES:
+                    continue
+                log_path = f"{arguments.logs}/{step.name}.log"
+                log = open(log_path, "w")
+                environment = os.environ | {"OMP_NUM_THREADS": str(step.threads)}
+                process = subprocess.Popen(step.command, stdout=log, stderr=subprocess.STDOUT, env=environment,
+                                           start_new_session=True)
+                running[process.pid] = (step, process, log, log_path, time.time())
+                waiting.remove(step)
 
+            if not running:
+                if waiting:
+                    sys.exit(f"ci: {waiting[0].name} needs more than {CORES} threads")
+                break
+            pid, status = os.wait()
+            if pid not in running:
+                continue
+            step, process, log, log_path, start = running.pop(pid)
+            process.returncode = os.waitstatus_to_exitcode(status)
+            log.close()
+            results[step.name] = process.returncode == 0
+            report(step, results[step.name], (time.time() - start) / 60, log_path)
+    finally:
+        # Each step runs in a session of its own, so a stopped run stops the tools under every step too.
+        for step, process, log, log_path, start in running.values():
+            os.killpg(process.pid, signal.SIGTERM)
+
+    passed = sum(1 for result in results.values() if result)
+    failed = len(results) - passed
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
