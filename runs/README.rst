@@ -156,7 +156,10 @@ Records
   gating would act on.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
---record`` and ``signoff run signoff/pirita_demod_140.toml --record`` (run
-``spares``), and for release 2.2's configurations by runs ``no_preamble``
-and ``no_preamble_140``, one row a figure and configuration, and the sign-off's record check
-compares later runs with it.
+--record`` and ``signoff run signoff/pirita_demod_140.toml --record``, one
+row a figure and configuration, and the sign-off's record check compares
+later runs with it (within 2%, a slack within 2% of the period).
+Its figures are those of run ``downsize``, the first whole sign-off of
+release 3.0's RTL, whose layout still had the downsizing step that was
+taken out afterwards; the release runs lie within 2% of them.
+Release 2.2's rows stay in its own commit.
