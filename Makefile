@@ -497,8 +497,8 @@ include eco.mk
 ECO_RESULTS = $(ECO_DIR)/results
 ECO_VIEWS = $(ECO_DIR)/views
 ECO_SPARES ?= $(ECO_DIR)/spares.json
-# the RTL patch of a functional ECO, for its four-state reset check
-ECO_RTL_PATCH_FILE ?= eco/$(ECO)/rtl.patch
+# the RTL patch of a functional ECO, for its four-state reset check; a netlist ECO has none
+ECO_RTL_PATCH_FILE ?= $(ECO_RTL_PATCH)
 ECO_CHAINS ?= $(ECO_DIR)/scan_chains.txt
 
 .PHONY: eco-database eco-views eco-own-checks eco-scan-sim eco-floorplan-check eco-equiv-final eco-equiv-run \
@@ -528,7 +528,8 @@ eco-own-checks: eco-database
 
 # the four-state reset check on the ECO's patched RTL
 eco-xcheck:
-	python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --work $(ECO_DIR)/xcheck --patch $(ECO_RTL_PATCH_FILE)
+	python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --work $(ECO_DIR)/xcheck \
+	  $(if $(ECO_RTL_PATCH_FILE),--patch $(ECO_RTL_PATCH_FILE))
 
 eco-scan-sim:
 	python3 scripts/scan_sim.py --results $(ECO_DIR) --report $(ECO_CHAINS) --work $(ECO_DIR)/own_checks/scan_sim
@@ -565,7 +566,8 @@ eco-check-spares:
 eco-fanout-report:
 	python3 scripts/fanout_report.py --netlist $(ECO_DIR)/6_eco.v --lef $(SYNTH_LEFS) --taps $(ECO_DIR)/patch/$(ECO).json
 
-# The ECO options of the own checks fail on their bad inputs: chain lengths other than the report's,
+# The ECO options of the own checks fail on their bad inputs: chain lengths other than the report's
+# (the base's chain report with chain 0 one flop short),
 # a flop unstitched in the routed layout, a free spare left out of the list and a tap whose loads
 # differ from the change list's.
 ECO_CHECK_CASES := tests/cases/eco_checks
@@ -575,10 +577,14 @@ eco-own-check-cases:
 	mkdir -p $(ECO_CASE_WORK)
 	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --lef $(SYNTH_LEFS) --spares $(SPARES) --routed \
 	  --chains $(REPORTS)/scan_chains.txt > $(ECO_CASE_WORK)/floorplan_final.log
+	awk '$$1 == "chain" && $$2 == 0 { $$4 -= 1; $$8 -= 1 } { print }' $(REPORTS)/scan_chains.txt \
+	  > $(ECO_CASE_WORK)/short_chain.txt
 	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --lef $(SYNTH_LEFS) --spares $(SPARES) --routed \
-	  --chains $(ECO_CHECK_CASES)/short_chain.txt > $(ECO_CASE_WORK)/floorplan_short_chain.log; test $$? -eq 1
+	  --chains $(ECO_CASE_WORK)/short_chain.txt > $(ECO_CASE_WORK)/floorplan_short_chain.log; test $$? -eq 1
 	$(call failed_checks,$(ECO_CASE_WORK)/floorplan_short_chain.log) | diff - $(ECO_CHECK_CASES)/short_chain.fails
-	grep -qF "$$(cat $(ECO_CHECK_CASES)/short_chain.reason)" $(ECO_CASE_WORK)/floorplan_short_chain.log
+	length=$$(awk '$$1 == "chain" && $$2 == 0 { print $$4 }' $(REPORTS)/scan_chains.txt); \
+	  grep -qF "$$(printf "$$(cat $(ECO_CHECK_CASES)/short_chain.reason)" $$length $$((length - 1)))" \
+	  $(ECO_CASE_WORK)/floorplan_short_chain.log
 	python3 tests/cases/floorplan/make_spare_cases.py --def $(RESULTS)/6_final.def --spares $(SPARES) --out $(ECO_CASE_WORK)
 	python3 scripts/check_floorplan.py --def $(ECO_CASE_WORK)/unstitched.def --lef $(SYNTH_LEFS) --spares $(SPARES) \
 	  --routed --chains $(REPORTS)/scan_chains.txt > $(ECO_CASE_WORK)/floorplan_unstitched.log; test $$? -eq 1

@@ -159,7 +159,7 @@ eco-cases:
 ECO_TRIAL_BASE = $(shell sha256sum $(RESULTS)/6_final.def | cut -c1-16)
 
 eco-trials: gds
-	$(MAKE) --no-print-directory eco ECO=status_bit23 ECO_BASE_SHA256=$(ECO_TRIAL_BASE) \
-	  ECO_RTL_PATCH=tests/cases/eco_trials/status_bit23.patch
+	$(MAKE) --no-print-directory eco ECO=decision511 ECO_BASE_SHA256=$(ECO_TRIAL_BASE) \
+	  ECO_RTL_PATCH=tests/cases/eco_trials/decision511.patch
 	$(MAKE) --no-print-directory eco ECO=adin_hold ECO_BASE_SHA256=$(ECO_TRIAL_BASE) \
 	  ECO_INSERT="$$(cat tests/cases/eco_trials/adin_hold.insert)"

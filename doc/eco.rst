@@ -75,8 +75,17 @@ Running an ECO
    The patch is then mapped onto the spare kinds, the mapped netlist is
    proved equal to the patch, and each gate is given the nearest free spare
    of its kind.
+   A changed register whose new next state is its own output while one
+   patch input (its enable) is at one value is mapped without that input,
+   and a spare ``mux2_1`` takes the enable last.
+   Synthesis puts the enable, often a late handshake such as
+   ``out_tready``, in the last gate ahead of ``D``, and a mapping for area
+   would sink it deep into the patch.
    Where the nearest cluster has no free spare of that kind left, the next
    free one within the reach is taken and the report says so.
+   Where no free spare of the kind is left within the reach, a gate given
+   its spare earlier that holds one in this gate's reach moves to another
+   free spare within its own reach, and this gate takes the one it held.
    Clusters whose tie-low net climbs to Metal4 give up no spare, because
    the route could not lay that net again on Metal1 to Metal3.
    A patch input taps, among the base nets proved equal to it, the nearest
@@ -110,6 +119,8 @@ Running an ECO
    base DEF.
    Each pin that leaves a net is cut there, together with the net's wiring
    that then ends dead, back to its first branch, on Metal1 to Metal3 only.
+   Wiring that touches a held via (Via3 and above) stays with it, because
+   the via's Metal3 pad alone is below the minimum area.
    A cluster's tie-low net, which runs from pin to pin of its spares, is
    routed again whole when a spare leaves it, and so is every other touched
    base net whose wiring lies on Metal1 to Metal3 alone.
@@ -117,6 +128,9 @@ Running an ECO
    joins it at its nearest held pin.
    Where the router leaves violations at such a pin, the route is repeated
    with that net joined at another of its pins, up to four attempts in all.
+   A via that the router drops onto the joined pin beside the net's held via
+   there, too near for cut spacing, is left out where the held wiring
+   already joins its upper metal to the pin.
    The new pieces are routed on Metal1 to Metal3 in a scratch layout in which
    every other net is special, so that the router can't move it, and are
    then spliced into the DEF.

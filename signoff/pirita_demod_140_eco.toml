@@ -6,7 +6,7 @@ name = "pirita_demod_140_eco-$eco"
 design = "build/eco/$eco/design.json"
 
 [vars]
-eco = "status_bit23"
+eco = "decision511"
 
 [files]
 synth = "build/eco/$eco/synth/1_2_yosys.v"

@@ -1,6 +1,7 @@
 import json
 import sys
 from pathlib import Path
+from types import SimpleNamespace
 
 import pytest
 
@@ -9,6 +10,7 @@ sys.path.insert(0, str(ROOT / "scripts" / "eco"))
 
 import assign  # noqa: E402
 import cut  # noqa: E402
+import def_edit  # noqa: E402
 import liberty  # noqa: E402
 import logic  # noqa: E402
 import mapping  # noqa: E402
@@ -20,6 +22,7 @@ LOGIC = CASES / "logic"
 MAPPING = CASES / "mapping"
 STDCELL = Path("/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 STDCELL_LEF = Path("/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
+TECH_LEF = Path("/opt/orfs/flow/platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
 HELD = {"scan_en": 0, "test_mode": 0}
 
 
@@ -210,3 +213,172 @@ def test_insert_delay_cell(tmp_path):
     ]
     assert change["taps"] == [{"net": "n4", "loads_before": 1, "loads_after": 1}]
     assert change["dead"] == []
+
+
+def test_assignment_exchanges_spares_within_reach():
+    # the first gate takes a, the nearer; the second has only b left, 450 um away, so the first
+    # moves to b (200 um) and the second takes a (150 um)
+    clusters = [{"name": name, "x_um": x, "y_um": 0, "tielo": {"inst": f"lo_{name}", "net": f"{name}_lo"},
+                 "tiehi": {"inst": f"hi_{name}"}, "spares": [{"inst": spare, "kind": "nand2_1", "outputs": ["Y"]}]}
+                for name, x, spare in (("c0", 0, "a"), ("c1", 300, "b"))]
+    placement = SimpleNamespace(cells={"a": (0.0, 0.0), "b": (300.0, 0.0), "lo_c0": (0.0, 0.0),
+                                       "lo_c1": (300.0, 0.0)})
+    spares = assign.Spares({"reach_um": 200, "clusters": clusters}, placement, SimpleNamespace(instances={}))
+    work = assign.Assignment(None, placement, spares, "t")
+    first, second = assign.Item("first", "nand2_1", "gate"), assign.Item("second", "nand2_1", "gate")
+    first.spare = work.take_within_reach(first, (100.0, 0.0), [])
+    assert first.spare["inst"] == "a"
+    second.spare = work.take_within_reach(second, (-150.0, 0.0), [(first, (100.0, 0.0))])
+    assert (first.spare["inst"], second.spare["inst"]) == ("b", "a")
+    assert first.position == (300.0, 0.0)
+    third = assign.Item("third", "nand2_1", "gate")
+    with pytest.raises(assign.AssignError, match="no free spare nand2_1 left"):
+        work.take_within_reach(third, (0.0, 0.0), [(first, (100.0, 0.0)), (second, (-150.0, 0.0))])
+
+
+HELD_VIA_DEF = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN eco_held ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 30240 15120 ) ;
+COMPONENTS 2 ;
+    - u_drv sg13g2_buf_1 + PLACED ( 2400 3780 ) N ;
+    - u_a sg13g2_inv_1 + PLACED ( 9600 3780 ) N ;
+END COMPONENTS
+NETS 1 ;
+    - n_a ( u_drv X ) ( u_a A ) + USE SIGNAL
+      + ROUTED Metal2 ( 3840 6300 ) ( * 11340 )
+      NEW Metal3 ( 3840 11340 ) ( 10080 * )
+      NEW Metal4 ( 10080 7560 ) ( * 11340 )
+      NEW Metal2 ( 10080 5460 ) ( * 7560 )
+      NEW Metal3 ( 10080 7560 ) RECT ( 45 -100 565 100 )
+      NEW Metal2 ( 3840 11340 ) Via2_YX
+      NEW Metal3 ( 10080 11340 ) Via3_XY
+      NEW Metal3 ( 10080 7560 ) Via3_XY
+      NEW Metal2 ( 10080 7560 ) Via2_YX
+      NEW Metal1 ( 3840 6300 ) Via1_YY
+      NEW Metal1 ( 10080 5460 ) Via1_XY ;
+END NETS
+END DESIGN
+"""
+
+
+def test_trim_keeps_metal3_pad_of_held_via(tmp_path):
+    # the sink leaves through Via2 and Via3 to a Metal4 spine: the Metal2 wire and Via2 go back to
+    # the held Via3, whose Metal3 patch stays for minimum area
+    path = tmp_path / "held.def"
+    path.write_text(HELD_VIA_DEF)
+    design = def_edit.Design(str(path))
+    library = def_edit.load_library([str(TECH_LEF), str(STDCELL_LEF)], design)
+    net = design.net("n_a")
+    net.connections = [(inst, pin) for inst, pin in net.connections if inst != "u_a"]
+    removed = def_edit.cut(net, def_edit.pin_shapes(design, library, "u_a", "A"), library, design, True,
+                           net.connections)
+    gone = {" ".join(statement) for statement in removed}
+    kept = {" ".join(statement) for statement in net.statements}
+    assert gone == {"Metal1 ( 10080 5460 ) Via1_XY", "Metal2 ( 10080 5460 ) ( 10080 7560 )",
+                    "Metal2 ( 10080 7560 ) Via2_YX"}
+    assert "Metal3 ( 10080 7560 ) RECT ( 45 -100 565 100 )" in kept
+    assert "Metal3 ( 10080 7560 ) Via3_XY" in kept
+
+
+SPLICE_HEAD = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN eco_splice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 30240 15120 ) ;
+COMPONENTS 3 ;
+    - u_drv sg13g2_buf_1 + PLACED ( 2400 3780 ) N ;
+    - u_a sg13g2_inv_1 + PLACED ( 9600 3780 ) N ;
+    - u_b sg13g2_inv_1 + PLACED ( 16800 3780 ) N ;
+END COMPONENTS
+NETS 1 ;
+    - n_a ( u_drv X ) ( u_a A ) ( u_b A ) + USE SIGNAL
+"""
+SPLICE_HELD = """      + ROUTED Metal2 ( 3840 6300 ) ( * 7560 )
+      NEW Metal3 ( 3840 7560 ) ( 10080 * )
+      NEW Metal2 ( 10080 5460 ) ( * 7560 )
+      NEW Metal2 ( 3840 7560 ) Via2_YX
+      NEW Metal2 ( 10080 7560 ) Via2_YX
+      NEW Metal1 ( 3840 6300 ) Via1_YY
+      NEW Metal1 ( 10080 5460 ) Via1_XY ;
+END NETS
+END DESIGN
+"""
+# the router's own via on u_drv/X, 290 nm below the held one
+SPLICE_UP = """      + ROUTED Metal1 ( 3840 6010 ) Via1_XY
+      NEW Metal2 ( 3840 6010 ) ( * 6720 )
+      NEW Metal2 ( 3840 6720 ) Via2_YX
+      NEW Metal3 ( 3840 6720 ) ( 17280 * )
+      NEW Metal2 ( 17280 6720 ) Via2_YX
+      NEW Metal2 ( 17280 5460 ) ( * 6720 )
+      NEW Metal1 ( 17280 5460 ) Via1_XY ;
+END NETS
+END DESIGN
+"""
+SPLICE_DOWN = SPLICE_UP.replace("( 3840 6010 ) ( * 6720 )", "( 3840 4620 ) ( * 6010 )").replace(
+    "( 3840 6720 ) Via2_YX", "( 3840 4620 ) Via2_YX").replace("( 3840 6720 ) ( 17280 * )", "( 3840 4620 ) ( 17280 * )")
+SPLICE_DRC = """violation type: Cut Spacing
+\tsrcs: net:n_a
+\tbbox = (3.7450, 6.1050) - (3.9350, 6.2050) on Layer Via1
+"""
+
+
+@pytest.mark.parametrize("routed, left_out", [(SPLICE_UP, 1), (SPLICE_DOWN, 0)])
+def test_splice_leaves_out_via_beside_held_via(tmp_path, routed, left_out):
+    # the new via goes only where held wiring joins its upper metal to the pin; a piece that leaves
+    # it downward would lose the pin, so the violation stays
+    (tmp_path / "patched.def").write_text(SPLICE_HEAD + SPLICE_HELD)
+    (tmp_path / "routed.def").write_text(SPLICE_HEAD.replace("( u_a A ) ", "") + routed)
+    (tmp_path / "drc.rpt").write_text(SPLICE_DRC)
+    report, count, remaining = def_edit.splice(
+        str(tmp_path / "patched.def"), str(tmp_path / "routed.def"), {"route": {"n_a": {}}},
+        str(tmp_path / "eco.def"), [str(TECH_LEF), str(STDCELL_LEF)], str(tmp_path / "drc.rpt"))
+    assert count == left_out and len(remaining) == 1 - left_out
+    assert report == [("n_a", 7 - left_out)]
+    text = (tmp_path / "eco.def").read_text()
+    assert ("( 3840 6010 ) Via1_XY" in text) == (not left_out)
+    assert "( 3840 6300 ) Via1_YY" in text
+
+
+HOLD_REFERENCE = """module eco_patch (in0, in1, in2, in3, out0);
+  input in0;
+  input in1;
+  input in2;
+  input in3;
+  output out0;
+  wire w0;
+  wire w1;
+  wire v0;
+  sg13g2_inv_1 complement_0 (.A(in2), .Y(v0));
+  sg13g2_nand2_1 g0 (.Y(w0), .A(in0), .B(in1));
+  sg13g2_a22oi_1 g1 (.Y(w1), .A1(in2), .A2(w0), .B1(in3), .B2(v0));
+  sg13g2_inv_1 g2 (.Y(out0), .A(w1));
+endmodule
+"""
+HOLD_MAPPED = """module eco_patch(in0, in1, in2, in3,
+    out0);
+  input in0;
+  input in1;
+  input in2;
+  input in3;
+  output out0;
+  sg13g2_nand2_1 _1_ (
+    .Y(out0),
+    .A(in0),
+    .B(in1)
+  );
+endmodule
+"""
+
+
+@pytest.mark.parametrize("value, differing", [(1, []), (0, ["out0"])])
+def test_hold_mux_takes_enable_last(cells, value, differing):
+    # out0 is in3 held while in2 is low; the data alone is mapped and the spare mux2_1 adds in2
+    text = mapping.hold_muxes(HOLD_MAPPED, [("out0", "in2", "in3", value)])
+    assert "output out0;" in text and "wire out0_data;" in text
+    assert mapping.check(HOLD_REFERENCE, text, cells)[0] == differing
+    module = netlist.parse(text)["eco_patch"]
+    assert sorted(instance.cell for instance in module.instances.values()) == ["sg13g2_mux2_1", "sg13g2_nand2_1"]

@@ -234,11 +234,39 @@ class Assignment:
                 if item.spare is not None:
                     self.spares.give_back(item.spare)
                     item.spare = None
+            placed = []
             for item in self.items:
                 points = self.connection_points(item, item.position) or [start]
                 target = centroid(points)
-                item.spare = self.spares.take(item.kind, target, item.name)
+                item.spare = self.take_within_reach(item, target, placed)
                 item.position = item.spare["position"]
+                placed.append((item, target))
+
+    def take_within_reach(self, item, target, placed):
+        # Taken in order, the nearest spares can leave a later gate with none of its kind in reach while
+        # an earlier gate holds one in reach and has another free in its own. The earlier gate then
+        # takes that other spare, and this gate takes the one it held.
+        try:
+            return self.spares.take(item.kind, target, item.name)
+        except AssignError:
+            reach = self.spares.reach
+            swaps = []
+            for other, other_target in placed:
+                if other.kind != item.kind or distance(other.spare["position"], target) > reach:
+                    continue
+                free = [distance(spare["position"], other_target) for spare in self.spares.free.get(item.kind, [])]
+                if free and min(free) <= reach:
+                    swaps.append((distance(other.spare["position"], target) + min(free), other.name, other,
+                                  other_target))
+            if not swaps:
+                raise
+        _, _, other, other_target = min(swaps, key=lambda swap: swap[:2])
+        self.spares.give_back(other.spare)
+        self.spares.stock_notes = [note for note in self.spares.stock_notes if not note.startswith(f"{other.name}: ")]
+        spare = self.spares.take(item.kind, target, item.name)
+        other.spare = self.spares.take(other.kind, other_target, other.name)
+        other.position = other.spare["position"]
+        return spare
 
     def buffer_taps(self):
         for signal, source in list(self.sources.items()):

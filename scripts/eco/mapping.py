@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 
 import liberty
@@ -75,17 +76,74 @@ class PatchModule:
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
 
-    def expressions(self, note):
-        """The same logic as assign statements, for synthesis."""
+    def expressions(self, note, holds=None):
+        """The same logic as assign statements, for synthesis. An output of holds (net: select net and
+        the select's value that passes new data) carries only that data, its cone built again with the
+        select tied; hold_muxes then adds the multiplexer behind it."""
+        holds = holds or {}
         lines = [f"// {note}"] + self.header()
+        cones = {net: self.cone(net) for net in holds}
+        for net in [net for cone in cones.values() for net in cone]:
+            lines.append(f"  wire {self.local(net)}_tied;")
         for net, partner in self.patch.complements.items():
             lines.append(f"  assign {self.local(net)} = ~{self.local(partner)};")
         for net in self.patch.gates:
+            if net in holds:
+                continue
             expression = self.model.nodes[net][1]
             text = liberty.verilog_text(expression, self.local)
             lines.append(f"  assign {self.local(net)} = {text};")
+        for output, (select, value) in holds.items():
+            cone = cones[output]
+
+            def name(net):
+                if net == select:
+                    return "1'b1" if value else "1'b0"
+                if self.patch.complements.get(net) == select:
+                    return "1'b0" if value else "1'b1"
+                return f"{self.local(net)}_tied" if net in cone else self.local(net)
+            for net in cone + [output]:
+                text = liberty.verilog_text(self.model.nodes[net][1], name)
+                lines.append(f"  assign {name(net) if net != output else self.local(net)} = {text};")
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
+
+    def cone(self, output):
+        """Gates of the patch behind an output, in patch order, the output left out."""
+        gates = set(self.patch.gates)
+        inside = set()
+        stack = list(self.model.fanins(output))
+        while stack:
+            net = stack.pop()
+            if net in inside or net not in gates:
+                continue
+            inside.add(net)
+            stack.extend(self.model.fanins(net))
+        return [net for net in self.patch.gates if net in inside]
+
+
+def hold_muxes(mapped_text, holds):
+    """The mapped patch with a spare mux2_1 ahead of each held output: holds lists (output, select,
+    hold, value) by local name, and the mapped output is renamed output_data."""
+    for output, select, hold, value in holds:
+        data = f"{output}_data"
+        text = re.sub(rf"\b{output}\b", data, mapped_text)
+        header = re.search(r"^module\s+\S+\s*\(.*?\);", text, re.S | re.M)
+        if header is None:
+            raise MappingError("mapped patch has no module header")
+        text = text[:header.start()] + re.sub(rf"\b{data}\b", output, header.group()) + text[header.end():]
+        text, count = re.subn(rf"^(\s*)output {data};$", rf"\1output {output};\n\1wire {data};", text, count=1,
+                              flags=re.M)
+        if count != 1:
+            raise MappingError(f"mapped patch declares no output {output}")
+        inputs = {"A0": hold, "A1": data} if value else {"A0": data, "A1": hold}
+        mux = (f"  {PREFIX}mux2_1 hold_{output} (.A0({inputs['A0']}), .A1({inputs['A1']}), .S({select}), "
+               f".X({output}));\n")
+        text, count = re.subn(r"^endmodule", mux + "endmodule", text, count=1, flags=re.M)
+        if count != 1:
+            raise MappingError("mapped patch has no endmodule")
+        mapped_text = text
+    return mapped_text
 
 
 # A cluster holds only one or two of each kind, so the patch is also mapped without one of the
