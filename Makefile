@@ -422,10 +422,10 @@ do-views:
 	  sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT '$${entry#*:}' PF/' -e '0,/^\*DATE .*/s//*DATE ""/' \
 	    $(VIEWS)/logs/nominal.spef > $$spef; \
 	  for mode in $(VIEW_MODES); do \
-	    HANDOFF_LIBS="$${!libs}" HANDOFF_DATABASE=$(RESULTS)/6_final.odb HANDOFF_SPEF=$$spef HANDOFF_SDC=$${mode#*:} \
-	      HANDOFF_MODE=$${mode%%:*} HANDOFF_CORNER=$$corner HANDOFF_LAYOUT="$$layout" \
+	    HANDOFF_LIBS="$${!libs}" HANDOFF_NETLIST=$(RESULTS)/6_final.v HANDOFF_TOP=$(DESIGN) HANDOFF_SPEF=$$spef \
+	      HANDOFF_SDC=$${mode#*:} HANDOFF_MODE=$${mode%%:*} HANDOFF_CORNER=$$corner HANDOFF_LAYOUT="$$layout" \
 	      HANDOFF_OUTPUT=$(VIEWS)/$(DESIGN)_$${mode%%:*}_$$corner.sdc \
-	      $(PNR_RUN) flow/handoff_sdc.tcl > $(VIEWS)/logs/sdc_$${mode%%:*}_$$corner.log 2>&1 || exit 1; \
+	      $(STA_RUN) flow/handoff_sdc.tcl > $(VIEWS)/logs/sdc_$${mode%%:*}_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	  grep -v set_driving_cell $(VIEWS)/$(DESIGN)_func_$$corner.sdc > $(VIEWS)/logs/model_$$corner.sdc; \
 	  once=$$(test $$corner = slow && echo VIEW_LEF=$(VIEWS)/$(DESIGN).lef VIEW_NETLIST=$(VIEWS)/$(DESIGN).v); \

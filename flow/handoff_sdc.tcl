@@ -1,7 +1,11 @@
+# The budgets count from the register that the sign-off's timer takes as nearest the mean
+# arrival, so this runs in that timer, on the final netlist and its SPEF: the router's own timer
+# read arrivals 0.4 ps apart, enough to pick another register 1.2 ps away.
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
-read_db $::env(HANDOFF_DATABASE)
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_TOP)
 read_spef $::env(HANDOFF_SPEF)
 
 namespace eval ::handoff {

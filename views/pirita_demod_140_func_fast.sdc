@@ -2,7 +2,7 @@
 # Mode 140_func, corner fast, layout 6_final.def sha256 4ff659f07e853876.
 # Port budgets count from the clock arrival (ns) at these registers at this corner:
 #   apb_clk  u_apb.u_status_receiver.data_out[9]$_DFFE_PP0P_/CLK  early 0.2872  late 0.3174
-#   clk      g_worker[1].u_worker.u_llr.total[1][0][0]$_DFFE_PP0P_/CLK  early 0.6925  late 0.7654
+#   clk      g_worker[1].u_worker.u_llr.total[1][0][0]$_DFFE_PP0P_/CLK  early 0.6926  late 0.7655
 
 # 140 MHz speed grade, functional mode: the 120 MHz grade's constraints with clk at 7.142 ns
 # and the one-period crossing and reset bounds at 7.1 ns. Every external delay keeps its
@@ -29,22 +29,22 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # channelizer samples
-set_input_delay -clock clk -max 6.1654 [get_ports {smp_data[*] smp_sob smp_eob smp_valid}]
-set_input_delay -clock clk -min 0.6925 [get_ports {smp_data[*] smp_sob smp_eob smp_valid}]
-set_output_delay -clock clk -max 4.6346 [get_ports smp_ready]
-set_output_delay -clock clk -min -0.6925 [get_ports smp_ready]
+set_input_delay -clock clk -max 6.1655 [get_ports {smp_data[*] smp_sob smp_eob smp_valid}]
+set_input_delay -clock clk -min 0.6926 [get_ports {smp_data[*] smp_sob smp_eob smp_valid}]
+set_output_delay -clock clk -max 4.6345 [get_ports smp_ready]
+set_output_delay -clock clk -min -0.6926 [get_ports smp_ready]
 
 # burst descriptors
-set_input_delay -clock clk -max 4.5154 [get_ports {desc_data[*] desc_valid}]
-set_input_delay -clock clk -min 0.6925 [get_ports {desc_data[*] desc_valid}]
-set_output_delay -clock clk -max 2.9846 [get_ports desc_ready]
-set_output_delay -clock clk -min -0.6925 [get_ports desc_ready]
+set_input_delay -clock clk -max 4.5155 [get_ports {desc_data[*] desc_valid}]
+set_input_delay -clock clk -min 0.6926 [get_ports {desc_data[*] desc_valid}]
+set_output_delay -clock clk -max 2.9845 [get_ports desc_ready]
+set_output_delay -clock clk -min -0.6926 [get_ports desc_ready]
 
 # decoded stream
-set_input_delay -clock clk -max 4.0654 [get_ports out_tready]
-set_input_delay -clock clk -min 0.6925 [get_ports out_tready]
-set_output_delay -clock clk -max 2.5346 [get_ports {out_tdata[*] out_tvalid out_tlast}]
-set_output_delay -clock clk -min -0.6925 [get_ports {out_tdata[*] out_tvalid out_tlast}]
+set_input_delay -clock clk -max 4.0655 [get_ports out_tready]
+set_input_delay -clock clk -min 0.6926 [get_ports out_tready]
+set_output_delay -clock clk -max 2.5345 [get_ports {out_tdata[*] out_tvalid out_tlast}]
+set_output_delay -clock clk -min -0.6926 [get_ports {out_tdata[*] out_tvalid out_tlast}]
 
 # register interface
 set_input_delay -clock apb_clk -max 9.3174 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
@@ -56,16 +56,16 @@ set_output_delay -clock apb_clk -min -0.2872 [get_ports {apb_prdata[*] apb_pread
 # Chains 3 and 6 begin on apb_clk flops, as in the scan constraints.
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[7]}]
 set register_chains [get_ports {scan_in[3] scan_in[6]}]
-set_input_delay -clock clk -max 2.7654 $core_chains
-set_input_delay -clock clk -min 0.6925 $core_chains
+set_input_delay -clock clk -max 2.7655 $core_chains
+set_input_delay -clock clk -min 0.6926 $core_chains
 set_input_delay -clock apb_clk -max 2.3174 $register_chains
 set_input_delay -clock apb_clk -min 0.2872 $register_chains
-set_output_delay -clock clk -max 1.2346 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -0.6925 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 1.2345 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -0.6926 [get_ports {scan_out[*]}]
 
 # asynchronous resets
-set_input_delay -clock clk -max 0.7654 [get_ports rst_n]
-set_input_delay -clock clk -min 0.6925 [get_ports rst_n]
+set_input_delay -clock clk -max 0.7655 [get_ports rst_n]
+set_input_delay -clock clk -min 0.6926 [get_ports rst_n]
 set_input_delay -clock apb_clk -max 0.3174 [get_ports apb_rst_n]
 set_input_delay -clock apb_clk -min 0.2872 [get_ports apb_rst_n]
 # The pins assert both resets on every flop at once, and release comes through reset_sync,

@@ -2,7 +2,7 @@
 # Mode scan_shift, corner fast, layout 6_final.def sha256 4ff659f07e853876.
 # Port budgets count from the clock arrival (ns) at these registers at this corner:
 #   apb_clk  u_apb.u_status_receiver.data_out[9]$_DFFE_PP0P_/CLK  early 0.2872  late 0.3174
-#   clk      g_worker[1].u_worker.u_llr.total[1][0][0]$_DFFE_PP0P_/CLK  early 0.6925  late 0.7654
+#   clk      g_worker[1].u_worker.u_llr.total[1][0][0]$_DFFE_PP0P_/CLK  early 0.6926  late 0.7655
 
 # clocks from the tester, in phase
 create_clock -name clk -period 40.0 -waveform {0.0 20.0} [get_ports clk]
@@ -30,30 +30,30 @@ set_load 0.010 [all_outputs]
 # begins on apb_clk. Every chain ends on a clk flop.
 set register_chains [get_ports {scan_in[3] scan_in[6]}]
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[7]}]
-set_input_delay -clock clk -max 10.7654 $core_chains
-set_input_delay -clock clk -min 0.6925 $core_chains
+set_input_delay -clock clk -max 10.7655 $core_chains
+set_input_delay -clock clk -min 0.6926 $core_chains
 set_input_delay -clock apb_clk -max 10.3174 $register_chains
 set_input_delay -clock apb_clk -min 0.2872 $register_chains
-set_output_delay -clock clk -max 9.2346 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min -0.6925 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -max 9.2345 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min -0.6926 [get_ports {scan_out[*]}]
 
 # functional ports, held or ignored by the tester during shift
 set core_inputs [get_ports {smp_data[*] smp_sob smp_eob smp_valid desc_data[*] desc_valid out_tready}]
 set core_outputs [get_ports {smp_ready desc_ready out_tdata[*] out_tvalid out_tlast}]
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay -clock clk -max 10.7654 $core_inputs
-set_input_delay -clock clk -min 0.6925 $core_inputs
-set_output_delay -clock clk -max 9.2346 $core_outputs
-set_output_delay -clock clk -min -0.6925 $core_outputs
+set_input_delay -clock clk -max 10.7655 $core_inputs
+set_input_delay -clock clk -min 0.6926 $core_inputs
+set_output_delay -clock clk -max 9.2345 $core_outputs
+set_output_delay -clock clk -min -0.6926 $core_outputs
 set_input_delay -clock apb_clk -max 10.3174 $apb_inputs
 set_input_delay -clock apb_clk -min 0.2872 $apb_inputs
 set_output_delay -clock apb_clk -max 9.6826 $apb_outputs
 set_output_delay -clock apb_clk -min -0.2872 $apb_outputs
 
 # resets
-set_input_delay -clock clk -max 0.7654 [get_ports rst_n]
-set_input_delay -clock clk -min 0.6925 [get_ports rst_n]
+set_input_delay -clock clk -max 0.7655 [get_ports rst_n]
+set_input_delay -clock clk -min 0.6926 [get_ports rst_n]
 set_input_delay -clock apb_clk -max 0.3174 [get_ports apb_rst_n]
 set_input_delay -clock apb_clk -min 0.2872 [get_ports apb_rst_n]
 # The reset pins reach every flop asynchronously to the shift clocks, so the pin-to-flop
