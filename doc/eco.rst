@@ -121,13 +121,16 @@ Running an ECO
    that then ends dead, back to its first branch, on Metal1 to Metal3 only.
    Wiring that touches a held via (Via3 and above) stays with it, because
    the via's Metal3 pad alone is below the minimum area.
+   Where the cut leaves a held piece below its layer's minimum area, such as
+   a short Metal2 wire between two vias, the removed wire that ended on it is
+   kept from that end for just the missing area, clear of the pin that left.
    A cluster's tie-low net, which runs from pin to pin of its spares, is
    routed again whole when a spare leaves it, and so is every other touched
    base net whose wiring lies on Metal1 to Metal3 alone.
    A touched net that reaches Metal4 keeps its wiring, and the new piece
    joins it at its nearest held pin.
    Where the router leaves violations at such a pin, the route is repeated
-   with that net joined at another of its pins, up to four attempts in all.
+   with that net joined at another of its pins.
    A via that the router drops onto the joined pin beside the net's held via
    there, too near for cut spacing, is left out where the held wiring
    already joins its upper metal to the pin.
@@ -135,7 +138,10 @@ Running an ECO
    every other net is special, so that the router can't move it, and are
    then spliced into the DEF.
    An antenna on a new piece is mended by a spare ``antennanp`` of the
-   nearest cluster.
+   nearest cluster, one for each net, and the route is repeated.
+   The route takes six attempts at most, and a net that still breaks the
+   antenna rule with its diode, or violations left after the last attempt,
+   stop the ECO.
 #. Checks: the layout check compares the ECO DEF with the base (same cells
    in the same places, only listed pins moved, every removed or added shape
    on Metal1 to Metal3, every touched net in one piece), and the GDS of the
@@ -168,44 +174,30 @@ base's 29,000.
 Release 2.2: a change of function
 ---------------------------------
 
-Release 2.2 sets bit 23 of the status word, ``no_preamble`` (specification,
-Preamble-absent flag), as a metal-only ECO on release 2.1's routed database.
-The frozen design stays as released: ``rtl/``, ``tb/``, ``tests/cases/``,
-``constraints/``, ``flow/`` and both grades' configurations are those of
-commit 6ca16ce, and ``make`` rebuilds release 2.1's database byte for byte.
-The change lives in ``eco/no_preamble/``:
+Release 2.2 set bit 23 of the status word, ``no_preamble`` (specification,
+Preamble-absent flag), as a metal-only ECO on release 2.1's routed
+database, with the RTL, testbench, case and bench-list changes as patches
+applied to a copy and two sign-off configurations of its own (commit
+c12df23, run record ``runs/no_preamble.rst``).
+Release 3.0 took those patches into ``rtl/``, ``tb/``, ``tests/cases/`` and
+``design.json``, so the ECO's sources and configurations have left the
+design; the release notes say how release 2.2 is rebuilt from its commit.
 
-=====================  ===========================================================================
-File                   Contents
-=====================  ===========================================================================
-``rtl.patch``          the flag's capture, comparison, context copies and status bit
-``tb.patch``           the testbench reads its cases from ``+case_folder`` and checks bit 23
-``cases.patch``        the cases as the model writes them with its ``no_preamble`` option
-                       (``python3 -m model.gen_cases --no-preamble --patch``)
-``design.patch``       the bench's last run also plays the ``preamble`` and ``preamble_lengths`` cases
-``faults/``            the two planted faults of the ECO's configurations
-``cases.rst``          the ECO's test cases
-=====================  ===========================================================================
+Trials on the base
+------------------
 
-``make eco-no-preamble`` builds the layout: it checks the base against
-release 2.1's full DEF checksum, copies and patches the sources into
-``build/eco/no_preamble``, resynthesizes, patches, routes and times, and
-writes the report.
-``NO_PREAMBLE_SCAN_DELAY`` in ``eco.mk`` names the one scan hop that needed
-a delay cell.
-``make eco-views ECO=no_preamble`` writes the layout's database, netlist and
-hand-off views, whose text views are committed in ``views/no_preamble/``.
-``signoff/pirita_demod_no_preamble.toml`` and
-``signoff/pirita_demod_140_no_preamble.toml`` sign the layout off with every
-check of the frozen configurations, the same locked limits, ``[frozen]``
-against the base and goals of no cell resized or moved and no cell added
-without one renamed away, plus the two planted faults, each of which must
-fail the bench.
-``make signoff`` runs the frozen configurations, the ECO and its
-configurations, and the own checks on both layouts.
-``make eco-no-preamble-sources`` patches the sources alone, without a
-layout, for the function checks in CI.
-The run record is ``runs/no_preamble.rst``.
+``make eco-trials`` runs two trials on the current base, which show the
+spare mix and the headroom without changing the design:
+
+* ``decision511``, a change of function: decision 511 (word 15, bit 31, a
+  tail bit that is always 0) is set from the packet count's parity at the
+  packet's start (``tests/cases/eco_trials/decision511.patch``), one
+  ``clk`` flop and a few gates;
+* ``adin_hold``, a netlist change: a spare delay cell ahead of worker 0's
+  SRAM data input 55 (``tests/cases/eco_trials/adin_hold.insert``).
+
+Each is signed off with the two trial configurations above, and the
+functional trial also passes ``make eco-own-checks`` on its layout.
 
 The report
 ----------

@@ -283,6 +283,54 @@ def test_trim_keeps_metal3_pad_of_held_via(tmp_path):
     assert "Metal3 ( 10080 7560 ) Via3_XY" in kept
 
 
+STUB_DEF = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN eco_stub ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 30240 15120 ) ;
+COMPONENTS 3 ;
+    - u_drv sg13g2_buf_1 + PLACED ( 2400 3780 ) N ;
+    - u_a sg13g2_inv_1 + PLACED ( 9600 7560 ) FS ;
+    - u_b sg13g2_inv_1 + PLACED ( 9600 3780 ) N ;
+END COMPONENTS
+NETS 1 ;
+    - n_a ( u_drv X ) ( u_a A ) ( u_b A ) + USE SIGNAL
+      + ROUTED Metal2 ( 3840 5090 ) ( * 6300 )
+      NEW Metal3 ( 3840 5090 ) ( 10080 * )
+      NEW Metal2 ( 10080 5090 ) ( * 5460 )
+      NEW Metal2 ( 10080 5460 ) ( * 9660 )
+      NEW Metal2 ( 3840 5090 ) Via2_YX
+      NEW Metal2 ( 10080 5090 ) Via2_YX
+      NEW Metal1 ( 3840 6300 ) Via1_YY
+      NEW Metal1 ( 10080 5460 ) Via1_XY
+      NEW Metal1 ( 10080 9660 ) Via1_XY ;
+END NETS
+END DESIGN
+"""
+
+
+def test_trim_keeps_wire_for_min_area(tmp_path):
+    # u_a leaves; the Metal2 stub from Via2 to u_b's Via1 is 0.135 um2 alone, so 95 nm of the
+    # trimmed wire stays on it for the 0.144 um2 minimum, well clear of u_a's pin
+    path = tmp_path / "stub.def"
+    path.write_text(STUB_DEF)
+    design = def_edit.Design(str(path))
+    library = def_edit.load_library([str(TECH_LEF), str(STDCELL_LEF)], design)
+    net = design.net("n_a")
+    net.connections = [(inst, pin) for inst, pin in net.connections if inst != "u_a"]
+    removed = def_edit.cut(net, def_edit.pin_shapes(design, library, "u_a", "A"), library, design, True,
+                           net.connections)
+    assert {" ".join(statement) for statement in removed} == {"Metal1 ( 10080 9660 ) Via1_XY",
+                                                              "Metal2 ( 10080 5460 ) ( 10080 9660 )"}
+    kept = [" ".join(statement) for statement in net.statements]
+    assert "Metal2 ( 10080 5460 ) ( 10080 5555 )" in kept
+    stub = [rect for statement in net.statements[2:]
+            for layer, rect in def_edit.element_shapes(statement, net, library, design)
+            if layer == "Metal2" and rect[0] > 9000]
+    assert def_edit.union_area(stub) >= library.layers["Metal2"]["area"] > def_edit.union_area(stub[:-1])
+
+
 SPLICE_HEAD = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

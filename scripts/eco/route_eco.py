@@ -43,6 +43,9 @@ class Run:
             return result.returncode, handle.read()
 
 
+# a repeat of the route for each held-net join moved and each antenna diode added
+ROUTE_ATTEMPTS = 6
+
 def nearest_antennas(changes, spares_path, design_path, nets):
     """A spare antenna diode for each net, the nearest free one to the net's new pins."""
     sys.path.insert(0, HERE)
@@ -116,8 +119,8 @@ def main():
         else:
             avoid = {}
             avoid_path = os.path.join(work, "avoid.json")
-            mended = False
-            for attempt in range(4):
+            mended = set()
+            for attempt in range(ROUTE_ATTEMPTS):
                 with open(avoid_path, "w") as handle:
                     json.dump(avoid, handle, indent=1)
                 run.step("prepare", [python, os.path.join(HERE, "def_edit.py"), "prepare", "--def", arguments.base_def,
@@ -135,9 +138,11 @@ def main():
                     raise StepError("the routing log has no antenna count")
                 failing = [name for name, count in antennas.items() if count]
                 if failing:
-                    if mended or not arguments.spares:
+                    # each net gets one diode; a net still failing with its diode stops the route
+                    again = [name for name in failing if name.replace("\\", "") in mended]
+                    if again or not arguments.spares:
                         raise StepError("antenna violations on %s, no spare diode %s" %
-                                        (", ".join(failing), "left" if mended else "list given"))
+                                        (", ".join(again or failing), "left" if again else "list given"))
                     picks = nearest_antennas(changes, arguments.spares, arguments.base_def,
                                              [name.replace("\\", "") for name in failing])
                     if not picks:
@@ -149,7 +154,7 @@ def main():
                         json.dump(changes, handle, indent=1)
                     for net, inst in picks.items():
                         notes.append("antenna on %s mended by spare diode %s (change list %s)" % (net, inst, changes_path))
-                    mended = True
+                    mended.update(picks)
                     continue
                 # Violations where a new piece joins a held net at a pin hemmed in by held wiring:
                 # the next attempt joins that net at another of its pins.
@@ -171,6 +176,8 @@ def main():
                     break
                 notes.append("attempt %d: %d places on held nets passed over next (%s)" %
                              (attempt + 1, marks, ", ".join(sorted(avoid))))
+            else:
+                raise StepError("the route still had violations after %d attempts" % ROUTE_ATTEMPTS)
 
             run.step("splice", [python, os.path.join(HERE, "def_edit.py"), "splice", "--patched", files["patched.def"],
                                 "--routed", files["routed.def"], "--plan", files["plan.json"], "--lef", *lefs,
