@@ -211,3 +211,38 @@ N4    Chains 0, 2, 4 and 6 hold 588 flops and chains 1, 3, 5    high      Each n
       the core reset, so a new flop could be reset from it and
       cleared during shift.
 ====  ========================================================  ========  ===============================================================  ==============================================
+
+-----------------------------
+
+The plan for release 3.0's power recovery on a new base was reviewed by
+reading release 2.2's output unit, burst context, APB registers and front
+end, the interface specification, the run records and the mutant check's
+rules, for faults in ordinary operation, at limits and mode changes, and
+against the budgets (specification, Clock gating and power).
+
+====  ========================================================  ========  ===============================================================  ==============================================
+ID    Failing case                                              Severity  Fix                                                              Test or run
+====  ========================================================  ========  ===============================================================  ==============================================
+P1    Four planned gate windows contradict the RTL. Lanes       high      Each gate's enable is a superset of its group's load cycles,     ``tb`` at four workers (twelve runs with the
+      gated outside a packet never load, since ``dec_shift``              made from registers inside the block, with every register's own  reset, stall, dropped-sample and register
+      comes only while no packet is sent; a context gated on a            load condition kept behind the gate: lanes on ``dec_shift``,     runs) and ``make bench-workers2`` on every RTL
+      push or an estimate loses status bit 20 and never clears            the context on a start, finish, release, write or estimate, the  change; ``make rtl-compare``; the planted
+      ``allocated``; a sample path shut between bursts loses              status copy on the handshake's copy, the sample pins on the      faults ``item_gate_no_cut``,
+      the samples counted in ``DROPPED``; a gate on an APB                registered ``smp_ready``. The 6-bit ``CONFIG`` register stays    ``product_gate_early`` and
+      write freezes ``PACKETS``, ``DROPPED`` and                          ungated.                                                         ``status_copy_shut`` each fail the bench
+      ``LAST_STATUS``.
+P2    Every bit of release 2.2's status word is in use, so the  medium    The functional trial sets decision 511 (word 15, bit 31, a tail  both ECO trials on the new base through the
+      functional ECO trial that sets a status bit still at 0              bit that is always 0) from the packet count's parity at the      ECO checks at both grades
+      has no target.                                                      packet's start, one ``clk`` flop and a few gates.
+P3    ``rtl`` and ``equiv`` compare release 3.0's netlists      medium    Release 3.0's RTL is compared with release 2.2's register by     ``make rtl-compare`` (553 registers proved,
+      with its own RTL only, so an operand held through a half            register, each gate read as its group's load enable; pure clock  the 20 held ones listed with their
+      whose first use meets a stall is found only if the                  gating proves equal outright, and each held register carries an  assertions); the ``a_*_held`` assertions in
+      workload puts a stall there.                                        assertion that the value read equals what a register loading in  every run of the top-level bench
+                                                                          every cycle would hold.
+P4    Release 2.2 catches 27 of 30 and 17 of 20 mutants         medium    The superset enables of P1: a stuck-open gate changes no         ``signoff run --only mutants`` on the first
+      against bars of 26 and 14; new enables add draw sites in            output, which the check's proof shows, and a stuck-shut gate     landing of the changed RTL and at the release
+      control logic, and two survivors fail the release with              drops loads, which the bench sees. A survivor gets a test in a
+      no test that may join the locked bench.                             bench of the project's own beside the locked one.
+P5    0.9 times 67.1 mW is 60.39 mW, so a goal of 60.4 mW       low       The goals are 0.9 times release 2.2's figures, rounded down: at  the ``power_mw`` goal of each grade's
+      passes a 9.99% cut.                                                 most 51.8 mW at 120 MHz and 60.3 mW at 140 MHz.                  configuration in the release's sign-off
+====  ========================================================  ========  ===============================================================  ==============================================

@@ -213,9 +213,12 @@ Clock tree
 ----------
 
 Both clocks get a tree from the tree builder after placement.
-The twelve ``sg13g2_slgcp_1`` gates of the RTL are part of the ``clk`` tree,
-and each gate drives one clock buffer and the tree below it, never a
-register.
+The 46 ``sg13g2_slgcp_1`` gates of the RTL (twelve up to release 2.2) are
+part of the ``clk`` and ``apb_clk`` trees.
+After global placement each gate that clocks registers is moved to the
+centre of its registers (``flow/gate_place.tcl``), and the tree builder
+puts the tree below it among them; a gate nested under a worker's gate
+hangs on that gate's tree.
 The eight SRAM gates have one load each (the macro's ``A_CLK``), which the
 builder leaves bare, so the hook after the tree (``flow/cts_post.tcl``) puts
 one buffer behind each of them.

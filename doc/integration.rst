@@ -16,14 +16,19 @@ Release 2.1 keeps release 2.0's RTL, outline, pins and macros.
 Its layout adds 53 clusters of spare cells in the base layers and leaves one
 load free on every net, so that a later fix can be made in metal alone
 (see Spare cells and Metal-only ECOs).
-Release 2.2 adds bit 23 of the status word as a metal-only change of
-release 2.1's layout (see Preamble-absent flag and Release 2.2 layout).
+Release 2.2 added bit 23 of the status word as a metal-only change of
+release 2.1's layout (see Preamble-absent flag).
+Release 3.0 is a new base with release 2.2's function, the same outline,
+pins, macro places and spare clusters, and clock gates on every register
+group that loads in only some cycles, which cut the power on the workload
+by a fifth (see Power and Release 3.0 layout).
+Every mask of release 3.0 is new.
 The views that the chip reads stand in ``views/`` (one LEF and one pair of
 Liberty models for the layout, an SDC for each grade, mode and corner, and
 the spare list, committed) and ``build/views/`` after ``make views`` (GDS,
 netlist and SPEF).
-The figures below come from run ``spares``, the layout of release 2.1
-(``6_final.def`` sha256 ``36118ada17d80552``, named in the header of every
+The figures below come from run ``release30``, the layout of release 3.0
+(``6_final.def`` sha256 ``4ff659f07e853876``, named in the header of every
 hand-off SDC), unless another run is named.
 Both grades were signed off on it.
 
@@ -53,10 +58,10 @@ east   Metal3   2.52        y 671.58 to 757.26     ``out_tdata[0:31]``, ``out_tv
 
 Every functional output comes from a register, and every functional input
 reaches registers, through a buffer beside the pin.
-``out_tready`` reaches the output unit's packet and short-packet counters
-through up to 19 gates (the placement triage in run ``spares``).
-The path to the short-packet counter is the worst setup path of the 140 MHz
-grade.
+``out_tready`` reaches the output unit's data word and counters as their
+load enable, behind gates that it takes no part in; at 140 MHz it keeps
+1.010 ns of setup at the slow corner, and the grade's worst path is a
+worker SRAM's read (see Known limits).
 The scan ports have a buffer beside the pin too.
 The LEF gives each pin its drawn shape, and the obstructions on Metal1 to
 TopMetal1 leave a gap of one spacing around each pin.
@@ -67,27 +72,36 @@ Clocks
 =============================  ====================  ==========  ============================  ============================
 Clock                          ``func``              Shift       Insertion delay, slow (ns)    Insertion delay, fast (ns)
 =============================  ====================  ==========  ============================  ============================
-``clk``                        8.333 or 7.142 ns     40 ns       1.557 early, 1.721 late       0.623 early, 0.689 late
-``clk``, worker SRAM read      (as ``clk``)          40 ns       1.97 to 2.26 late             0.79 to 0.88 late
+``clk``                        8.333 or 7.142 ns     40 ns       1.705 early, 1.884 late       0.693 early, 0.766 late
+``clk``, worker SRAM read      (as ``clk``)          40 ns       1.96 to 2.47 late             0.80 to 0.99 late
 registers (``read_clk_*``)
-``apb_clk``                    20 ns                 40 ns       0.487 early, 0.539 late       0.207 early, 0.229 late
+``apb_clk``                    20 ns                 40 ns       0.701 early, 0.774 late       0.287 early, 0.317 late
 =============================  ====================  ==========  ============================  ============================
 
 The insertion delay is the arrival at the register that lies nearest the
 mean of the tree's arrivals, at each corner; the tree is the same in both
 grades.
 The worker SRAM read registers (``read_data_held``, 64 in each worker) sit
-on a clock branch of their own, 0.66 to 0.76 ns after their SRAM's
-``A_CLK`` at the slow corner (0.25 to 0.27 ns at the fast), because at
-140 MHz the SRAM's access leaves them short otherwise (specification, Speed
-grades); only their insertion delay rises.
+on a clock branch of their own, 0.65 to 0.86 ns after their SRAM's
+``A_CLK`` at the slow corner (0.25 to 0.31 ns at the fast, ``make
+branch-report``), because at 140 MHz the SRAM's access leaves them short
+otherwise (specification, Speed grades); only their insertion delay rises.
 They lie on no port path, so the chip need not balance against them.
-Against release 1.0 the mean ``clk`` arrival moved from 1.525 to 1.721 ns
-late at the slow corner and from 0.633 to 0.689 ns at the fast (the
-hand-off SDCs give both).
-In run ``grade140`` of release 2.0 it was 1.690 and 0.676 ns.
+Release 3.0's clock gates sit at the centre of their registers, with the
+tree built below each one; a gate adds its own delay to the registers
+behind it, and the tree balances the branches.
+Against release 2.2 the mean ``clk`` arrival moved from 1.721 to 1.884 ns
+late at the slow corner and from 0.689 to 0.766 ns at the fast, and the
+``apb_clk`` arrival from 0.539 to 0.774 ns late at the slow corner (the
+hand-off SDCs give each).
+Against release 1.0 (1.525 and 0.633 ns) ``clk`` moved by 0.359 and
+0.133 ns.
 A chip that balanced its clock to an earlier release must move it by the
 difference.
+The registers that take or drive ports are clocked within 0.249 ns of
+their mean arrival at the slow corner for ``clk`` (the sample pins'
+registers, behind their own gate, earliest) and within 0.017 ns for
+``apb_clk``, against the sign-off's limits of 0.5 and 0.6 ns.
 ``clk`` must come from the channelizer's clock source at twice its sample
 rate: 120 MHz for 60 Msample/s, or 140 MHz for 70 Msample/s with the
 140 MHz grade's views.
@@ -115,19 +129,19 @@ the 7.142 ns period for ``smp_*`` (design review S3).
 Ports              Clock         Budget (ns)  Worst setup slack, 120 MHz  Worst setup slack, 140 MHz  Worst hold slack
                                               slow / fast (ns)            slow / fast (ns)            slow / fast (ns)
 =================  ============  ===========  ==========================  ==========================  ===================
-``smp_*`` in       ``clk``       5.4          1.462 / 2.213               0.271 / 1.022               0.663 / 0.227
-``smp_ready``      ``clk``       5.4          2.120 / 2.450               0.929 / 1.259               0.437 / 0.152
-``desc_*`` in      ``clk``       3.75         3.085 / 3.856               1.894 / 2.665               0.603 / 0.185
-``desc_ready``     ``clk``       3.75         3.697 / 4.082               2.506 / 2.891               0.483 / 0.162
-``out_tready``     ``clk``       3.3          1.370 / 3.413               0.179 / 2.222               0.752 / 0.263
-``out_*`` out      ``clk``       3.3          3.354 / 4.268               2.163 / 3.077               0.699 / 0.233
-``apb_p*`` in      ``apb_clk``   9.0          7.148 / 9.317               7.148 / 9.317               0.443 / 0.146
-``apb_p*`` out     ``apb_clk``   9.0          10.092 / 10.495             10.092 / 10.495             0.421 / 0.138
+``smp_*`` in       ``clk``       5.4          1.755 / 2.324               0.564 / 1.133               0.351 / 0.099
+``smp_ready``      ``clk``       5.4          1.991 / 2.390               0.800 / 1.199               0.572 / 0.210
+``desc_*`` in      ``clk``       3.75         3.333 / 3.953               2.142 / 2.762               0.319 / 0.080
+``desc_ready``     ``clk``       3.75         3.685 / 4.061               2.494 / 2.870               0.510 / 0.185
+``out_tready``     ``clk``       3.3          2.201 / 3.775               1.010 / 2.584               0.774 / 0.269
+``out_*`` out      ``clk``       3.3          3.332 / 4.249               2.141 / 3.058               0.621 / 0.228
+``apb_p*`` in      ``apb_clk``   9.0          6.531 / 9.106               6.531 / 9.106               0.460 / 0.147
+``apb_p*`` out     ``apb_clk``   9.0          10.079 / 10.483             10.079 / 10.483             0.433 / 0.146
 =================  ============  ===========  ==========================  ==========================  ===================
 
 The slacks are those of the final netlist with its SPEF and each grade's
-project constraints (``make check-views``); the Liberty models alone, with
-each grade's hand-off SDC, give the same within 11.1 ps at both grades.
+project constraints (``make check-views``), which the hand-off SDCs give
+within 1 ps.
 Hold does not depend on the grade.
 The resets are bounded from the pins to every flip-flop by one core period
 in ``func`` (8.0 ns at 120 MHz, 7.1 ns at 140 MHz) and by 10 ns in shift,
@@ -214,18 +228,18 @@ power-sources``).
 =====  ============================  ============================  ==================
 Rail   Static drop, 120 MHz          Static drop, 140 MHz          Limit (block)
 =====  ============================  ============================  ==================
-VDD    0.139% (1.67 mV)              0.163% (1.95 mV)              3% (36 mV)
-VSS    0.074% (0.89 mV)              0.086% (1.04 mV)              3% (36 mV)
+VDD    0.134% (1.61 mV)              0.156% (1.87 mV)              3% (36 mV)
+VSS    0.128% (1.53 mV)              0.149% (1.79 mV)              3% (36 mV)
 =====  ============================  ============================  ==================
 
 These are the block's own drops at each grade's workload power, from the
 TopMetal2 crossings down; the chip adds its grid's drop and must keep the
 sum within its own budget.
-The worst VDD point lies among worker 1's read registers near the east
-edge.
-Against run ``grade140`` the VDD drop rose from 0.103% to 0.139% at
-120 MHz and from 0.120% to 0.163% at 140 MHz, while the VSS drop fell
-slightly (0.077% and 0.090% there).
+The worst points of both rails lie at clock buffers in the middle of the
+core, between the workers' SRAMs.
+Against release 2.2 (run ``no_preamble``) the VDD drop fell from 0.139% to
+0.134% at 120 MHz and from 0.163% to 0.156% at 140 MHz, and the VSS drop
+rose from 0.074% to 0.128% and from 0.086% to 0.149%.
 On release 1.0's layout, with the chip's straps 50 um and 100 um further
 north, the drop at 120 MHz was at most 0.139% on VDD and 0.132% on VSS
 (runs ``feed_offset_50`` and ``feed_offset_100``), so the block did not
@@ -245,22 +259,29 @@ Scan
 Scan shift is entered with ``test_mode`` and ``scan_en`` at 1 and both
 clocks at 25 MHz from the tester, in phase, with both resets held high.
 ``test_mode`` bypasses both reset synchronizers, so the tester controls the
-resets directly, and ``scan_en`` also enables every clock gate.
+resets directly, and ``scan_en`` also opens every clock gate: each of the 46
+``sg13g2_slgcp_1`` takes ``scan_en`` on its test enable, so shift passes
+through every gated register (specification, Clock gating).
+In a capture cycle with ``scan_en`` at 0 the gates follow their functional
+enables, so a test program that captures into a gated group must set up
+its enable.
 
-=====  ======  ======================================  ===========================
-Chain  Length  First flip-flops                        Lockup latch
-=====  ======  ======================================  ===========================
-0      588     ``clk``                                 none
-1      589     ``clk``                                 none
-2      588     ``clk``                                 none
-3      589     48 on ``apb_clk``, then 541 on ``clk``  ``scan_lockup_3``
-4      588     ``clk``                                 none
-5      589     ``clk``                                 none
-6      588     91 on ``apb_clk``, then 497 on ``clk``  ``scan_lockup_6``
-7      589     ``clk``                                 none
-=====  ======  ======================================  ===========================
+=====  ======  ==========================================  ===========================
+Chain  Length  First flip-flops                            Lockup latch
+=====  ======  ==========================================  ===========================
+0      589     ``clk``                                     none
+1      589     ``clk``                                     none
+2      589     ``clk``                                     none
+3      589     111 on ``apb_clk``, then 478 on ``clk``     ``scan_lockup_3``
+4      589     ``clk``                                     none
+5      589     ``clk``                                     none
+6      590     28 on ``apb_clk``, then 562 on ``clk``      ``scan_lockup_6``
+7      589     ``clk``                                     none
+=====  ======  ==========================================  ===========================
 
 ``scan_in[i]`` drives chain ``i`` and ``scan_out[i]`` ends it.
+The ``apb_clk`` flip-flops fall into chains 3 and 6 wherever placement puts
+them, because the scan SDC times those two chains' inputs from ``apb_clk``.
 ``scan_in[3]`` and ``scan_in[6]`` are timed against ``apb_clk`` and the
 other scan ports against ``clk``, each with 10 ns of the 40 ns shift period
 for the tester on either side.
@@ -269,8 +290,8 @@ the first ``clk`` flip-flop after it has half a period of setup and of hold
 margin (run ``scan_shift``).
 No chain begins or ends on a worker SRAM read register, and each scan hop
 into a read register's branch passes the branch's own delay cells, so that
-shift keeps its hold margin (at least 0.152 ns into a read register's scan
-input at the fast corner, run ``spares``).
+shift keeps its hold margin (at least 0.175 ns into a read register's scan
+input at the fast corner, ``make branch-report`` on release 3.0's layout).
 The chains were shifted in simulation through every flip-flop (own check
 ``scan-sim``).
 No capture mode is constrained and no test patterns are delivered.
@@ -279,22 +300,23 @@ Power
 -----
 
 On the sustained workload (five bursts back to back, ``apb_clk`` at
-50 MHz), at the typical corner:
+50 MHz), at the typical corner (run ``release30``):
 
 =====================  ==========================  ==========================
 Figure                 ``clk`` at 120 MHz          ``clk`` at 140 MHz
 =====================  ==========================  ==========================
-total                  57.6 mW                     67.1 mW
+total                  46.1 mW                     53.7 mW
 in the SRAMs           18.0 mW                     21.0 mW
-in the clock tree      9.9 mW                      11.5 mW
-internal / switching   47.1 / 10.4 mW              54.8 / 12.2 mW
+in the clock tree      6.6 mW                      7.7 mW
+internal / switching   37.3 / 8.8 mW               43.4 / 10.2 mW
 leakage                0.06 mW                     0.06 mW
 =====================  ==========================  ==========================
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
-Run ``grade140`` of release 2.0 drew 56.8 and 66.2 mW in all, of which
-9.3 and 10.8 mW were in the clock tree.
+Release 2.2 drew 57.6 and 67.1 mW, of which 9.9 and 11.5 mW were in the
+clock tree; the clock gates of release 3.0 took a fifth off at both grades
+(specification, Power).
 The block holds 2.2 nF of decap cells.
 
 Spare cells
@@ -386,64 +408,47 @@ The Liberty models and the hand-off SDCs change only by the timing of the
 patched paths, and are issued again with each ECO, together with the GDS,
 the netlist and the SPEF.
 A register added by an ECO takes a spare flop, which is stitched in metal
-into a shortest chain, so the chain lengths change (release 2.2 below).
+into a shortest chain, so the chain lengths change (:doc:`eco`, Trials on
+the base).
 :doc:`eco` describes the flow and the checks that an ECO must pass before
 release.
 
-Release 2.2 layout
+Release 3.0 layout
 ------------------
 
-Release 2.2's layout is release 2.1's with the change patched onto 24
-spare cells and wired on Metal1 to Metal3 (``runs/no_preamble.rst``).
-Only five masks differ from release 2.1's: Metal1, Via1, Metal2, Via2 and
-Metal3.
-The base layers, the outline, the pins and their order, and every layer
-from Via3 up are those of release 2.1, so a chip whose base masks are made
-takes release 2.2 by its five metal masks.
-Its views stand in ``views/no_preamble/`` (LEF, Liberty at both corners,
-the SDCs of both grades, modes and corners, the netlist and the spare
-list); its GDS and SPEF come from ``make eco-views ECO=no_preamble``, and
-the release notes give their checksums.
-The LEF has release 2.1's pins and obstructions.
+Release 3.0 is laid out again from its RTL, so every mask is new; the
+outline, the pins and their order and place, the macros' places and
+orientations, the spare clusters, the decap and the power grid's plan are
+those of release 2.1 and 2.2, and the LEF's pins and obstructions are
+unchanged (``make check-outline`` against release 1.0 passes).
+A chip that took release 2.2 takes release 3.0 as a new full mask set with
+the same floorplan.
+Release 2.2's five-mask change is part of the new base, so its views in
+its own commit (c12df23) no longer apply.
 
-The five new flops are on the scan chains, so the chain lengths change:
-
-=====  =================  =================
-Chain  Release 2.1        Release 2.2
-=====  =================  =================
-0      588                589
-1      589                589
-2      588                589
-3      589                590
-4      588                589
-5      589                589
-6      588                589
-7      589                589
-=====  =================  =================
-
-The first and last flops of each chain, the lockup latches and the scan
-ports are those of release 2.1, so a test program changes only in the
-shift lengths and in the five bits at their places in chains 0, 2, 3, 4 and
-6 (``build/eco/no_preamble/scan_chains.txt``).
-The spare list of release 2.2 leaves out the 24 spares that the change
-uses, and 1,089 spares remain for later changes.
+The new clock gates change the tree (see Clocks): the mean ``clk``
+arrival at the slow corner moved from 1.721 to 1.884 ns late, and the
+port registers behind the sample pins' gate are clocked earliest, 0.249 ns
+before the mean at the slow corner (0.086 ns at the fast), against the
+sign-off's 0.5 ns limit on skew at the port registers; ``apb_clk``'s port
+registers lie within 0.017 ns of their mean.
+The hand-off SDCs give the arrivals that the budgets count from.
 
 Known limits
 ------------
 
 * The frequency estimate from the 64-sample preamble limits the block to
   bursts above about 18 dB sample SNR (specification, Known limits).
-* ``no_preamble`` (release 2.2) is specified for noise-only slots at the
+* ``no_preamble`` (from release 2.2) is specified for noise-only slots at the
   test cases' noise level and for bursts of 64 samples or more at 10 dB or
   better, within 0.003 cycles per sample of frequency offset
   (specification, Known limits).
 * ``WORKERS`` is 4; the two-worker build is simulated but not laid out.
-* Hold into a worker SRAM data input passes by 35 ps at the fast corner
-  (worker 0's ``A_DIN[55]``, from the front end's packer).
-* The 140 MHz grade keeps 0.179 ns of setup at the slow corner, on
-  ``out_tready`` to the output unit's short-packet counter.
-  The worker SRAM read keeps 0.32 ns with its read registers on the late
-  branch.
+* Hold into a worker SRAM data input passes by 34 ps at the fast corner
+  (from the front end's packer's ``wr_data``).
+* The 140 MHz grade keeps 0.283 ns of setup at the slow corner, on a
+  worker SRAM's read into its read register on the late branch;
+  ``out_tready``, the worst path of releases 2.0 to 2.2, keeps 1.010 ns.
 * The worker SRAM read registers' late branch is built after the tree by
   the project's own script; the sign-off sees it as ordinary clock tree.
 * The Liberty models cover ``func`` only; shift is timed from the netlist

@@ -44,7 +44,6 @@ Command                                                Result
 ``python3 -m model.gen_unit_cases [--out DIR]``        rewrites the worker bench files
 ``python3 -m model.errors CASE [--config CC]``         prints bit errors after 1 to 8 iterations
 ``python3 -m model.dump CASE BURST DIR``               writes the debug files of one burst into ``DIR``
-``python3 -m model.gen_cases --no-preamble``           writes the cases of release 2.2 into ``build/no_preamble_cases/``
 ``python3 -m model.preamble_threshold``                runs the threshold study, exit status 1 when it fails
 ``python3 -m pytest tests/test_model.py``              runs the model's own tests
 =====================================================  =====================================================
@@ -95,8 +94,8 @@ descriptor         ``Burst.descriptor``   32-bit integer, ``tag`` in bits 15 to 
 configuration      ``config``             ``CONFIG`` value, of which only bits 5 to 0 are read (hexadecimal on
                                           the command line, as in ``--config 38``)
 worker count       ``workers``            4, or 2 for a two-worker build (expected packets in ``tests/cases/workers2``)
-status bit 23      ``no_preamble``        ``False`` for release 2.1's status word, with bit 23 at 0 (the default), or
-                                          ``True`` for release 2.2's, with ``no_preamble`` in bit 23
+status bit 23      ``no_preamble``        ``True`` (the default) for the status word with ``no_preamble`` in bit 23,
+                                          or ``False`` for release 2.1's, with bit 23 at 0
 packet             ``result.words``       17 integers of 32 bits, words 0 to 15 holding the decisions and word 16
                                           the status word
 decisions          ``result.decisions``   510 integers, 0 or 1, for ``b[0..509]``
@@ -255,38 +254,22 @@ with 1.
 ``test_cases_reproducible`` in the model's tests makes the same comparison
 for ``model.gen_cases`` at four workers.
 
-Release 2.2 status word
------------------------
+Status bit 23
+-------------
 
-The model gives release 2.1's status word, with bit 23 at 0, unless
-``run_burst`` or ``run_stream`` is called with ``no_preamble=True``.
-Bit 23 is then ``result.front.no_preamble``, which is 1 when the final
-``x`` of both CORDIC runs is below ``NO_PREAMBLE_THRESHOLD`` (8,192, in
-``model/frontend.py``).
+The model writes bit 23 of the status word, ``no_preamble``, by default:
+``result.front.no_preamble`` is 1 when the final ``x`` of both CORDIC runs
+is below ``NO_PREAMBLE_THRESHOLD`` (8,192, in ``model/frontend.py``).
 The rule and the threshold are those of the specification (Preamble-absent
 flag).
-With the option off, every case regenerates to the committed files, so
-``tests/cases/`` stays release 2.1's.
-
-``python3 -m model.gen_cases --no-preamble`` writes every case with the
-option, together with the two cases of release 2.2, ``preamble`` and
-``preamble_lengths``, into ``build/no_preamble_cases/``.
-A following run with ``--no-preamble --workers 2`` decodes their stimulus
-into ``workers2/`` of that folder, and ``--out`` and ``--stimulus`` choose
-other folders.
+``run_burst`` and ``run_stream`` with ``no_preamble=False`` give release
+2.1's status word, with bit 23 at 0.
+``python3 -m model.gen_cases`` writes every case with the flag, the two
+cases of the flag, ``preamble`` and ``preamble_lengths``, among them, and
+every file of ``tests/cases/`` regenerates byte for byte.
 The printed summary marks each flagged burst with ``/np``.
-Release 2.2's cases are kept as a patch against ``tests/cases/``, which
-this command writes::
-
-   python3 -m model.gen_cases --no-preamble --patch eco/no_preamble/cases.patch
-
-It generates every case at four and two workers in a scratch folder and
-writes the differences as a patch for ``patch -p1`` at the repository root,
-with the command in its first line.
-Of the existing cases, only burst 6 of ``malformed`` changes, whose status
-word goes from ``0771C306`` to ``07F1C306``.
-The new cases and their slots are described in
-``eco/no_preamble/cases.rst``.
+Against release 2.1's cases, only burst 6 of ``malformed`` changes, whose
+status word goes from ``0771C306`` to ``07F1C306``.
 
 The threshold study is run with::
 
@@ -393,15 +376,11 @@ Test                                           Check
                                                point lie below the threshold (lengths within 2% of it are left
                                                out, and at least 60 of the 64 must be checked), with length 1
                                                always flagged
-``test_status_word_option``                    bit 23 in the status word, and burst 6 of ``malformed`` with the
-                                               option off (``0771C306``, as committed) and on (``07F1C306``)
+``test_status_word_option``                    bit 23 in the status word, and burst 6 of ``malformed`` by default
+                                               (``07F1C306``, as committed) and with the flag off (``0771C306``)
 ``test_preamble_case_tags``                    every slot of ``preamble`` has the flag that its tag names, and each
                                                noiseless half lies within 1% of its fraction of the threshold
 ``test_threshold_study_small``                 the threshold study passes on 100 slots a set
 ``test_threshold_study_fails_low_threshold``   the study fails at a threshold of 2,048, on a noise-only slot
 ``test_threshold_study_fails_high_threshold``  the study fails at a threshold of 32,768, on a burst
-``test_no_preamble_patch``                     the cases regenerated with ``--no-preamble`` equal release 2.1's
-                                               cases with ``eco/no_preamble/cases.patch`` applied, the other
-                                               cases stay as committed, and a changed bit 23 in one expect file
-                                               is found
 =============================================  ====================================================================

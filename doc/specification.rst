@@ -324,8 +324,8 @@ The behaviour of each reset alone is stated in :doc:`interface`.
 In ``func``, ``test_mode`` and ``scan_en`` are 0.
 In ``scan_shift`` both are 1 and the tester drives both clocks at 25 MHz.
 Every clock gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate``
-wrapper, with its test enable on ``scan_en``: one for each worker's logic,
-each worker memory and each bank.
+wrapper, with its test enable on ``scan_en``, so that shift passes every
+gate (Clock gating below).
 Synthesis inserts no other clock gate, because the kit's other gate has no
 test enable.
 Full scan uses eight chains whose lengths differ by one flip-flop at most,
@@ -438,9 +438,132 @@ hold into the worker SRAMs at the fast corner   0.037 ns on ``A_DIN`` and 0.064 
 
 No RTL change was needed for the grade: every loop keeps one cycle an
 iteration, and the testbench is the same as release 1.0's.
-Power rises with the clock: on the sustained workload at the typical
-corner the sign-off gives 56.8 mW at 120 MHz and 66.2 mW at 140 MHz, with
-the bench's clock at each grade's period (run ``grade140``).
+Power rises with the clock (see Power).
+
+Clock gating
+------------
+
+Release 3.0 gates every register group that loads in only some cycles.
+Each gate's enable is made from registers inside the block and is a
+superset of the cycles in which any register of its group loads, and each
+register keeps its own load condition behind the gate.
+A gate that is open in a cycle without a load therefore changes nothing,
+and the block's function and its cycles at every port are those of release
+2.2.
+No enable comes from an input port in the same cycle, because ``smp_*``
+leaves the block 1.49 ns and ``out_tready`` is the 140 MHz grade's worst
+path; the output word's load on ``out_tready`` stays a register enable
+behind a gate opened by ``sending``.
+Every enable also holds its gate open while the unit's reset is asserted,
+because a reset held from power-up has no falling edge, and a shut gate
+would leave its registers unknown in a four-state simulation.
+A gate serves at least 8 flip-flops, so the 6-bit ``CONFIG`` register and
+the handshakes' control bits stay on the free clock, as do burst control,
+the network's switch registers (busy in every cycle of a half-iteration),
+every valid bit and the tags that carry a burst's end.
+
+Twenty front-end registers loaded in every cycle in release 2.2, although
+they are read only with their valid bit.
+They now hold between samples (``held`` below), which keeps the arithmetic
+behind them still.
+Each group has an assertion (``a_port_held``, ``a_item_held``,
+``a_lookup_held``, ``a_product_held``, ``a_out_held``, ``a_term_held``)
+that whenever it is read it holds what a register loading in every cycle
+would hold.
+The open fractions are those of the sustained workload at 120 MHz (run
+``release30``).
+
+==============================================  ==================================  ======================  ============================  ==========  ========
+Gate                                            Registers                           Enable                  Loads behind the gate         Flip-flops  Open (%)
+==============================================  ==================================  ======================  ============================  ==========  ========
+``u_frontend.u_framer.u_port_gate``             ``port_data``, ``port_sob``,        ``smp_ready``           held: read only after a       18          22.1
+                                                ``port_eob``                                                transfer
+``u_frontend.u_framer.u_count_gate``            ``count``, ``next_buffer``,         ``port_taken`` or       start, advance, cut, drop     46          22.1
+                                                ``hold_data``, ``hold_eob``,        ``hold_valid``
+                                                ``dropped_count``
+``u_frontend.u_framer.u_item_gate``             ``item_sample``,                    a sample or a cut       held: read with               29          22.1
+                                                ``item_preamble``, ``item_index``,                          ``item_valid`` or a burst's
+                                                ``item_buffer``                                             end
+``u_frontend.u_derotator.u_nco_gate``           ``phase``, ``step``                 ``load`` or             load, a data sample           48          22.1
+                                                                                    ``in_valid``
+``u_frontend.u_derotator.u_lookup_gate``        ``lookup_i``, ``lookup_q``,         ``in_valid``            held: read with               32          22.1
+                                                ``lookup_cos``, ``lookup_sin``                              ``lookup_valid``
+``u_frontend.u_derotator.u_product_gate``       ``product_ic``, ``product_qs``,     ``lookup_valid``        held: read with               64          22.1
+                                                ``product_is``, ``product_qc``                              ``product_valid``
+``u_frontend.u_derotator.u_out_gate``           ``out_sample``                      ``product_valid``       held: read with               16          22.1
+                                                                                                            ``out_valid``
+``u_frontend.u_correlator.u_term_gate``         ``term_re``, ``term_im``,           a preamble sample       held: read with               28          0.7
+                                                ``term_first``, ``term_second``                             ``term_valid``
+``u_frontend.u_correlator.u_sum_gate``          ``ca_re``, ``ca_im``, ``cb_re``,    ``term_valid``          ``term_valid``                72          0.7
+                                                ``cb_im``
+``u_frontend.u_estimator.u_cordic.u_gate``      ``x``, ``y``, ``angle``, ``step``,  ``start`` or ``busy``   ``start``, ``busy``           61          0.4
+                                                ``busy``
+``u_frontend.u_estimator.u_gate``               ``second``, ``angle_a``,            ``cordic_done`` or      the same                      59          0.1
+                                                ``ca_weak``, ``no_preamble``,       ``difference_valid``
+                                                ``difference``, ``phase_zero``
+``u_frontend.u_packer.u_partial_gate``          ``partial`` and its worker, word,   a data sample or the    the same                      59          21.5
+                                                buffer and pending flag             flush
+``u_frontend.u_packer.u_write_gate``            ``wr_worker``, ``wr_address``,      a complete word or the  the same                      75          5.4
+                                                ``wr_data``                         flush
+``u_frontend.u_context.u_gate``                 every context register and          a start, finish,        the same                      91          0.1
+                                                ``ctx_buffer``                      release, write or
+                                                                                    estimate
+``u_frontend.u_queue.u_gate``                   ``entry``, ``write_pointer``        ``port_taken``          ``port_taken``                82          0.1
+``u_output.g_lane[w].u_gate``                   ``lane[w]``                         ``dec_shift[w]``        ``dec_shift[w]``              128 (126    1.4
+                                                                                                                                          in lane 3)
+``u_output.u_status_gate``                      ``status``                          ``pkt_start``           ``pkt_start``                 32          0.1
+``u_output.u_word_gate``                        ``out_tdata``                       ``sending``             ``sending`` with              32          0.2
+                                                                                                            ``out_tready`` or no word
+                                                                                                            offered
+``u_output.u_count_gate``                       ``packet_count``, ``short_count``,  ``out_tvalid`` and      the last word taken           64          0.1
+                                                ``last_status``                     ``out_tlast``
+``u_apb.u_status_sender.g_gate``                ``held`` (``clk``)                  ``send``                ``send``                      80          0.1
+``u_apb.u_status_receiver.g_gate``              ``data_out`` (``apb_clk``)          ``copy``                ``copy``                      80          0.1
+``g_worker[i].u_worker.u_capture_gate``         ``held_symbol``, ``metric_word``,   any of their four       each its own capture          128         53.7
+                                                ``staging``, ``first_held``         captures
+``g_worker[i].u_worker.g_forward_out.u_gate``   the forward and backward edge       ``save_forward_edge``,  the same                      48 each     0.2
+and ``g_backward_out.u_gate``                   pairs                               ``save_backward_edge``
+``g_worker[i].u_worker.u_logic_gate``           the rest of the worker              no stall, and running   every worker register         446 or 447  88.1
+                                                                                    or a start
+``u_memory_gate`` of each worker,               the worker SRAMs and the banks      an access or a sample   (SRAM)                        (SRAM)      65.5,
+``u_network.g_bank[b].g_single.u_gate``                                             write                                                             82.9
+==============================================  ==================================  ======================  ============================  ==========  ========
+
+The gates stand at the centre of their registers, with the clock tree built
+below each one.
+
+Power
+-----
+
+Release 3.0 draws 46.1 mW at 120 MHz and 53.7 mW at 140 MHz on the
+sustained workload at the typical corner (runs ``release30`` and
+``power_r22``), 20.0% and 19.9% below release 2.2's 57.6 and 67.1 mW.
+Each grade's configuration holds the figure of its power check to a goal
+of 0.9 times release 2.2's, rounded down: at most 51.8 mW at 120 MHz and
+60.3 mW at 140 MHz.
+The activity comes from the testbench's workload run without cell delays,
+so glitch power is left out.
+
+======================  ================  ================  ================  ================
+Kind (mW)               120 MHz, release  120 MHz, release  140 MHz, release  140 MHz, release
+                        2.2               3.0               2.2               3.0
+======================  ================  ================  ================  ================
+SRAM                    18.01             18.01             21.00             21.00
+clock tree and gates    9.89              6.60              11.51             7.68
+register clock pins     18.26             10.08             21.26             11.74
+register data           4.97              5.01              5.80              5.85
+combinational           6.41              6.35              7.48              7.41
+leakage                 0.06              0.06              0.06              0.06
+total                   57.60             46.11             67.10             53.74
+======================  ================  ================  ================  ================
+
+The SRAMs take 39% of the power, and every access of the schedule is used
+on the workload.
+The four workers, whose logic runs in almost every cycle of a burst, draw
+34.9 mW of the 46.1 with their SRAMs, and the front end, the output unit
+and the APB side together 2.4 mW.
+``make power-breakdown`` gives the figures by unit and kind from a
+sign-off run's power check.
 
 Outline
 -------
@@ -487,10 +610,11 @@ Every net other than a constant has at most seven loads, one below the
 Liberty's limit of eight, so that a change can tap any net once.
 The spares add no function: the RTL, the cycle behaviour, the ports and the
 limits of both grades are those of release 2.0.
-Release 2.2 is the first change of function made this way: the
-preamble-absent flag (see Preamble-absent flag) is patched onto release
-2.1's routed layout, whose base layers, outline, pins and layers from Via3
-up stay as released.
+Release 2.2 was the first change of function made this way: the
+preamble-absent flag (see Preamble-absent flag) was patched onto release
+2.1's routed layout.
+Release 3.0 takes the flag into the RTL and lays the block out again, with
+the same outline, pins, macro places and spare clusters.
 :doc:`floorplan` gives the clusters and the headroom, and :doc:`eco` the
 flow that maps and routes a change onto them.
 
@@ -504,14 +628,18 @@ and :doc:`interface`, and drives only the block's ports.
 Its runs are listed in ``tb/README.rst``; the findings of the design
 review and the runs that cover them are in :doc:`design_review`.
 Sign-off is the ``signoff`` command with ``signoff/pirita_demod.toml``
-(120 MHz) and ``signoff/pirita_demod_140.toml`` (140 MHz) on the one layout.
-Release 2.2 is signed off on its own layout with
-``signoff/pirita_demod_no_preamble.toml`` and
-``signoff/pirita_demod_140_no_preamble.toml``.
-Its testbench checks bit 23 against the model's status words, and its
+(120 MHz) and ``signoff/pirita_demod_140.toml`` (140 MHz) on the one layout,
+each with its power goal.
+The testbench checks bit 23 against the model's status words, and its
 runs ``preamble`` and ``preamble_lengths`` add slots on both sides of the
 threshold and bursts cut inside the preamble.
-Two planted faults, the threshold one bit lower and the rule changed to
-either half weak, must each fail that testbench.
+Five planted faults must each fail the testbench: the threshold one bit
+lower, the rule changed to either half weak, the derotator's product stage
+opened a cycle early, the item gate without a cut burst's end, and the
+status copy's gate shut on every other handshake.
+``make rtl-compare`` compares the RTL with release 2.2's register by
+register, with every clock gate read as its registers' load enable; every
+register proves equal but the twenty held ones, which the assertions
+above cover in every simulation.
 The block is flat, so its one sign-off level is the whole design and
 flat timing across a hierarchy is that level's own timing.

@@ -42,3 +42,48 @@ status bit 23,        release 2.2 flags a slot without a burst; asked     runs `
                       RTL; the change is a patch in ``eco/no_preamble``   configurations), and the release run
                       applied to a copy, laid onto spare cells in metal
 ====================  ==================================================  ==========================================
+
+Release 3.0
+-----------
+
+Release 3.0's RTL changes are sized from the breakdown of release 2.2's
+power (``runs/power_breakdown_r22.rst``), and each was measured by unit in
+run ``power_r30`` (``runs/power_gates.rst``).
+``make rtl-compare`` compares the RTL with release 2.2's (commit 0009950)
+register by register, with each clock gate read as its registers' load
+enable: 553 of 573 registers prove equal, and the 20 that differ are the
+held registers below, each listed with its assertion in
+``tests/cases/rtl_compare/expected_holds.txt``.
+
+==============================  ==============================  ==============================  ========================================
+Change                          Figure it was made for          Proved                          Rests on simulation
+==============================  ==============================  ==============================  ========================================
+status bit 23,                  release 2.2's patch taken into  the netlist against this RTL    the locked testbench's bit 23 checks
+``no_preamble``, in ``rtl/``    the design for the new base     (sign-off ``equiv`` and         against the model and the slot tags
+                                                                ``rtl``, CI, ``equiv-final``)
+output lanes, status word,      3.8 mW expected, 3.7 mW         all 9 registers equal to        \-
+data word and counters gated    measured (run ``power_r30``)    release 2.2's with the gates
+(change 1)                                                      as enables (``make
+                                                                rtl-compare``)
+framer count, NCO, correlator   0.5 to 1.1 mW each expected,    every register proved equal     \-
+sums, CORDIC, estimator,        0.51 to 1.02 mW measured
+packer, context and queue
+gated (changes 2 to 7)
+framer port and item            part of changes 2 to 4          none: these 20 registers        ``a_port_held``, ``a_item_held``,
+registers, derotator lookup,                                    differ from release 2.2's in    ``a_lookup_held``, ``a_product_held``,
+product and output stages,                                      the cycles between samples      ``a_out_held``, ``a_term_held`` in every
+correlator terms held between                                                                   bench run; planted faults
+samples (changes 2 to 4)                                                                        ``product_gate_early`` and
+                                                                                                ``item_gate_no_cut`` fail the bench
+APB status sender and copy      0.7 mW expected, 0.70 mW        both proved equal               the planted fault ``status_copy_shut``
+gated (change 8)                measured                                                        fails the bench
+worker capture and edge         1.6 mW expected, 2.9 mW         all proved equal                \-
+registers gated (change 9)      measured
+CORDIC ``done`` written as one  none: it leaves the gated       proved equal                    \-
+expression                      block
+==============================  ==============================  ==============================  ========================================
+
+The mutant check ran on the first landing of the changed RTL (commit
+108ee91) and caught 27 of 30 and 18 of 20, against bars of 26 and 14.
+Runs ``release30`` and ``release30_v1`` sign both grades off on the new
+layout.
