@@ -242,6 +242,10 @@ Limits
   again whole, so more wiring changes than the new pieces alone.
   Wiring above Metal3 is never touched.
 * An antenna is mended by a spare diode only.
+* A router via left out beside a held via keeps its Metal1 landing, which
+  left a Metal1 notch that breaks M1.b on the functional trial of release
+  3.0's base (run ``eco30_dec511``, ``runs/release30.rst``); the route's own
+  check in its scratch layout does not see it.
   A layer change within Metal1 to Metal3 is not tried, and no trial has
   needed either.
 * A new flop's scan hop is placed by the chain order of the base, so a hop

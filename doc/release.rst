@@ -1,6 +1,215 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 of ``pirita_demod`` is commit 21bf2c6 of the main branch.
+It is a new base layout with release 2.2's function: status bit 23,
+``no_preamble``, which release 2.2 made as a metal-only ECO, is now part of
+the RTL, the testbench, the test cases and the bench list, and the model
+writes it by default.
+Its 46 clock gates, 34 of them new, open each register group only in the
+cycles in which it may load (:doc:`specification`, Clock gating), and the
+power on the sustained workload is 46.1 mW at 120 MHz and 53.7 mW at
+140 MHz, 20.0% and 19.9% below release 2.2's, against goals of 51.8 and
+60.3 mW.
+The outline, the pins (edge, layer, order and place), the macros' places
+and orientations, the spare clusters, the decap and the grid's plan are
+those of release 2.2; every mask is new.
+The cycle behaviour at every port is release 2.2's: the same testbench,
+locked for this release as release 2.2's, passes unchanged, and ``make
+rtl-compare`` proves every register of release 2.2's RTL equal with each
+gate read as its registers' load enable, but for twenty front-end registers
+that now hold between samples, each under an assertion.
+
+Layout
+^^^^^^
+
+The layout is ``build/flow/results/6_final.def``, sha256
+``4ff659f07e8538766a2b3b1b97284492bd81ad7ab065927ef6e4d4dfcab70812``,
+which ``make`` rebuilds byte for byte at eight threads.
+The scan chains hold 589 flops each and 590 on chain 6 (:doc:`integration`,
+Scan).
+
+Sign-off
+^^^^^^^^
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran in a fresh clone of
+the release commit with an empty build folder (run ``release30``, 58.5
+minutes): it rebuilt the layout (the DEF checksum above) and the views,
+whose text views equal ``views/``, gave SIGNOFF PASS for ``pirita_demod``
+and ``pirita_demod_140`` with the release bars, 32 checks passed each
+(``goals`` with the power goal, the five planted ``faults``, ``rebuilt``,
+``record`` and ``lock`` among them; ``frozen`` and ``levels`` not
+applicable), and passed the own checks 9 of 9.
+As a release of over 10,000 cells it left out the kit's extra DRC rules;
+``signoff run --only drc`` without ``--release`` ran them on the same
+layout and passed (run ``release30_drc``).
+An earlier run on commit 28feb24 (``release30_v1``) passed the same
+sign-off but missed the own port check of the hand-off SDCs by up to
+2.31 ps; commit d5a9227 mended the SDC writer (``runs/release30.rst``).
+The ECO trials on this layout are recorded in ``runs/release30.rst``.
+
+==================================  ============================  ============================
+Figure                              120 MHz                       140 MHz
+==================================  ============================  ============================
+setup WNS, slow corner              +1.474 ns                     +0.283 ns (worker SRAM read)
+hold WNS, fast corner               +0.034 ns                     +0.034 ns
+power on the workload (goal)        46.1 mW (51.8)                53.7 mW (60.3)
+in the clock tree                   6.6 mW                        7.7 mW
+static IR drop, worst rail          0.134%                        0.156%
+sustained burst interval            8,712 cycles                  8,712 cycles
+scan chains                         589 (seven), 590 (chain 6)    same layout
+coverage, lines / branches          99.4% / 97.1%                 same bench
+mutants, all / control              90% / 90%                     same bench
+planted faults failing the bench    5 of 5                        5 of 5
+DRC, LVS, antennas                  0 markers, clean, 0           same layout
+==================================  ============================  ============================
+
+Views
+^^^^^
+
+The views come from the clean build of run ``release30``, written by
+``make views`` into ``build/views/``.
+The text views equal the committed ones in ``views/`` byte for byte, which
+the sign-off's ``rebuilt`` check also showed; the GDS, the netlist and the
+SPEFs are not committed, for their size.
+The GDS carries the time of its build, so its checksum changes with every
+build; the others repeat exactly at eight threads.
+
+==========================================  ====================================================================
+File (``build/views/``)                     SHA-256
+==========================================  ====================================================================
+``pirita_demod.gds``                        ``e1dc378552e6cb61063a6788ef2e4317dd05bb58a3718a070a719a38d56cb637``
+``pirita_demod.lef``                        ``8b57fa2f6df75a363ab578936cc7187c3d8fdadfd8c9e2d3bdcff940e6000dc4``
+``pirita_demod.v``                          ``2febc7c2b3ae425738ad1f992b56ba7907224f56d201170f1e032921e1e831cb``
+``pirita_demod_140_func_fast.sdc``          ``4caf412b5a1626712ee581edaa117e0f0d3acc80da7caeaa0391673635ae551d``
+``pirita_demod_140_func_slow.sdc``          ``da1eb9fa15c3ea29b42ef639cf74db24f4559a101f390e8ca40a998118ce6b94``
+``pirita_demod_140_scan_shift_fast.sdc``    ``6cab65755422de57ae03e25ef30ec47c51c6b1ef30460136373a92ce88de8653``
+``pirita_demod_140_scan_shift_slow.sdc``    ``5fb566d58344ab92249bca37079e2fc7425a5ffcf2318b2bd74fd89d67dd3181``
+``pirita_demod_fast.lib``                   ``6b554d095abeb9ebb5e0853ed8f625418761e2e378d6bfae8fb0dd2d10755dbf``
+``pirita_demod_fast.spef``                  ``495f0542983008fae5782459e93521b7676c169ce02b28e035f9051698d862e3``
+``pirita_demod_func_fast.sdc``              ``41c75fd3e1fed2235ef54a21884f2843bc7b6f8f271176102c904098d282775d``
+``pirita_demod_func_slow.sdc``              ``e1eed6a41fdbbec8375f0dffb1921a6ee6009f308867f9a970d3afb2ed271417``
+``pirita_demod_scan_shift_fast.sdc``        ``e6bc33358a2ac246ae1cc9e02b7e58adfd0f7bf80127281780694f4412b1cd15``
+``pirita_demod_scan_shift_slow.sdc``        ``012537e3fa6ba03ecf334b9fab07a071bdc00acc57692d406adcb619c967017d``
+``pirita_demod_slow.lib``                   ``3df2f85f2fa04828b0dd4796c1f9a2591ff52fe952b7639673ff6452ff606c4d``
+``pirita_demod_slow.spef``                  ``ff63ec0582fce167abb54bcd346f9dcf16030a5fc6333657a237b702d981846a``
+``pirita_demod_spares.json``                ``e811e1599411994b5eaff766cd068107d5534fc96fd1834e4fc833c0f7cda50d``
+==========================================  ====================================================================
+
+Earlier releases
+^^^^^^^^^^^^^^^^
+
+Each earlier release is rebuilt from its own commit, in a checkout with an
+empty build folder, with ``make signoff THREADS=8``:
+
+* release 2.2 from commit c12df23, which rebuilds release 2.1's base from
+  its frozen design, applies the ECO of ``eco/no_preamble`` there (``make
+  eco-no-preamble``), and signs off the four configurations of that commit;
+* release 2.1 from commit 6ca16ce, release 2.0 from f925074 and release 1.0
+  from 5b78ac4.
+
+Their ``lock`` check compares the project with the testbench that is locked
+now, release 2.2's patched top-level bench, so in a checkout beside the
+lock it fails on every earlier commit, whose ``tb/`` holds the bench of its
+own time; the other checks are those of the release.
+A checkout where no lock is found (``lock`` not applicable) gives each
+release's own verdict.
+
+Open at release
+^^^^^^^^^^^^^^^
+
+Nothing is listed in ``tb/pending`` or ``signoff/pending``.
+
+* The 140 MHz grade keeps 0.283 ns of setup at the slow corner, on a
+  worker SRAM's read into its read register on the late branch;
+  ``out_tready``, the worst path of releases 2.0 to 2.2, keeps 1.010 ns
+  (run ``release30``, ``make check-views``).
+* Hold into a worker SRAM data input passes by 34 ps at the fast corner,
+  from the front end's packer (run ``release30``; 35 ps on release 2.2's
+  layout).
+* The twenty front-end registers that now hold between samples rest on
+  simulation: ``make rtl-compare`` proves the other 553 of 573 registers
+  equal to release 2.2's, and each held group carries an ``a_*_held``
+  assertion, run in every simulation of the top-level bench, with two
+  planted faults of held stages failing the bench; the worker and network
+  benches hold no such register.
+* Branch coverage fell from 99.0% to 97.1% (lines 99.6% to 99.4%): the
+  else branch of a load behind a gate that opens only for that load can't
+  be reached, and the derotator's saturation, reached before only by
+  garbage between samples, is not reached by the cases.
+* The clock tree's leaf fanout stays at 7, bound by the Liberty's fanout
+  of 8 with one load kept free, and its buffer sizes and levels are the
+  tree builder's; no tree setting was tried against the breakdown's clock
+  figure beyond placing each gate at the centre of its registers.
+* Downsizing after global route, asked for as part of the new layout,
+  saved 0.03 mW at each grade (run ``downsize``), below the
+  layout-to-layout noise, and was taken out again.
+* The functional ECO trial ``decision511`` fails the ECO checks'
+  ``routing`` and ``drc`` at 120 MHz at one place: a Metal1 notch on net
+  ``_03478_``'s driver pin, where the ECO route left out a router via
+  beside the net's held via and kept its Metal1 landing (run
+  ``eco30_dec511``); its other checks at both grades and its own checks (8
+  of 8) pass. The netlist trial ``adin_hold`` passed the ECO checks at
+  both grades (runs ``eco30_adin``, ``eco30_adin_140``) with its layout checks, DRC included; three
+  own checks (scan shift, floorplan, final netlist equivalence) don't run
+  on a netlist ECO, which has no chain report of its own and no synthesis.
+* CI on a fresh clone of the release commit 21bf2c6 fails its own check
+  cases: the four-state check's bad case no longer applied to the output
+  unit's new reset block. Commit 57828fa mends it, and CI on a fresh clone
+  of that commit passed 11 of 11 steps in 27.2 minutes, beside two ECO
+  sign-offs; that is over the 20-minute aim, because the flow, the own
+  checks and their bad cases run one after another and set the time (13.6
+  and 12.4 minutes for the last two under that load).
+* The ECO checks of the 140 MHz trial configurations ran only the grade's
+  timing checks (corners, parasitics, slack, clocks, electrical, SDC,
+  constraints, exceptions); the layout checks, which the shared layout
+  makes the same for both grades, ran once in the 120 MHz configuration.
+* ``no_preamble`` rests on a fixed threshold: a burst below about 10 dB,
+  one with a frequency offset beyond the 0.003 cycles a sample that the
+  study covers, or a slot with a strong interferer may be judged wrongly,
+  and a full-amplitude burst shorter than 12 samples is flagged
+  (specification, Known limits); one copy of the flag per burst in flight
+  is not visible at the ports.
+* The frequency estimate from the 64-sample preamble limits the block
+  below about 18 dB sample SNR (specification, Known limits).
+* The base holds 53 spare clusters where the plan expected about 40
+  (``runs/spares.rst``).
+* The ECO flow mends an antenna with a spare diode only, keeps removed
+  registers, handles changed outputs only through their port buffer,
+  refuses added registers with a preset, and weighs the clusters' stock
+  only when it gives each gate its spare (``doc/eco.rst``, Limits).
+* The status crossing bound holds with one late synchronizer sample a
+  side; with all three passes late it is 10 ``apb_clk`` + 4 ``clk``
+  cycles, which neither grade's stated bound covers (interface
+  specification, Status crossing bound).
+* The sign-off's comparison with the RTL leaves 128 of 15,725 compare
+  points (register bits behind the derotator, correlator, branch-metric
+  and phase-estimator products) to 20,000 random cycles instead of a proof
+  (run ``release30``; ``tools/README.rst``, Equivalence); CI's equivalence
+  check of the placed netlist and the own check ``equiv-final`` are
+  complete proofs under the assumptions listed there.
+* Five mutants of the draw survive (27 of 30 and 18 of 20 caught), each
+  analysed as invisible at the ports (``tb/README.rst``, Mutants left
+  alive).
+* At two workers, ``core_reset_odd`` and ``core_reset_even`` fail, because
+  the testbench places the core reset by four-worker timing; the
+  two-worker build is simulated but not laid out.
+* In scan shift the 90 functional crossings into the handshake registers'
+  ``D`` pins keep a 20 ns bound without hold, because the kit's Liberty
+  gives those checks no ``SCE`` condition (run ``scan_shift``); a capture
+  cycle into a gated group needs the gate's functional enable, and no
+  capture mode is constrained.
+* Not checked by the sign-off: the inside of the SRAMs, metal density,
+  crosstalk, glitch power and crossings in ``scan_shift``; the Liberty
+  models cover ``func`` only, and one pair serves both grades, from one
+  extraction with the kit's nominal rules scaled by 1.12 and 0.88.
+* The chip-strap offsets of 50 and 100 um were run on release 1.0's layout
+  only (runs ``feed_offset_50`` and ``feed_offset_100``).
+* The decap target of 2.2 nF is an estimate; droop was not simulated.
+
 Release 2.2
 -----------
 

@@ -90,6 +90,39 @@ power_r22         power by unit,   \-         \-        \-         \-         \-
                   120 MHz (run
                   no_preamble's
                   power check)
+gates_power       sign-off, part   \-         \-        \-         0          \-     \-
+                  (power, both
+                  grades: 46.107
+                  / 53.739 mW)
+downsize          sign-off, both   +0.275     0.000     +0.023     0          0      612,061 routed
+                  grades; 120 MHz
+                  WNS +1.466
+release30_v1      sign-off,        +0.283     0.000     +0.034     0          0      615,243 routed
+                  --release, both
+                  grades; own
+                  checks 8 of 9
+release30         sign-off,        +0.283     0.000     +0.034     0          0      615,243 routed
+                  --release, both
+                  grades; 120 MHz
+                  WNS +1.474
+release30_drc     sign-off, part   \-         \-        \-         \-         0      615,243 routed
+                  (DRC with the
+                  kit's extra
+                  rules)
+power_r30         power by unit,   \-         \-        \-         \-         \-     615,243 routed
+                  both grades
+                  (release30_v1's
+                  power checks)
+eco30_dec511      ECO sign-off,    +1.474     0.000     +0.034     0          3      \-
+                  120 MHz;
+                  routing and drc
+                  fail
+eco30_dec511_140  ECO sign-off,    +0.283     0.000     +0.034     \-         \-     \-
+                  140 MHz, timing
+eco30_adin        ECO sign-off,    +1.474     0.000     +0.034     0          0      \-
+                  120 MHz
+eco30_adin_140    ECO sign-off,    +0.283     0.000     +0.034     \-         \-     \-
+                  140 MHz, timing
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -154,6 +187,15 @@ Records
   by kind (run ``power_r22``), recomputed from the power check of run
   ``no_preamble``, with the register groups and clock trees that clock
   gating would act on.
+* ``power_gates.rst``: the first layout of release 3.0's gated RTL (run
+  ``gates_power``), the first whole sign-off with the downsizing step (run
+  ``downsize``), why the step was taken out, and each change's saving
+  against its expectation.
+* ``release30.rst``: release 3.0's sign-off from a clean checkout (runs
+  ``release30_v1``, whose hand-off SDCs missed the own port check, and
+  ``release30``), the kit's extra DRC rules on its layout
+  (``release30_drc``), the power before and after by unit and kind (run
+  ``power_r30``), and the ECO trials on the new base.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` and ``signoff run signoff/pirita_demod_140.toml --record``, one
