@@ -23,11 +23,14 @@
   "rtl/permutation_switch.sv",
   "rtl/phase_estimator.sv",
   "rtl/pirita_demod.sv",
+  "rtl/pirita_demod_w2.sv",
   "rtl/preamble_correlator.sv",
   "rtl/reset_sync.sv",
   "rtl/sample_packer.sv",
   "rtl/siso_worker.sv",
+  "rtl/sram_1024x64.sv",
   "rtl/sram_256x16.sv",
+  "rtl/sram_512x16.sv",
   "rtl/sram_512x64.sv",
   "rtl/sync_2ff.sv",
   "rtl/worker_sequencer.sv"

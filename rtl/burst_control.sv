@@ -1,42 +1,43 @@
 module burst_control #(
   parameter  int WORKERS      = 4,
   localparam int STEPS        = 1024 / WORKERS,
+  localparam int PORT_BITS    = $clog2(WORKERS),
   localparam int HALF_CYCLES  = 2 * STEPS + 15,
   localparam int COUNTER_BITS = $clog2(HALF_CYCLES)
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
+  input  logic                 clk,
+  input  logic                 rst_n,
 
-  input  logic               ctx_valid,
-  input  logic               ctx_buffer,
-  input  logic [15:0]        ctx_tag,
-  input  logic [3:0]         ctx_iter,
-  input  logic               ctx_short,
-  input  logic               ctx_freq_en,
-  input  logic               ctx_phase_en,
-  input  logic [7:0]         ctx_phase,
-  input  logic               ctx_no_preamble,
-  input  logic [9:0]         ctx_words,
-  output logic               ctx_release,
+  input  logic                 ctx_valid,
+  input  logic                 ctx_buffer,
+  input  logic [15:0]          ctx_tag,
+  input  logic [3:0]           ctx_iter,
+  input  logic                 ctx_short,
+  input  logic                 ctx_freq_en,
+  input  logic                 ctx_phase_en,
+  input  logic [7:0]           ctx_phase,
+  input  logic                 ctx_no_preamble,
+  input  logic [9:0]           ctx_words,
+  output logic                 ctx_release,
 
-  input  logic               wr_valid,
-  input  logic [1:0]         wr_worker,
-  output logic               wr_done,
+  input  logic                 wr_valid,
+  input  logic [PORT_BITS-1:0] wr_worker,
+  output logic                 wr_done,
 
-  input  logic               output_busy,
-  output logic               pkt_start,
-  output logic [31:0]        pkt_status,
+  input  logic                 output_busy,
+  output logic                 pkt_start,
+  output logic [31:0]          pkt_status,
 
-  output logic [WORKERS-1:0] worker_stall,
-  output logic               network_stall,
-  output logic [3:0]         sample_write,
+  output logic [WORKERS-1:0]   worker_stall,
+  output logic                 network_stall,
+  output logic [WORKERS-1:0]   sample_write,
 
-  output logic               start,
-  output logic               start_cpm,
-  output logic               start_first,
-  output logic               start_last,
-  output logic               start_buffer,
-  output logic [9:0]         start_words
+  output logic                 start,
+  output logic                 start_cpm,
+  output logic                 start_first,
+  output logic                 start_last,
+  output logic                 start_buffer,
+  output logic [9:0]           start_words
 );
 
   localparam logic [COUNTER_BITS-1:0] LAST_CYCLE = COUNTER_BITS'(HALF_CYCLES - 1);
@@ -177,8 +178,8 @@ module burst_control #(
       stall         <= issue_stall;
       worker_stall  <= {WORKERS{issue_stall}};
       network_stall <= issue_stall;
-      for (int w = 0; w < 4; w++) begin
-        sample_write[w] <= issue && wr_worker == 2'(w);
+      for (int w = 0; w < WORKERS; w++) begin
+        sample_write[w] <= issue && wr_worker == PORT_BITS'(w);
       end
     end
   end

@@ -1,37 +1,41 @@
-module frontend (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic [15:0] smp_data,
-  input  logic        smp_sob,
-  input  logic        smp_eob,
-  input  logic        smp_valid,
-  output logic        smp_ready,
+module frontend #(
+  parameter  int WORKERS      = 4,
+  localparam int PORT_BITS    = $clog2(WORKERS),
+  localparam int ADDRESS_BITS = $clog2(2048 / WORKERS)
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic [15:0]             smp_data,
+  input  logic                    smp_sob,
+  input  logic                    smp_eob,
+  input  logic                    smp_valid,
+  output logic                    smp_ready,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0] desc_data,
+  input  logic [31:0]             desc_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        desc_valid,
-  output logic        desc_ready,
-  input  logic [3:0]  cfg_iter,
-  input  logic        cfg_freq_en,
-  input  logic        cfg_phase_en,
-  output logic        wr_valid,
-  output logic [1:0]  wr_worker,
-  output logic [8:0]  wr_address,
-  output logic [63:0] wr_data,
-  input  logic        wr_done,
-  output logic        ctx_valid,
-  output logic        ctx_buffer,
-  output logic [15:0] ctx_tag,
-  output logic [3:0]  ctx_iter,
-  output logic        ctx_short,
-  output logic        ctx_freq_en,
-  output logic        ctx_phase_en,
-  output logic [7:0]  ctx_phase,
-  output logic        ctx_no_preamble,
-  output logic [9:0]  ctx_words,
-  input  logic        ctx_release,
-  output logic [15:0] dropped_count
+  input  logic                    desc_valid,
+  output logic                    desc_ready,
+  input  logic [3:0]              cfg_iter,
+  input  logic                    cfg_freq_en,
+  input  logic                    cfg_phase_en,
+  output logic                    wr_valid,
+  output logic [PORT_BITS-1:0]    wr_worker,
+  output logic [ADDRESS_BITS-1:0] wr_address,
+  output logic [63:0]             wr_data,
+  input  logic                    wr_done,
+  output logic                    ctx_valid,
+  output logic                    ctx_buffer,
+  output logic [15:0]             ctx_tag,
+  output logic [3:0]              ctx_iter,
+  output logic                    ctx_short,
+  output logic                    ctx_freq_en,
+  output logic                    ctx_phase_en,
+  output logic [7:0]              ctx_phase,
+  output logic                    ctx_no_preamble,
+  output logic [9:0]              ctx_words,
+  input  logic                    ctx_release,
+  output logic [15:0]             dropped_count
 );
 
   localparam int TAG_WIDTH = 15;
@@ -177,7 +181,9 @@ module frontend (
     .no_preamble      (estimate_no_preamble)
   );
 
-  sample_packer u_packer (
+  sample_packer #(
+    .WORKERS (WORKERS)
+  ) u_packer (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),

@@ -76,7 +76,6 @@ module interleaver_network #(
   logic [WORKERS-1:0][PORT_BITS-1:0]   bank_source;
   logic [WORKERS-1:0]                  pending_valid;
   logic [WORKERS-1:0][PORT_BITS-1:0]   pending_source;
-  logic [WORKERS-1:0]                  pending_high;
   logic [WORKERS-1:0]                  read_valid;
   logic [WORKERS-1:0][PORT_BITS-1:0]   read_source;
   logic [WORKERS-1:0][7:0]             read_llr;
@@ -84,74 +83,54 @@ module interleaver_network #(
   for (genvar b = 0; b < WORKERS; b++) begin : g_bank
     logic        access;
     logic        bank_clk;
-    logic [15:0] data_low;
-    logic [15:0] data_high;
+    logic [15:0] read_data;
 
     assign {bank_write[b], bank_word[b], bank_llr[b], bank_source[b]} = bank_request[b];
     assign access = bank_valid[b] && !stall;
 
-    if (WORKERS == 4) begin : g_single
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (access),
-        .test_enable (scan_en),
-        .gated_clk   (bank_clk)
-      );
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (access),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
 
-      assign data_high = '0;
-    end else begin : g_high
-      logic bank_clk_high;
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (access && !bank_word[b][LOCAL_BITS-1]),
-        .test_enable (scan_en),
-        .gated_clk   (bank_clk)
-      );
-
-      clock_gate u_gate_hi (
-        .clk         (clk),
-        .enable      (access && bank_word[b][LOCAL_BITS-1]),
-        .test_enable (scan_en),
-        .gated_clk   (bank_clk_high)
-      );
-
-      sram_256x16 u_bank_hi (
-        .clk        (bank_clk_high),
-        .enable     (access && bank_word[b][LOCAL_BITS-1]),
+    // both arms are named alike, so the macro has one path at either worker count
+    if (WORKERS == 2) begin : g_memory
+      sram_512x16 u_bank (
+        .clk        (bank_clk),
+        .enable     (access),
         .write      (bank_write[b]),
         .read       (!bank_write[b]),
-        .address    (bank_word[b][7:0]),
+        .address    (bank_word[b]),
         .write_data ({8'd0, bank_llr[b]}),
-        .read_data  (data_high)
+        .read_data  (read_data)
+      );
+    end else begin : g_memory
+      sram_256x16 u_bank (
+        .clk        (bank_clk),
+        .enable     (access),
+        .write      (bank_write[b]),
+        .read       (!bank_write[b]),
+        .address    (bank_word[b]),
+        .write_data ({8'd0, bank_llr[b]}),
+        .read_data  (read_data)
       );
     end
-
-    sram_256x16 u_bank (
-      .clk        (bank_clk),
-      .enable     (access && (WORKERS == 4 || !bank_word[b][LOCAL_BITS-1])),
-      .write      (bank_write[b]),
-      .read       (!bank_write[b]),
-      .address    (bank_word[b][7:0]),
-      .write_data ({8'd0, bank_llr[b]}),
-      .read_data  (data_low)
-    );
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending_valid[b]  <= 1'b0;
         pending_source[b] <= '0;
-        pending_high[b]   <= 1'b0;
         read_valid[b]     <= 1'b0;
         read_source[b]    <= '0;
         read_llr[b]       <= '0;
       end else if (!stall) begin
         pending_valid[b]  <= bank_valid[b] && !bank_write[b];
         pending_source[b] <= bank_source[b];
-        pending_high[b]   <= WORKERS == 2 && bank_word[b][LOCAL_BITS-1];
         read_valid[b]     <= pending_valid[b];
         read_source[b]    <= pending_source[b];
-        read_llr[b]       <= pending_high[b] ? data_high[7:0] : data_low[7:0];
+        read_llr[b]       <= read_data[7:0];
       end
     end
   end

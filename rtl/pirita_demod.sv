@@ -38,7 +38,8 @@ module pirita_demod #(
 
   localparam int STEPS      = 1024 / WORKERS;
   localparam int LOCAL_BITS = $clog2(STEPS);
-  localparam int MEMORIES   = 4 / WORKERS;
+  localparam int PORT_BITS  = $clog2(WORKERS);
+  localparam int LANES      = 4 / WORKERS;
 
   // resets
   logic core_rst_n;
@@ -62,28 +63,30 @@ module pirita_demod #(
   assign scan_out = 8'd0;
 
   // front end
-  logic [3:0]  cfg_iter;
-  logic        cfg_freq_en;
-  logic        cfg_phase_en;
-  logic        wr_valid;
-  logic [1:0]  wr_worker;
-  logic [8:0]  wr_address;
-  logic [63:0] wr_data;
-  logic        wr_done;
-  logic        ctx_valid;
-  logic        ctx_buffer;
-  logic [15:0] ctx_tag;
-  logic [3:0]  ctx_iter;
-  logic        ctx_short;
-  logic        ctx_freq_en;
-  logic        ctx_phase_en;
-  logic [7:0]  ctx_phase;
-  logic        ctx_no_preamble;
-  logic [9:0]  ctx_words;
-  logic        ctx_release;
-  logic [15:0] dropped_count;
+  logic [3:0]           cfg_iter;
+  logic                 cfg_freq_en;
+  logic                 cfg_phase_en;
+  logic                 wr_valid;
+  logic [PORT_BITS-1:0] wr_worker;
+  logic [LOCAL_BITS:0]  wr_address;
+  logic [63:0]          wr_data;
+  logic                 wr_done;
+  logic                 ctx_valid;
+  logic                 ctx_buffer;
+  logic [15:0]          ctx_tag;
+  logic [3:0]           ctx_iter;
+  logic                 ctx_short;
+  logic                 ctx_freq_en;
+  logic                 ctx_phase_en;
+  logic [7:0]           ctx_phase;
+  logic                 ctx_no_preamble;
+  logic [9:0]           ctx_words;
+  logic                 ctx_release;
+  logic [15:0]          dropped_count;
 
-  frontend u_frontend (
+  frontend #(
+    .WORKERS (WORKERS)
+  ) u_frontend (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
@@ -123,7 +126,7 @@ module pirita_demod #(
   logic [31:0]               pkt_status;
   logic [WORKERS-1:0]        worker_stall;
   logic                      network_stall;
-  logic [3:0]                sample_write;
+  logic [WORKERS-1:0]        sample_write;
   logic                      start;
   logic                      start_cpm;
   logic                      start_first;
@@ -189,7 +192,7 @@ module pirita_demod #(
       .rst_n               (core_rst_n),
       .scan_en             (scan_en),
       .stall               (worker_stall[i]),
-      .sample_write        (sample_write[MEMORIES * i +: MEMORIES]),
+      .sample_write        (sample_write[i]),
       .sample_address      (wr_address),
       .sample_data         (wr_data),
       .start               (start),
@@ -209,12 +212,12 @@ module pirita_demod #(
       .backward_edge_in    (backward_edge[i + 1]),
       .forward_edge_out    (forward_edge[i + 1]),
       .backward_edge_out   (backward_edge[i]),
-      .decision_shift      (dec_shift[MEMORIES * i +: MEMORIES]),
-      .decision_bit        (dec_bit[MEMORIES * i])
+      .decision_shift      (dec_shift[LANES * i +: LANES]),
+      .decision_bit        (dec_bit[LANES * i])
     );
 
-    if (MEMORIES == 2) begin : g_lane
-      assign dec_bit[MEMORIES * i + 1] = dec_bit[MEMORIES * i];
+    if (LANES == 2) begin : g_lane
+      assign dec_bit[LANES * i + 1] = dec_bit[LANES * i];
     end
   end
 

@@ -1,19 +1,24 @@
-module sample_packer (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        in_valid,
-  input  logic [15:0] in_sample,
-  input  logic        in_data,
-  input  logic [10:0] in_index,
-  input  logic        in_buffer,
-  input  logic        in_end,
-  output logic        wr_valid,
-  output logic [1:0]  wr_worker,
-  output logic [8:0]  wr_address,
-  output logic [63:0] wr_data,
-  input  logic        wr_done,
-  output logic [1:0]  written
+module sample_packer #(
+  parameter  int WORKERS      = 4,
+  localparam int PORT_BITS    = $clog2(WORKERS),
+  localparam int ADDRESS_BITS = $clog2(2048 / WORKERS),
+  localparam int WORD_BITS    = ADDRESS_BITS - 2
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    in_valid,
+  input  logic [15:0]             in_sample,
+  input  logic                    in_data,
+  input  logic [10:0]             in_index,
+  input  logic                    in_buffer,
+  input  logic                    in_end,
+  output logic                    wr_valid,
+  output logic [PORT_BITS-1:0]    wr_worker,
+  output logic [ADDRESS_BITS-1:0] wr_address,
+  output logic [63:0]             wr_data,
+  input  logic                    wr_done,
+  output logic [1:0]              written
 );
 
   logic        data_sample;
@@ -21,8 +26,8 @@ module sample_packer (
   logic        flush;
   logic [47:0] partial;
   logic        partial_pending;
-  logic [1:0]  partial_worker;
-  logic [6:0]  partial_word;
+  logic [PORT_BITS-1:0] partial_worker;
+  logic [WORD_BITS-1:0] partial_word;
   logic        partial_buffer;
   logic [1:0]  closing;
   logic [2:0]  gap;
@@ -63,8 +68,8 @@ module sample_packer (
       end
       if (data_sample & (in_index[1:0] == 2'd0)) begin
         partial_pending <= 1'b1;
-        partial_worker <= in_index[10:9];
-        partial_word <= in_index[8:2];
+        partial_worker <= in_index[10 -: PORT_BITS];
+        partial_word <= in_index[WORD_BITS+1:2];
         partial_buffer <= in_buffer;
       end else if (complete_word | flush) begin
         partial_pending <= 1'b0;
@@ -87,8 +92,8 @@ module sample_packer (
       wr_data <= '0;
     end else begin
       if (complete_word) begin
-        wr_worker <= in_index[10:9];
-        wr_address <= {1'b0, in_buffer, in_index[8:2]};
+        wr_worker <= in_index[10 -: PORT_BITS];
+        wr_address <= {1'b0, in_buffer, in_index[WORD_BITS+1:2]};
         wr_data <= {in_sample, partial};
       end else if (flush) begin
         wr_worker <= partial_worker;

@@ -3,7 +3,6 @@ module siso_worker #(
   parameter  int INDEX      = 0,
   localparam int STEPS      = 1024 / WORKERS,
   localparam int LOCAL_BITS = $clog2(STEPS),
-  localparam int MEMORIES   = 4 / WORKERS,
   localparam int LANES      = 4 / WORKERS
 ) (
   input  logic                  clk,
@@ -11,8 +10,8 @@ module siso_worker #(
   input  logic                  scan_en,
 
   input  logic                  stall,
-  input  logic [MEMORIES-1:0]   sample_write,
-  input  logic [8:0]            sample_address,
+  input  logic                  sample_write,
+  input  logic [LOCAL_BITS:0]   sample_address,
   input  logic [63:0]           sample_data,
 
   input  logic                  start,
@@ -51,7 +50,6 @@ module siso_worker #(
   logic       sample_capture;
   logic       sample_zero;
   logic       metric_capture;
-  logic       read_high;
   logic       symbol_high;
   logic       branch_capture;
   logic       apriori_from_read;
@@ -105,7 +103,6 @@ module siso_worker #(
     .sample_capture     (sample_capture),
     .sample_zero        (sample_zero),
     .metric_capture     (metric_capture),
-    .read_high          (read_high),
     .symbol_high        (symbol_high),
     .branch_capture     (branch_capture),
     .apriori_from_read  (apriori_from_read),
@@ -126,60 +123,47 @@ module siso_worker #(
 
   // memory ports
   // a sample write takes the port from the worker and leaves A_DOUT as it was
-  logic [23:0]               metric;
-  logic [7:0]                llr_first;
-  logic [7:0]                llr_second_value;
-  logic [31:0]               staging;
-  logic [7:0]                first_held;
-  logic [63:0]               write_data;
-  logic [MEMORIES-1:0]       access;
-  logic [MEMORIES-1:0]       memory_enable;
-  logic [MEMORIES-1:0]       memory_clk;
-  logic [MEMORIES-1:0][63:0] read_data;
-  logic [MEMORIES-1:0][63:0] read_data_held;
+  logic [23:0] metric;
+  logic [7:0]  llr_first;
+  logic [7:0]  llr_second_value;
+  logic [31:0] staging;
+  logic [7:0]  first_held;
+  logic [63:0] write_data;
+  logic        memory_enable;
+  logic        memory_clk;
+  logic [63:0] read_data;
+  logic [63:0] read_data_held;
 
-  assign write_data = cpm ? {llr_first, metric, staging} : {24'd0, apriori, first_held, metric};
-
-  always_comb begin
-    for (int m = 0; m < MEMORIES; m++) begin
-      access[m]        = memory_access && (MEMORIES == 1 || memory_high == m[0]);
-      memory_enable[m] = (access[m] && !stall) || sample_write[m];
-    end
-  end
+  assign write_data    = cpm ? {llr_first, metric, staging} : {24'd0, apriori, first_held, metric};
+  assign memory_enable = (memory_access && !stall) || sample_write;
 
   clock_gate u_memory_gate (
     .clk         (clk),
-    .enable      (memory_enable[0]),
+    .enable      (memory_enable),
     .test_enable (scan_en),
-    .gated_clk   (memory_clk[0])
+    .gated_clk   (memory_clk)
   );
 
-  sram_512x64 u_sram (
-    .clk        (memory_clk[0]),
-    .enable     (memory_enable[0]),
-    .write      (sample_write[0] || memory_write),
-    .read       (!sample_write[0] && !memory_write),
-    .address    (sample_write[0] ? sample_address : memory_address),
-    .write_data (sample_write[0] ? sample_data : write_data),
-    .read_data  (read_data[0])
-  );
-
-  if (MEMORIES == 2) begin : g_high
-    clock_gate u_memory_gate_hi (
-      .clk         (clk),
-      .enable      (memory_enable[1]),
-      .test_enable (scan_en),
-      .gated_clk   (memory_clk[1])
+  // both arms are named alike, so the macro has one path at either worker count
+  if (WORKERS == 2) begin : g_memory
+    sram_1024x64 u_sram (
+      .clk        (memory_clk),
+      .enable     (memory_enable),
+      .write      (sample_write || memory_write),
+      .read       (!sample_write && !memory_write),
+      .address    (sample_write ? sample_address : {memory_address[8:7], memory_high, memory_address[6:0]}),
+      .write_data (sample_write ? sample_data : write_data),
+      .read_data  (read_data)
     );
-
-    sram_512x64 u_sram_hi (
-      .clk        (memory_clk[1]),
-      .enable     (memory_enable[1]),
-      .write      (sample_write[1] || memory_write),
-      .read       (!sample_write[1] && !memory_write),
-      .address    (sample_write[1] ? sample_address : memory_address),
-      .write_data (sample_write[1] ? sample_data : write_data),
-      .read_data  (read_data[1])
+  end else begin : g_memory
+    sram_512x64 u_sram (
+      .clk        (memory_clk),
+      .enable     (memory_enable),
+      .write      (sample_write || memory_write),
+      .read       (!sample_write && !memory_write),
+      .address    (sample_write ? sample_address : memory_address),
+      .write_data (sample_write ? sample_data : write_data),
+      .read_data  (read_data)
     );
   end
 
@@ -194,16 +178,14 @@ module siso_worker #(
 
   // symbol samples and metric words; a sample word holds two symbols, the first one
   // goes to the branch metrics at once and the other waits a cycle
-  logic [63:0] read_word;
   logic [31:0] first_symbol;
   logic [31:0] second_symbol;
   logic [31:0] symbol;
   logic [31:0] held_symbol;
   logic [55:0] metric_word;
 
-  assign read_word     = read_data_held[MEMORIES == 2 && read_high];
-  assign first_symbol  = sample_zero ? 32'd0 : (symbol_high ? read_word[63:32] : read_word[31:0]);
-  assign second_symbol = sample_zero ? 32'd0 : (symbol_high ? read_word[31:0] : read_word[63:32]);
+  assign first_symbol  = sample_zero ? 32'd0 : (symbol_high ? read_data_held[63:32] : read_data_held[31:0]);
+  assign second_symbol = sample_zero ? 32'd0 : (symbol_high ? read_data_held[31:0] : read_data_held[63:32]);
 
   always_ff @(posedge worker_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,7 +216,7 @@ module siso_worker #(
         held_symbol <= second_symbol;
       end
       if (metric_capture) begin
-        metric_word <= read_word[55:0];
+        metric_word <= read_data_held[55:0];
       end
       if (staging_capture) begin
         staging <= {llr_first, metric};
@@ -267,7 +249,7 @@ module siso_worker #(
     .channel           (channel),
     .apriori           (apriori),
     .first_held        (first_held),
-    .read_llr          (read_word[63:56]),
+    .read_llr          (read_data_held[63:56]),
     .word_first        (metric_word[31:24]),
     .word_second       (metric_word[39:32]),
     .branch            (branch),
@@ -406,6 +388,6 @@ module siso_worker #(
 
   // a sample write never meets an access of the worker without a stall
   a_write_stalls: assert property (@(posedge clk) disable iff (!rst_n)
-    !((sample_write & access) != '0 && !stall));
+    !(sample_write && memory_access && !stall));
 
 endmodule

@@ -33,7 +33,6 @@ module worker_sequencer #(
   output logic                  sample_capture,
   output logic                  sample_zero,
   output logic                  metric_capture,
-  output logic                  read_high,
 
   output logic                  symbol_high,
   output logic                  branch_capture,
@@ -208,6 +207,7 @@ module worker_sequencer #(
         memory_access <= active && (code_metric_write || code_metric_read);
         memory_write  <= active && code_metric_write;
       end
+      // a buffer of two workers has 256 words, and memory_high is the top bit of the word
       memory_high    <= WORKERS == 2 && access_word[WORD_BITS-1];
       memory_address <= access_sample ? {1'b0, buffer, access_word[6:0]} : {2'b10, access_word[6:0]};
       sample_capture <= active && cpm && cpm_sample_capture;
@@ -244,7 +244,6 @@ module worker_sequencer #(
   logic [9:0] global_word;
   logic       zero_read;
   logic       zero_delayed;
-  logic       high_delayed;
 
   assign global_word = 10'(INDEX * (STEPS / 2)) + 10'({memory_high, memory_address[6:0]});
   assign zero_read   = global_word >= words;
@@ -252,14 +251,10 @@ module worker_sequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zero_delayed <= 1'b0;
-      high_delayed <= 1'b0;
       sample_zero  <= 1'b0;
-      read_high    <= 1'b0;
     end else begin
       zero_delayed <= zero_read;
-      high_delayed <= memory_high;
       sample_zero  <= zero_delayed;
-      read_high    <= high_delayed;
     end
   end
 

@@ -7,7 +7,12 @@ PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 STDCELL_LIB = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 STDCELL_VERILOG = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 SRAM_VERILOG = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-SRAM_MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"]
+SRAM_MACROS = [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+]
 
 # Liberty describes the clock gate by a statetable that read_liberty skips, so it gets a model here.
 CLOCK_GATE_MODEL = """\
