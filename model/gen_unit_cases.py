@@ -16,8 +16,6 @@ CASE = "noisy"
 BURST = 0
 ITERATION = 2
 WORKER = 0
-WORKERS = 4
-STEPS = tables.DATA_SYMBOLS // WORKERS
 
 
 def read_hex(path):
@@ -40,11 +38,13 @@ def pack_metrics(values):
     return sum((value & 0x3F) << (6 * state) for state, value in enumerate(values))
 
 
-def write_file(path, comment, lines):
-    path.write_text("\n".join([HEADER, "// " + comment] + lines) + "\n")
+def write_file(path, header, comment, lines):
+    path.write_text("\n".join([header, "// " + comment] + lines) + "\n")
 
 
-def worker_case(dump_folder, out):
+def worker_case(dump_folder, out, workers):
+    steps = tables.DATA_SYMBOLS // workers
+    header = HEADER if workers == 4 else HEADER + " --workers %d" % workers
     words = read_hex(dump_folder / ("words_w%d.txt" % WORKER))
     base = int((dump_folder / ("words_w%d.txt" % WORKER)).read_text().split()[0][1:], 16)
     bank_before = read_hex(dump_folder / ("iter%d_code_bank.txt" % (ITERATION - 1)))
@@ -52,17 +52,17 @@ def worker_case(dump_folder, out):
     edges_before = read_edges(dump_folder / ("iter%d_cpm_edges.txt" % (ITERATION - 1)))
     edges_after = read_edges(dump_folder / ("iter%d_cpm_edges.txt" % ITERATION))
     estimates = dict(line.split(None, 1) for line in (dump_folder / "estimates.txt").read_text().splitlines())
-    extrinsic = [bank_after[tables.PI_INVERSE[STEPS * WORKER + step]] for step in range(STEPS)]
+    extrinsic = [bank_after[tables.PI_INVERSE[steps * WORKER + step]] for step in range(steps)]
 
     source = "%s burst %d, CPM half of iteration %d, worker %d" % (CASE, BURST, ITERATION, WORKER)
     out.mkdir(parents=True, exist_ok=True)
-    write_file(out / "words.hex", source + ", sample words of its buffer",
+    write_file(out / "words.hex", header, source + ", sample words of its buffer",
                ["%016X" % word for word in words] + ["F" * 16])
-    write_file(out / "bank.hex", source + ", bank LLRs in code order before the half",
+    write_file(out / "bank.hex", header, source + ", bank LLRs in code order before the half",
                ["%02X" % value for value in bank_before] + ["FF"])
-    write_file(out / "extrinsic.hex", source + ", extrinsic LLR of each local step",
+    write_file(out / "extrinsic.hex", header, source + ", extrinsic LLR of each local step",
                ["%02X" % value for value in extrinsic] + ["FF"])
-    write_file(out / "half.hex", source + ", buffer, words, backward edge in, forward edge out",
+    write_file(out / "half.hex", header, source + ", buffer, words, backward edge in, forward edge out",
                ["%06X" % (base // 128), "%06X" % int(estimates["words"]),
                 "%06X" % pack_metrics(edges_before[WORKER + 1][1]),
                 "%06X" % pack_metrics(edges_after[WORKER][0]), "FFFFFF"])
@@ -70,16 +70,18 @@ def worker_case(dump_folder, out):
 
 def main(argv):
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases" / "worker")
+    parser.add_argument("--workers", type=int, choices=(2, 4), default=4)
+    parser.add_argument("--out", type=Path, help="default tests/cases/worker, or tests/cases/workers2/worker at two workers")
     args = parser.parse_args(argv)
+    out = args.out or ROOT / "tests" / "cases" / ("worker" if args.workers == 4 else "workers2/worker")
 
     with tempfile.TemporaryDirectory() as folder:
         with contextlib.redirect_stdout(io.StringIO()):
-            status = dump.main([CASE, str(BURST), folder])
+            status = dump.main([CASE, str(BURST), folder, "--workers", str(args.workers)])
         if status:
             return status
-        worker_case(Path(folder), args.out)
-    print("wrote", args.out)
+        worker_case(Path(folder), out, args.workers)
+    print("wrote", out)
     return 0
 
 

@@ -33,6 +33,11 @@ fails = "bench"
 patch = "tests/cases/faults/status_copy_shut.patch"
 fails = "bench"
 
+# the bench's hold on burst 2 released too early, so the core reset misses its point
+[[fault]]
+patch = "tests/cases/workers2/core_reset_early_hold.patch"
+fails = "bench"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,8 +2,13 @@
 
 module network_tb;
 
+`ifdef BENCH_WORKERS
+  localparam int WORKERS = `BENCH_WORKERS;
+`else
   localparam int WORKERS = 4;
-  localparam int STEPS = 256;
+`endif
+  localparam int STEPS = 1024 / WORKERS;
+  localparam int LOCAL_BITS = $clog2(STEPS);
   localparam int HALF_CYCLES = 2 * STEPS + 15;
   localparam int WRITE_FIRST = STEPS + 15;
   localparam int HALVES = 12;
@@ -21,12 +26,14 @@ module network_tb;
   logic [WORKERS-1:0]      request_valid = '0;
   logic [WORKERS-1:0]      request_write = '0;
   logic [WORKERS-1:0]      request_interleaved = '0;
-  logic [WORKERS-1:0][7:0] request_index = '0;
+  logic [WORKERS-1:0][LOCAL_BITS-1:0] request_index = '0;
   logic [WORKERS-1:0][7:0] request_llr = '0;
   logic [WORKERS-1:0][7:0] apriori;
   logic [WORKERS-1:0]      apriori_valid;
 
-  interleaver_network dut (
+  interleaver_network #(
+    .WORKERS (WORKERS)
+  ) dut (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
@@ -93,8 +100,9 @@ module network_tb;
   end
 
   // interleaver and contents
-  // the test pattern is a permutation of byte values within each bank and is shifted by 64
-  // from bank to bank, so a read from the wrong bank, address or pass cannot match
+  // The pattern steps by 7 with the address, adds 128 in the upper 256 words of a two-worker bank and
+  // is shifted by 64 from bank to bank, so a read from the wrong bank or pass, or with any one
+  // address bit wrong, cannot match.
   localparam int Q[4] = '{0, 20, 8, 36};
 
   function automatic int deinterleave(input int symbol);
@@ -106,11 +114,11 @@ module network_tb;
   endfunction
 
   function automatic logic [7:0] pattern(input int pass, input int bit_number);
-    return 8'(7 * bit_number + 64 * (bit_number / STEPS) + 29 * pass);
+    return 8'(7 * bit_number + 64 * (bit_number / STEPS) + 128 * (bit_number % STEPS / 256) + 29 * pass);
   endfunction
 
-  // decoder-like traffic: each half reads index x in cycles 0 to 255 and writes back
-  // in cycles 271 to 526, in the orders of the CPM and code sequencers
+  // decoder-like traffic: each half reads index x in cycles 0 to STEPS - 1 and writes back
+  // from cycle STEPS + 15 to the end of the half, in the orders of the CPM and code sequencers
   typedef struct {
     bit cpm;
     bit reads;
@@ -171,13 +179,13 @@ module network_tb;
       if (half.reads && half_cycle < STEPS) begin
         index = half_cycle;
         request_valid[w] = 1'b1;
-        request_index[w] = 8'(index);
+        request_index[w] = LOCAL_BITS'(index);
         presented_expect[w] = pattern(half.pass - 1, coded_bit(w, index, half.cpm));
       end else if (half.writes && half_cycle >= WRITE_FIRST) begin
         index = write_index(half.cpm, half_cycle);
         request_valid[w] = 1'b1;
         request_write[w] = 1'b1;
-        request_index[w] = 8'(index);
+        request_index[w] = LOCAL_BITS'(index);
         request_llr[w] = pattern(half.pass, coded_bit(w, index, half.cpm));
       end
     end
@@ -299,7 +307,7 @@ module network_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'(seed) * 32'h9E3779B9 + 32'h1;
     if (random_state == 0) random_state = 32'h1;
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, %0d workers, clk period %0.3f ns", test_name, seed, WORKERS, period_ns);
     if (test_name != "random" && test_name != "dense_stalls") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();

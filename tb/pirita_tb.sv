@@ -19,6 +19,15 @@ module pirita_tb;
   localparam logic [31:0] ID_VALUE = 32'h50444D01;
   localparam logic [7:0] CONFIG_RESET = 8'h38;
 
+  // design under test: the two-worker derivative decodes a burst in about twice the cycles
+`ifdef PIRITA_W2
+  localparam string EXPECT_SUBFOLDER = "/workers2";
+  localparam int WATCHDOG_SCALE = 2;
+`else
+  localparam string EXPECT_SUBFOLDER = "";
+  localparam int WATCHDOG_SCALE = 1;
+`endif
+
   typedef struct packed {
     logic [31:0] descriptor;
     logic [7:0]  config_a;
@@ -60,7 +69,11 @@ module pirita_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+`ifdef PIRITA_W2
+  pirita_demod_w2 dut (
+`else
   pirita_demod dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .smp_data    (smp_data),
@@ -96,7 +109,6 @@ module pirita_tb;
   string test_name = "";
   int    seed = 1;
   int    watchdog_cycles = 200000;
-  int    watchdog_override = 0;
   string expect_folder = "tests/cases";
   string case_folder = "tests/cases";
   int    watchdog_base = 0;
@@ -175,7 +187,7 @@ module pirita_tb;
                        cycle - core_release_cycle, smp_ready, desc_ready));
       end
     end
-    if (cycle - watchdog_base > (watchdog_override > 0 ? watchdog_override : watchdog_cycles)) begin
+    if (cycle - watchdog_base > WATCHDOG_SCALE * watchdog_cycles) begin
       $display("watchdog: %0d cycles, %0d samples, %0d descriptors, %0d packets, %0d packets pending",
                cycle, samples_accepted, descriptors_accepted, packets_done, expect_queue.size());
       $display("watchdog: smp_valid %b smp_ready %b desc_valid %b desc_ready %b out_tvalid %b out_tready %b",
@@ -926,6 +938,7 @@ module pirita_tb;
     logic [31:0] status_before;
     int writes;
     int strays;
+    int burst_start;
     watchdog_cycles = 60000;
     load_case("iterations");
     load_expect(8'h34);
@@ -943,6 +956,10 @@ module pirita_tb;
     if (!odd) sample_queue.push_back({2'b00, 16'h5A5A});
 
     // mid-traffic reset: burst 1 decoded, burst 2 arriving
+    // The last sample of burst 2 waits for the reset, because two workers reach the reset point only
+    // after the rest of burst 2 is in. Four workers reach it long before that sample is due.
+    burst_start = strays + burst_length[0] + burst_length[1];
+    sample_hold_at = burst_start + burst_length[2] - 1;
     for (int burst = 0; burst < 3; burst++) queue_burst(burst, 8'h34);
     if (odd) begin
       wait (packets_done == 1 && word_index == 6);
@@ -950,7 +967,7 @@ module pirita_tb;
       write_config(8'h31);
       writes++;
     end else begin
-      wait_samples(strays + burst_length[0] + burst_length[1] + 100);
+      wait_samples(burst_start + 100);
     end
     if (packets_done != 1) begin
       fail($sformatf("reset point missed: %0d packets done, expected 1", packets_done));
@@ -965,9 +982,9 @@ module pirita_tb;
     status_before = core_last_status;
     core_reset_begin(!odd);
     tready_stop = 1'b0;
-    $display("rst_n fell at cycle %0d, %0d samples into burst 2", cycle,
-             samples_accepted - strays - burst_length[0] - burst_length[1]);
-    if (packets_done != 1 || samples_accepted >= strays + burst_length[0] + burst_length[1] + burst_length[2]) begin
+    sample_hold_at = -1;
+    $display("rst_n fell at cycle %0d, %0d samples into burst 2", cycle, samples_accepted - burst_start);
+    if (packets_done != 1 || samples_accepted <= burst_start || samples_accepted >= burst_start + burst_length[2]) begin
       fail($sformatf("reset point missed: %0d packets done, %0d samples", packets_done, samples_accepted));
     end
 
@@ -1355,15 +1372,8 @@ module pirita_tb;
     if ($value$plusargs("case_folder=%s", case_folder)) begin
       $display("cases from %s", case_folder);
     end
-    expect_folder = case_folder;
-
-    // for another worker count: its own expected packets and a longer watchdog in place of each test's
-    if ($value$plusargs("expect_folder=%s", expect_folder)) begin
-      $display("expected packets from %s", expect_folder);
-    end
-    if ($value$plusargs("watchdog_cycles=%d", watchdog_override)) begin
-      $display("watchdog at %0d cycles", watchdog_override);
-    end
+    expect_folder = {case_folder, EXPECT_SUBFOLDER};
+    if (EXPECT_SUBFOLDER != "") $display("expected packets from %s", expect_folder);
 
     reset_both();
     tready_percent = 100;

@@ -2,24 +2,33 @@
 
 module worker_tb;
 
+`ifdef BENCH_WORKERS
+  localparam int WORKERS = `BENCH_WORKERS;
+`else
   localparam int WORKERS = 4;
-  localparam int STEPS = 256;
-  localparam int HALF_CYCLES = 2 * STEPS + 15;
-  localparam int WORDS = 128;
+`endif
   localparam int BITS = 1024;
+  localparam int STEPS = BITS / WORKERS;
+  localparam int LOCAL_BITS = $clog2(STEPS);
+  localparam int LANES = 4 / WORKERS;
+  localparam int HALF_CYCLES = 2 * STEPS + 15;
+  localparam int WORDS = STEPS / 2;
+  localparam int WORD_BITS = LOCAL_BITS - 1;
   localparam int OFFSETS = HALF_CYCLES + 1;
   localparam int NO_STALL = HALF_CYCLES + 100;
   localparam int MAX_REPORTS = 10;
-  localparam int WATCHDOG_CYCLES = 1500000;
-  localparam string CASE_FOLDER = "tests/cases/worker/";
+  localparam string CASE_FOLDER = WORKERS == 4 ? "tests/cases/worker/" : "tests/cases/workers2/worker/";
+
+  // the sweep runs one half-iteration for each stall offset, so its length grows with the square of the steps
+  localparam int WATCHDOG_CYCLES = 1500000 * (STEPS / 256) * (STEPS / 256);
 
   // worker ports
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        scan_en = 1'b0;
   logic        stall = 1'b0;
-  logic [0:0]  sample_write = '0;
-  logic [8:0]  sample_address = '0;
+  logic        sample_write = 1'b0;
+  logic [LOCAL_BITS:0] sample_address = '0;
   logic [63:0] sample_data = '0;
   logic        start = 1'b0;
   logic        start_cpm = 1'b1;
@@ -30,13 +39,13 @@ module worker_tb;
   logic        worker_valid;
   logic        worker_write;
   logic        worker_interleaved;
-  logic [7:0]  worker_index;
+  logic [LOCAL_BITS-1:0] worker_index;
   logic [7:0]  worker_llr;
   logic [23:0] forward_edge_in = '0;
   logic [23:0] backward_edge_in = '0;
   logic [23:0] forward_edge_out;
   logic [23:0] backward_edge_out;
-  logic [0:0]  decision_shift;
+  logic [LANES-1:0] decision_shift;
   logic        decision_bit;
 
   // network ports; worker 0's port is the bench's while it loads or reads the banks
@@ -44,12 +53,12 @@ module worker_tb;
   logic [WORKERS-1:0]      bench_valid = '0;
   logic [WORKERS-1:0]      bench_write = '0;
   logic [WORKERS-1:0]      bench_interleaved = '0;
-  logic [WORKERS-1:0][7:0] bench_index = '0;
+  logic [WORKERS-1:0][LOCAL_BITS-1:0] bench_index = '0;
   logic [WORKERS-1:0][7:0] bench_llr = '0;
   logic [WORKERS-1:0]      request_valid;
   logic [WORKERS-1:0]      request_write;
   logic [WORKERS-1:0]      request_interleaved;
-  logic [WORKERS-1:0][7:0] request_index;
+  logic [WORKERS-1:0][LOCAL_BITS-1:0] request_index;
   logic [WORKERS-1:0][7:0] request_llr;
   logic [WORKERS-1:0][7:0] apriori;
   logic [WORKERS-1:0]      apriori_valid;
@@ -69,7 +78,9 @@ module worker_tb;
     end
   end
 
-  siso_worker u_worker (
+  siso_worker #(
+    .WORKERS (WORKERS)
+  ) u_worker (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
@@ -98,7 +109,9 @@ module worker_tb;
     .decision_bit        (decision_bit)
   );
 
-  interleaver_network u_network (
+  interleaver_network #(
+    .WORKERS (WORKERS)
+  ) u_network (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
@@ -211,7 +224,7 @@ module worker_tb;
 
   logic       sampled_valid = 1'b0;
   logic       sampled_write = 1'b0;
-  logic [7:0] sampled_index = '0;
+  logic [LOCAL_BITS-1:0] sampled_index = '0;
   logic [7:0] sampled_llr = '0;
 
   function automatic int expected_cycle(input int x);
@@ -241,7 +254,7 @@ module worker_tb;
     end
 
     if (sampled_valid && !sampled_write) begin
-      if (sampled_index != 8'(reads_seen) || cycle != expected_cycle(reads_seen)) begin
+      if (sampled_index != LOCAL_BITS'(reads_seen) || cycle != expected_cycle(reads_seen)) begin
         fail($sformatf("%s: a-priori read %0d of step %0d in cycle %0d of the half",
                        run_label, reads_seen, sampled_index, cycle - half_start - 1));
       end
@@ -280,7 +293,7 @@ module worker_tb;
     sampled_llr = worker_llr;
   endtask
 
-  // bank access through the network in the code phase, four banks a cycle
+  // bank access through the network in the code phase, every bank in each cycle
   task automatic load_banks();
     bench_owns_port = 1'b1;
     for (int index = 0; index < STEPS; index++) begin
@@ -288,7 +301,7 @@ module worker_tb;
         bench_valid[w] = 1'b1;
         bench_write[w] = 1'b1;
         bench_interleaved[w] = 1'b0;
-        bench_index[w] = 8'(index);
+        bench_index[w] = LOCAL_BITS'(index);
         bench_llr[w] = bank_before[STEPS * w + index];
       end
       tick();
@@ -307,7 +320,7 @@ module worker_tb;
         bench_valid[w] = 1'b1;
         bench_write[w] = 1'b0;
         bench_interleaved[w] = 1'b0;
-        bench_index[w] = 8'(index);
+        bench_index[w] = LOCAL_BITS'(index);
       end
       tick();
     end
@@ -322,14 +335,14 @@ module worker_tb;
   // sample writes while the worker is idle need no stall
   task automatic write_sample(input logic buffer, input int word, input logic [63:0] data);
     sample_write = 1'b1;
-    sample_address = {1'b0, buffer, 7'(word)};
+    sample_address = {1'b0, buffer, WORD_BITS'(word)};
     sample_data = data;
     tick();
     sample_write = 1'b0;
   endtask
 
-  // one CPM half-iteration of worker 0; offset -1 stalls the start cycle and 0 to 526 the
-  // cycle of the half. the stall carries a sample write into the other buffer, or none
+  // one CPM half-iteration of worker 0; offset -1 stalls the start cycle and 0 to HALF_CYCLES - 1
+  // the cycle of the half. the stall carries a sample write into the other buffer, or none
   // where burst control writes another worker's memory
   int runs = 0;
 
@@ -357,7 +370,7 @@ module worker_tb;
     for (int c = -1; c < HALF_CYCLES + 12; c++) begin
       stall = c == offset;
       sample_write = own_write && c == offset;
-      sample_address = {1'b0, !case_buffer, 7'(slot)};
+      sample_address = {1'b0, !case_buffer, WORD_BITS'(slot)};
       sample_data = words[slot];
       tick();
       start = stall && c == -1;
@@ -381,7 +394,7 @@ module worker_tb;
     int last;
 
     void'($value$plusargs("test=%s", test_name));
-    $display("test %s, clk period %0.3f ns", test_name, period_ns);
+    $display("test %s, %0d workers, clk period %0.3f ns", test_name, WORKERS, period_ns);
     if (test_name == "stall_sweep") begin
       load_case();
     end else begin
@@ -399,7 +412,7 @@ module worker_tb;
 
     run_half(case_buffer, NO_STALL, 0, 1'b0);
 
-    // every stall offset, in groups of 128 that write each word of the other buffer once;
+    // every stall offset, in groups of WORDS that write each word of the other buffer once;
     // the buffer is spoiled first, so a run from it checks that every write landed
     for (first = -1; first < HALF_CYCLES; first += WORDS) begin
       last = first + WORDS - 1 < HALF_CYCLES - 1 ? first + WORDS - 1 : HALF_CYCLES - 1;
