@@ -226,12 +226,16 @@ two workers and writes one ``expect_CC.txt`` for each ``CONFIG`` value of
 the case, whose first line names the command.
 The stimulus and the counts are not copied, because they do not depend on
 the worker count.
-The testbench reads these files when it is given
-``+expect_folder=tests/cases/workers2`` (``make bench-workers2``).
+The testbench reads these files when it is built for the derivative
+(define ``PIRITA_W2``, given by ``designs/pirita_demod_w2.json``).
+With ``--workers 2``, ``model.gen_unit_cases`` writes the worker bench's
+two-worker case into ``workers2/worker/``.
 
-The folders ``floorplan/``, ``read_bound/``, ``scan_sim/`` and ``xcheck/``,
-and the lists ``workers2/misses.txt`` and ``workers2/bad_misses.txt``, are
-written by hand and have no generator.
+The inputs of the own checks and of the ECO flow (``decap/``, ``eco/``,
+``eco_checks/``, ``eco_route/``, ``eco_trials/``, ``fanout/``, ``faults/``,
+``floorplan/``, ``power_breakdown/``, ``read_bound/``, ``rtl_compare/``,
+``scan_sim/``, ``spares/`` and ``xcheck/``) and the two bench patches
+``workers2/core_reset_*.patch`` are written by hand and have no generator.
 
 To check the committed files, the cases are regenerated into a folder under
 ``build/`` and compared with ``diff``, which exits with 0 only when every
@@ -240,14 +244,16 @@ generated file is equal::
    python3 -m model.gen_cases --out build/model_handoff/cases
    python3 -m model.gen_unit_cases --out build/model_handoff/cases/worker
    python3 -m model.gen_cases --workers 2 --out build/model_handoff/cases/workers2
-   diff -r -x README.rst -x '*misses.txt' -x floorplan -x read_bound -x scan_sim -x xcheck \
-     tests/cases build/model_handoff/cases
+   python3 -m model.gen_unit_cases --workers 2 --out build/model_handoff/cases/workers2/worker
+   diff -r -x README.rst -x '*.patch' -x decap -x eco -x eco_checks -x eco_route -x eco_trials \
+     -x fanout -x faults -x floorplan -x power_breakdown -x read_bound -x rtl_compare -x scan_sim \
+     -x spares -x xcheck tests/cases build/model_handoff/cases
 
 ``model.gen_unit_cases`` and ``--workers 2`` then still read the stimulus
 from ``tests/cases/``, and the ``diff`` shows whether that stimulus is
 itself reproduced.
-Run on the model and the cases of this revision, the ``diff`` printed
-nothing and exited with 0.
+Run on the model and the cases of commit 57cc753,
+the ``diff`` printed nothing and exited with 0.
 With one bit inverted in a regenerated ``noisy/expect_38.txt`` or
 ``workers2/noisy/expect_38.txt`` it printed the changed line and exited
 with 1.
