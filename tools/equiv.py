@@ -39,7 +39,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--stages", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--workers", required=True)
+    parser.add_argument("--workers", help="the top's WORKERS parameter, for a top that has one")
     parser.add_argument("--threads", default="6")
     parser.add_argument("--wall", default="3000")
     parser.add_argument("--libs", nargs="+", required=True)
@@ -57,7 +57,7 @@ def main():
         shutil.copy(lib, os.path.join(work, libs[-1]))
 
     reference = subprocess.run(
-        ["gatesyn", "ref", "--top", args.top, "-G", f"WORKERS={args.workers}", "-I", "rtl",
+        ["gatesyn", "ref", "--top", args.top] + (["-G", f"WORKERS={args.workers}"] if args.workers else []) + ["-I", "rtl",
          "--remove-port", "scan_out", "--findings", os.path.join(inputs, "ref.findings"),
          "-o", os.path.join(inputs, "ref.v"), "--threads", args.threads]
         + [arg for lib in args.libs for arg in ("--lib", lib)] + args.rtl)

@@ -3,8 +3,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+# SRAM_MACROS comes from the root Makefile, one list a block
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
 # layout: the stock flow runs on laypnr, which also writes the DEF views
 PNR_EXE := $(shell command -v laypnr)
@@ -24,7 +24,7 @@ SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 SYNTH_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
               $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 
-# $(1) netlist, $(2) reports folder, $(3) stages folder, $(4) WORKERS
+# $(1) netlist, $(2) reports folder, $(3) stages folder, $(4) the top's WORKERS (empty: none)
 define synth_run
 mkdir -p $(2) $(3)
 env STDCELL_SLOW_LIB=$(firstword $(SYNTH_LIBS)) MACRO_SLOW_LIBS="$(wordlist 2,9,$(SYNTH_LIBS))" \
@@ -40,7 +40,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # $(1) netlist, $(2) work folder, $(3) stages folder
 define equiv_run
-python3 tools/equiv.py --netlist $(1) --work $(2) --stages $(3) --top $(DESIGN) --workers $(WORKERS) \
+python3 tools/equiv.py --netlist $(1) --work $(2) --stages $(3) --top $(DESIGN) $(if $(TOP_WORKERS),--workers $(TOP_WORKERS)) \
   --threads $(THREADS) --libs $(SYNTH_LIBS) --rtl $(RTL_FILES)
 endef
 
@@ -52,9 +52,6 @@ TIMING_ENV = SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_std
 
 # four-state simulation: Poppy on a file list, {files} and {top} filled in by the caller
 FOURSTATE_SIM = poppy sim -f {files} --top {top} --seed 1 -nospecify
-
-# testbench at another worker count: Poppy compiles and runs at once, the run's plusargs follow
-BENCH_SIM = poppy sim -f {files} --top {top} --seed 1 -nospecify
 
 # ECO patch mapping onto the spare kinds: gatesyn with every other cell barred
 ECO_MAP_RUN = gatesyn $(abspath tools/eco_map.tcl)

@@ -21,7 +21,12 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_clock_gating -off
 
-read_rtl -top $::env(DESIGN_NAME) -parameter WORKERS=$::env(WORKERS) -include $::env(RTL_INCLUDE) {*}$::env(RTL_FILES)
+# a top without the WORKERS parameter sets its own count
+set parameters {}
+if {$::env(WORKERS) ne ""} {
+  set parameters [list -parameter WORKERS=$::env(WORKERS)]
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$parameters -include $::env(RTL_INCLUDE) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize -stages $::env(SYNTH_STAGES)
