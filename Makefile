@@ -1,25 +1,64 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# the block to build: pirita_demod (four workers) or pirita_demod_w2 (two workers)
 DESIGN := pirita_demod
-WORKERS ?= 4
-
-# outline fixed at RTL freeze: the frozen netlist's cell area plus the macros at 46%, 1.3:1
-OUTLINE_CORE ?= 1825.92 1406.16
 THREADS ?= 8
 
 FUNC_SDC := constraints/pirita_demod_func.sdc
 FUNC_140_SDC := constraints/pirita_demod_140_func.sdc
 SCAN_SDC := constraints/pirita_demod_scan.sdc
+
+# Each block has its design description, worker count, SRAMs (worker macro first, then bank
+# macro), layout constraints, build and views folders and outline. TOP_WORKERS is the value
+# given to the top's WORKERS parameter; the derivative's top has none, as it sets its own.
+ifeq ($(DESIGN),pirita_demod)
+DESIGN_FILE := design.json
+WORKERS ?= 4
+TOP_WORKERS := $(WORKERS)
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+MACRO_COUNT := 8
 # One layout serves both speed grades, so it is synthesized and laid out against the faster one.
-# The layout's own copy also keeps one of the Liberty's eight loads free on every net, so that a
-# metal-only ECO can tap any net once; the sign-off and the hand-off views keep the Liberty's limit.
+LAYOUT_SDC := $(FUNC_140_SDC)
+FLOW ?= build/flow
+VIEWS ?= build/views
+# outline fixed at RTL freeze: the frozen netlist's cell area plus the macros at 46%, 1.3:1
+OUTLINE_CORE ?= 1825.92 1406.16
+GRADE_SDCS := $(FUNC_SDC) $(FUNC_140_SDC)
+# hand-off modes of the 120 MHz grade, then those of the 140 MHz grade, whose names begin with 140_
+VIEW_MODES := func:$(FUNC_SDC) scan_shift:$(SCAN_SDC) 140_func:$(FUNC_140_SDC) 140_scan_shift:$(SCAN_SDC)
+TIMED_MODES := func 140_func
+BRANCH_MODES := func:$(FUNC_SDC) func_140:$(FUNC_140_SDC) scan_shift:$(SCAN_SDC)
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_140
+else ifeq ($(DESIGN),pirita_demod_w2)
+DESIGN_FILE := designs/pirita_demod_w2.json
+WORKERS := 2
+TOP_WORKERS :=
+SRAM_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+MACRO_COUNT := 4
+# 120 MHz only: the worker macro's access exceeds the 140 MHz period
+LAYOUT_SDC := $(FUNC_SDC)
+FLOW ?= build/flow_w2
+VIEWS ?= build/views_w2
+# derived from each synthesis (46%, 1.3:1) until the RTL freeze
+OUTLINE_CORE ?=
+GRADE_SDCS := $(FUNC_SDC)
+VIEW_MODES := func:$(FUNC_SDC) scan_shift:$(SCAN_SDC)
+TIMED_MODES := func
+BRANCH_MODES := func:$(FUNC_SDC) scan_shift:$(SCAN_SDC)
+SIGNOFF_CONFIGS := $(DESIGN)
+else
+$(error DESIGN is pirita_demod or pirita_demod_w2, not $(DESIGN))
+endif
+
+# The layout's own copy of the constraints keeps one of the Liberty's eight loads free on every
+# net, so that a metal-only ECO can tap any net once; the sign-off and the hand-off views keep
+# the Liberty's limit.
 FLOW_SDC = $(FLOW)/flow.sdc
-RTL_FILES ?= $(shell python3 flow/rtl_files.py)
+RTL_FILES ?= $(shell python3 flow/rtl_files.py $(DESIGN_FILE))
 
 include tools/flow.mk
 
-FLOW ?= build/flow
 RESULTS := $(FLOW)/results
 REPORTS := $(FLOW)/reports
 STAMPS := $(FLOW)/stamps
@@ -28,7 +67,8 @@ STAGE := python3 flow/stage.py --stamps $(STAMPS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW)) RESULTS_DIR=$(abspath $(RESULTS)) \
   REPORTS_DIR=$(abspath $(REPORTS)) LOG_DIR=$(abspath $(FLOW)/logs) OBJECTS_DIR=$(abspath $(FLOW)/objects) \
-  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) OR_SEED=1
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) OR_SEED=1 \
+  FLOW_DESIGN=$(DESIGN) FLOW_SRAM_MACROS="$(SRAM_MACROS)"
 
 # database, DEF and netlist of one stage, for the other tools
 define write_views
@@ -38,13 +78,13 @@ endef
 
 .PHONY: spare-picture
 .PHONY: all synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt route do-route final do-final gds do-gds \
-  ci-flow equiv checks triage images synth-counts check-cases clean scan-report branch-report power-sources
+  ci-flow equiv checks triage images synth-counts check-cases pin-check-case clean scan-report branch-report power-sources
 
 all: gds images
 
-$(FLOW)/flow.sdc: $(FUNC_140_SDC)
+$(FLOW)/flow.sdc: $(LAYOUT_SDC)
 	mkdir -p $(FLOW)
-	{ echo "# written by the Makefile: $(FUNC_140_SDC) and the fanout that the layout keeps"; cat $<; \
+	{ echo "# written by the Makefile: $(LAYOUT_SDC) and the fanout that the layout keeps"; cat $<; \
 	  echo "set_max_fanout 7 [current_design]"; } > $@
 
 # synthesis and the outline derived from it
@@ -56,14 +96,14 @@ synth: $(FLOW_SDC)
 
 do-synth:
 	mkdir -p $(RESULTS) $(REPORTS)
-	$(call synth_run,$(RESULTS)/1_2_yosys.v,$(REPORTS)/synth,$(FLOW)/synth_stages,$(WORKERS))
+	$(call synth_run,$(RESULTS)/1_2_yosys.v,$(REPORTS)/synth,$(FLOW)/synth_stages,$(TOP_WORKERS))
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	python3 flow/outline.py --netlist $(RESULTS)/1_2_yosys.v --lef $(SYNTH_LEFS) \
 	  $(if $(OUTLINE_CORE),--core $(OUTLINE_CORE)) --output $(FLOW)/outline.mk | tee $(REPORTS)/outline.txt
 	python3 flow/cell_count.py --lef $(SYNTH_LEFS) --netlist $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/synth/cell_count.txt
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/make_tracks.tcl flow/fastroute.tcl flow/pins.tcl \
-  flow/floorplan_post.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl \
+  flow/floorplan_post.tcl flow/scan_replace.tcl flow/macro_plan.tcl flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl \
   flow/write_views.tcl $(FLOW)/outline.mk $(TOOL_SETTINGS)
 
 floorplan: synth
@@ -75,7 +115,7 @@ do-floorplan:
 	$(ORFS) do-1_synth do-floorplan
 	$(call write_views,2_floorplan)
 
-PLACE_INPUTS := flow/place.mk flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl flow/gate_place.tcl flow/write_views.tcl flow/load_timing.tcl flow/report_paths.tcl \
+PLACE_INPUTS := flow/place.mk flow/macro_plan.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl flow/gate_place.tcl flow/write_views.tcl flow/load_timing.tcl flow/report_paths.tcl \
   flow/triage.py
 
 place: floorplan
@@ -88,7 +128,7 @@ do-place:
 	$(call write_views,3_place)
 	$(MAKE) --no-print-directory triage
 
-CTS_INPUTS := flow/cts.mk flow/cts_post.tcl flow/read_branch.tcl flow/write_views.tcl
+CTS_INPUTS := flow/cts.mk flow/macro_plan.tcl flow/cts_post.tcl flow/read_branch.tcl flow/write_views.tcl
 
 cts: place
 	@$(STAGE) --name cts --after $(STAMPS)/place.sha256 --inputs $(CTS_INPUTS) \
@@ -145,18 +185,22 @@ ci-flow: place
 SPARES := $(RESULTS)/spares.json
 
 checks:
-	for sdc in $(FUNC_SDC) $(FUNC_140_SDC) $(SCAN_SDC); do $(TIMING_ENV) SPARE_LIST=$(SPARES) \
-	  CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
+	for sdc in $(GRADE_SDCS) $(SCAN_SDC); do $(TIMING_ENV) SPARE_LIST=$(SPARES) \
+	  CHECK_MACROS=$(MACRO_COUNT) CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SDC=$$sdc \
 	  $(PNR_RUN) flow/ci_checks.tcl 2>&1 | tee $(REPORTS)/ci_checks_$$(basename $$sdc .sdc).log || exit 1; done
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v \
+	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v \
 	  --lef $(SYNTH_LEFS) --spares $(SPARES) | tee $(REPORTS)/check_floorplan.log
 
 equiv:
 	$(call equiv_run,$(RESULTS)/3_place.v,$(FLOW)/equiv,$(FLOW)/synth_stages)
 
+# paths of the placed design, or of TRIAGE_STAGE, with placement parasitics
+TRIAGE_STAGE ?= 3_place
+
 triage:
-	$(TIMING_ENV) PATHS_DATABASE=$(RESULTS)/3_place.odb PATHS_SDC=$(RESULTS)/3_place.sdc PATHS_REPORT=$(REPORTS)/3_place_paths.txt $(PNR_RUN) flow/report_paths.tcl 2>&1 | tee $(REPORTS)/3_place_paths.log
-	python3 flow/triage.py $(REPORTS)/3_place_paths.txt | tee $(REPORTS)/3_place_triage.txt
+	$(TIMING_ENV) PATHS_DATABASE=$(RESULTS)/$(TRIAGE_STAGE).odb PATHS_SDC=$(RESULTS)/$(TRIAGE_STAGE).sdc \
+	  PATHS_REPORT=$(REPORTS)/$(TRIAGE_STAGE)_paths.txt $(PNR_RUN) flow/report_paths.tcl 2>&1 | tee $(REPORTS)/$(TRIAGE_STAGE)_paths.log
+	python3 flow/triage.py $(REPORTS)/$(TRIAGE_STAGE)_paths.txt | tee $(REPORTS)/$(TRIAGE_STAGE)_triage.txt
 
 # scan shift at each corner: lockup latches, paths between the clocks, scan inputs
 SCAN_SPEF_slow ?= $(RESULTS)/6_final.spef
@@ -173,8 +217,6 @@ scan-report: final
 
 # clock arrivals and slacks around the worker SRAM read branch and the bank reads, for each
 # grade's functional mode and for scan shift, at each corner, on the hand-off parasitics
-BRANCH_MODES := func:$(FUNC_SDC) func_140:$(FUNC_140_SDC) scan_shift:$(SCAN_SDC)
-
 branch-report: views
 	export $(TIMING_ENV); for corner in slow fast; do libs=$${corner^^}_LIBS; for mode in $(BRANCH_MODES); do \
 	  name=$${mode%%:*}_$$corner; \
@@ -225,9 +267,15 @@ power-breakdown-case:
 # picture of the last stage built, or of IMAGE_STAGE
 IMAGE_STAGE ?= $(notdir $(basename $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).def)))))
 
+# 400 pixels across keep a routed picture under 300 kB; placed cells show from about 800
+IMAGE_PIXELS ?= 400
+
+IMAGE_AREA ?=
+IMAGE_NAME ?= $(IMAGE_STAGE)
+
 images:
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(SYNTH_LEFS)" IMAGE_DEF=$(abspath $(RESULTS))/$(IMAGE_STAGE).def \
-	  IMAGE_PNG=$(abspath $(REPORTS))/$(IMAGE_STAGE).png \
+	QT_QPA_PLATFORM=offscreen IMAGE_PIXELS=$(IMAGE_PIXELS) IMAGE_AREA="$(IMAGE_AREA)" IMAGE_LEFS="$(SYNTH_LEFS)" IMAGE_DEF=$(abspath $(RESULTS))/$(IMAGE_STAGE).def \
+	  IMAGE_PNG=$(abspath $(REPORTS))/$(IMAGE_NAME).png \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/save_image.tcl 2>&1 | tail -3
 
 # the final layout with its spare clusters marked
@@ -252,25 +300,58 @@ check-cases:
 	grep -o '^CHECK [a-z_]* *FAIL' $(FLOW)/bad_floorplan.log | awk '{print $$2}' | diff - tests/cases/floorplan/bad_floorplan.fails
 	@echo "check_floorplan fails on its bad case as expected"
 
+# the pin check must fail on the placed layout with one pin moved over a macro, and on nothing else
+PIN_CASE := $(FLOW)/pin_over_macro
+
+pin-check-case:
+	mkdir -p $(PIN_CASE)
+	python3 tests/cases/floorplan/make_pin_case.py --def $(RESULTS)/3_place.def --lef $(SYNTH_LEFS) --pin apb_clk \
+	  --out $(PIN_CASE)/3_place.def
+	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(PIN_CASE)/3_place.def --netlist $(RESULTS)/1_2_yosys.v \
+	  --lef $(SYNTH_LEFS) --spares $(SPARES) > $(PIN_CASE)/check_floorplan.log; test $$? -eq 1
+	$(call failed_checks,$(PIN_CASE)/check_floorplan.log) | diff - tests/cases/floorplan/pin_over_macro.fails
+	grep -qF "$$(cat tests/cases/floorplan/pin_over_macro.reason)" $(PIN_CASE)/check_floorplan.log
+	@echo "check_floorplan fails on a pin over a macro as expected"
+
 # own checks: scan shift of the stitched netlist, unknowns after reset, network read latency, floorplan,
-# the final netlist against the RTL and the hand-off views
-OWN_CHECKS := build/own_checks
+# the final netlist against the RTL, the hand-off views, the outline, spares and fanout
+# The derivative has no earlier release whose outline a chip floorplan holds, so the outline check is
+# the four-worker block's alone. The derivative's bad cases stand in the workers2 folders.
+ifeq ($(DESIGN),pirita_demod)
+OWN_CHECKS ?= build/own_checks
+VIEW_CHECK ?= build/check_views
+OWN_CHECK_LIST := scan-sim xcheck read-bound floorplan-check equiv-final check-views check-outline check-spares \
+  fanout-report
+SCAN_CUT_CASE := tests/cases/scan_sim/cut
+XCHECK_CASES := tests/cases/xcheck/out_tvalid_reset
+READ_BOUND_CASES := tests/cases/read_bound
+else
+OWN_CHECKS ?= build/own_checks_w2
+VIEW_CHECK ?= build/check_views_w2
+OWN_CHECK_LIST := scan-sim xcheck read-bound floorplan-check equiv-final check-views check-spares fanout-report
+SCAN_CUT_CASE := tests/cases/scan_sim/workers2/cut
+XCHECK_CASES := tests/cases/xcheck/out_tvalid_reset tests/cases/xcheck/workers2/out_tlast_open
+READ_BOUND_CASES := tests/cases/read_bound/workers2
+endif
 
 .PHONY: own-checks scan-sim xcheck read-bound floorplan-check equiv-final own-check-cases views do-views check-views \
-  check-views-cases check-outline check-outline-cases signoff signoff-eco signoff-eco-layout signoff-configs bench-workers2
+  check-views-cases check-outline check-outline-cases signoff signoff-eco signoff-eco-layout signoff-configs
+
+SCAN_SIM = python3 scripts/scan_sim.py --top $(DESIGN) --results $(RESULTS) --report $(REPORTS)/scan_chains.txt \
+  --work $(OWN_CHECKS)/scan_sim
 
 scan-sim:
-	python3 scripts/scan_sim.py --results $(RESULTS) --report $(REPORTS)/scan_chains.txt --work $(OWN_CHECKS)/scan_sim
+	$(SCAN_SIM)
 
 xcheck:
-	python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --work $(OWN_CHECKS)/xcheck
+	python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --design $(DESIGN_FILE) --work $(OWN_CHECKS)/xcheck
 
 read-bound:
-	python3 scripts/read_bound.py --work $(OWN_CHECKS)/read_bound
+	python3 scripts/read_bound.py --design $(DESIGN_FILE) --workers $(WORKERS) --work $(OWN_CHECKS)/read_bound
 
 floorplan-check:
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v --lef $(SYNTH_LEFS) \
-	  --spares $(SPARES)
+	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(RESULTS)/3_place.def --netlist $(RESULTS)/1_2_yosys.v \
+	  --lef $(SYNTH_LEFS) --spares $(SPARES)
 
 # the final netlist against the RTL, a full proof where the sign-off's comparison leaves points to random cycles
 equiv-final: final
@@ -304,12 +385,13 @@ spare-check-cases:
 	  > $(SPARE_CASES)/overloaded.log; test $$? -eq 1
 	grep '^  over ' $(SPARE_CASES)/overloaded.log | awk '{print $$2, $$4}' | diff - tests/cases/fanout/overloaded.fails
 	python3 tests/cases/floorplan/make_spare_cases.py --def $(RESULTS)/3_place.def --spares $(SPARES) --out $(SPARE_CASES)
-	for case in unstitched tied_clock untied_spare; do python3 scripts/check_floorplan.py --def $(SPARE_CASES)/$$case.def \
-	  --lef $(SYNTH_LEFS) --spares $(SPARES) > $(SPARE_CASES)/floorplan_$$case.log; test $$? -eq 1 || exit 1; \
+	for case in unstitched tied_clock untied_spare; do python3 scripts/check_floorplan.py --design $(DESIGN) \
+	  --def $(SPARE_CASES)/$$case.def --lef $(SYNTH_LEFS) --spares $(SPARES) > $(SPARE_CASES)/floorplan_$$case.log; \
+	  test $$? -eq 1 || exit 1; \
 	  $(call failed_checks,$(SPARE_CASES)/floorplan_$$case.log) | diff - tests/cases/floorplan/$$case.fails || exit 1; \
 	  grep -qF "$$(cat tests/cases/floorplan/$$case.reason)" $(SPARE_CASES)/floorplan_$$case.log || exit 1; done
 	for case in tied_clock untied_spare; do $(TIMING_ENV) CHECK_CASE=$$case SPARE_LIST=$(SPARES) \
-	  CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SDC=$(FUNC_SDC) $(PNR_RUN) flow/ci_checks.tcl \
+	  CHECK_MACROS=$(MACRO_COUNT) CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SDC=$(FUNC_SDC) $(PNR_RUN) flow/ci_checks.tcl \
 	  > $(SPARE_CASES)/ci_$$case.log 2>&1; test $$? -eq 1 || exit 1; \
 	  $(call failed_checks,$(SPARE_CASES)/ci_$$case.log) | diff - tests/cases/spares/ci_$$case.fails || exit 1; \
 	  grep -qF "$$(cat tests/cases/spares/ci_$$case.reason)" $(SPARE_CASES)/ci_$$case.log || exit 1; done
@@ -330,24 +412,26 @@ echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
 own-checks:
-	$(call run_checks,scan-sim xcheck read-bound floorplan-check equiv-final check-views check-outline check-spares fanout-report,$(OWN_CHECKS))
+	$(if $(filter check-outline,$(OWN_CHECK_LIST)),,@echo "N/A   check-outline  ($(DESIGN) has no earlier outline)")
+	$(call run_checks,$(OWN_CHECK_LIST),$(OWN_CHECKS))
 
 # each own check must fail on its bad case, for the expected reason
 own-check-cases:
 	mkdir -p $(OWN_CHECKS)/cases
-	python3 scripts/scan_sim.py --results $(RESULTS) --report $(REPORTS)/scan_chains.txt --work $(OWN_CHECKS)/scan_sim \
-	  --cut tests/cases/scan_sim/cut.json > $(OWN_CHECKS)/cases/scan_sim.log; test $$? -eq 1
+	$(SCAN_SIM) --cut $(SCAN_CUT_CASE).json > $(OWN_CHECKS)/cases/scan_sim.log; test $$? -eq 1
 	grep -o '^chain [0-9]* shift .*: FAIL$$' $(OWN_CHECKS)/cases/scan_sim.log | awk '{print $$2}' \
-	  | diff - tests/cases/scan_sim/cut.fails
-	python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --work $(OWN_CHECKS)/xcheck \
-	  --patch tests/cases/xcheck/out_tvalid_reset.patch > $(OWN_CHECKS)/cases/xcheck.log; test $$? -eq 1
-	grep -o 'ERROR .*: [a-z_]* unknown$$' $(OWN_CHECKS)/cases/xcheck.log | awk '{print $$(NF-1)}' | sort -u \
-	  | diff - tests/cases/xcheck/out_tvalid_reset.fails
-	for log in tests/cases/read_bound/*.log; do python3 scripts/read_bound.py --log $$log \
-	  > $(OWN_CHECKS)/cases/read_bound_$$(basename $$log); test $$? -eq 1 || exit 1; done
+	  | diff - $(SCAN_CUT_CASE).fails
+	for case in $(XCHECK_CASES); do name=$$(basename $$case); \
+	  python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --design $(DESIGN_FILE) --work $(OWN_CHECKS)/xcheck_$$name \
+	    --patch $$case.patch > $(OWN_CHECKS)/cases/xcheck_$$name.log; test $$? -eq 1 || exit 1; \
+	  grep -o 'ERROR .*: [a-z_]* unknown$$' $(OWN_CHECKS)/cases/xcheck_$$name.log | awk '{print $$(NF-1)}' | sort -u \
+	    | diff - $$case.fails || exit 1; done
+	for log in $(READ_BOUND_CASES)/*.log; do python3 scripts/read_bound.py --workers $(WORKERS) --log $$log \
+	  > $(OWN_CHECKS)/cases/read_bound_$$(basename $$log); test $$? -eq 1 || exit 1; \
+	  grep -qF "$$(cat $${log%.log}.reason)" $(OWN_CHECKS)/cases/read_bound_$$(basename $$log) || exit 1; done
 	@echo "scan-sim, xcheck and read-bound fail on their bad cases as expected"
 	$(MAKE) --no-print-directory check-views-cases
-	$(MAKE) --no-print-directory check-outline-cases
+	$(if $(filter check-outline,$(OWN_CHECK_LIST)),$(MAKE) --no-print-directory check-outline-cases)
 	$(MAKE) --no-print-directory spare-check-cases
 	$(MAKE) --no-print-directory eco-own-check-cases
 
@@ -370,35 +454,21 @@ rtl-compare-case:
 	tail -1 $(RTL_COMPARE)/case/report.txt | grep -qx 'RTL COMPARE FAIL'
 	@echo "rtl_compare fails on its bad case as expected"
 
-# the testbench at two workers against the model at two workers, with the four-worker workload beside it
-# the watchdog is twice the longest run's own, because a burst takes about twice as long at two workers
-bench-workers2:
-	python3 scripts/bench_workers.py --simulator '$(BENCH_SIM)' --workers 4 --runs +test=workload --figure 8712 \
-	  --work build/workers2/w4; four=$$?; \
-	python3 scripts/bench_workers.py --simulator '$(BENCH_SIM)' --workers 2 --figure 16900 \
-	  --expect-folder tests/cases/workers2 --watchdog 240000 --misses tests/cases/workers2/misses.txt \
-	  --work build/workers2/w2; \
-	  test $$? -eq 0 -a $$four -eq 0
-
 # hand-off views: GDS, LEF, netlist, and Liberty, SPEF and SDC for each corner
-VIEWS ?= build/views
-# modes of the 120 MHz grade, then those of the 140 MHz grade, whose names begin with 140_
-VIEW_MODES := func:$(FUNC_SDC) scan_shift:$(SCAN_SDC) 140_func:$(FUNC_140_SDC) 140_scan_shift:$(SCAN_SDC)
 # The kit's reference extraction rules are nominal only, so each corner scales their
 # capacitance by the sign-off's factor (max RC at slow, min RC at fast).
 VIEW_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_CORNERS := slow:1.12 fast:0.88
 # Each mode gets one hand-off SDC per corner, because the clock latencies in its budgets are
 # those of one corner, as are the Liberty model and SPEF that a session reads with it.
-VIEW_CHECK ?= build/check_views
 # the layout that the views' first lines name; the results folder holds it as 6_final.def
 VIEW_LAYOUT_FILE ?= 6_final.def
 STA_RUN := sta -no_init -no_splash -exit
 VIEW_LIBS = --libs slow "$$SLOW_LIBS" --libs fast "$$FAST_LIBS"
 PORT_SLACK = python3 scripts/compare_port_slack.py --views $(VIEWS) --design $(DESIGN) --netlist $(VIEWS)/$(DESIGN).v \
-  --mode $(VIEW_MODES) $(VIEW_LIBS) --timer "$(STA_RUN)" --work $(VIEW_CHECK)/port_slack --jobs $(WORKERS)
+  --mode $(VIEW_MODES) $(VIEW_LIBS) --timer "$(STA_RUN)" --work $(VIEW_CHECK)/port_slack --jobs 4
 CHECK_VIEWS = python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --def $(RESULTS)/6_final.def \
-  --tech-lef $(firstword $(SYNTH_LEFS)) --modes $(foreach mode,$(VIEW_MODES),$(firstword $(subst :, ,$(mode)))) --timed func 140_func \
+  --tech-lef $(firstword $(SYNTH_LEFS)) --modes $(foreach mode,$(VIEW_MODES),$(firstword $(subst :, ,$(mode)))) --timed $(TIMED_MODES) \
   $(VIEW_LIBS) --timer "$(PNR_RUN)" --figures $(VIEW_CHECK)/port_slack/figures.json
 
 views: gds
@@ -436,10 +506,14 @@ do-views:
 	rm $(VIEWS)/logs/nominal.spef
 	ls -l $(VIEWS)
 
-# outline, pins and macros of the new layout against release 1.0's, which the chip floorplan holds
+# Outline, pins and macros of the new layout against release 1.0's, which the chip floorplan holds.
+# The macros have been wrapped in the generate scope g_memory since, so each is matched with the
+# release's macro of its name without that scope, which still tells one worker's SRAM from another's.
 OUTLINE_CHECK = python3 scripts/compare_outline.py --lef $(VIEWS)/$(DESIGN).lef --def $(RESULTS)/6_final.def \
-  --reference-lef tests/fixtures/release_1.0/$(DESIGN).lef --reference-macros tests/fixtures/release_1.0/macros.json
+  --reference-lef tests/fixtures/release_1.0/$(DESIGN).lef --reference-macros tests/fixtures/release_1.0/macros.json \
+  --added-scope g_memory --masters $(SRAM_MACROS)
 
+ifeq ($(DESIGN),pirita_demod)
 check-outline: views
 	$(OUTLINE_CHECK)
 
@@ -449,6 +523,12 @@ check-outline-cases: views
 	$(OUTLINE_CHECK) --bad > $(VIEW_CHECK)/bad_outline.log; test $$? -eq 1
 	grep '^CHECK' $(VIEW_CHECK)/bad_outline.log | grep FAIL | awk '{print $$2}' | diff - <(echo pins)
 	@echo "compare_outline fails on a moved pin as expected"
+else
+# The derivative has no released outline to keep until its own RTL freeze, so the check does not
+# apply, and asking for it fails rather than passing on nothing.
+check-outline check-outline-cases:
+	@echo "$@: does not apply to $(DESIGN), which has no earlier outline, pins or macros"; exit 1
+endif
 
 # the hand-off SDCs against the project's on the final netlist, then the views in a session of their own
 check-views: views
@@ -469,8 +549,6 @@ check-views-cases: views
 
 # Every level from a clean checkout to GDS, the sign-off of both grades on the one layout and the
 # own checks. Only SIGNOFF PASS of both configurations and passing own checks pass this target.
-SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_140
-
 # A sign-off takes up to 15 GB during DRC, so the two grades run side by side and no more.
 signoff: views
 	$(MAKE) --no-print-directory signoff-configs CONFIGS="$(SIGNOFF_CONFIGS)"
@@ -528,15 +606,15 @@ eco-own-checks: eco-database
 
 # the four-state reset check on the ECO's patched RTL
 eco-xcheck:
-	python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --work $(ECO_DIR)/xcheck \
+	python3 scripts/xcheck.py --simulator '$(FOURSTATE_SIM)' --design $(DESIGN_FILE) --work $(ECO_DIR)/xcheck \
 	  $(if $(ECO_RTL_PATCH_FILE),--patch $(ECO_RTL_PATCH_FILE))
 
 eco-scan-sim:
-	python3 scripts/scan_sim.py --results $(ECO_DIR) --report $(ECO_CHAINS) --work $(ECO_DIR)/own_checks/scan_sim
+	python3 scripts/scan_sim.py --top $(DESIGN) --results $(ECO_DIR) --report $(ECO_CHAINS) --work $(ECO_DIR)/own_checks/scan_sim
 
 # the routed layout, whose scan hops and clock paths hold delay cells, with the lengths of the ECO's chains
 eco-floorplan-check:
-	python3 scripts/check_floorplan.py --def $(ECO_DIR)/6_eco.def --netlist $(ECO_DIR)/synth/1_2_yosys.v \
+	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(ECO_DIR)/6_eco.def --netlist $(ECO_DIR)/synth/1_2_yosys.v \
 	  --lef $(SYNTH_LEFS) --spares $(ECO_SPARES) --routed --chains $(ECO_CHAINS)
 
 # the ECO's netlist against its patched RTL
@@ -575,19 +653,21 @@ ECO_CASE_WORK = $(ECO_CASES)/own
 
 eco-own-check-cases:
 	mkdir -p $(ECO_CASE_WORK)
-	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --lef $(SYNTH_LEFS) --spares $(SPARES) --routed \
-	  --chains $(REPORTS)/scan_chains.txt > $(ECO_CASE_WORK)/floorplan_final.log
+	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(RESULTS)/6_final.def --lef $(SYNTH_LEFS) \
+	  --spares $(SPARES) --routed --chains $(REPORTS)/scan_chains.txt > $(ECO_CASE_WORK)/floorplan_final.log
 	awk '$$1 == "chain" && $$2 == 0 { $$4 -= 1; $$8 -= 1 } { print }' $(REPORTS)/scan_chains.txt \
 	  > $(ECO_CASE_WORK)/short_chain.txt
-	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --lef $(SYNTH_LEFS) --spares $(SPARES) --routed \
-	  --chains $(ECO_CASE_WORK)/short_chain.txt > $(ECO_CASE_WORK)/floorplan_short_chain.log; test $$? -eq 1
+	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(RESULTS)/6_final.def --lef $(SYNTH_LEFS) \
+	  --spares $(SPARES) --routed --chains $(ECO_CASE_WORK)/short_chain.txt > $(ECO_CASE_WORK)/floorplan_short_chain.log; \
+	  test $$? -eq 1
 	$(call failed_checks,$(ECO_CASE_WORK)/floorplan_short_chain.log) | diff - $(ECO_CHECK_CASES)/short_chain.fails
 	length=$$(awk '$$1 == "chain" && $$2 == 0 { print $$4 }' $(REPORTS)/scan_chains.txt); \
 	  grep -qF "$$(printf "$$(cat $(ECO_CHECK_CASES)/short_chain.reason)" $$length $$((length - 1)))" \
 	  $(ECO_CASE_WORK)/floorplan_short_chain.log
 	python3 tests/cases/floorplan/make_spare_cases.py --def $(RESULTS)/6_final.def --spares $(SPARES) --out $(ECO_CASE_WORK)
-	python3 scripts/check_floorplan.py --def $(ECO_CASE_WORK)/unstitched.def --lef $(SYNTH_LEFS) --spares $(SPARES) \
-	  --routed --chains $(REPORTS)/scan_chains.txt > $(ECO_CASE_WORK)/floorplan_unstitched.log; test $$? -eq 1
+	python3 scripts/check_floorplan.py --design $(DESIGN) --def $(ECO_CASE_WORK)/unstitched.def --lef $(SYNTH_LEFS) \
+	  --spares $(SPARES) --routed --chains $(REPORTS)/scan_chains.txt > $(ECO_CASE_WORK)/floorplan_unstitched.log; \
+	  test $$? -eq 1
 	$(call failed_checks,$(ECO_CASE_WORK)/floorplan_unstitched.log) | diff - tests/cases/floorplan/unstitched.fails
 	python3 scripts/check_spares.py --def tests/cases/spares/base.def --netlist tests/cases/spares/base.v \
 	  --spares tests/cases/spares/base.json --base-spares tests/cases/spares/base.json --lef $(SYNTH_LEFS) \

@@ -43,8 +43,13 @@ proc worst {label type args} {
 }
 
 set worker 0
-while {[llength [set registers [get_cells -quiet "g_worker\[$worker\].u_worker.read_data_held*"]]]} {
-  set sram "g_worker\[$worker\].u_worker.u_sram.u_macro"
+# cells by name below any hierarchy and generate scope above them
+while {[llength [set registers [get_cells -quiet "*g_worker\[$worker\].u_worker.read_data_held*"]]]} {
+  set macros [get_cells -quiet "*g_worker\[$worker\].u_worker.*u_sram.u_macro"]
+  if {[llength $macros] != 1} {
+    error "branch report: [llength $macros] worker SRAMs for worker $worker"
+  }
+  set sram [get_full_name $macros]
   set clocks [get_pins -of_objects $registers -filter "direction == input && is_clock"]
   if {![llength $clocks]} {
     set clocks [lmap cell $registers {get_pins [get_full_name $cell]/CLK}]
@@ -86,7 +91,7 @@ if {$worker == 0} {
 
 # banks: each bank's read data goes to read_llr of its bank, which must not be clocked earlier
 set bank 0
-while {[llength [set macro [get_cells -quiet "u_network.g_bank\[$bank\].u_bank.u_macro"]]]} {
+while {[llength [set macro [get_cells -quiet "*u_network.g_bank\[$bank\].*u_bank.u_macro"]]]} {
   # the registers that take the bank's read data: the ends of the paths from its outputs
   set takers {}
   foreach path [find_timing_paths -from $macro -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
@@ -120,9 +125,9 @@ if {$bank == 0} {
 # inputs of the registers it updates each cycle
 if {$mode ne "scan_shift"} {
   foreach {label from to} {
-    "state-metric loop (ACS slot)" "g_worker*.u_worker.u_acs.slot*" "g_worker*.u_worker.u_acs.slot*"
-    "CORDIC step (x, y, step)" "u_frontend.u_estimator.u_cordic.*" "u_frontend.u_estimator.u_cordic.x* u_frontend.u_estimator.u_cordic.y*"
-    "NCO phase accumulator" "u_frontend.u_derotator.phase* u_frontend.u_derotator.step*" "u_frontend.u_derotator.phase*"
+    "state-metric loop (ACS slot)" "*g_worker*.u_worker.u_acs.slot*" "*g_worker*.u_worker.u_acs.slot*"
+    "CORDIC step (x, y, step)" "*u_frontend.u_estimator.u_cordic.*" "*u_frontend.u_estimator.u_cordic.x* *u_frontend.u_estimator.u_cordic.y*"
+    "NCO phase accumulator" "*u_frontend.u_derotator.phase* *u_frontend.u_derotator.step*" "*u_frontend.u_derotator.phase*"
   } {
     set sources [get_cells -quiet $from]
     set ends [get_cells -quiet $to]

@@ -142,7 +142,7 @@ if {$exempted} {
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 ::verdict constrained_endpoints [expr {![regexp -line {^Warning:} $unconstrained]}] [lindex [split [string trim $unconstrained] \n] 0]
 
-# macros: fixed, inside the core, on the 5 nm grid, apart
+# macros: as many as the block has, fixed, inside the core, on the 5 nm grid, apart
 set core [$block getCoreArea]
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? $inst : ""}
@@ -169,7 +169,7 @@ foreach inst $macros {
     }
   }
 }
-::verdict macro_placement [expr {[llength $macros] == 8 && ![llength $problems]}] "[llength $macros] macros [join $problems {; }]"
+::verdict macro_placement [expr {[llength $macros] == $::env(CHECK_MACROS) && ![llength $problems]}] "[llength $macros] macros [join $problems {; }]"
 if {[catch {check_placement -verbose} message]} {
   ::verdict cell_placement 0 $message
 } else {

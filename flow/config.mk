@@ -1,14 +1,18 @@
-export DESIGN_NAME = pirita_demod
-export DESIGN_NICKNAME = pirita_demod
+# block and SRAMs from the root Makefile
+export DESIGN_NAME = $(FLOW_DESIGN)
+export DESIGN_NICKNAME = $(FLOW_DESIGN)
 export PLATFORM = ihp-sg13g2
 
 export FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SRAM_MACROS = $(FLOW_SRAM_MACROS)
+# worker SRAM first, then the extrinsic bank, for the macro and keep-out scripts
+export WORKER_MACRO = $(word 1,$(SRAM_MACROS))
+export BANK_MACRO = $(word 2,$(SRAM_MACROS))
 
 # synthesized netlist and constraints are written by the synthesis step
-# The layout is closed against the 140 MHz grade's constraints (the Makefile's flow.sdc, which
-# keeps one load free on every net) and signed off against both grades.
+# The layout is closed against the Makefile's flow.sdc: the constraints of the block's fastest
+# grade, with one load kept free on every net.
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE = $(WORK_HOME)/flow.sdc
 

@@ -3,11 +3,21 @@
 # the kit's cell netlist with tests/cases/decap/decap_cap.sp, because the Liberty has none.
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 
-# A third of the charge that one cycle draws at 56.6 mW, 1.2 V and 120 MHz, held within a
-# 5% droop. The free rows take about 3.2 nF, so the widest gaps stay with the fill cells.
-set target_pf 2200.0
-
 set block [ord::get_db_block]
+
+# 2.2 nF for the 39,242 cells of release 3.0's layout: a third of the charge that one cycle
+# draws at 56.6 mW, 1.2 V and 120 MHz, held within a 5% droop. The free rows there take about
+# 3.2 nF, so the widest gaps stay with the fill cells. Another block's target follows its
+# own cell count, as its power does.
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    incr cells
+  }
+}
+set target_pf [expr {2200.0 * $cells / 39242}]
+utl::info FLW 939 [format "decap: %d cells, %.1f pF aimed at" $cells $target_pf]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]

@@ -39,7 +39,7 @@ proc microns {value units} {
   return [string trimright [string trimright $text 0] .]
 }
 
-write_timing_model -library_name pirita_demod_$::env(VIEW_CORNER) $::env(VIEW_LIBERTY)
+write_timing_model -library_name [[ord::get_db_block] getName]_$::env(VIEW_CORNER) $::env(VIEW_LIBERTY)
 retitle $::env(VIEW_LIBERTY) "/* %s, corner $::env(VIEW_CORNER). */"
 
 # netlist of every cell with a signal pin, antenna diodes too, as the parasitics name them

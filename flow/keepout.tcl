@@ -3,12 +3,12 @@
 cut_rows -halo_width_x 10.0 -halo_width_y 10.0
 
 # The gaps between bank columns open onto the switch channel. Half-density blockages there
-# keep the channel mouths from filling with unrelated logic.
+# keep the channel mouths from filling with unrelated logic. A single column has no such gap.
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 set banks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x16_c2_bm_bist"} {
+  if {[[$inst getMaster] getName] eq $::env(BANK_MACRO)} {
     lappend banks [$inst getBBox]
   }
 }

@@ -14,6 +14,9 @@
 # before its scan data pin, so that shift keeps its hold margin at every corner.
 # The source of every new cell and net starts with read_clk or read_scan.
 
+source $::env(FLOW_SCRIPTS)/macro_plan.tcl
+set ::read_branch_hierarchy [::macro_hierarchy]
+set ::read_branch_srams [::macro_instances $::env(WORKER_MACRO) $::macro_worker_pattern]
 set ::read_branch_late $::env(READ_BRANCH_LATE)
 set ::read_branch_delay sg13g2_dlygate4sd1_1
 set ::read_branch_buffer sg13g2_buf_8
@@ -60,18 +63,21 @@ proc ::rb_name {inst} {
   string map {\\ {}} [$inst getName]
 }
 
-proc ::rb_find {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+# the worker's logic clock gate, the root of its branch
+proc ::rb_logic_gate {worker} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"
+        && [string first "g_worker\[$worker\].u_worker.u_logic_gate." [::rb_name $inst]] >= 0} {
+      lappend found $inst
+    }
   }
-  return $inst
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : "NULL"}]
 }
 
 # registers of worker w whose names begin with read_data_held
 proc ::rb_registers {worker} {
-  set prefix "g_worker\[$worker\].u_worker.read_data_held\["
+  set prefix "${::read_branch_hierarchy}g_worker\[$worker\].u_worker.read_data_held\["
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string equal -length [string length $prefix] $prefix [::rb_name $inst]]} {
@@ -106,11 +112,11 @@ set worker 0
 while {[llength [set registers [::rb_registers $worker]]] > 0} {
   set w $worker
   incr worker
-  set gate [::rb_find "g_worker\[$w\].u_worker.u_logic_gate.u_cell"]
-  set sram "g_worker\[$w\].u_worker.u_sram.u_macro"
-  if {$gate eq "NULL" || [::rb_find $sram] eq "NULL"} {
-    utl::error FLW 942 "read branch: worker $w has no clock gate or SRAM under the expected names"
+  set gate [::rb_logic_gate $w]
+  if {$gate eq "NULL" || ![dict exists $::read_branch_srams $w]} {
+    utl::error FLW 942 "read branch: worker $w has no logic clock gate or no worker SRAM"
   }
+  set sram [::rb_name [dict get $::read_branch_srams $w]]
   set root [[$gate findITerm GCLK] getNet]
   set names [lmap inst $registers {::rb_name $inst}]
 

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
-"""Print the RTL file list: design.json's, else every rtl/*.sv with packages first."""
+"""Print the RTL file list: the design description's (design.json unless named), else every
+rtl/*.sv with packages first."""
 import glob
 import json
 import os
 import sys
 
 
-def from_design():
-    if not os.path.isfile("design.json"):
+def from_design(path):
+    if not os.path.isfile(path):
         return None
-    with open("design.json") as handle:
+    with open(path) as handle:
         design = json.load(handle)
     for keys in (("files", "rtl"), ("rtl",), ("rtl", "files"), ("sources",)):
         value = design
@@ -20,7 +21,7 @@ def from_design():
     return None
 
 
-files = from_design()
+files = from_design(sys.argv[1] if len(sys.argv) > 1 else "design.json")
 if files is None:
     files = sorted(glob.glob("rtl/*.sv"), key=lambda path: (not path.endswith("_pkg.sv"), path))
 if not files:

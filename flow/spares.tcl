@@ -164,11 +164,13 @@ for {set y [expr {$core_y0 + 60.0}]} {$y < $core_y1} {set y [expr {$y + $spare_p
 set grid_count [llength $clusters]
 
 # a cluster among each worker's and the network's registers where the grid left none
+source $::env(FLOW_SCRIPTS)/macro_plan.tcl
+set hierarchy [::macro_hierarchy]
 set regions {}
-for {set w 0} {$w < 4} {incr w} {
-  lappend regions "worker $w" "g_worker\[$w\].u_worker."
+for {set w 0} {$w < [::macro_worker_count]} {incr w} {
+  lappend regions "worker $w" "${hierarchy}g_worker\[$w\].u_worker."
 }
-lappend regions network u_network.
+lappend regions network ${hierarchy}u_network.
 foreach {region prefix} $regions {
   set xs {}
   set ys {}

@@ -15,8 +15,6 @@ from collections import defaultdict
 
 from scan_sim import CheckError, read_report
 
-WORKER_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-BANK_MASTER = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 CLOCK_GATE = "sg13g2_slgcp_1"
 LOCKUP = "sg13g2_dllrq_1"
 SCAN_FLOPS = ("sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2")
@@ -37,9 +35,35 @@ PIN_RULES = [
     (r"(clk|rst_n|test_mode|scan_en|scan_in|scan_out)(\[|$)", "south", "Metal2"),
 ]
 
-# worker index: corner, orientation (pins toward the core)
-WORKER_PLACES = {0: ("bottom-left", "FS"), 1: ("bottom-right", "FS"), 2: ("top-right", "N"), 3: ("top-left", "N")}
-BANK_PLACES = {0: ("lower", "left", "FS"), 1: ("lower", "right", "FS"), 2: ("upper", "right", "N"), 3: ("upper", "left", "N")}
+# order of the pins along each edge, west to east and south to north: ports in this order,
+# the bits of a bus from bit 0
+PIN_ORDER = {
+    "north": ["apb_clk", "apb_rst_n", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata",
+              "apb_pready", "apb_pslverr", "apb_prdata"],
+    "west": ["desc_data", "desc_valid", "desc_ready", "smp_data", "smp_sob", "smp_eob", "smp_valid", "smp_ready"],
+    "east": ["out_tdata", "out_tvalid", "out_tlast", "out_tready"],
+    "south": ["scan_in", "test_mode", "rst_n", "clk", "scan_en", "scan_out"],
+}
+# a group may start this far from its place in the middle or in its window (track snapping)
+PIN_SLACK = 1.0
+
+# Each block's worker and bank SRAMs. Worker index: corner and orientation (pins toward the
+# core). Bank index: row and orientation. Four banks form two columns at the centre, two banks
+# one column east of the worker SRAMs' ends, at the middle of the core's height.
+DESIGNS = {
+    "pirita_demod": {
+        "worker": "RM_IHPSG13_1P_512x64_c2_bm_bist",
+        "bank": "RM_IHPSG13_1P_256x16_c2_bm_bist",
+        "workers": {0: ("bottom-left", "FS"), 1: ("bottom-right", "FS"), 2: ("top-right", "N"), 3: ("top-left", "N")},
+        "banks": {0: ("lower", "FS"), 1: ("lower", "FS"), 2: ("upper", "N"), 3: ("upper", "N")},
+    },
+    "pirita_demod_w2": {
+        "worker": "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+        "bank": "RM_IHPSG13_1P_512x16_c2_bm_bist",
+        "workers": {0: ("bottom-left", "FS"), 1: ("top-left", "N")},
+        "banks": {0: ("lower", "FS"), 1: ("upper", "N")},
+    },
+}
 
 
 class Def:
@@ -177,6 +201,7 @@ def setting(path, pattern, label):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--design", default="pirita_demod", choices=sorted(DESIGNS))
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", default="flow", help="folder of the flow settings")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
@@ -204,6 +229,7 @@ def main():
         check.report("inputs", False, f"no LEF for {', '.join(unknown[:5])}")
         sys.exit(1)
 
+    plan = DESIGNS[args.design]
     components = design.components
     macros = {n: c for n, c in components.items() if masters[c["master"]]["class"] == "BLOCK"}
     cells = {n: c for n, c in components.items() if masters[c["master"]]["class"] == "CORE"}
@@ -274,18 +300,18 @@ def main():
     banks = {}
     for name, component in macros.items():
         index = re.search(r"g_(?:worker|bank)(?:\[|_)(\d+)", plain(name))
-        if component["master"] == WORKER_MASTER and index:
+        if component["master"] == plan["worker"] and index:
             workers[int(index.group(1))] = name
-        elif component["master"] == BANK_MASTER and index:
+        elif component["master"] == plan["bank"] and index:
             banks[int(index.group(1))] = name
         else:
             problems.append(f"unexpected macro {plain(name)}")
         if component["status"] not in ("FIXED", "FIRM", "PLACED"):
             problems.append(f"{plain(name)} is not placed")
-    if sorted(workers) != [0, 1, 2, 3] or sorted(banks) != [0, 1, 2, 3]:
+    if sorted(workers) != sorted(plan["workers"]) or sorted(banks) != sorted(plan["banks"]):
         problems.append(f"workers {sorted(workers)}, banks {sorted(banks)}")
     else:
-        for index, (corner, orient) in WORKER_PLACES.items():
+        for index, (corner, orient) in plan["workers"].items():
             x0, y0, x1, y1 = box(workers[index])
             want_x = core[0] if "left" in corner else core[2] - (x1 - x0)
             want_y = core[1] if "bottom" in corner else core[3] - (y1 - y0)
@@ -293,16 +319,24 @@ def main():
                 problems.append(f"worker {index} not flush with the {corner} core corner")
             if components[workers[index]]["orient"] != orient:
                 problems.append(f"worker {index} is {components[workers[index]]['orient']}, wants {orient}")
-        for index, (row, side, orient) in BANK_PLACES.items():
+        for index, (row, orient) in plan["banks"].items():
             if components[banks[index]]["orient"] != orient:
                 problems.append(f"bank {index} is {components[banks[index]]['orient']}, wants {orient}")
-        lower = [box(banks[i]) for i in (0, 1)]
-        upper = [box(banks[i]) for i in (2, 3)]
+        lower = [box(banks[i]) for i, (row, _) in plan["banks"].items() if row == "lower"]
+        upper = [box(banks[i]) for i, (row, _) in plan["banks"].items() if row == "upper"]
         channel = min(b[1] for b in upper) - max(b[3] for b in lower)
         if channel < MIN_CHANNEL:
             problems.append(f"switch channel {channel:.1f} um")
-        if not (box(banks[0])[0] < box(banks[1])[0] and box(banks[3])[0] < box(banks[2])[0]):
-            problems.append("banks out of column order")
+        if len(banks) == 4:
+            if not (box(banks[0])[0] < box(banks[1])[0] and box(banks[3])[0] < box(banks[2])[0]):
+                problems.append("banks out of column order")
+        else:
+            worker_end = max(box(w)[2] for w in workers.values())
+            if min(box(b)[0] for b in banks.values()) < worker_end + MIN_MACRO_GAP:
+                problems.append("banks not east of the worker SRAMs' ends")
+            pair = (min(b[1] for b in lower) + max(b[3] for b in upper)) / 2
+            if abs(pair - (core[1] + core[3]) / 2) > 0.05 * core_height:
+                problems.append(f"bank column centred {pair - (core[1] + core[3]) / 2:+.1f} um off the core's middle")
         names = list(macros)
         gaps = []
         for i, first in enumerate(names):
@@ -315,7 +349,9 @@ def main():
         detail = f"channel {channel:.1f} um, closest macros {min(gaps):.1f} um apart"
     check.report("macros", not problems, "; ".join(problems[:6]) if problems else detail)
 
-    # pins: edge and layer of each interface, each group in the middle of its edge
+    # Pins: edge and layer of each interface, the order of each group along its edge, and each
+    # group in the middle of its edge or, where a macro flush with that edge covers the middle,
+    # at the nearest place clear of every such macro and its keep-out.
     wrong = []
     groups = defaultdict(list)
     for name, pin in design.pins.items():
@@ -332,15 +368,56 @@ def main():
         edge = min(distance, key=distance.get)
         if edge != rule[1] or pin["layer"] != rule[2]:
             wrong.append(f"{plain(name)} on {edge} {pin['layer']}, wants {rule[1]} {rule[2]}")
-        groups[rule[1]].append(pin["x"] if rule[1] in ("north", "south") else pin["y"])
-    for edge, places in groups.items():
-        middle = (die_x0 + die_x1) / 2 if edge in ("north", "south") else (die_y0 + die_y1) / 2
-        length = die_x1 - die_x0 if edge in ("north", "south") else die_y1 - die_y0
-        centre = (min(places) + max(places)) / 2
-        if abs(centre - middle) > 0.05 * length:
-            wrong.append(f"{edge} group centred {centre - middle:+.1f} um off the middle")
+        groups[rule[1]].append((pin["x"] if rule[1] in ("north", "south") else pin["y"], plain(name)))
+
+    def covered(edge):
+        """Stretches of an edge over a macro flush with it, keep-out included, as (low, high, macro)."""
+        stretches = []
+        for name in macros:
+            x0, y0, x1, y1 = box(name)
+            flush = {"north": core[3] - y1, "south": y0 - core[1], "east": core[2] - x1, "west": x0 - core[0]}[edge]
+            if flush < halo:
+                low, high = (x0, x1) if edge in ("north", "south") else (y0, y1)
+                stretches.append((low - halo, high + halo, plain(name)))
+        return stretches
+
+    def clear(start, end, stretches):
+        return all(end < low or start > high for low, high, _ in stretches)
+
+    windows = []
+    for edge, placed in sorted(groups.items()):
+        placed.sort()
+        names = [name for _, name in placed]
+
+        def rank(name):
+            port, _, bit = name.partition("[")
+            order = PIN_ORDER.get(edge, [])
+            return (order.index(port) if port in order else len(order), int(bit.rstrip("]")) if bit else 0)
+
+        if names != sorted(names, key=rank):
+            first = next(a for a, b in zip(names, sorted(names, key=rank)) if a != b)
+            wrong.append(f"{edge} group out of order at {first}")
+        start, end = placed[0][0], placed[-1][0]
+        stretches = covered(edge)
+        for position, name in placed:
+            over = [macro for low, high, macro in stretches if low <= position <= high]
+            if over:
+                wrong.append(f"{name} over {over[0]} or its keep-out")
+        low, high = (die_x0, die_x1) if edge in ("north", "south") else (die_y0, die_y1)
+        middle = (low + high - (end - start)) / 2
+        if clear(middle, middle + end - start, stretches):
+            best = middle
+        else:
+            candidates = [c for l, h, _ in stretches for c in (h + 0.01, l - (end - start) - 0.01)
+                          if c >= low and c + end - start <= high and clear(c, c + end - start, stretches)]
+            best = min(candidates, key=lambda c: abs(c - middle)) if candidates else None
+        if best is None:
+            wrong.append(f"{edge} edge has no room for its group clear of the macros")
+        elif abs(start - best) > PIN_SLACK + 0.48:
+            wrong.append(f"{edge} group starts at {start:.2f} um, {start - best:+.2f} um from its place at {best:.2f} um")
+        windows.append(f"{edge} {len(placed)} from {start:.2f}" + ("" if best == middle else " (clear of the macros)"))
     check.report("pins", not wrong and len(groups) == 4,
-                 "; ".join(wrong[:6]) if wrong else ", ".join(f"{e} {len(p)}" for e, p in sorted(groups.items())))
+                 "; ".join(wrong[:6]) if wrong else ", ".join(windows))
 
     # connectivity
     net_of = {}

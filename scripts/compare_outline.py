@@ -9,6 +9,10 @@ with the reference LEF and the reference macro list. Exit 0 only if all are equa
 --write-macros writes the macro list of a DEF, to make a reference from a released layout.
 --bad moves one signal pin by one routing track in the new LEF before the comparison, to show
 that the check fails on a moved pin.
+--added-scope names a generate scope that the RTL has put around the macros since the reference
+was released. Each new macro is matched with the reference's macro of its name read without that
+scope, so every macro must still stand at the place of the same instance and not only of the
+same master.
 """
 import argparse
 import json
@@ -16,7 +20,7 @@ import re
 import sys
 from pathlib import Path
 
-MACRO_MASTERS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
+RELEASE_MASTERS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist")
 TRACK_UM = 0.48
 
 
@@ -59,8 +63,8 @@ def parse_lef(path):
     return size, pins
 
 
-def parse_macros(def_path):
-    """Macro instances of the DEF: name -> [master, x, y, orientation, status]."""
+def parse_macros(def_path, masters):
+    """Instances of the masters in the DEF: name -> [master, x, y, orientation]."""
     text = Path(def_path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -69,7 +73,7 @@ def parse_macros(def_path):
     macros = {}
     for entry in section.group(1).split(";"):
         words = entry.split()
-        if len(words) < 3 or words[0] != "-" or words[2] not in MACRO_MASTERS:
+        if len(words) < 3 or words[0] != "-" or words[2] not in masters:
             continue
         place = re.search(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", entry)
         if not place:
@@ -77,6 +81,18 @@ def parse_macros(def_path):
         name = words[1].replace("\\", "")
         macros[name] = [words[2], int(place.group(2)) / units, int(place.group(3)) / units, place.group(4)]
     return macros
+
+
+def without_scope(macros, scope):
+    """The macros by name with the generate scope left out, and the names that it made equal."""
+    renamed = {}
+    clashes = []
+    for name, place in macros.items():
+        released = ".".join(part for part in name.split(".") if part != scope)
+        if released in renamed:
+            clashes.append(released)
+        renamed[released] = place
+    return renamed, clashes
 
 
 def move_one_pin(pins):
@@ -95,10 +111,13 @@ def main():
     parser.add_argument("--reference-macros", type=Path)
     parser.add_argument("--write-macros", type=Path, help="write the DEF's macro list here and stop")
     parser.add_argument("--bad", action="store_true", help="move one pin of the new LEF by one track first")
+    parser.add_argument("--added-scope", help="generate scope around the macros that the reference lacks")
+    parser.add_argument("--masters", nargs="+",
+                        help="macro masters of the new layout (default: the reference's, release 1.0's with --write-macros)")
     args = parser.parse_args()
 
     if args.write_macros:
-        macros = parse_macros(args.layout)
+        macros = parse_macros(args.layout, set(args.masters or RELEASE_MASTERS))
         args.write_macros.write_text(json.dumps(macros, indent=1, sort_keys=True) + "\n")
         print(f"{len(macros)} macros written to {args.write_macros}")
         return 0
@@ -128,11 +147,17 @@ def main():
     check("pins", not (missing or added or changed),
           f"{len(pins)} pins, {shapes} port shapes equal in layer, place, direction and use" if not (missing or added or changed)
           else f"missing {missing[:3]}, added {added[:3]}, changed {len(changed)}: {changed[:5]}")
-    macros = parse_macros(args.layout)
     reference_macros = json.loads(args.reference_macros.read_text())
+    masters = set(args.masters or (place[0] for place in reference_macros.values()))
+    macros = parse_macros(args.layout, masters)
+    clashes = []
+    if args.added_scope:
+        macros, clashes = without_scope(macros, args.added_scope)
     moved = sorted(name for name in set(macros) | set(reference_macros) if macros.get(name) != reference_macros.get(name))
-    check("macros", not moved and len(macros) == len(reference_macros),
-          f"{len(macros)} macros at the same place and orientation" if not moved else f"differ: {moved[:4]}")
+    read = f", names read without {args.added_scope}" if args.added_scope else ""
+    check("macros", not moved and not clashes and len(macros) == len(reference_macros),
+          f"{len(macros)} macros at the same place and orientation{read}" if not (moved or clashes)
+          else f"differ: {moved[:4]}" + (f", names made equal: {clashes[:2]}" if clashes else ""))
     print("OUTLINE " + ("FAIL: " + ", ".join(failed) if failed else "PASS"))
     return 1 if failed else 0
 

@@ -14,16 +14,24 @@ import sim_models
 RUNS = [("seed_1", ["+seed=1"]), ("seed_2", ["+seed=2"]), ("dense_stalls", ["+test=dense_stalls"])]
 LATENCY_LIMIT = 6
 FIGURE = re.compile(r"FIGURE (\w+) (\d+)")
+HEADER = re.compile(r"test \w+, seed \d+, (\d+) workers, clk period [\d.]+ ns")
 
 
-def judge(lines):
+def judge(lines, workers):
     """Problems of one run log, and its read_latency_max or None."""
     problems = []
     figures = []
     verdicts = []
+    counts = []
     for number, raw in enumerate(lines, 1):
         line = raw.strip()
-        if line.startswith("FIGURE"):
+        if line.startswith("test "):
+            match = HEADER.fullmatch(line)
+            if not match:
+                problems.append(f"line {number}: unparsed header: {line}")
+            else:
+                counts.append(int(match.group(1)))
+        elif line.startswith("FIGURE"):
             match = FIGURE.fullmatch(line)
             if not match:
                 problems.append(f"line {number}: unparsed figure: {line}")
@@ -36,6 +44,10 @@ def judge(lines):
                 verdicts.append(line)
         elif "read_latency_max" in line:
             problems.append(f"line {number}: unparsed line: {line}")
+    if not counts:
+        problems.append("no header with the worker count")
+    elif counts != [workers]:
+        problems.append(f"run at {' then '.join(map(str, counts))} workers, not {workers}")
     if verdicts != ["BENCH PASS"]:
         problems.append(f"run ends in {' then '.join(verdicts) or 'no verdict'}, not BENCH PASS")
     if not figures:
@@ -55,15 +67,16 @@ def report(name, problems, latency):
     return not problems
 
 
-def build(work, threads):
-    with open("design.json") as handle:
+def build(work, design_path, workers, threads):
+    with open(design_path) as handle:
         design = json.load(handle)
     clock_gate = sim_models.write_clock_gate(os.path.join(work, "cells"))
     objects = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "--x-initial", "unique",
-               "--x-assign", "unique", "-j", str(threads), "--top-module", "network_tb", "-Mdir", objects,
-               "-o", "network_tb", clock_gate, *sim_models.sram_files(), *design["files"], "tb/network_tb.sv"]
+               "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", f"-DBENCH_WORKERS={workers}",
+               "--x-initial", "unique", "--x-assign", "unique", "-j", str(threads), "--top-module", "network_tb",
+               "-Mdir", objects, "-o", "network_tb", clock_gate, *sim_models.sram_files(), *design["files"],
+               "tb/network_tb.sv"]
     log = os.path.join(work, "build.log")
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
@@ -74,6 +87,8 @@ def build(work, threads):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json", help="design description with the RTL files")
+    parser.add_argument("--workers", type=int, default=4, help="the block's worker count, at which the network runs")
     parser.add_argument("--log", nargs="+", help="check stored run logs instead of running the bench")
     parser.add_argument("--work", default="build/own_checks/read_bound")
     parser.add_argument("--threads", type=int, default=3)
@@ -83,12 +98,13 @@ def main():
     if arguments.log:
         for path in arguments.log:
             with open(path) as handle:
-                problems, latency = judge(handle.read().splitlines())
+                problems, latency = judge(handle.read().splitlines(), arguments.workers)
             passed &= report(path, problems, latency)
     else:
         os.makedirs(arguments.work, exist_ok=True)
+        print(f"network bench at {arguments.workers} workers, files of {arguments.design}")
         start = time.time()
-        binary = build(arguments.work, arguments.threads)
+        binary = build(arguments.work, arguments.design, arguments.workers, arguments.threads)
         print(f"built in {time.time() - start:.0f} s", flush=True)
         for name, plusargs in RUNS:
             log = os.path.join(arguments.work, f"{name}.log")
@@ -101,7 +117,7 @@ def main():
                 except subprocess.TimeoutExpired:
                     code = "time-out"
             with open(log) as handle:
-                problems, latency = judge(handle.read().splitlines())
+                problems, latency = judge(handle.read().splitlines(), arguments.workers)
             if code != 0:
                 problems.append(f"bench exited with {code} (see {log})")
             print(f"{' '.join(plusargs)} ran in {time.time() - start:.0f} s")

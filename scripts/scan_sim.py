@@ -75,9 +75,10 @@ class Netlist:
         self.spans = {}
         self.loads = {}
         self.drivers = {}
-        header = re.search(r"\bmodule\s+\w+\s*\((.*?)\);", text, re.S)
+        header = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);", text, re.S)
         if not header:
             raise CheckError("netlist has no module header")
+        self.module = header.group(1)
         self.scan_width = 0
         match = re.search(r"input\s+\[(\d+):0\]\s+scan_in\s*;", text)
         if match:
@@ -235,12 +236,12 @@ def run(command, log, timeout):
     return result.returncode
 
 
-def simulate(work, netlist_path, bench, cell_files, delays, invert, threads):
+def simulate(work, netlist_path, top, bench, cell_files, delays, invert, threads):
     objects = os.path.join(work, "obj")
     build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-             "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", "--x-initial", "unique",
-             "--x-assign", "unique", "-j", str(threads), "--top-module", "scan_shift_tb", "-Mdir", objects,
-             "-o", "scan_sim", *cell_files, *sim_models.sram_files(), netlist_path, bench]
+             "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL", f"-DSCAN_TOP={top}",
+             "--x-initial", "unique", "--x-assign", "unique", "-j", str(threads), "--top-module", "scan_shift_tb",
+             "-Mdir", objects, "-o", "scan_sim", *cell_files, *sim_models.sram_files(), netlist_path, bench]
     start = time.time()
     if run(build, os.path.join(work, "build.log"), 900) != 0:
         raise CheckError(f"verilator build failed (see {work}/build.log)")
@@ -262,6 +263,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", default="build/flow/results")
     parser.add_argument("--report", default="build/flow/reports/scan_chains.txt")
+    parser.add_argument("--top", help="the block's top, which the netlist must hold")
     parser.add_argument("--bench", default="tb/scan_shift_tb.sv")
     parser.add_argument("--work", default="build/own_checks/scan_sim")
     parser.add_argument("--cut", help="JSON file naming a chain and position whose scan input is tied low")
@@ -281,6 +283,9 @@ def main():
     directions = sim_models.module_ports(cell_files + sim_models.sram_files())
     with open(netlist_path) as handle:
         netlist = Netlist(handle.read(), directions)
+    if arguments.top and netlist.module != arguments.top:
+        raise CheckError(f"netlist holds module {netlist.module}, not {arguments.top}")
+    print(f"top {netlist.module}")
     if netlist.scan_width != len(report):
         raise CheckError(f"netlist has {netlist.scan_width} scan inputs, the report {len(report)} chains")
     limit = sum(1 for cell in netlist.cells.values() if "sdf" in cell)
@@ -312,8 +317,8 @@ def main():
     # Both clocks run in phase. A lockup latch is transparent while apb_clk is low, so it hands on
     # the value launched at the previous edge and adds no cycle to the chain.
     delays = [report[chain]["length"] for chain in sorted(report)]
-    code, lines, log = simulate(work, netlist_path, os.path.abspath(arguments.bench), cell_files, delays, invert,
-                                arguments.threads)
+    code, lines, log = simulate(work, netlist_path, netlist.module, os.path.abspath(arguments.bench), cell_files,
+                                delays, invert, arguments.threads)
     results = {}
     verdict = None
     for line in lines:

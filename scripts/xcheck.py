@@ -34,15 +34,19 @@ def rtl_copy(work, patch):
     return root
 
 
-def file_list(work, root):
-    with open("design.json") as handle:
+def file_list(work, root, design_path):
+    with open(design_path) as handle:
         design = json.load(handle)
+    top = design.get("top")
+    if not top:
+        raise CheckError(f"{design_path} names no top")
     cells = os.path.join(sim_models.STDCELL_VERILOG, "sg13g2_stdcell.v")
     primitives = os.path.join(sim_models.STDCELL_VERILOG, "sg13g2_udp.v")
     for path in (cells, primitives):
         if not os.path.isfile(path):
             raise CheckError(f"cell model missing: {path}")
-    lines = ["+define+FUNCTIONAL", f"+incdir+{os.path.join(root, 'rtl')}", f"-v {primitives}", f"-v {cells}"]
+    lines = ["+define+FUNCTIONAL", f"+define+XCHECK_TOP={top}", f"+incdir+{os.path.join(root, 'rtl')}",
+             f"-v {primitives}", f"-v {cells}"]
     lines += sim_models.sram_files()
     for path in design["files"]:
         source = os.path.join(root, path)
@@ -53,13 +57,14 @@ def file_list(work, root):
     path = os.path.join(work, "files.f")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return path
+    return path, top
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", default=os.environ.get("FOURSTATE_SIM"),
                         help="command with {files} and {top} in place of the file list and the top")
+    parser.add_argument("--design", default="design.json", help="design description with the top and its files")
     parser.add_argument("--patch", help="patch to apply to a copy of the RTL first")
     parser.add_argument("--work", default="build/own_checks/xcheck")
     parser.add_argument("--timeout", type=int, default=600)
@@ -70,7 +75,8 @@ def main():
     work = os.path.abspath(arguments.work + ("_case" if arguments.patch else ""))
     os.makedirs(work, exist_ok=True)
     root = rtl_copy(work, arguments.patch) if arguments.patch else os.getcwd()
-    files = file_list(work, root)
+    files, top = file_list(work, root, arguments.design)
+    print(f"top {top}, files {files}")
 
     command = [part.replace("{files}", files).replace("{top}", "xcheck_tb")
                for part in shlex.split(arguments.simulator)]

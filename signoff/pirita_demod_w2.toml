@@ -1,5 +1,5 @@
 # Pirita-DEMOD two-worker derivative, 120 MHz only, with its own memories and outline
-include = ["signoff/pirita_demod_w2.limits.toml"]
+include = ["signoff/pirita_demod_w2.limits.toml", "signoff/pirita_demod_w2.feed.toml"]
 design = "designs/pirita_demod_w2.json"
 patience = 4
 

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// the block's top, as the netlist names it
+`ifndef SCAN_TOP
+`define SCAN_TOP pirita_demod
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -21,7 +26,7 @@ module scan_shift_tb;
   logic        apb_pready;
   logic        apb_pslverr;
 
-  pirita_demod dut (
+  `SCAN_TOP dut (
     .clk         (clk),
     .rst_n       (1'b1),
     .smp_data    (16'd0),

@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef XCHECK_TOP
+`define XCHECK_TOP pirita_demod
+`endif
+
 module xcheck_tb;
 
   localparam int RESET_CYCLES = 12;
@@ -39,7 +43,7 @@ module xcheck_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
-  pirita_demod dut (.*);
+  `XCHECK_TOP dut (.*);
 
   // clocks of the top-level testbench, apb_clk drifting against clk
   initial forever #4.1665 clk = ~clk;
