@@ -225,7 +225,7 @@ ID    Failing case                                              Severity  Fix   
 ====  ========================================================  ========  ===============================================================  ==============================================
 P1    Four planned gate windows contradict the RTL. Lanes       high      Each gate's enable is a superset of its group's load cycles,     ``tb`` at four workers (twelve runs with the
       gated outside a packet never load, since ``dec_shift``              made from registers inside the block, with every register's own  reset, stall, dropped-sample and register
-      comes only while no packet is sent; a context gated on a            load condition kept behind the gate: lanes on ``dec_shift``,     runs) and ``make bench-workers2`` on every RTL
+      comes only while no packet is sent; a context gated on a            load condition kept behind the gate: lanes on ``dec_shift``,     runs) and the bench at two workers on every RTL  
       push or an estimate loses status bit 20 and never clears            the context on a start, finish, release, write or estimate, the  change; ``make rtl-compare``; the planted
       ``allocated``; a sample path shut between bursts loses              status copy on the handshake's copy, the sample pins on the      faults ``item_gate_no_cut``,
       the samples counted in ``DROPPED``; a gate on an APB                registered ``smp_ready``. The 6-bit ``CONFIG`` register stays    ``product_gate_early`` and
@@ -245,4 +245,35 @@ P4    Release 2.2 catches 27 of 30 and 17 of 20 mutants         medium    The su
       no test that may join the locked bench.                             bench of the project's own beside the locked one.
 P5    0.9 times 67.1 mW is 60.39 mW, so a goal of 60.4 mW       low       The goals are 0.9 times release 2.2's figures, rounded down: at  the ``power_mw`` goal of each grade's
       passes a 9.99% cut.                                                 most 51.8 mW at 120 MHz and 60.3 mW at 140 MHz.                  configuration in the release's sign-off
+====  ========================================================  ========  ===============================================================  ==============================================
+
+-----------------------------
+
+The plan for the two-worker derivative ``pirita_demod_w2`` (one 1024x64
+macro a worker, one 512x16 macro a bank, an outline of its own) was
+reviewed by reading the whole plan, the kit's SRAM views and release 3.0's
+RTL, pin script, floorplan check and testbench, for faults in ordinary
+operation, at limits and mode changes, and against the budgets.
+The macro sizes, the core and band sizes, both macros' read budgets, the
+memory map, the throughput budget (17,508 cycles against 18,800) and
+contention freedom at two workers were recomputed and found sound
+(specification, Two-worker derivative).
+
+====  ========================================================  ========  ===============================================================  ==============================================
+ID    Failing case                                              Severity  Fix                                                              Test or run
+====  ========================================================  ========  ===============================================================  ==============================================
+D1    The derivative's die is about 1,652 um wide, so 83 APB    medium    The north and south groups are placed in windows that start      the derivative's floorplan check and its bad
+      pins at 2.88 um, centred on the north edge, span x = 708            east of the worker macros' keep-outs, as near the middle of      case (a pin moved over a macro), the
+      to 944 um, while worker 1's macro covers x = 10 to                  their edges as that allows; the floorplan check holds each       congestion map of the first placement's
+      794.5 um and its keep-out reaches 804.5 um. About 31                group to its window, edge, layer and order instead of to the     global route, and the pin picture in the
+      pins would escape along the macro's edge through about              middle of the edge.                                              floorplan record
+      24 Metal3 tracks.
+D2    The core-reset runs must be placed by the traffic to      medium    The testbench lock is lifted for this job, the locked limits     all twelve runs of the top-level bench at both
+      pass at two workers, which edits the locked top-level               stay; the bench change is limited to where the core reset is     worker counts in each configuration's bench
+      bench, and without the edit the derivative fails                    placed and to the choice of the design, and the four-worker      check, and the four-worker logs before and
+      ``core_reset_odd`` and ``core_reset_even``.                         runs keep their stimulus, checks and figures.                    after compared in the run record
+D3    Release 3.0's 46 clock gates include 18 in its four       low       The plan gives about 34 gates and about 400 flip-flops a chain,  the derivative's first-synthesis record and
+      workers and 4 bank gates, so the derivative has about               and the derivative's counts are restated from its own first      its scan report
+      34, not 46; its chains hold about 400 flip-flops, not               synthesis.
+      430; the eight-macro area is 712,918 um2, not 713,312.
 ====  ========================================================  ========  ===============================================================  ==============================================

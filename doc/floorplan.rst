@@ -56,18 +56,18 @@ Macros
 Pins lie on each SRAM's south edge in R0, so the lower macros are mirrored
 (MX) to face north.
 
-=================================  ===========  ======  ====================  ===========
-Instance                           Macro        Orient  Lower left (um)       Pins face
-=================================  ===========  ======  ====================  ===========
-``g_worker[0].u_worker.u_sram``    512x64       MX      core corner, SW       north
-``g_worker[1].u_worker.u_sram``    512x64       MX      core corner, SE       north
-``g_worker[2].u_worker.u_sram``    512x64       R0      core corner, NE       south
-``g_worker[3].u_worker.u_sram``    512x64       R0      core corner, NW       south
-``u_network.g_bank[0]`` bank       256x16       MX      (656.16, 525.42)      north
-``u_network.g_bank[1]`` bank       256x16       MX      (953.28, 525.42)      north
-``u_network.g_bank[2]`` bank       256x16       R0      (953.28, 784.56)      south
-``u_network.g_bank[3]`` bank       256x16       R0      (656.16, 784.56)      south
-=================================  ===========  ======  ====================  ===========
+==========================================  ===========  ======  ====================  ===========
+Instance                                    Macro        Orient  Lower left (um)       Pins face
+==========================================  ===========  ======  ====================  ===========
+``g_worker[0].u_worker.g_memory.u_sram``    512x64       MX      core corner, SW       north
+``g_worker[1].u_worker.g_memory.u_sram``    512x64       MX      core corner, SE       north
+``g_worker[2].u_worker.g_memory.u_sram``    512x64       R0      core corner, NE       south
+``g_worker[3].u_worker.g_memory.u_sram``    512x64       R0      core corner, NW       south
+``u_network.g_bank[0]`` bank                256x16       MX      (656.16, 525.42)      north
+``u_network.g_bank[1]`` bank                256x16       MX      (953.28, 525.42)      north
+``u_network.g_bank[2]`` bank                256x16       R0      (953.28, 784.56)      south
+``u_network.g_bank[3]`` bank                256x16       R0      (656.16, 784.56)      south
+==========================================  ===========  ======  ====================  ===========
 
 The workers follow the chain 0, 1, 2, 3 round the die, so every edge-metric
 exchange is between neighbours.
@@ -413,3 +413,135 @@ The widest free rows, about a third of the free area, keep plain fill, and
 fill after routing uses the fill cells alone (``FILL_CELLS``).
 The final DEF and the SRAM and cell GDS are merged into the block's GDS by
 KLayout.
+
+Two-worker derivative
+---------------------
+
+``pirita_demod_w2`` has four macros: a 1024x64 worker memory flush with
+each west corner of the core and the two 512x16 banks in one column east of
+them.
+The same scripts lay out both blocks.
+``flow/macro_plan.tcl`` computes every macro's place from the core, the
+macros' sizes and the number of worker and bank instances that the netlist
+holds.
+The macro placement and the pin script both read that plan, so the pins are
+placed clear of the macros before the macros themselves are placed.
+Every place follows the core's corners and middle, so the frozen outline
+will move worker 1's macro and the banks with it.
+
+.. image:: ../runs/w2_place.png
+   :width: 480
+
+The figures below are those of run ``w2_place``, on the trial outline that
+run ``w2_synth`` derived: a core of 1,628.16 x 1,254.96 um from (10.08,
+11.34) and a die of 1,648.32 x 1,277.64 um (specification, Two-worker
+derivative).
+
+Macros of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+=============================================  =======  ======  ================  =========
+Instance (below ``u_core.``)                   Macro    Orient  Lower left (um)   Pins face
+=============================================  =======  ======  ================  =========
+``g_worker[0].u_worker.g_memory.u_sram``       1024x64  MX      (10.08, 11.34)    north
+``g_worker[1].u_worker.g_memory.u_sram``       1024x64  R0      (10.08, 929.84)   south
+``u_network.g_bank[0].g_memory.u_bank``        512x16   MX      (834.72, 377.16)  north
+``u_network.g_bank[1].g_memory.u_bank``        512x16   R0      (834.72, 708.96)  south
+=============================================  =======  ======  ================  =========
+
+Worker 0's memory is flush with the core's south-west corner and worker 1's
+with the north-west corner, its top on the core's top edge at 1,266.30 um.
+Both face the core, so the workers' logic lies in the band between the two
+macros, 1,254.96 - 2 x 336.46 = 582.04 um high, and the one edge-metric
+exchange (worker 0 to worker 1 and back) crosses only that band.
+With both macros at the west end, the east part of the core, 1,638.24 -
+794.56 = 843.68 um wide, stays in one piece for the banks, burst control,
+the APB side and the output unit.
+
+The banks stand at x = 834.72 um, which is the worker macros' east end
+(794.56 um) plus the 40 um macro gap, rounded up to the 0.48 um site.
+Bank 0 is mirrored to face north and bank 1 faces south, so their pin edges
+face a switch channel at the middle of the core's height (638.82 um).
+The plan asks for 140 um, and each bank is rounded outward to the 0.42 um
+track grid, which gives a channel from 568.50 to 708.96 um, 140.46 um wide.
+Bank 0, the nearer to worker 0, holds coded bits 0 to 511, which are worker
+0's code steps, and bank 1 holds worker 1's.
+Both banks lie within the band's height (377.16 to 900.30 um, against
+347.80 to 929.84 um), so each worker reaches the switch across the band
+without passing a macro.
+No two macros are closer than 40.16 um (a worker macro's end to the bank
+column).
+Every place is already on the 5 nm manufacturing grid to which
+``flow/macro_place.tcl`` rounds it.
+
+Keep-outs of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Rows stop 10 um short of every macro, as in the four-worker block.
+The half-density blockages at the mouths of the switch channel are left
+out, because a single bank column has no gap between columns
+(``flow/keepout.tcl``).
+
+Pins of the derivative
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every group keeps the four-worker block's edge, layer, pitch and order
+(Pins).
+
+============================  ======  =======  ==========  =====  ==========================================
+Ports                         Edge    Layer    Pitch (um)  Count  Place (um)
+============================  ======  =======  ==========  =====  ==========================================
+``apb_*`` with ``apb_clk``,   north   Metal2   2.88        83     x = 804.96 to 1,041.12, east of worker 1
+``apb_rst_n``                                                     and its keep-out
+``desc_*``, ``smp_*``         west    Metal3   2.52        54     y = 572.04 to 705.60, centred
+``out_*``                     east    Metal3   2.52        35     y = 595.98 to 681.66, centred
+``scan_in``, ``test_mode``,   south   Metal2   2.88        20     x = 804.96 to 859.68, east of worker 0
+``rst_n``, ``clk``,                                               and its keep-out
+``scan_en``, ``scan_out``
+============================  ======  =======  ==========  =====  ==========================================
+
+Centred on the north edge, the 83 APB pins would span x = 706.08 to
+942.24 um, while worker 1's macro ends at 794.56 um and its keep-out at
+804.56 um.
+About 31 pins would then sit over the macro and escape along its edge
+through the few Metal2 and Metal3 tracks left beside its Metal1 to Metal4
+blockage (design review D1).
+Centred on the south edge, the first three pins of the south group would
+fall in worker 0's keep-out.
+Where a macro flush with an edge covers a group's centred span,
+``flow/pins.tcl`` therefore starts the group at the nearest place on the
+layer's track grid that is clear of every such macro and its keep-out.
+For both groups that is x = 804.96 um, 0.40 um past the keep-out, and as
+near the middle of the edge as the macros allow.
+The west group lies between the worker macros' keep-outs (357.80 and
+919.84 um), and the east edge has no macro, so both stay centred.
+
+The floorplan check holds each group to its edge, layer and order, and to
+the middle of its edge or, where a macro covers the middle, to the nearest
+start clear of the macros, within 1.48 um for track snapping.
+It fails on any pin over a macro or its keep-out.
+In run ``w2_place`` it passed 10 of 10 items, and its bad case, one APB pin
+moved over worker 1's macro, failed on ``pins`` alone.
+The run record shows both windows in ``runs/w2_pins_north.png`` and
+``runs/w2_pins_south.png``.
+
+Placement and clock tree of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Placed utilization is 49.7% (run ``w2_place``).
+The worker read registers get their late branch as in the four-worker block
+(Worker SRAM read branch): three delay cells put worker 0's registers
+0.796 ns after its macro's ``A_CLK``, and two delay cells put worker 1's
+0.740 ns after.
+The global route overflowed in its first iterations and was clean after
+four more, and its tightest area, over bank 1, is filled to 84% of what
+detailed routing can take.
+The placer packs the cells at its target density, so the south-east quarter
+of the core holds only fill and spare cells, and the front end is split
+between the band and the north-east part rather than kept beside the west
+pins.
+Neither cost timing at placement, and both are left for the derivative's
+closure.
+The power grid, the spare-cell grid, the free loads and the scan chains
+follow the four-worker block's scripts, and the decap target scales with
+the cell count from 2.2 nF for release 3.0's 39,242 cells.

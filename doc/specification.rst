@@ -40,22 +40,25 @@ Output                 ``u_output``                512-bit decision buffer, stat
 =====================  ==========================  ================================================================
 
 SRAMs, clock gates, synchronizers and reset synchronizers are used only
-through the wrappers ``sram_512x64``, ``sram_256x16``, ``clock_gate``,
-``sync_2ff`` and ``reset_sync``.
+through the wrappers ``sram_512x64``, ``sram_256x16`` (``sram_1024x64`` and
+``sram_512x16`` at two workers), ``clock_gate``, ``sync_2ff`` and
+``reset_sync``.
 
 Worker count
 ~~~~~~~~~~~~
 
 The parameter ``WORKERS`` takes the values 2 and 4.
-Four is the planned value and the only one that meets the throughput
-target, since two workers need 4,096 / 2 = 2,048 cycles an iteration and
-about 16,900 cycles a burst.
-With two workers each worker has two 512x64 macros and each logical bank
-two 256x16 macros, so the macro count stays at eight.
+Four is the planned value of ``pirita_demod`` and the only one that meets
+its throughput target, since two workers need 4,096 / 2 = 2,048 cycles an
+iteration and about 16,900 cycles a burst.
+Two workers are the derivative ``pirita_demod_w2`` (see Two-worker
+derivative), with one 1024x64 macro a worker and one 512x16 macro a bank.
 Eight workers would keep the interleaver free of contention (see
 :doc:`format`) but exceed the macro budget.
 The first synthesis was run at both values (run record
-``runs/synth_workers.rst``).
+``runs/synth_workers.rst``), with two 512x64 macros a worker and two
+256x16 macros a logical bank at two workers, as release 3.0's build then
+had them.
 
 =============  ===================  ========================  ===========  ==================
 ``WORKERS``    Cells, macros in     Logic cells (no buffers   Flip-flops   Burst interval
@@ -67,16 +70,8 @@ The first synthesis was run at both values (run record
 
 The burst interval is the testbench's ``burst_cycles`` in its ``workload``
 run, the longest time between two packet ends.
-The sign-off runs the testbench at four workers.
-``make bench-workers2`` runs its twelve runs at two workers against the
-reference model's packets for two workers (``tests/cases/workers2``), with
-a watchdog of 240,000 cycles, and the four-worker ``workload`` run beside
-them.
-Ten runs pass at two workers.
-``core_reset_odd`` and ``core_reset_even`` are listed misses, because the
-testbench places the core reset by four-worker timing, and at two workers
-burst 2 has been taken completely before packet 1 reaches the reset point.
-The target passes only when exactly the listed runs fail.
+The testbench runs all twelve of its runs at either count, against the
+model's packets for that count (``tb/README.rst``).
 
 The four-worker count lies within 2% of the planned 31,000 instances, so
 the planned size stands.
@@ -526,11 +521,16 @@ and ``g_backward_out.u_gate``                   pairs                           
 ``g_worker[i].u_worker.u_logic_gate``           the rest of the worker              no stall, and running   every worker register         446 or 447  88.1
                                                                                     or a start
 ``u_memory_gate`` of each worker,               the worker SRAMs and the banks      an access or a sample   (SRAM)                        (SRAM)      65.5,
-``u_network.g_bank[b].g_single.u_gate``                                             write                                                             82.9
+``u_network.g_bank[b].u_gate``                                                      write                                                             82.9
 ==============================================  ==================================  ======================  ============================  ==========  ========
 
 The gates stand at the centre of their registers, with the clock tree built
 below each one.
+Each worker memory and bank sits in the generate scope ``g_memory`` beside
+its gate (``g_worker[i].u_worker.g_memory.u_sram``,
+``u_network.g_bank[b].g_memory.u_bank``).
+In release 3.0's netlist the macros had no such scope and the bank gate was
+``u_network.g_bank[b].g_single.u_gate``.
 
 Power
 -----
@@ -570,7 +570,7 @@ Outline
 
 The outline is fixed at RTL freeze.
 The core area is the synthesized standard-cell area plus the macro area
-(4 x 784.48 x 191.34 + 4 x 236.8 x 118.78 = 712,860 um2), divided by 0.46.
+(4 x 784.48 x 191.34 + 4 x 236.8 x 118.78 = 712,918 um2), divided by 0.46.
 The core is 1.3 times as wide as it is high, and the die is the core plus
 10 um on every side.
 The plan's estimate of 0.68 mm2 of cells gives a core of about 1,990 x
@@ -617,6 +617,265 @@ Release 3.0 takes the flag into the RTL and lays the block out again, with
 the same outline, pins, macro places and spare clusters.
 :doc:`floorplan` gives the clusters and the headroom, and :doc:`eco` the
 flow that maps and routes a change onto them.
+
+Two-worker derivative
+---------------------
+
+``pirita_demod_w2`` is a second block from the same RTL at ``WORKERS`` = 2,
+for a gateway with half the return-link traffic (release 4.0).
+Its top holds the core as ``u_core`` (``pirita_demod #(.WORKERS(2))``), so
+every instance name of the derivative begins with ``u_core.``.
+The ports, formats, clocks, modes, reset behaviour and status word are those
+of ``pirita_demod``.
+The decisions can differ from the four-worker block's for the same burst,
+because the sub-block edges move (:doc:`format`, Worker count), and the
+reference model's two-worker packets are the expected results.
+The derivative has four macros instead of eight, an outline of its own, and
+one speed grade of 120 MHz.
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  ======================================  ===============  =====  ==================
+Use          Macro                                   Size (um)        Count  Wrapper
+===========  ======================================  ===============  =====  ==================
+worker       ``RM_IHPSG13_1P_1024x64_c2_bm_bist``    784.48 x 336.46  2      ``sram_1024x64``
+bank         ``RM_IHPSG13_1P_512x16_c2_bm_bist``     236.8 x 191.34   2      ``sram_512x16``
+===========  ======================================  ===============  =====  ==================
+
+The four macros take 618,511 um2, against 712,918 um2 for the eight macros
+that a two-worker build with the four-worker block's memories would need
+(two 512x64 a worker and two 256x16 a bank).
+The worker and the network choose the wrapper by ``WORKERS``, and the macro
+sits in the generate scope ``g_memory`` at either count
+(``u_core.g_worker[i].u_worker.g_memory.u_sram`` and
+``u_core.u_network.g_bank[b].g_memory.u_bank``).
+``A_DLY`` is tied to 1 and every ``A_BIST_*`` input to 0, as in the
+four-worker block.
+
+A worker owns 512 CPM steps, so each region of its memory is 256 words deep.
+
+==============  ==================================================================
+Worker words    Contents
+==============  ==================================================================
+0 to 255        sample buffer A, two symbols (four 16-bit samples) a word
+256 to 511      sample buffer B
+512 to 767      forward metrics with the stored a-priori LLRs, two CPM steps or one
+                code step a word, packed as in the four-worker block
+768 to 1,023    unused
+==============  ==================================================================
+
+The sequencer gives the region in address bits 9 and 8 (00 and 01 for the
+two buffers, 10 for the metrics) and the word within it in bits 7 to 0.
+The packer writes a sample word at ``{0, buffer, word}`` on the same 10
+bits.
+The stall rule, the clock gate of each worker memory, the ``A_DOUT`` holds
+across a stall and the packer's one write in eight cycles are those of
+Memories.
+
+Each bank holds one LLR a word in bits 7 to 0.
+Coded bit ``j`` is in bank ``j / 512`` at address ``j mod 512``: the
+address generator takes the bank from bit 9 of the coded bit and the
+address from bits 8 to 0, the same rule as ``j / 256`` and ``j mod 256`` at
+four workers.
+In the code phase each worker uses its own bank.
+In the CPM phase the two workers reach ``pi_inv(t)`` and ``pi_inv(t) +
+512`` (modulo 1,024) at local step ``t``, which always lie in different
+banks, and the model checks this for every step (:doc:`format`,
+Interleaver).
+
+Schedule and throughput at two workers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Worker ``w`` owns data symbols ``512w`` to ``512w + 511`` and code steps
+``256w`` to ``256w + 255``.
+Each pass takes 512 cycles, so an iteration takes 2,048 cycles plus at most
+64 cycles of fill, and eight iterations take 16,896 cycles.
+The throughput target is a burst every 18,800 cycles or fewer, half the
+four-worker rate (about 6.5 Mb/s of coded bits at 120 MHz).
+
+=======================================================  ==============
+Item                                                     Cycles
+=======================================================  ==============
+8 iterations of at most 2,112 cycles                     16,896
+sample-write stalls, at most one a written word (512)    512
+burst start, buffer swap, edge initialization, packet    100
+Total, against the 18,800 target                         17,508
+=======================================================  ==============
+
+The measured figure is ``bench_burst_cycles`` from the testbench's workload
+run at two workers: 16,900 cycles (Worker count).
+The target is the ``bench_burst_cycles`` goal of the derivative's locked
+limits.
+A burst's samples still arrive in at least 4,264 cycles, so the decoder
+sets the rate.
+
+The read bound is 6 cycles, as in the four-worker block, through a 2x2
+switch with the same six registers (Interleaver network and the read
+bound).
+The network bench measures it at two workers under random stalls
+(``make read-bound DESIGN=pirita_demod_w2``, RTL of commit 719f411 and
+bench of commit 57cc753).
+Each of its three runs checks 13,312 reads and gives
+``read_latency_max 6`` and ``read_latency_min 5``, with 751, 718 and 2,093
+stalls (seeds 1 and 2, and a stall every eighth cycle).
+
+Timing budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is timed at 120 MHz with the four-worker block's corners,
+uncertainty, on-chip variation and port budgets (Timing budgets at the slow
+corner).
+The macros' access times below are the clock-to-output tables of the kit's
+Liberty views at the slow corner (1.08 V, 125 C).
+Each table spans seven ``A_CLK`` slews and six ``A_DOUT`` loads, and the
+budgets use the point at an ``A_CLK`` slew of 0.107 ns and a load of
+5.1 fF.
+At that point the 512x64 macro gives 6.47 ns, the access that the
+four-worker block's budget was planned with.
+
+=============  ===================  ==================  ================================
+Macro          Access over the      Access at the       Use
+               table (ns)           point (ns)
+=============  ===================  ==================  ================================
+512x64         6.31 to 6.73         6.47                worker memory, four workers
+1024x64        7.16 to 7.58         7.33                worker memory, two workers
+256x16         4.88 to 5.30         5.05                bank, four workers
+512x16         6.14 to 6.56         6.30                bank, two workers
+=============  ===================  ==================  ================================
+
+==============================================  ===================================================================
+Path                                            Budget
+==============================================  ===================================================================
+worker ``A_DOUT`` to ``read_data_held``         7.33 ns access, 7.70 ns derated, against 8.333 - 0.25 - 0.35 (scan
+                                                flip-flop setup) = 7.73 ns. This leaves 0.03 ns with the read
+                                                registers clocked with the macro, and the table's slowest point
+                                                (7.96 ns derated) is 0.23 ns short. The read registers are
+                                                therefore clocked on the late read branch, at least 0.6 ns after
+                                                the macro's ``A_CLK`` (:doc:`floorplan`, Worker SRAM read branch).
+paths that leave the read registers             the branch's delay taken off: 8.333 - 0.25 - 0.6 = 7.48 ns, less
+                                                the setup of the register that takes them
+``A_MEN``, ``A_WEN``, ``A_REN``                 setup up to 0.97, 0.97 and 0.65 ns, so each control pin has its
+                                                own line in the branch report
+``A_ADDR``, ``A_DIN``                           setup negative at every point of the table
+bank ``A_DOUT`` to ``read_llr``                 6.30 ns access, 6.62 ns derated, 0.35 ns setup, 0.25 ns
+                                                uncertainty and about 0.2 ns in the stall's enable mux: about
+                                                0.9 ns left (0.65 ns at the table's slowest point), provided each
+                                                bank's ``A_CLK`` arrives no later than ``read_llr``
+hold into the macros at the fast corner         the ``A_ADDR`` and ``A_DIN`` hold tables of the 1024x64 and 512x16
+                                                macros equal those of the 512x64 and 256x16, so one or two delay
+                                                cells an input, as in the four-worker block
+==============================================  ===================================================================
+
+The control pins' setup is the same in all four macros.
+On the placed design of run ``w2_place``, after the tree, the read
+registers are clocked 0.796 ns (worker 0) and 0.740 ns (worker 1) after
+their macro's ``A_CLK``, the worker read has +0.678 ns of setup slack and
+is the worst path, the bank read has +1.126 ns, and hold has +0.100 ns.
+The branch report has not yet been run on a routed layout of the
+derivative, so the control pins' and the leaving paths' figures are still
+open.
+
+The derivative has no 140 MHz grade.
+The 1024x64 macro's access alone is longer than the 140 MHz period of
+7.142 ns at every point of its table, and with 0.35 ns of setup and 0.25 ns
+of uncertainty a read needs at least 7.76 ns even at the fastest point.
+The worker SRAM access rule (Speed grades) excludes such a period whatever
+the clock skew.
+The derivative's layout is therefore synthesized, placed and routed against
+the 120 MHz constraints.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worker macros sit flush with the west ends of the south edge (worker 0,
+MX) and the north edge (worker 1, R0), with their pins toward the core.
+The band between them, 1,254.96 - 2 x 336.46 = 582 um high on the trial
+outline, holds both workers' logic, the one edge-metric exchange (worker 0
+to worker 1 and back) and the front end beside the west pins.
+The two banks stand in one column just east of the worker macros' ends,
+with their pins facing a switch channel of 140.46 um at the middle of the
+core's height, so both workers reach the switch across the band.
+The east part, about 840 um wide, holds burst control, the APB side and the
+output unit beside the east pins.
+
+The north (APB) and south (clock, reset and test) pin groups are placed in
+windows that start east of the worker macros' keep-outs, as near the middle
+of their edges as that allows.
+Centred, the APB group would lie partly over worker 1's macro, and its pins
+would have to escape along the macro's edge through the few Metal2 and
+Metal3 tracks beside its Metal1 to Metal4 blockage (design review D1).
+The floorplan check holds each group to its window, edge, layer and order.
+The west and east groups stay in the middle of their edges.
+:doc:`floorplan` (Two-worker derivative) gives the places, the windows and
+the keep-outs.
+
+Clock gates, scan and size
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of the derivative's first synthesis (run
+``w2_synth``, RTL of commit 719f411).
+
+==========================  ==========
+Figure                      Value
+==========================  ==========
+all cells, macros included  21,001
+logic cells                 19,529
+flip-flops                  3,222
+clock gates                 34
+macros                      4
+standard-cell area (um2)    319,231
+macro area (um2)            618,511
+==========================  ==========
+
+The 34 clock gates are release 3.0's rules at two workers (design review
+D3).
+They are the 24 gates outside the workers and the banks, three in each
+worker (logic, captures and memory), one for each edge that a worker sends
+to its neighbour (worker 0's forward edge and worker 1's backward edge) and
+one for each bank.
+The Clock gating table applies with ``u_core.`` in front of every name.
+Full scan uses eight chains of about 403 flip-flops (3,222 / 8), with
+lengths within one flip-flop, stitched by placement as in the four-worker
+block.
+
+The planned size of the derivative is 21,000 cells, the first synthesis
+rounded to the hundred, which agrees with the plan's estimate of about
+21,000.
+The locked ``cells`` setting of 42,000 is twice the planned size and, as
+for the four-worker block, a ceiling rather than the plan.
+The derivative is signed off at 120 MHz with
+``signoff/pirita_demod_w2.toml``, whose locked limits also hold the
+``bench_burst_cycles`` goal of 18,800 cycles.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the four-worker rule (Outline): the synthesized
+standard-cell area plus the macro area, divided by 0.46, in a core 1.3
+times as wide as it is high, with the die at least 10 um larger on every
+side and the core's corner on the site and row grid.
+The outline is fixed at the derivative's RTL freeze, and until then it is
+derived again from every synthesis.
+The trial figures below come from the netlist of run ``w2_synth``.
+
+==============================  ============================================
+Quantity                        Trial value (run ``w2_synth``)
+==============================  ============================================
+core area, (319,231 + 618,511)  2.039 mm2
+/ 0.46
+core                            1,628.16 x 1,254.96 um (3,392 sites,
+                                332 rows), aspect 1.297
+starting utilization            45.9%
+margins                         10.08 um east and west, 11.34 um north and
+                                south
+die                             1,648.32 x 1,277.64 um, 2.106 mm2
+==============================  ============================================
+
+The trial die is 20% smaller than the four-worker block's 2.638 mm2.
+
+The derivative's RTL is not frozen yet, so ``OUTLINE_CORE`` is empty for
+``pirita_demod_w2`` and no frozen outline is given here.
 
 Verification
 ------------
