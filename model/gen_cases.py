@@ -220,6 +220,21 @@ CASES["preamble"] = case_preamble
 CASES["preamble_lengths"] = case_preamble_lengths
 
 
+# short bursts of over 256 data words, whose last word holds two or three samples
+def case_short_tail():
+    rng = np.random.default_rng(1008)
+    case = Case("short_tail", (0x38,))
+    for index, length in enumerate((1506, 1503)):
+        frequency = rng.uniform(-0.001, 0.001)
+        phase = rng.uniform(-math.pi, math.pi)
+        info, samples = noisy_burst(case, rng, 5.0, frequency, phase)
+        case.add_burst(samples, descriptor(0x9600 + index, 3), info, eob_at=length - 1)
+    return case
+
+
+CASES["short_tail"] = case_short_tail
+
+
 # files
 
 def write_lines(path, lines, header=HEADER):

@@ -87,6 +87,12 @@ top = "crossing_tb"
 files = ["tb/crossing_tb.sv"]
 plusargs = ["+test=ordinary", "+test=long_resets", "+test=short_resets +seed=1", "+test=short_resets +seed=2", "+test=ordinary +core_period_ns=25", "+test=short_resets +seed=3 +core_period_ns=25"]
 
+[[extra_bench]]
+top = "pirita_extra_tb"
+files = ["tb/pirita_extra_tb.sv"]
+defines = ["PIRITA_W2"]
+plusargs = ["+test=config_iter", "+test=short_tail", "+test=status_follow", "+test=status_follow +core_period_ns=40", "+test=test_mode_reset"]
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
