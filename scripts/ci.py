@@ -13,10 +13,14 @@ CORES = 15
 FLOW_THREADS = 8
 FUNCTION_THREADS = 6
 EARLY_THREADS = 1
+DERIVATIVE_THREADS = 4
 
 CONFIG = "signoff/pirita_demod.toml"
 CONFIG_140 = "signoff/pirita_demod_140.toml"
 PLACED_DEF = "build/flow/results/3_place.def"
+CONFIG_W2 = "signoff/pirita_demod_w2.toml"
+PLACED_DEF_W2 = "build/flow_w2/results/3_place.def"
+W2 = "DESIGN=pirita_demod_w2"
 
 
 @dataclass
@@ -44,12 +48,19 @@ STEPS = [
     Step("model", ["python3", "-m", "pytest", "-q", "tests/test_model.py"]),
     Step("eco_logic", ["python3", "-m", "pytest", "-q", "tests/test_eco.py"]),
     Step("eco_cases", ["make", "eco-cases"]),
-    Step("bench_workers2", ["make", "bench-workers2"]),
+    Step("function_w2", ["signoff", "run", CONFIG_W2, "-j", str(DERIVATIVE_THREADS),
+                         "--only", "lock,design,bench,coverage,mutants,faults", "--out", "build/signoff/ci_function_w2"],
+         DERIVATIVE_THREADS),
+    Step("flow_w2", ["make", "ci-flow", W2, f"THREADS={DERIVATIVE_THREADS}"], DERIVATIVE_THREADS),
     Step("early", ["signoff", "run", CONFIG, "-j", str(EARLY_THREADS), "--early", PLACED_DEF],
          EARLY_THREADS, ("flow",)),
     Step("early_140", ["signoff", "run", CONFIG_140, "-j", str(EARLY_THREADS), "--early", PLACED_DEF],
          EARLY_THREADS, ("flow",)),
+    Step("early_w2", ["signoff", "run", CONFIG_W2, "-j", str(EARLY_THREADS), "--early", PLACED_DEF_W2],
+         EARLY_THREADS, ("flow_w2",)),
     Step("floorplan_check_case", ["make", "check-cases"], 1, ("flow",)),
+    Step("pin_check_case", ["make", "pin-check-case", f"THREADS={FLOW_THREADS}"], 1, ("flow",)),
+    Step("pin_check_case_w2", ["make", "pin-check-case", W2, f"THREADS={DERIVATIVE_THREADS}"], 1, ("flow_w2",)),
 ]
 
 

@@ -191,24 +191,24 @@ python3 scripts/ci.py
 It runs, side by side on at most 15 threads with each step's thread count
 pinned: the model's tests, the ECO patch tests and the ECO check cases;
 `signoff run` of the lock, design, bench, coverage, mutant and planted-fault
-checks; the testbench at two workers; the flow through placement with its
-checks and the equivalence check of the placed netlist against the RTL; the
-project's own checks (which build the layout to the hand-off views) and
-their bad cases; and `signoff run --early` on the placed design for each
-grade.
+checks of `pirita_demod` and of `pirita_demod_w2`; each block's flow through
+placement with its checks and the equivalence check of the placed netlist
+against the RTL, and the floorplan check's bad cases; the four-worker
+block's own checks (which build its layout to the hand-off views) and their
+bad cases; and `signoff run --early` on each placed design, for both grades
+of the four-worker block.
 It closes with a line of passed and failed steps.
 
 ## Make targets
 
 | Target | Result |
 |---|---|
-| `make all` | synthesis to GDS, with a picture (about 2 minutes on eight threads) |
+| `make all` | synthesis to GDS, with a picture (about 2 minutes on eight threads); `DESIGN=pirita_demod_w2` with any target builds the two-worker derivative in `build/flow_w2/` and `build/views_w2/` |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for each corner in `build/views/` |
 | `make signoff` | everything from a clean checkout, the whole sign-off of both grades and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make ci-flow` | synthesis through placement, the CI checks and equivalence |
 | `make own-checks` | scan shift, four-state reset check, read bound, floorplan check, final-netlist equivalence, hand-off views, outline against release 1.0, spare clusters, fanout |
 | `make own-check-cases` | each own check on its bad input, where it must fail |
-| `make bench-workers2` | the testbench at two workers against the model at two workers |
 | `make rtl-compare`, `make rtl-compare-case` | the RTL against release 2.2's, register by register with each clock gate read as its registers' enable, and the same on a wrong lane gate, where it must fail |
 | `make power-breakdown RUN=name`, `make power-breakdown-case` | a sign-off run's power by unit and kind, and the breakdown on a bad activity file, where it must fail |
 | `make scan-report` | scan-shift timing of the lockup latches and scan inputs at both corners |
@@ -221,7 +221,7 @@ It closes with a line of passed and failed steps.
 | `make eco-signoff ECO=name` | the ECO's sign-off at both grades |
 | `make eco-views ECO=name`, `make eco-own-checks ECO=name` | an ECO layout's database, netlist and hand-off views, and the own checks on it |
 | `make eco-base-build ECO_BASE_COMMIT=commit` | an ECO's base rebuilt from its release commit |
-| `make eco-trials` | the two trial ECOs (`decision511`, `adin_hold`) on the current base |
+| `make eco-trials` | the two trial ECOs (`decision511`, `adin_hold`) on release 3.0's layout, rebuilt from its commit with its RTL |
 | `make eco-cases`, `make eco-own-check-cases` | the ECO layout check, GDS comparison and the own checks' ECO options on their bad inputs |
 
 ## Layout
