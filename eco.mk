@@ -15,7 +15,9 @@ ECO_INSERT ?=
 # new flops whose scan input gets a spare delay cell, for hold in shift at the fast corner
 ECO_SCAN_DELAY ?=
 ECO_FILES := 6_final.def 6_final.gds 6_final.v 1_2_yosys.v spares.json
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
+# the copies that the ECO's design description lists, read once eco-rtl has written it
+ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(ECO_DIR)/design.json)
 
 .PHONY: eco-sources eco-finish
 .PHONY: eco eco-base-build eco-base eco-rtl eco-synth eco-patch eco-route eco-gds eco-timing eco-signoff eco-trials eco-cases
@@ -43,12 +45,19 @@ eco-base:
 	  test "$$sum" = "$(ECO_BASE_SHA256)" || { echo "eco: base DEF sha256 $$sum, expected $(ECO_BASE_SHA256)"; exit 1; }; \
 	  echo "eco: base 6_final.def sha256 $$sum"
 
-# the changed RTL in a scratch copy, and the design description that its sign-off reads
+# The changed RTL in a scratch copy, and the design description that its sign-off reads. A base
+# rebuilt from a release commit takes that commit's RTL, as the change would on the released block.
 eco-rtl: eco-base
+ifeq ($(ECO_BASE_COMMIT),)
 	cp -r rtl $(ECO_DIR)/rtl
+	cp design.json $(ECO_DIR)/design_source.json
+else
+	git archive $(ECO_BASE_COMMIT) rtl | tar -x -C $(ECO_DIR)
+	git show $(ECO_BASE_COMMIT):design.json > $(ECO_DIR)/design_source.json
+endif
 	$(if $(ECO_RTL_PATCH),patch -p1 -d $(ECO_DIR) < $(ECO_RTL_PATCH))
 ifeq ($(ECO_SOURCES),)
-	sed 's#"rtl/#"$(ECO_DIR)/rtl/#' design.json > $(ECO_DIR)/design.json
+	sed 's#"rtl/#"$(ECO_DIR)/rtl/#' $(ECO_DIR)/design_source.json > $(ECO_DIR)/design.json
 else
 	$(MAKE) --no-print-directory eco-sources ECO=$(ECO) ECO_SOURCES=$(ECO_SOURCES)
 endif
@@ -62,7 +71,7 @@ eco-sources:
 	mkdir -p $(ECO_DIR)/tests
 	cp -r tb $(ECO_DIR)/tb
 	cp -r tests/cases $(ECO_DIR)/tests/cases
-	cp design.json $(ECO_DIR)/design.json
+	cp $(ECO_DIR)/design_source.json $(ECO_DIR)/design.json
 	for part in tb cases design; do test ! -f $(ECO_SOURCES)/$$part.patch \
 	  || patch -s -p1 -d $(ECO_DIR) < $(ECO_SOURCES)/$$part.patch || exit 1; done
 	python3 scripts/eco/design_json.py --design $(ECO_DIR)/design.json --folder $(ECO_DIR)
@@ -77,7 +86,7 @@ else
 endif
 
 eco-synth-run: $(FLOW_SDC)
-	$(call synth_run,$(ECO_DIR)/synth/1_2_yosys.v,$(ECO_DIR)/synth,$(ECO_DIR)/synth/stages,$(WORKERS))
+	$(call synth_run,$(ECO_DIR)/synth/1_2_yosys.v,$(ECO_DIR)/synth,$(ECO_DIR)/synth/stages,$(TOP_WORKERS))
 
 # the patch: changed and added registers cut at every net equal to a base net, mapped onto the
 # spare kinds and assigned to free spares
@@ -129,16 +138,18 @@ eco-finish:
 	  cat $(ECO_DIR)/hop_hold.txt ) > $(ECO_DIR)/report.txt
 	@echo "eco: report in $(ECO_DIR)/report.txt"
 
-# the ECO's sign-off at both grades; the record of each run names the checks left out
+# the ECO's sign-off at both grades, in build/signoff/ECO_RUN_CONFIG; the record of each run names
+# the checks left out
 ECO_CHECKS := frozen,equiv,rtl,structure,crossings,placement,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+ECO_RUN ?= $(ECO)
 
 eco-signoff:
 	mkdir -p build/signoff
 	pids=""; for config in $(DESIGN)_eco $(DESIGN)_140_eco; do \
-	  signoff run signoff/$$config.toml -D eco=$(ECO) --only $(ECO_CHECKS) --out build/signoff/$(ECO)_$$config \
-	    > build/signoff/$(ECO)_$$config.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run signoff/$$config.toml -D eco=$(ECO) --only $(ECO_CHECKS) --out build/signoff/$(ECO_RUN)_$$config \
+	    > build/signoff/$(ECO_RUN)_$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid; done; \
-	for config in $(DESIGN)_eco $(DESIGN)_140_eco; do tail -n 1 build/signoff/$(ECO)_$$config.log; done
+	for config in $(DESIGN)_eco $(DESIGN)_140_eco; do tail -n 1 build/signoff/$(ECO_RUN)_$$config.log; done
 
 # each ECO check must fail on its bad case, for that reason alone
 ECO_CASES := build/eco/cases
@@ -149,17 +160,28 @@ eco-cases:
 	  --eco tests/cases/eco_route/small_eco_bad.def --changes tests/cases/eco_route/small_changes.json \
 	  --lef $(wordlist 1,2,$(SYNTH_LEFS)) > $(ECO_CASES)/bad_route.log; test $$? -eq 1
 	grep '^CHECK' $(ECO_CASES)/bad_route.log | grep FAIL | awk '{print $$2}' | diff - tests/cases/eco_route/small_eco_bad.fails
+	for case in notch short; do \
+	  python3 scripts/eco/route_check.py --base tests/cases/eco_route/small_base.def \
+	    --eco tests/cases/eco_route/small_eco_$$case.def --changes tests/cases/eco_route/small_changes.json \
+	    --lef $(wordlist 1,2,$(SYNTH_LEFS)) --trim > $(ECO_CASES)/bad_route_$$case.log; test $$? -eq 1 || exit 1; \
+	  grep '^CHECK' $(ECO_CASES)/bad_route_$$case.log | grep FAIL | awk '{print $$2}' \
+	    | diff - tests/cases/eco_route/small_eco_$$case.fails || exit 1; \
+	done
 	$(PYTHON_EXE) tests/cases/eco_route/gds_cases.py $(ECO_CASES)/gds
 	$(PYTHON_EXE) scripts/eco/gds_compare.py --base $(ECO_CASES)/gds/base.gds --eco $(ECO_CASES)/gds/bad.gds \
 	  --map $(PLATFORM_DIR)/sg13g2.map --allow Metal1 Via1 Metal2 Via2 Metal3 > $(ECO_CASES)/bad_gds.log; test $$? -eq 1
 	grep 'NOT ALLOWED' $(ECO_CASES)/bad_gds.log | awk '{print $$2}' | diff - tests/cases/eco_route/gds_bad.fails
 	@echo "route_check and gds_compare fail on their bad cases as expected"
 
-# the two trials of the base, each on a scratch copy under build/eco
-ECO_TRIAL_BASE = $(shell sha256sum $(RESULTS)/6_final.def | cut -c1-16)
+# The two trials on release 3.0's layout, rebuilt from its commit, each on a scratch copy under
+# build/eco; then make eco-signoff ECO=decision511 and ECO=adin_hold.
+ECO_TRIAL_COMMIT := 21bf2c6
+ECO_TRIAL_SHA256 := 4ff659f07e853876
+ECO_TRIAL = ECO_BASE_COMMIT=$(ECO_TRIAL_COMMIT) ECO_BASE=build/eco_base/$(ECO_TRIAL_COMMIT)/build/flow/results \
+  ECO_BASE_SHA256=$(ECO_TRIAL_SHA256)
 
-eco-trials: gds
-	$(MAKE) --no-print-directory eco ECO=decision511 ECO_BASE_SHA256=$(ECO_TRIAL_BASE) \
-	  ECO_RTL_PATCH=tests/cases/eco_trials/decision511.patch
-	$(MAKE) --no-print-directory eco ECO=adin_hold ECO_BASE_SHA256=$(ECO_TRIAL_BASE) \
-	  ECO_INSERT="$$(cat tests/cases/eco_trials/adin_hold.insert)"
+eco-trials:
+	test -f build/eco_base/$(ECO_TRIAL_COMMIT)/build/flow/results/6_final.def \
+	  || $(MAKE) --no-print-directory eco-base-build ECO_BASE_COMMIT=$(ECO_TRIAL_COMMIT)
+	$(MAKE) --no-print-directory eco ECO=decision511 $(ECO_TRIAL) ECO_RTL_PATCH=tests/cases/eco_trials/decision511.patch
+	$(MAKE) --no-print-directory eco ECO=adin_hold $(ECO_TRIAL) ECO_INSERT="$$(cat tests/cases/eco_trials/adin_hold.insert)"

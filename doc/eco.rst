@@ -186,8 +186,14 @@ design; the release notes say how release 2.2 is rebuilt from its commit.
 Trials on the base
 ------------------
 
-``make eco-trials`` runs two trials on the current base, which show the
-spare mix and the headroom without changing the design:
+``make eco-trials`` runs two trials on release 3.0's layout, which
+``make eco-base-build`` rebuilds from commit 21bf2c6 when it is missing
+(``6_final.def`` sha256 4ff659f07e853876).
+With a base from a release commit the ECO takes that commit's RTL and
+design description, so the patch meets the RTL that the layout was built
+from.
+The trials show the spare mix and the headroom without changing the
+design:
 
 * ``decision511``, a change of function: decision 511 (word 15, bit 31, a
   tail bit that is always 0) is set from the packet count's parity at the
@@ -242,12 +248,17 @@ Limits
   again whole, so more wiring changes than the new pieces alone.
   Wiring above Metal3 is never touched.
 * An antenna is mended by a spare diode only.
-* A router via left out beside a held via keeps its Metal1 landing, which
-  left a Metal1 notch that breaks M1.b on the functional trial of release
-  3.0's base (run ``eco30_dec511``, ``runs/release30.rst``); the route's own
-  check in its scratch layout does not see it.
-  A layer change within Metal1 to Metal3 is not tried, and no trial has
-  needed either.
+* A router via left out beside a held via takes its landing on the pin
+  with it (the router's wire and patches on the via's lower metal).
+  Where that landing also reaches another pin or another new piece, the via
+  stays, and its cut spacing violation stops the ECO.
+  A layer change within Metal1 to Metal3 is not tried.
+* The layout check looks for shorts of the new shapes and for spaces and
+  notches narrower than the layer's minimum spacing around every added or
+  removed shape on Metal1 to Metal3, measured along x and along y, and
+  passes those that the base already has.
+  Corner-to-corner spacing, the wider spacing of wide metal and the cut
+  layers are left to the sign-off's ``drc`` and ``routing``.
 * A new flop's scan hop is placed by the chain order of the base, so a hop
   near the flop on a shortest chain may not exist, and the scan wire added
   can reach a few hundred um on Metal2 and Metal3.

@@ -16,6 +16,7 @@ import logic  # noqa: E402
 import mapping  # noqa: E402
 import netlist  # noqa: E402
 import patch as eco  # noqa: E402
+import route_check  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "eco"
 LOGIC = CASES / "logic"
@@ -389,6 +390,58 @@ def test_splice_leaves_out_via_beside_held_via(tmp_path, routed, left_out):
     text = (tmp_path / "eco.def").read_text()
     assert ("( 3840 6010 ) Via1_XY" in text) == (not left_out)
     assert "( 3840 6300 ) Via1_YY" in text
+
+
+# the same via landed on the pin by a wire and by a patch that reaches 5 nm past the pin's edge
+LANDING = """      NEW Metal1 ( 3780 6010 ) ( 3840 * )
+      NEW Metal1 ( 3840 6010 ) RECT ( -160 -105 -145 105 )
+"""
+SPLICE_LANDED = SPLICE_UP.replace("Via1_XY\n", "Via1_XY\n" + LANDING, 1)
+# the landing also joins a second router via, which then needs it
+SPLICE_SHARED = SPLICE_LANDED.replace("( 3780 6010 ) ( 3840 * )", "( 3200 6010 ) ( 3840 * )").replace(
+    "Via1_XY\n", "Via1_XY\n      NEW Metal1 ( 3200 6010 ) Via1_XY\n", 1)
+
+
+def spacing_problems(base_path, eco_path):
+    base = def_edit.Design(str(base_path))
+    eco_design = def_edit.Design(str(eco_path))
+    library = def_edit.load_library([str(TECH_LEF), str(STDCELL_LEF)], eco_design)
+    net = eco_design.net("n_a")
+    held = {" ".join(statement) for statement in def_edit.normalized(base.net("n_a"), library, base)}
+    changed = [("n_a", layer, rect, True) for statement in def_edit.normalized(net, library, eco_design)
+               if " ".join(statement) not in held
+               for layer, rect, _ in def_edit.statement_shapes(statement, net, library, eco_design)]
+    return route_check.spacing_faults(base, eco_design, library, {"n_a"}, changed)[0]
+
+
+@pytest.mark.parametrize("routed, left_out", [(SPLICE_LANDED, 3), (SPLICE_SHARED, 0)])
+def test_splice_leaves_out_landing_with_via(tmp_path, routed, left_out):
+    # the via goes with its landing, which left behind would stand 5 nm off the pin; a landing that
+    # another new via needs keeps the via and its violation
+    (tmp_path / "patched.def").write_text(SPLICE_HEAD + SPLICE_HELD)
+    (tmp_path / "routed.def").write_text(SPLICE_HEAD.replace("( u_a A ) ", "") + routed)
+    (tmp_path / "drc.rpt").write_text(SPLICE_DRC)
+    notes = []
+    report, count, remaining = def_edit.splice(
+        str(tmp_path / "patched.def"), str(tmp_path / "routed.def"), {"route": {"n_a": {}}},
+        str(tmp_path / "eco.def"), [str(TECH_LEF), str(STDCELL_LEF)], str(tmp_path / "drc.rpt"), notes)
+    pieces = routed.count("\n") - 2
+    assert (count, len(remaining), len(notes)) == ((1, 0, 3) if left_out else (0, 1, 0))
+    assert report == [("n_a", pieces - left_out)]
+    text = (tmp_path / "eco.def").read_text()
+    assert ("( 3840 6010 ) Via1_XY" in text) == (not left_out)
+    if left_out:
+        assert "RECT ( -160 -105 -145 105 )" not in text and "( 3780 6010 )" not in text
+        assert spacing_problems(tmp_path / "patched.def", tmp_path / "eco.def") == []
+
+
+def test_spacing_check_sees_landing_left_behind(tmp_path):
+    # the via left out alone: its patch stands 5 nm off u_drv/X
+    (tmp_path / "patched.def").write_text(SPLICE_HEAD + SPLICE_HELD)
+    pieces = SPLICE_LANDED.replace("      + ROUTED Metal1 ( 3840 6010 ) Via1_XY\n", "")
+    (tmp_path / "eco.def").write_text(SPLICE_HEAD + SPLICE_HELD.split(" ;\nEND NETS")[0] + "\n" + pieces)
+    problems = spacing_problems(tmp_path / "patched.def", tmp_path / "eco.def")
+    assert problems and all(problem.startswith("Metal1: space 0.005 um") for problem in problems)
 
 
 HOLD_REFERENCE = """module eco_patch (in0, in1, in2, in3, out0);
