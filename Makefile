@@ -40,8 +40,8 @@ MACRO_COUNT := 4
 LAYOUT_SDC := $(FUNC_SDC)
 FLOW ?= build/flow_w2
 VIEWS ?= build/views_w2
-# derived from each synthesis (46%, 1.3:1) until the RTL freeze
-OUTLINE_CORE ?=
+# outline fixed at RTL freeze: the frozen netlist's cell area plus the macros at 46%, 1.3:1
+OUTLINE_CORE ?= 1628.16 1254.96
 GRADE_SDCS := $(FUNC_SDC)
 VIEW_MODES := func:$(FUNC_SDC) scan_shift:$(SCAN_SDC)
 TIMED_MODES := func

@@ -855,12 +855,11 @@ The outline follows the four-worker rule (Outline): the synthesized
 standard-cell area plus the macro area, divided by 0.46, in a core 1.3
 times as wide as it is high, with the die at least 10 um larger on every
 side and the core's corner on the site and row grid.
-The outline is fixed at the derivative's RTL freeze, and until then it is
-derived again from every synthesis.
-The trial figures below come from the netlist of run ``w2_synth``.
+The outline was derived from the netlist of run ``w2_synth`` and fixed at
+the derivative's RTL freeze.
 
 ==============================  ============================================
-Quantity                        Trial value (run ``w2_synth``)
+Quantity                        Value (run ``w2_synth``, frozen)
 ==============================  ============================================
 core area, (319,231 + 618,511)  2.039 mm2
 / 0.46
@@ -872,10 +871,14 @@ margins                         10.08 um east and west, 11.34 um north and
 die                             1,648.32 x 1,277.64 um, 2.106 mm2
 ==============================  ============================================
 
-The trial die is 20% smaller than the four-worker block's 2.638 mm2.
+The die is 20% smaller than the four-worker block's 2.638 mm2.
 
-The derivative's RTL is not frozen yet, so ``OUTLINE_CORE`` is empty for
-``pirita_demod_w2`` and no frozen outline is given here.
+The derivative's RTL was frozen at commit 719f411 with this outline,
+which the ``Makefile`` now holds as ``OUTLINE_CORE = 1628.16 1254.96`` for
+``pirita_demod_w2``: a core of 1,628.16 x 1,254.96 um (2,043,276 um2) and
+a die of 1,648.32 x 1,277.64 um (2,105,960 um2).
+The rebuild with the fixed outline gave the layout of run ``w2_first`` byte
+for byte (``runs/freeze.rst``).
 
 Verification
 ------------

@@ -87,3 +87,48 @@ The mutant check ran on the first landing of the changed RTL (commit
 108ee91) and caught 27 of 30 and 18 of 20, against bars of 26 and 14.
 Runs ``release30`` and ``release30_v1`` sign both grades off on the new
 layout.
+
+Release 4.0's RTL for both blocks
+---------------------------------
+
+The derivative's RTL (commit 719f411) puts each worker and bank macro in a
+generate scope ``g_memory``, at either worker count, and drops the bank's
+constant ``pending_high`` register.
+The four-worker netlist therefore differs from release 3.0's in eight macro
+names and one register, and its layout with it (``6_final.def`` sha256
+67843f2db2bb503a, against 4ff659f07e853876).
+With release 3.0's RTL the same flow rebuilds release 3.0's layout byte for
+byte (``make eco-base-build ECO_BASE_COMMIT=21bf2c6``), so the change is
+the RTL's alone.
+The four-worker block's function rests on the sign-off's ``equiv`` and
+``rtl`` checks of the new netlist against the new RTL and on the twelve
+runs of the top-level bench, whose logs match release 3.0's but for a line
+number and host times; the new RTL is not proved equal to release 3.0's.
+Both grades were signed off again on the new layout (run ``w4_resign``,
+``runs/w2_first.rst``).
+
+Two-worker derivative
+---------------------
+
+The derivative's RTL is frozen at commit 719f411, the RTL of its first
+synthesis (run ``w2_synth``), placement (run ``w2_place``) and first full
+pass (run ``w2_first``); the first full pass called for no RTL change.
+The outline that ``flow/outline.py`` derived from that netlist (20,997
+standard cells, 319,231 um2 of cell area, 618,511 um2 of macros, 45.9% at
+1.3:1) was written into the ``Makefile`` as ``OUTLINE_CORE = 1628.16
+1254.96`` for ``DESIGN=pirita_demod_w2``: a core of 1,628.16 x 1,254.96 um
+(2,043,276 um2) and a die of 1,648.32 x 1,277.64 um (2,105,960 um2).
+
+``make gds views DESIGN=pirita_demod_w2 THREADS=8`` then rebuilt every
+stage, since the setting enters the synthesis stage's hash, in 2 min 44 s.
+
+=========================  ==================================================================
+File                       sha256, before and after the freeze
+=========================  ==================================================================
+``1_2_yosys.v``            ``1f6e867640e2afaa40a8962fc0bff91814bce1870a929b12e7653d7fe26b6140``
+``6_final.def``            ``ee400cd552ee144ab7bd459f559c05daac1193a1f7fd95cf450b4e37dd7f5e66``
+``6_final.v``              ``b0e1761dcc427d7d03ebbe9b83f4008b29ad54a7907c3ea503c00d9fe2de4d59``
+=========================  ==================================================================
+
+All three are byte for byte those of run ``w2_first``, so that run stands
+for the frozen outline.
