@@ -772,9 +772,14 @@ On the placed design of run ``w2_place``, after the tree, the read
 registers are clocked 0.796 ns (worker 0) and 0.740 ns (worker 1) after
 their macro's ``A_CLK``, the worker read has +0.678 ns of setup slack and
 is the worst path, the bank read has +1.126 ns, and hold has +0.100 ns.
-The branch report has not yet been run on a routed layout of the
-derivative, so the control pins' and the leaving paths' figures are still
-open.
+On the routed layout of run ``w2_first`` the branch report
+(``make branch-report DESIGN=pirita_demod_w2``, slow corner, ``func``)
+gives the worker read 7.68 ns derated (7.31 ns without the late derate)
+with +0.787 ns (worker 0) and +0.807 ns (worker 1) of setup into the read
+registers, clocked 0.87 and 0.89 ns after their macro's ``A_CLK``.
+The paths leaving the read registers keep +3.57 ns, the control pins at
+least +3.28 ns (``A_WEN`` of worker 1) and the bank read +1.12 ns
+(``runs/w2_first.rst``).
 
 The derivative has no 140 MHz grade.
 The 1024x64 macro's access alone is longer than the 140 MHz period of
