@@ -12,7 +12,7 @@ def from_design(path):
         return None
     with open(path) as handle:
         design = json.load(handle)
-    for keys in (("files", "rtl"), ("rtl",), ("rtl", "files"), ("sources",)):
+    for keys in (("files",), ("files", "rtl"), ("rtl",), ("rtl", "files"), ("sources",)):
         value = design
         for key in keys:
             value = value.get(key) if isinstance(value, dict) else None
