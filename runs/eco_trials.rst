@@ -222,3 +222,84 @@ The functional trial's new flop is now stitched into chain 6, between
 corner of +0.186 ns into its scan input and +0.257 ns out of it; the timing
 trial adds no flop.
 The sign-off of the trials was not run again.
+
+Trials on release 3.0's base after the notch fix
+------------------------------------------------
+
+On release 3.0's base the functional trial failed ``routing`` and ``drc``
+at one Metal1 notch on the driver pin of net ``_03478_``
+(``runs/release30.rst``).
+The ECO route had left out a router via that stood beside the net's held
+via, too near for cut spacing, but kept the via's Metal1 landing, which
+left the notch against the held via's Metal1.
+The route now removes the landing (the router's wire and patches on the
+via's lower metal) with the via, and keeps the via where the landing also
+reaches another pin or another new piece, so that the cut spacing
+violation stops the ECO instead.
+The route's own layout check now measures spaces and notches around every
+added or removed shape on Metal1 to Metal3 and fails on the two new bad
+cases (``make eco-cases``: a notch and a short).
+
+``make eco-trials THREADS=8`` rebuilt release 3.0's layout from commit
+21bf2c6 (``make eco-base-build``, ``6_final.def`` sha256
+4ff659f07e853876, byte for byte the release's) and ran both trials on it
+with that commit's RTL.
+The functional trial took twelve spares from clusters c32, c33
+and c43, and the splice log shows the via and its landing left out
+together:
+
+::
+
+  vias left out on or beside a held via: 1
+  left out on _03478_: Metal1 ( 1065120 1053360 ) Via1_XY
+  left out on _03478_: Metal1 ( 1065120 1053360 ) RECT ( 20 105 145 160 )
+  left out on _03478_: Metal1 ( 1065060 1053360 ) ( 1065120 1053360 )
+
+Both layouts passed the route's check and the GDS comparison (only Metal1,
+Via1, Metal2, Via2 and Metal3 changed), and the new flop's scan hop holds
++0.163 ns in shift at the fast corner.
+
+Each trial then ran the 18 ECO checks in its 120 MHz configuration (runs
+``eco30c_decision511`` and ``eco30c_adin_hold``, out folders
+``build/signoff/eco30c_NAME_pirita_demod_eco``) and the grade's timing
+checks with ``frozen``, ``equiv``, ``rtl``, ``structure`` and
+``crossings`` in its 140 MHz configuration (runs ``eco30c_decision511_140``
+and ``eco30c_adin_hold_140``).
+The layout checks (``placement``, ``routing``, ``antenna``, ``drc``,
+``lvs``) were not repeated at 140 MHz, because both grades share the one
+layout.
+
+::
+
+  pirita_demod_eco-decision511 (run eco30c_decision511)
+  PASS  routing      6 of 6 items passed, 2704 s
+  PASS  drc          3 of 3 items passed, 4576 s
+  figures: period_ns=8.333 setup_slack_ns=1.4737 hold_slack_ns=0.033655 timed_endpoints=29113
+  SIGNOFF PARTIAL pirita_demod_eco-decision511 (not signed off): 18 passed; not run: ...
+
+  pirita_demod_140_eco-decision511 (run eco30c_decision511_140)
+  figures: period_ns=7.142 setup_slack_ns=0.28275 hold_slack_ns=0.033655 timed_endpoints=29113
+  SIGNOFF PARTIAL pirita_demod_140_eco-decision511 (not signed off): 13 passed; not run: ...
+
+The functional trial now passes all 18 ECO checks at 120 MHz, ``routing``
+and ``drc`` among them, with 43 nets routed again and one spare flop
+renamed (``frozen``: no other cell added, removed, resized or moved), and
+its 13 checks at 140 MHz.
+The netlist trial passes its 18 and 13 checks as well:
+
+::
+
+  pirita_demod_eco-adin_hold (run eco30c_adin_hold)
+  PASS  routing      6 of 6 items passed, 2869 s
+  PASS  drc          3 of 3 items passed, 4486 s
+  figures: period_ns=8.333 setup_slack_ns=1.4738 hold_slack_ns=0.033655 timed_endpoints=29107
+  SIGNOFF PARTIAL pirita_demod_eco-adin_hold (not signed off): 18 passed; not run: ...
+
+  pirita_demod_140_eco-adin_hold (run eco30c_adin_hold_140)
+  figures: period_ns=7.142 setup_slack_ns=0.28277 hold_slack_ns=0.033655 timed_endpoints=29107
+  SIGNOFF PARTIAL pirita_demod_140_eco-adin_hold (not signed off): 13 passed; not run: ...
+
+Both trials therefore pass every ECO check that was run, at both grades, on
+release 3.0's base; the functional trial is no longer open.
+The own checks of the trials' layouts (``make eco-own-checks``) were not
+run again on this base.
