@@ -10,10 +10,11 @@ from dataclasses import dataclass
 
 # thread budget
 CORES = 15
-FLOW_THREADS = 8
-FUNCTION_THREADS = 6
+FLOW_THREADS = 6
+FUNCTION_THREADS = 4
+FUNCTION_W2_THREADS = 3
+FLOW_W2_THREADS = 2
 EARLY_THREADS = 1
-DERIVATIVE_THREADS = 4
 
 CONFIG = "signoff/pirita_demod.toml"
 CONFIG_140 = "signoff/pirita_demod_140.toml"
@@ -31,7 +32,8 @@ class Step:
     after: tuple = ()
 
 
-# Listed in the order they start when threads come free, the placed design's chain first.
+# Listed in the order they start when threads come free: the four-worker flow, whose own checks
+# follow it, and both blocks' function checks first, because these set the time.
 # Every make step on the layout gets the same THREADS, because the flow's stamps hold it and a
 # step with another count would rebuild the layout under the steps beside it.
 # The own check cases read the port figures that the own checks write, and both rebuild the
@@ -40,27 +42,27 @@ class Step:
 # can go a few threads over its -j for a while.
 STEPS = [
     Step("flow", ["make", "ci-flow", f"THREADS={FLOW_THREADS}"], FLOW_THREADS),
-    Step("own_checks", ["make", "own-checks", f"THREADS={FLOW_THREADS}"], FLOW_THREADS, ("flow",)),
-    Step("own_check_cases", ["make", "own-check-cases", f"THREADS={FLOW_THREADS}"], FLOW_THREADS, ("own_checks",)),
     Step("function", ["signoff", "run", CONFIG, "-j", str(FUNCTION_THREADS),
                       "--only", "lock,design,bench,coverage,mutants,faults", "--out", "build/signoff/ci_function"],
          FUNCTION_THREADS),
-    Step("model", ["python3", "-m", "pytest", "-q", "tests/test_model.py"]),
-    Step("eco_logic", ["python3", "-m", "pytest", "-q", "tests/test_eco.py"]),
-    Step("eco_cases", ["make", "eco-cases"]),
-    Step("function_w2", ["signoff", "run", CONFIG_W2, "-j", str(DERIVATIVE_THREADS),
+    Step("function_w2", ["signoff", "run", CONFIG_W2, "-j", str(FUNCTION_W2_THREADS),
                          "--only", "lock,design,bench,coverage,mutants,faults", "--out", "build/signoff/ci_function_w2"],
-         DERIVATIVE_THREADS),
-    Step("flow_w2", ["make", "ci-flow", W2, f"THREADS={DERIVATIVE_THREADS}"], DERIVATIVE_THREADS),
+         FUNCTION_W2_THREADS),
+    Step("flow_w2", ["make", "ci-flow", W2, f"THREADS={FLOW_W2_THREADS}"], FLOW_W2_THREADS),
+    Step("own_checks", ["make", "own-checks", f"THREADS={FLOW_THREADS}"], FLOW_THREADS, ("flow",)),
+    Step("own_check_cases", ["make", "own-check-cases", f"THREADS={FLOW_THREADS}"], FLOW_THREADS, ("own_checks",)),
+    Step("early_w2", ["signoff", "run", CONFIG_W2, "-j", str(EARLY_THREADS), "--early", PLACED_DEF_W2],
+         EARLY_THREADS, ("flow_w2",)),
+    Step("pin_check_case_w2", ["make", "pin-check-case", W2, f"THREADS={FLOW_W2_THREADS}"], 1, ("flow_w2",)),
     Step("early", ["signoff", "run", CONFIG, "-j", str(EARLY_THREADS), "--early", PLACED_DEF],
          EARLY_THREADS, ("flow",)),
     Step("early_140", ["signoff", "run", CONFIG_140, "-j", str(EARLY_THREADS), "--early", PLACED_DEF],
          EARLY_THREADS, ("flow",)),
-    Step("early_w2", ["signoff", "run", CONFIG_W2, "-j", str(EARLY_THREADS), "--early", PLACED_DEF_W2],
-         EARLY_THREADS, ("flow_w2",)),
     Step("floorplan_check_case", ["make", "check-cases"], 1, ("flow",)),
     Step("pin_check_case", ["make", "pin-check-case", f"THREADS={FLOW_THREADS}"], 1, ("flow",)),
-    Step("pin_check_case_w2", ["make", "pin-check-case", W2, f"THREADS={DERIVATIVE_THREADS}"], 1, ("flow_w2",)),
+    Step("model", ["python3", "-m", "pytest", "-q", "tests/test_model.py"]),
+    Step("eco_logic", ["python3", "-m", "pytest", "-q", "tests/test_eco.py"]),
+    Step("eco_cases", ["make", "eco-cases"]),
 ]
 
 
