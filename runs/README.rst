@@ -123,6 +123,30 @@ eco30_adin        ECO sign-off,    +1.474     0.000     +0.034     0          0 
                   120 MHz
 eco30_adin_140    ECO sign-off,    +0.283     0.000     +0.034     \-         \-     \-
                   140 MHz, timing
+w4_resign         sign-off, both   +0.288     0.000     +0.035     0          0      614,572 routed
+                  grades, layout
+                  with the macro
+                  generate scope;
+                  120 MHz WNS
+                  +1.479
+eco30c_dec        ECO sign-off,    +1.474     0.000     +0.034     0          0      \-
+                  120 MHz, after
+                  the notch fix
+eco30c_dec_140    ECO sign-off,    +0.283     0.000     +0.034     \-         \-     \-
+                  140 MHz, timing
+eco30c_adin       ECO sign-off,    +1.474     0.000     +0.034     0          0      \-
+                  120 MHz
+eco30c_adin_140   ECO sign-off,    +0.283     0.000     +0.034     \-         \-     \-
+                  140 MHz, timing
+w2_synth          synthesis,       \-         \-        \-         \-         \-     319,231
+                  derivative
+w2_place          placement,       +0.095     0.000     -0.341     0          \-     319,231
+                  derivative,                                                        synthesized
+                  120 MHz
+w2_first          sign-off,        +0.763     0.000     +0.025     0          0      414,414 routed
+                  derivative,
+                  120 MHz; record
+                  fails
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -197,11 +221,29 @@ Records
   (``release30_drc``), the power before and after by unit and kind (run
   ``power_r30``), and the ECO trials on the new base.
 
+* ``w4_resign.rst``: both grades signed off again on the four-worker layout
+  with the macro generate scope (run ``w4_resign``).
+* ``w2_synth.rst``, ``w2_place.rst`` and ``w2_first.rst``: the two-worker
+  derivative's first synthesis, its floorplan and placement, and its first
+  full pass with every sign-off check, the own checks and the read branch.
+* ``freeze.rst`` also holds the derivative's RTL freeze and outline, and
+  ``eco_trials.rst`` the trials on release 3.0's base after the notch fix
+  (runs ``eco30c_*``).
+
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` and ``signoff run signoff/pirita_demod_140.toml --record``, one
 row a figure and configuration, and the sign-off's record check compares
 later runs with it (within 2%, a slack within 2% of the period).
-Its figures are those of run ``downsize``, the first whole sign-off of
-release 3.0's RTL, whose layout still had the downsizing step that was
-taken out afterwards; the release runs lie within 2% of them.
+Its four-worker figures are those of run ``downsize``, the first whole
+sign-off of release 3.0's RTL, whose layout still had the downsizing step
+that was taken out afterwards; the release runs lie within 2% of them.
+``excepted_endpoints`` of both grades was written again from the four-worker
+layout with the macro generate scope (9,712 against 9,720, one constant
+register fewer in each bank) by ``--only exceptions,record --record`` (out
+folders ``w4_record`` and ``w4_record_140``).
+The derivative's rows (``pirita_demod_w2``) were written from its frozen
+layout by ``signoff run signoff/pirita_demod_w2.toml --only
+bench,size,placement,routing,power,slack,exceptions,record --record`` and
+``--only constrained,record --record`` (out folders ``w2_record`` and
+``w2_record2``), with the figures of run ``w2_first``.
 Release 2.2's rows stay in its own commit.

@@ -260,24 +260,24 @@ Via1, Metal2, Via2 and Metal3 changed), and the new flop's scan hop holds
 +0.163 ns in shift at the fast corner.
 
 Each trial then ran the 18 ECO checks in its 120 MHz configuration (runs
-``eco30c_decision511`` and ``eco30c_adin_hold``, out folders
+``eco30c_dec`` and ``eco30c_adin``, out folders
 ``build/signoff/eco30c_NAME_pirita_demod_eco``) and the grade's timing
 checks with ``frozen``, ``equiv``, ``rtl``, ``structure`` and
-``crossings`` in its 140 MHz configuration (runs ``eco30c_decision511_140``
-and ``eco30c_adin_hold_140``).
+``crossings`` in its 140 MHz configuration (runs ``eco30c_dec_140``
+and ``eco30c_adin_140``).
 The layout checks (``placement``, ``routing``, ``antenna``, ``drc``,
 ``lvs``) were not repeated at 140 MHz, because both grades share the one
 layout.
 
 ::
 
-  pirita_demod_eco-decision511 (run eco30c_decision511)
+  pirita_demod_eco-decision511 (run eco30c_dec)
   PASS  routing      6 of 6 items passed, 2704 s
   PASS  drc          3 of 3 items passed, 4576 s
   figures: period_ns=8.333 setup_slack_ns=1.4737 hold_slack_ns=0.033655 timed_endpoints=29113
   SIGNOFF PARTIAL pirita_demod_eco-decision511 (not signed off): 18 passed; not run: ...
 
-  pirita_demod_140_eco-decision511 (run eco30c_decision511_140)
+  pirita_demod_140_eco-decision511 (run eco30c_dec_140)
   figures: period_ns=7.142 setup_slack_ns=0.28275 hold_slack_ns=0.033655 timed_endpoints=29113
   SIGNOFF PARTIAL pirita_demod_140_eco-decision511 (not signed off): 13 passed; not run: ...
 
@@ -289,13 +289,13 @@ The netlist trial passes its 18 and 13 checks as well:
 
 ::
 
-  pirita_demod_eco-adin_hold (run eco30c_adin_hold)
+  pirita_demod_eco-adin_hold (run eco30c_adin)
   PASS  routing      6 of 6 items passed, 2869 s
   PASS  drc          3 of 3 items passed, 4486 s
   figures: period_ns=8.333 setup_slack_ns=1.4738 hold_slack_ns=0.033655 timed_endpoints=29107
   SIGNOFF PARTIAL pirita_demod_eco-adin_hold (not signed off): 18 passed; not run: ...
 
-  pirita_demod_140_eco-adin_hold (run eco30c_adin_hold_140)
+  pirita_demod_140_eco-adin_hold (run eco30c_adin_140)
   figures: period_ns=7.142 setup_slack_ns=0.28277 hold_slack_ns=0.033655 timed_endpoints=29107
   SIGNOFF PARTIAL pirita_demod_140_eco-adin_hold (not signed off): 13 passed; not run: ...
 

@@ -105,7 +105,7 @@ The four-worker block's function rests on the sign-off's ``equiv`` and
 runs of the top-level bench, whose logs match release 3.0's but for a line
 number and host times; the new RTL is not proved equal to release 3.0's.
 Both grades were signed off again on the new layout (run ``w4_resign``,
-``runs/w2_first.rst``).
+``runs/w4_resign.rst``).
 
 Two-worker derivative
 ---------------------
