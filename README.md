@@ -17,9 +17,28 @@ Release 3.0 is a new base layout with release 2.2's function (status bit
 group that loads in only some cycles, which cut the power on the
 sustained workload by a fifth at both grades.
 
+The same sources build a derivative for a gateway with half the return-link
+traffic, `pirita_demod_w2` (`DESIGN=pirita_demod_w2` on any make target):
+two workers with one 1024x64 macro each, two interleaver banks of one 512x16
+macro each, an outline of its own (2.106 mm2 against 2.638 mm2) and one grade
+of 120 MHz.
+Its RTL is frozen with its outline, and its first full pass ran every
+sign-off check (`runs/w2_first.rst`); its closure and release follow.
+
 ![release 3.0 layout](runs/release30.png)
 
 ## Targets and measured results
+
+The main branch's figures come from commit 5804867, whose RTL is that of
+commit 719f411 for both blocks.
+That RTL puts each SRAM macro in a generate scope (`g_memory`) at either
+worker count, so the four-worker layout is no longer release 3.0's byte for
+byte (`6_final.def` sha256 67843f2db2bb503a against 4ff659f07e853876, with
+the same flow rebuilding release 3.0's exactly from its commit).
+Both grades were signed off again on the new layout with `signoff run`
+(run `w4_resign`, `runs/w4_resign.rst`).
+The derivative's column comes from its first full pass (run `w2_first`) on
+the layout that its frozen outline rebuilds byte for byte.
 
 Release 3.0 is commit 21bf2c6 (release notes in `doc/release.rst`).
 `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of that
@@ -27,79 +46,85 @@ commit (run `release30`) rebuilt the layout from the RTL, gave SIGNOFF PASS
 for `pirita_demod` (120 MHz) and `pirita_demod_140` (140 MHz) on the one
 layout with the release bars and each grade's power goal, and passed the
 own checks (`runs/release30.rst`).
-The change from release 2.2 was sized from a breakdown of its power by unit
-and kind (`runs/power_breakdown_r22.rst`), and each change was measured
-against that breakdown (`runs/power_gates.rst`).
 Release 2.2 stays commit c12df23, 2.1 6ca16ce, 2.0 f925074 and 1.0
 5b78ac4, each rebuilt as the release notes say.
 
-| Target | Specification | Release 3.0, 120 MHz (`release30`) | Release 3.0, 140 MHz (`release30`) | Release 2.2, 120 / 140 MHz |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars | SIGNOFF PASS / SIGNOFF PASS |
-| Power on the workload, typical corner | at most 51.8 / 60.3 mW (0.9 times release 2.2) | 46.1 mW | 53.7 mW | 57.6 / 67.1 mW |
-| of which in the clock tree | (not specified) | 6.6 mW | 7.7 mW | 9.9 / 11.5 mW |
-| Setup, slow corner, 5% OCV, 250 ps uncertainty | clk 8.333 / 7.142 ns, apb_clk 20 ns | WNS +1.474 ns | WNS +0.283 ns (worker SRAM read) | +1.377 / +0.186 ns (`out_tready`) |
-| Hold, slow and fast corners, 50 ps uncertainty | no violation | WNS +0.034 ns (fast) | WNS +0.034 ns (fast) | +0.035 ns |
-| Port budgets, the same ns in both grades | 5.4, 3.75, 3.3 and 9 ns | met in every mode and corner | met in every mode and corner | met |
-| Skew at the port registers | 0.5 ns (`clk`), 0.6 ns (`apb_clk`) | 0.249 / 0.017 ns | same tree | met |
-| Sustained burst interval | at most 9,400 cycles | 8,712 cycles | 8,712 cycles | 8,712 cycles |
-| Clock gates | (not specified) | 46, 34 of them new | same layout | 12 |
-| Die area (goal), outline and pins of release 1.0 | at most 2,637,800 um2 | 2,637,753 um2, pins and macros equal | same layout | same |
-| Scan chains | eight, lengths within one | 589 (seven chains) and 590; scan shift passes on all eight | same layout | 589 and 590 |
-| Static IR drop, fed from the chip's TopMetal2 grid | 3% per rail | 0.134% (worst rail) | 0.156% (worst rail) | 0.139% / 0.163% |
-| DRC, LVS, antennas, routing | clean | 0 markers (the kit's extra rules too, run `release30_drc`), LVS clean, 0 antenna and router violations | same layout | same |
-| Coverage | 90% lines and branches | 99.4% lines, 97.1% branches | same bench | 99.6%, 99.0% |
-| Mutants | 85% of 30, 70% of 20 | 90%, 90% | same bench | 90.0%, 85% |
-| Planted faults | each fails the bench | 5 of 5 fail | same | 2 of 2 |
-| RTL against release 2.2's | (not specified) | 553 of 573 registers proved with gates as enables; 20 held, under assertions | same RTL | (base) |
-| Two workers (`WORKERS` = 2) | legal, not the build | 10 of 12 runs pass, 2 listed misses | not laid out | same misses |
-| ECO trials on the base | (not specified) | `adin_hold` passes the ECO checks; `decision511` fails `routing` and `drc` at one Metal1 notch, passes the rest and its own checks | timing checks pass for both | both passed on release 2.1's base |
+| Target | Specification (four workers; derivative) | Four workers, 120 MHz (`w4_resign`) | Four workers, 140 MHz (`w4_resign`) | `pirita_demod_w2`, 120 MHz (`w2_first`) | Release 3.0, 120 / 140 MHz (`release30`) |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | 30 checks pass; `record` fails (no row yet in the run table, recorded since by run `w2_record`) | SIGNOFF PASS / SIGNOFF PASS, release bars |
+| Power on the workload, typical corner | at most 51.8 / 60.3 mW; derivative: no goal | 45.9 mW | 53.5 mW | 29.6 mW | 46.1 / 53.7 mW |
+| of which in the clock tree | (not specified) | 6.4 mW | 7.4 mW | 4.1 mW | 6.6 / 7.7 mW |
+| Setup, slow corner, 5% OCV, 250 ps uncertainty | clk 8.333 / 7.142 ns, apb_clk 20 ns; derivative 8.333 ns | WNS +1.479 ns | WNS +0.288 ns (worker SRAM read) | WNS +0.763 ns (CORDIC step) | +1.474 / +0.283 ns |
+| Hold, slow and fast corners, 50 ps uncertainty | no violation | WNS +0.035 ns (fast, switch into a bank SRAM) | WNS +0.035 ns (fast) | WNS +0.025 ns (fast, packer into a worker SRAM) | +0.034 ns |
+| Port budgets, the same ns in both grades and the derivative | 5.4, 3.75, 3.3 and 9 ns | met in every mode and corner | met | met in every mode and corner | met |
+| Skew at the port registers | 0.5 ns (`clk`), 0.6 ns (`apb_clk`) | 0.290 / 0.007 ns | same tree | 0.231 / 0.013 ns | 0.249 / 0.017 ns |
+| Sustained burst interval | at most 9,400 cycles; derivative 18,800 | 8,712 cycles | 8,712 cycles | 16,900 cycles | 8,712 cycles |
+| Clock gates | (not specified) | 46 | same layout | 34 | 46 |
+| Die area, outline | at most 2,637,800 um2 with release 1.0's outline, pins and macros; derivative by the 46% rule at its freeze | 2,637,753 um2, pins and macros equal (`make check-outline`) | same layout | 2,105,960 um2 (1,648.32 x 1,277.64 um), frozen | 2,637,753 um2 |
+| Scan chains | eight, lengths within one | 588 (three chains) and 589; scan shift passes on all eight | same layout | 402 (two chains) and 403; scan shift passes on all eight | 589 and 590 |
+| Static IR drop, fed from the chip's TopMetal2 grid | 3% per rail | 0.086% (worst rail) | 0.100% (worst rail) | 0.19% | 0.134% / 0.156% |
+| DRC, LVS, antennas, routing | clean | 0 markers, LVS clean, 0 antenna and router violations | same layout | 0 markers, LVS clean, 0 antenna and router violations | clean |
+| Coverage | 90% lines and branches | 99.4% lines, 97.6% branches (97.3% by `pirita_tb` alone) | same bench | 99.4%, 97.6% | 99.4%, 97.1% |
+| Mutants | 85% of 30, 70% of 20 | 90%, 90% | same bench | 86.7%, 95% (73.3% of 30 by `pirita_tb` alone) | 90%, 90% |
+| Planted faults | each fails the bench | 6 of 6 fail | same | 6 of 6 fail | 5 of 5 |
+| Top-level bench | twelve runs pass | 12 of 12 | same | 12 of 12 | 12 of 12 |
+| Own checks | each passes and fails on its bad input | 9 of 9, bad cases fail | same | 7 of 8 (`check-views` fails), bad cases fail; the outline check does not apply | 9 of 9 |
+| ECO trials on release 3.0's base | (not specified) | both pass the 18 ECO checks (runs `eco30c_*`) | both pass the grade's 13 | not tried | `decision511` failed `routing` and `drc` |
 
-The release 3.0 columns come from run `release30` on commit 21bf2c6
-(`runs/release30.rst`), except the kit's extra DRC rules (run
-`release30_drc`), the clock gates (the synthesized netlist), the chain
-lengths (the scan report), the RTL comparison (`make rtl-compare`), the
-two-worker row (`make bench-workers2`) and the ECO trials (`make
-eco-trials` and the runs named there).
-The release 2.2 column comes from runs `release22` and `release22_140` of
-commit c12df23 (`runs/release22.rst`).
+The four-worker columns come from runs `w4_resign` (120 MHz) and
+`pirita_demod_140` (140 MHz) on commit 5804867's layout
+(`runs/w4_resign.rst`), the own checks from `make own-checks` on the same
+layout, and the ECO trials from runs `eco30c_*` (`runs/eco_trials.rst`).
+The derivative's column comes from run `w2_first`, `make own-checks
+DESIGN=pirita_demod_w2` and `make branch-report DESIGN=pirita_demod_w2`
+(`runs/w2_first.rst`).
+The release 3.0 column comes from run `release30` on commit 21bf2c6
+(`runs/release30.rst`).
 
 ## Status
 
 Closed: the specification (`doc/`, with both speed grades, the spare
-cells, the ECO flow, status bit 23 and the clock gates), the reference
-model and its test cases at four and two workers, the RTL with its 46 clock
-gates, the top-level testbench (twelve runs, locked as release 2.2's), the
-network, worker and crossing unit benches, the register-by-register
-comparison with release 2.2's RTL (`make rtl-compare`), the power breakdown
-(`make power-breakdown`), the flow to GDS with scan, decap, the worker SRAM
-read branch, the spare clusters, a free load on every net and each clock
-gate at the centre of its registers, the hand-off views (`views/`), rebuilt
-equal by the sign-off, the integration notes, the whole sign-off of both
-grades with their power goals, the metal-only ECO flow (its functional
-trial on the new base is open, below), and the project's own checks (scan shift through all
-eight chains, four-state reset check, read bound, floorplan and scan
-targets, the final netlist proved against the RTL, the hand-off views
+cells, the ECO flow, status bit 23, the clock gates and the two-worker
+derivative), the reference model and its test cases at four and two
+workers, the RTL with its 46 clock gates (34 in the derivative), the
+top-level testbench (twelve runs, passing at both worker counts, with the
+core reset placed by the traffic as design review D2 allows) and the
+second top-level bench `pirita_extra_tb`, the network, worker and crossing
+unit benches at both worker counts, the register-by-register comparison
+with release 2.2's RTL (`make rtl-compare`), the power breakdown (`make
+power-breakdown`), one flow to GDS for both blocks (`DESIGN`) with scan,
+decap, the worker SRAM read branch, the spare clusters, a free load on
+every net, each clock gate at the centre of its registers and macros, pins
+(in windows clear of the macros, review D1) and regions found by query, the
+four-worker hand-off views (`views/`), rebuilt equal by the sign-off, the
+integration notes, the whole sign-off of both four-worker grades with their
+power goals on the new layout (run `w4_resign`), the metal-only ECO flow
+with both trials passing on release 3.0's base (runs `eco30c_*`), the
+derivative's RTL freeze with its outline (`runs/freeze.rst`) and its first
+full pass (`runs/w2_first.rst`), and the project's own checks (scan shift
+through all eight chains, four-state reset check, read bound, floorplan and
+scan targets, the final netlist proved against the RTL, the hand-off views
 timed alone at both grades, the outline, pins and macros against release
-1.0's, the spare clusters and their reach, and the fanout of every net).
+1.0's, the spare clusters and their reach, and the fanout of every net),
+9 of 9 on the four-worker layout.
 
 Nothing is listed in `tb/pending` or `signoff/pending`.
 Open or weak, each with its figure and cause in the documents named:
 
-- The 140 MHz grade keeps 0.283 ns of setup at the slow corner, on a worker
-  SRAM's read into its read register on the late branch; `out_tready`, the
-  worst path of releases 2.0 to 2.2, keeps 1.010 ns (run `release30`, `make
-  check-views`).
-- Hold into a worker SRAM data input passes by 34 ps at the fast corner,
-  from the front end's packer (run `release30`; 35 ps on release 2.2's
-  layout).
+- The 140 MHz grade keeps 0.288 ns of setup at the slow corner, on a worker
+  SRAM's read into its read register on the late branch (run `w4_resign`;
+  0.283 ns in release 3.0).
+- Hold passes by 35 ps at the fast corner, from the request switch into a
+  bank SRAM's data input (run `w4_resign`); release 3.0's worst was 34 ps,
+  from the packer into a worker SRAM.
 - The twenty front-end registers that now hold between samples rest on
   simulation: `make rtl-compare` proves the other 553 of 573 registers equal
   to release 2.2's, and each held group carries an `a_*_held` assertion, run
   in every simulation of the top-level bench, with two planted faults of
   held stages failing the bench; the worker and network benches hold no such
   register.
-- Branch coverage fell from 99.0% to 97.1% (lines 99.6% to 99.4%): the else
+- Branch coverage is 97.6% with both top-level benches and 97.3% with
+  `pirita_tb` alone (release 2.2: 99.0%; lines 99.4%, release 2.2 99.6%): the else
   branch of a load behind a gate that opens only for that load can't be
   reached, and the derotator's saturation, reached before only by garbage
   between samples, is not reached by the cases.
@@ -110,26 +135,18 @@ Open or weak, each with its figure and cause in the documents named:
 - Downsizing after global route, asked for as part of the new layout, saved
   0.03 mW at each grade (run `downsize`), below the layout-to-layout noise,
   and was taken out again.
-- The functional ECO trial `decision511` fails the ECO checks' `routing` and
-  `drc` at 120 MHz at one place: a Metal1 notch on net `_03478_`'s driver
-  pin, where the ECO route left out a router via beside the net's held via
-  and kept its Metal1 landing (run `eco30_dec511`); its other checks at both
-  grades and its own checks (8 of 8) pass. The netlist trial `adin_hold`
-  passed the ECO checks at both grades (runs `eco30_adin`, `eco30_adin_140`)
-  with its layout checks, DRC included; three own checks (scan shift, floorplan, final netlist
-  equivalence) don't run on a netlist ECO, which has no chain report of its
-  own and no synthesis.
-- CI on a fresh clone of the release commit 21bf2c6 fails its own check
-  cases: the four-state check's bad case no longer applied to the output
-  unit's new reset block. Commit 57828fa mends it, and CI on a fresh clone
-  of that commit passed 11 of 11 steps in 27.2 minutes, beside two ECO
-  sign-offs; that is over the 20-minute aim, because the flow, the own
-  checks and their bad cases run one after another and set the time (13.6
-  and 12.4 minutes for the last two under that load).
-- The ECO checks of the 140 MHz trial configurations ran only the grade's
-  timing checks (corners, parasitics, slack, clocks, electrical, SDC,
-  constraints, exceptions); the layout checks, which the shared layout makes
-  the same for both grades, ran once in the 120 MHz configuration.
+- CI on a fresh clone of commit 5804867 with an empty `HOME`, alone on the
+  machine, passed 15 of 15 steps in 23.8 minutes (commit c839ba4: 15 of 15
+  in 27.3 minutes beside two sign-offs).
+  That is over the 20-minute aim, because the four-worker flow, its own
+  checks and their bad cases run one after another (1.0, 12.5 and 10.3
+  minutes), and the mutant checks of both blocks take 13 and 15 minutes
+  beside them.
+- The ECO trials' 140 MHz configurations ran the grade's timing checks with
+  `frozen`, `equiv`, `rtl`, `structure` and `crossings`; the layout checks,
+  which the shared layout makes the same for both grades, ran once in the
+  120 MHz configuration (runs `eco30c_*`), and the trials' own checks were
+  not run again on release 3.0's base.
 - `no_preamble` rests on a fixed threshold: a burst below about 10 dB, one
   with a frequency offset beyond the 0.003 cycles a sample that the study
   covers, or a slot with a strong interferer may be judged wrongly, and a
@@ -148,17 +165,37 @@ Open or weak, each with its figure and cause in the documents named:
   with all three passes late it is 10 `apb_clk` + 4 `clk` cycles, which
   neither grade's stated bound covers (interface specification, Status
   crossing bound).
-- The sign-off's comparison with the RTL leaves 128 of 15,725 compare points
-  (register bits behind the derotator, correlator, branch-metric and
-  phase-estimator products) to 20,000 random cycles instead of a proof (run
-  `release30`; `tools/README.rst`, Equivalence); CI's equivalence check of
+- The sign-off's comparison with the RTL leaves 125 of 15,713 compare points
+  of the four-worker block and 83 of 10,502 of the derivative (register bits
+  behind the derotator, correlator, branch-metric and phase-estimator
+  products) to 20,000 random cycles instead of a proof (runs `w4_resign`,
+  `w2_first`; `tools/README.rst`, Equivalence); CI's equivalence check of
   the placed netlist and the own check `equiv-final` are complete proofs
   under the assumptions listed there.
 - Five mutants of the draw survive (27 of 30 and 18 of 20 caught), each
   analysed as invisible at the ports (`tb/README.rst`, Mutants left alive).
-- At two workers, `core_reset_odd` and `core_reset_even` fail, because the
-  testbench places the core reset by four-worker timing; the two-worker
-  build is simulated but not laid out.
+- The derivative's first full pass fails its own views check: timed from
+  the hand-off Liberty model, the hold slack of the `desc` inputs is 21.97
+  ps above the sign-off's (limit 15 ps), because their input buffers and
+  the descriptor queue sit 1,139 um east of the west-edge pins, so each
+  port net carries about 135 fF (`runs/w2_first.rst`); the front end's
+  placement next to its pins belongs to the derivative's closure.
+- The derivative's mutant bar (85% of 30) is met only with the second
+  top-level bench: `pirita_tb` alone catches 73.3%, and at a release only
+  the design's own bench counts; its five survivors were analysed as
+  unobservable at the ports by simulation of the mutated RTL, not by proof
+  (`tb/README.rst`, Mutants left alive).
+- The derivative's hold passes by 25 ps at the fast corner, from the packer
+  into a worker SRAM (run `w2_first`); its hand-off views are built
+  (`build/views_w2/`) but not committed, so the sign-off's `rebuilt` check
+  does not apply to it yet, and no ECO trial or power breakdown has been
+  run on it.
+- The derivative's placement leaves the south-east quarter to fill and
+  spares and splits the front end between the band and the north-east
+  (`runs/w2_place.rst`); its first full pass met timing with it.
+- The four-worker block's function after the macro generate scope rests on
+  the sign-off's equivalence of the new netlist with the new RTL and on the
+  benches; the new RTL was not proved equal to release 3.0's.
 - In scan shift the 90 functional crossings into the handshake registers'
   `D` pins keep a 20 ns bound without hold, because the kit's Liberty gives
   those checks no `SCE` condition (run `scan_shift`); a capture cycle into a
@@ -238,5 +275,6 @@ It closes with a line of passed and failed steps.
 | `flow/` | floorplan, power grid, scan, clock tree, routing and report scripts |
 | `scripts/` | CI runner, the project's own checks, the RTL comparison, the power breakdown and the ECO flow (`scripts/eco/`) |
 | `tools/` | tool-specific make include, synthesis script and notes |
-| `signoff/` | sign-off configuration of each grade, with its power goal, of the ECO trials, their shared parts, locked limits and the chip feed points (open items stand in `tb/pending` while the testbench is locked) |
+| `signoff/` | sign-off configuration of each grade, with its power goal, of the derivative, of the ECO trials, their shared parts, locked limits and the chip feed points (open items stand in `tb/pending` while the testbench is locked) |
+| `designs/` | the derivative's design description (the four-worker block's is `design.json`) |
 | `runs/` | run table, run records and `signoff.csv` |
