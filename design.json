@@ -17,6 +17,8 @@
   "rtl/handshake_receiver.sv",
   "rtl/handshake_sender.sv",
   "rtl/interleaver_network.sv",
+  "rtl/link_reset_follower.sv",
+  "rtl/link_reset_leader.sv",
   "rtl/llr_unit.sv",
   "rtl/nco_derotator.sv",
   "rtl/output_unit.sv",

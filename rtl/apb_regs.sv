@@ -36,6 +36,8 @@ module apb_regs (
   logic        either_rst_n;
   logic        link_apb_rst_n;
   logic        link_core_rst_n;
+  logic        link_ask_n;
+  logic        link_answer_n;
 
   logic [9:0]  word_address;
   logic        setup;
@@ -56,23 +58,30 @@ module apb_regs (
   logic        status_ack;
   logic [79:0] status_copy;
 
-  // handshake resets: either reset clears both ends of both handshakes at once, and each
-  // clock releases its own end. a sender that resets alone would otherwise meet a stale
-  // acknowledge, and the other side could miss its resend.
+  // handshake resets: either reset puts both ends of both handshakes into reset, each end in
+  // its own clock, and the core end leaves it only while the APB end is still in it. a sender
+  // that resets alone would otherwise meet a stale acknowledge, and the other side could miss
+  // its resend.
   assign either_rst_n = rst_n & apb_rst_n;
 
-  reset_sync u_link_apb_reset (
-    .clk       (apb_clk),
-    .rst_in_n  (either_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (link_apb_rst_n)
+  link_reset_leader u_link_core (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .either_rst_n (either_rst_n),
+    .test_mode    (test_mode),
+    .answer_n     (link_answer_n),
+    .ask_n        (link_ask_n),
+    .link_rst_n   (link_core_rst_n)
   );
 
-  reset_sync u_link_core_reset (
-    .clk       (clk),
-    .rst_in_n  (either_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (link_core_rst_n)
+  link_reset_follower u_link_apb (
+    .clk          (apb_clk),
+    .rst_n        (apb_rst_n),
+    .either_rst_n (either_rst_n),
+    .test_mode    (test_mode),
+    .ask_n        (link_ask_n),
+    .answer_n     (link_answer_n),
+    .link_rst_n   (link_apb_rst_n)
   );
 
   // address decode

@@ -24,7 +24,7 @@ module handshake_receiver #(
     .data_out (toggle_sync)
   );
 
-  // either side's reset clears the handshake at both ends at once, which drops a copy in flight
+  // link_rst_n changes only on an edge of clk, so copy and the gate enable do too
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       seen <= 1'b0;

@@ -23,9 +23,10 @@ module handshake_sender #(
     .data_out (ack_sync)
   );
 
-  // held only changes once the receiver has returned the toggle
+  // held only changes once the receiver has returned the toggle, and never in reset, where the
+  // receiver may still be taking the last word until its own end is in reset too
   assign idle = toggle == ack_sync;
-  assign send = idle & (resend | (data_in != held));
+  assign send = rst_n & idle & (resend | (data_in != held));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -53,6 +53,12 @@ patch = "tests/cases/faults/status_copy_shut.patch"
 fails = "bench"
 
 # the bench's core reset without its hold on burst 2, which two workers reach too late
+# either reset at the handshakes' link resets at once, so that a receiver's copy enable changes
+# between its clock edges
+[[fault]]
+patch = "tests/cases/faults/link_reset_at_once.patch"
+fails = "bench"
+
 [[fault]]
 patch = "tests/cases/workers2/core_reset_no_hold.patch"
 fails = "bench"
@@ -85,7 +91,7 @@ plusargs = ["+test=stall_sweep"]
 [[extra_bench]]
 top = "crossing_tb"
 files = ["tb/crossing_tb.sv"]
-plusargs = ["+test=ordinary", "+test=long_resets", "+test=short_resets +seed=1", "+test=short_resets +seed=2", "+test=ordinary +core_period_ns=25", "+test=short_resets +seed=3 +core_period_ns=25"]
+plusargs = ["+test=ordinary", "+test=long_resets", "+test=short_resets +seed=1", "+test=short_resets +seed=2", "+test=ordinary +core_period_ns=25", "+test=short_resets +seed=3 +core_period_ns=25", "+test=reset_edges", "+test=reset_edges +seed=2 +core_period_ns=25"]
 
 [[extra_bench]]
 top = "pirita_extra_tb"
@@ -118,6 +124,11 @@ reason = "toggle and acknowledge of the CONFIG and status handshakes, each into 
 
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_apb.u_link_core.ask_n", "u_core.u_apb.u_link_apb.answer_n"]
+reason = "ask and answer of the handshakes' link resets, each into a sync_2ff in the other clock"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_apb.u_config_sender.held"]
 to = ["u_core.u_apb.u_config_receiver.data_out"]
@@ -147,9 +158,9 @@ reason = "apb_rst_n asserts at once and is released through reset_sync in apb_cl
 [[crossing]]
 scheme = "reset"
 from = ["u_core.u_apb_reset.stage2", "u_core.u_core_reset.stage2"]
-to = ["u_core.u_apb.u_link_apb_reset.stage1", "u_core.u_apb.u_link_apb_reset.stage2", "u_core.u_apb.u_link_core_reset.stage1", "u_core.u_apb.u_link_core_reset.stage2"]
+to = ["u_core.u_apb.u_link_apb.u_front.stage1", "u_core.u_apb.u_link_apb.u_front.stage2", "u_core.u_apb.u_link_core.u_front.stage1", "u_core.u_apb.u_link_core.u_front.stage2"]
 modes = ["func"]
-reason = "either synchronized reset clears both ends of the CONFIG and status handshakes at once, and reset_sync releases each end in its own clock"
+reason = "either synchronized reset clears a reset_sync at each end of the CONFIG and status handshakes, which holds it until its own clock releases it; a sync_2ff after it passes both the assertion and the release to that end's flops in that end's clock (crossing_tb, test reset_edges)"
 
 [[crossing]]
 scheme = "other"

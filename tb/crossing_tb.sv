@@ -15,9 +15,12 @@ module crossing_tb;
   localparam int CONFIG_LAND_CLK = 8;
   localparam int FOLLOW_CLK = 16;
   localparam int FOLLOW_APB = 4;
-  localparam int RESEND_APB = 3;
-  localparam int RESEND_CLK = 4;
-  localparam int STATUS_RESEND_APB = 6;
+  localparam int RESEND_APB = 7;
+  localparam int RESEND_CLK = 13;
+  localparam int STATUS_RESEND_APB = 10;
+  localparam int STATUS_RESEND_CLK = 6;
+  localparam int CORE_STATUS_APB = 10;
+  localparam int CORE_STATUS_CLK = 9;
   localparam int SETTLE_FOLLOWS = 3;
 
   localparam int START_RESET_CLK = 12;
@@ -271,6 +274,49 @@ module crossing_tb;
     end else begin
       hold_copy_bad = 1'b0;
     end
+  end
+
+  // Each receiving end must change its copy enable and its link reset only on an edge of its
+  // own clock, unless its own side's reset changes them, because a change between edges can
+  // fall in the setup window of the receiving register. A change is compared with the last
+  // rising edge at the next falling edge, once both have settled in the time step.
+  realtime clk_rise = 0.0;
+  realtime apb_rise = 0.0;
+  realtime core_end_change = 0.0;
+  realtime apb_end_change = 0.0;
+  bit      core_end_changed = 1'b0;
+  bit      apb_end_changed = 1'b0;
+  bit      edge_checks_on = 1'b0;
+
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge apb_clk) apb_rise = $realtime;
+
+  always @(dut.u_config_receiver.copy or dut.link_core_rst_n) begin
+    if (rst_n === 1'b1) begin
+      core_end_change = $realtime;
+      core_end_changed = 1'b1;
+    end
+  end
+
+  always @(dut.u_status_receiver.copy or dut.link_apb_rst_n) begin
+    if (apb_rst_n === 1'b1) begin
+      apb_end_change = $realtime;
+      apb_end_changed = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (edge_checks_on && core_end_changed && core_end_change != clk_rise)
+      fail($sformatf("core end of the handshakes changed at %0.3f ns, between clk edges (last at %0.3f ns)",
+                     core_end_change, clk_rise));
+    core_end_changed = 1'b0;
+  end
+
+  always @(negedge apb_clk) begin
+    if (edge_checks_on && apb_end_changed && apb_end_change != apb_rise)
+      fail($sformatf("APB end of the handshakes changed at %0.3f ns, between apb_clk edges (last at %0.3f ns)",
+                     apb_end_change, apb_rise));
+    apb_end_changed = 1'b0;
   end
 
   // APB outputs
@@ -658,8 +704,10 @@ module crossing_tb;
     fork
       begin
         repeat (STATUS_RESEND_APB) @(posedge apb_clk);
+        repeat (STATUS_RESEND_CLK) @(posedge clk);
         #0.1;
-        expect_status($sformatf("from %0d apb_clk cycles after apb_rst_n rises", STATUS_RESEND_APB));
+        expect_status($sformatf("from %0d apb_clk and %0d clk cycles after apb_rst_n rises",
+                                STATUS_RESEND_APB, STATUS_RESEND_CLK));
       end
       begin
         wait_follow();
@@ -720,10 +768,12 @@ module crossing_tb;
 
       begin
         wait (core_released);
-        wait_follow();
+        repeat (CORE_STATUS_APB) @(posedge apb_clk);
+        repeat (CORE_STATUS_CLK) @(posedge clk);
+        #0.1;
       end
     join
-    expect_status("within the follow bound after rst_n rises");
+    expect_status($sformatf("from %0d apb_clk and %0d clk cycles after rst_n rises", CORE_STATUS_APB, CORE_STATUS_CLK));
     update_and_land("after an update following the core reset");
     write_and_land(fresh_config(CONFIG_PROGRAMMED));
     new_epoch();
@@ -740,6 +790,65 @@ module crossing_tb;
   task automatic run_long_resets();
     for (int i = 0; i < LONG_PHASES; i++) apb_reset_phase(PHASE_WRITES[i], PHASE_UPDATES[i], PHASE_DURING[i]);
     for (int i = 0; i < LONG_PHASES; i++) core_reset_phase(PHASE_WRITES[i], PHASE_UPDATES[i], PHASE_DURING[i]);
+  endtask
+
+  // the other side's reset asserted within the cycle before a receiver loads
+  int edge_core = 0;
+  int edge_apb = 0;
+  int edge_missed = 0;
+
+  task automatic wait_copy(input bit config_side, output bit seen);
+    bit copied = 1'b0;
+    // the inner fork keeps disable fork away from the clock processes
+    fork
+      begin
+        fork
+          begin
+            if (config_side) @(posedge dut.u_config_receiver.copy);
+            else @(posedge dut.u_status_receiver.copy);
+            copied = 1'b1;
+          end
+          repeat (4 * FOLLOW_CLK) @(posedge apb_clk);
+        join_any
+        disable fork;
+      end
+    join
+    seen = copied;
+  endtask
+
+  task automatic reset_edge_iteration();
+    bit  config_side = (draw(2) == 0);
+    bit  seen;
+    real span = config_side ? clk_period : apb_period;
+    start_phase(config_side ? "APB reset at the core's CONFIG load" : "core reset at the APB side's status load");
+    if (config_side) begin
+      edge_apb++;
+      write_config(fresh_config(6'h00));
+    end else begin
+      edge_core++;
+      drive_random_status();
+    end
+    wait_copy(config_side, seen);
+    if (!seen) begin
+      edge_missed++;
+      fail("the receiver did not start a copy");
+    end
+    // the load follows at the next edge of the receiving clock
+    #(span * real'(draw(1000)) / 1000.0);
+    if (config_side) pulse_apb_reset(4 + int'(draw(4)));
+    else pulse_core_reset(4 + int'(draw(4)));
+    wait_settle();
+    expect_core_config("after the reset settled");
+    expect_config_read();
+    expect_status("after the reset settled");
+    new_epoch();
+    end_phase();
+  endtask
+
+  task automatic run_reset_edges(input int iterations);
+    for (int i = 0; i < iterations; i++) reset_edge_iteration();
+    $display("reset edges: %0d APB resets at a CONFIG load, %0d core resets at a status load, %0d without a copy",
+             edge_apb, edge_core, edge_missed);
   endtask
 
   // short resets with a prompt change
@@ -883,12 +992,15 @@ module crossing_tb;
     join_none
 
     bring_up();
-    if (test_name != "all" && test_name != "ordinary" && test_name != "long_resets" && test_name != "short_resets")
+    edge_checks_on = 1'b1;
+    if (test_name != "all" && test_name != "ordinary" && test_name != "long_resets" && test_name != "short_resets" &&
+        test_name != "reset_edges")
       fail($sformatf("unknown test %s", test_name));
     if (test_name == "all" || test_name == "ordinary") run_ordinary(test_name == "all" ? 8 : 24);
     if (test_name == "all" || test_name == "long_resets") run_long_resets();
     if (test_name == "all" || test_name == "short_resets")
       run_short_resets(test_name == "all" ? short_iterations / 3 : short_iterations);
+    if (test_name == "all" || test_name == "reset_edges") run_reset_edges(test_name == "all" ? 20 : 100);
     finish_run();
   end
 
