@@ -15,12 +15,16 @@ module crossing_tb;
   localparam int CONFIG_LAND_CLK = 8;
   localparam int FOLLOW_CLK = 16;
   localparam int FOLLOW_APB = 4;
+  // the resend bounds count from the reset pin, two cycles of its clock before the interface's
+  // synchronized release
   localparam int RESEND_APB = 7;
   localparam int RESEND_CLK = 13;
-  localparam int STATUS_RESEND_APB = 10;
-  localparam int STATUS_RESEND_CLK = 6;
   localparam int CORE_STATUS_APB = 10;
   localparam int CORE_STATUS_CLK = 9;
+  localparam int APB_CONFIG_APB = 8;
+  localparam int APB_CONFIG_CLK = 8;
+  localparam int STATUS_RESEND_APB = 11;
+  localparam int STATUS_RESEND_CLK = 4;
   localparam int SETTLE_FOLLOWS = 3;
 
   localparam int START_RESET_CLK = 12;
@@ -710,8 +714,10 @@ module crossing_tb;
                                 STATUS_RESEND_APB, STATUS_RESEND_CLK));
       end
       begin
-        wait_follow();
-        expect_core_config("within the follow bound after apb_rst_n rises");
+        repeat (APB_CONFIG_APB) @(posedge apb_clk);
+        repeat (APB_CONFIG_CLK) @(posedge clk);
+        #0.1;
+        expect_core_config($sformatf("%0d apb_clk and %0d clk cycles after apb_rst_n rises", APB_CONFIG_APB, APB_CONFIG_CLK));
       end
     join
     expect_config_read();
