@@ -76,7 +76,7 @@ VIEW_DATABASE=$(RESULTS)/$(1).odb VIEW_DEF=$(RESULTS)/$(1).def VIEW_NETLIST=$(RE
 endef
 
 
-.PHONY: spare-picture
+.PHONY: spare-picture crossing-case
 .PHONY: all synth do-synth floorplan do-floorplan place do-place cts do-cts grt do-grt route do-route final do-final gds do-gds \
   ci-flow equiv checks triage images synth-counts check-cases pin-check-case clean scan-report branch-report power-sources
 
@@ -415,6 +415,22 @@ own-checks:
 	$(if $(filter check-outline,$(OWN_CHECK_LIST)),,@echo "N/A   check-outline  ($(DESIGN) has no earlier outline)")
 	$(call run_checks,$(OWN_CHECK_LIST),$(OWN_CHECKS))
 
+# The handshake bench's edge check must catch either reset reaching the link resets at once. The
+# sign-off runs crossing_tb only for coverage and mutants, where a failing run is an error and
+# not a caught fault, so the case runs here, next to a run of the unchanged RTL.
+CROSSING_CASE := tests/cases/faults/link_reset_at_once.patch
+BENCH_CASE = python3 scripts/bench_case.py --simulator '$(FOURSTATE_SIM)' --design $(DESIGN_FILE) \
+  --bench tb/crossing_tb.sv --top crossing_tb --plusargs +test=reset_edges
+
+crossing-case:
+	mkdir -p $(OWN_CHECKS)/cases
+	$(BENCH_CASE) --work $(OWN_CHECKS)/cases/crossing_good > $(OWN_CHECKS)/cases/crossing_good.log
+	$(BENCH_CASE) --work $(OWN_CHECKS)/cases/crossing_bad --patch $(CROSSING_CASE) \
+	  > $(OWN_CHECKS)/cases/crossing_bad.log; test $$? -eq 1
+	grep -q 'core end of the handshakes changed at .* between clk edges' $(OWN_CHECKS)/cases/crossing_bad.log
+	grep -q 'APB end of the handshakes changed at .* between apb_clk edges' $(OWN_CHECKS)/cases/crossing_bad.log
+	@echo "crossing_tb passes on the RTL and fails on either reset at the link resets at once, as expected"
+
 # each own check must fail on its bad case, for the expected reason
 own-check-cases:
 	mkdir -p $(OWN_CHECKS)/cases
@@ -434,6 +450,7 @@ own-check-cases:
 	$(if $(filter check-outline,$(OWN_CHECK_LIST)),$(MAKE) --no-print-directory check-outline-cases)
 	$(MAKE) --no-print-directory spare-check-cases
 	$(MAKE) --no-print-directory eco-own-check-cases
+	$(MAKE) --no-print-directory crossing-case
 
 # the RTL against release 2.2's, register by register, with every clock gate read as its registers' enable
 RTL_COMPARE := build/rtl_compare

@@ -63,12 +63,14 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # through the lockup latches above all.
 
 # The kit's Liberty gives the scan flops' D checks no scan_en condition, so the case analysis
-# leaves the functional crossings into the handshake registers timed. Each flop takes SCD and
-# ignores D while scan_en is 1, so these D pins keep only the crossing bound of half the shift
-# period, from the other clock, and no hold check. The leading wildcard takes the derivative's
-# core instance as well.
-set core_ends [get_pins {*u_apb.u_config_receiver.data_out*/D *u_apb.u_config_receiver.u_toggle_sync.stage1*/D *u_apb.u_status_sender.u_ack_sync.stage1*/D}]
-set register_ends [get_pins {*u_apb.u_status_receiver.data_out*/D *u_apb.u_status_receiver.u_toggle_sync.stage1*/D *u_apb.u_config_sender.u_ack_sync.stage1*/D}]
+# leaves the functional crossings into the handshake registers and the link resets'
+# synchronizers timed. Each flop takes SCD and ignores D while scan_en is 1, so these D pins
+# keep only the crossing bound of half the shift period, from the other clock, and no hold
+# check. The leading wildcard takes the derivative's core instance as well.
+set core_ends [get_pins {*u_apb.u_config_receiver.data_out*/D *u_apb.u_config_receiver.u_toggle_sync.stage1*/D *u_apb.u_status_sender.u_ack_sync.stage1*/D
+  *u_apb.u_link_core.u_answer_sync.stage1*/D}]
+set register_ends [get_pins {*u_apb.u_status_receiver.data_out*/D *u_apb.u_status_receiver.u_toggle_sync.stage1*/D *u_apb.u_config_sender.u_ack_sync.stage1*/D
+  *u_apb.u_link_apb.u_ask_sync.stage1*/D}]
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks apb_clk] -to $core_ends
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to $register_ends
 set_false_path -hold -from [get_clocks apb_clk] -to $core_ends

@@ -33,12 +33,6 @@ fails = "bench"
 patch = "tests/cases/faults/status_copy_shut.patch"
 fails = "bench"
 
-# either reset at the handshakes' link resets at once, so that a receiver's copy enable changes
-# between its clock edges
-[[fault]]
-patch = "tests/cases/faults/link_reset_at_once.patch"
-fails = "bench"
-
 # the bench's hold on burst 2 released too early, so the core reset misses its point
 [[fault]]
 patch = "tests/cases/workers2/core_reset_early_hold.patch"

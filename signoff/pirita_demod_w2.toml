@@ -53,12 +53,6 @@ patch = "tests/cases/faults/status_copy_shut.patch"
 fails = "bench"
 
 # the bench's core reset without its hold on burst 2, which two workers reach too late
-# either reset at the handshakes' link resets at once, so that a receiver's copy enable changes
-# between its clock edges
-[[fault]]
-patch = "tests/cases/faults/link_reset_at_once.patch"
-fails = "bench"
-
 [[fault]]
 patch = "tests/cases/workers2/core_reset_no_hold.patch"
 fails = "bench"
