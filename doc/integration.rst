@@ -201,8 +201,9 @@ A clear flag does not make a packet valid, and every packet without the
 flag must still pass the packet processor's own checks.
 A real burst below about 10 dB sample SNR, or with a frequency offset
 beyond 0.003 cycles per sample, may be flagged, a slot with a strong
-interferer is not flagged, and a burst cut to fewer than 12 samples is
-flagged (specification, Known limits).
+interferer is not flagged, and a noiseless burst cut to 10 samples or fewer
+is flagged, one of 12 or more is clear, and one of 11 may be either
+(specification, Known limits).
 Where a weak burst must not be lost, the packet processor can keep flagged
 packets and check them as it did with release 2.1.
 

@@ -170,8 +170,8 @@ Nothing is listed in ``tb/pending`` or ``signoff/pending``.
 * ``no_preamble`` rests on a fixed threshold: a burst below about 10 dB,
   one with a frequency offset beyond the 0.003 cycles a sample that the
   study covers, or a slot with a strong interferer may be judged wrongly,
-  and a full-amplitude burst shorter than 12 samples is flagged
-  (specification, Known limits); one copy of the flag per burst in flight
+  and a noiseless full-amplitude burst of 10 samples or fewer is flagged,
+  one of 11 may be either (specification, Known limits); one copy of the flag per burst in flight
   is not visible at the ports.
 * The frequency estimate from the 64-sample preamble limits the block
   below about 18 dB sample SNR (specification, Known limits).
@@ -328,9 +328,9 @@ Release 2.1's open items (below) stay open, with these for release 2.2:
 
 * The 140 MHz grade keeps 0.186 ns of setup on ``out_tready``.
 * The flag rests on a fixed threshold, studied over the frequency range of
-  the model's tests because no estimator range is stated; a burst shorter
-  than 12 samples at full amplitude is flagged (specification, Known
-  limits).
+  the model's tests because no estimator range is stated; a noiseless burst
+  of 10 samples or fewer at full amplitude is flagged, and one of 11 may be
+  either (specification, Known limits).
 * One flag copy per burst in flight is not visible at the ports, so no test
   tells it from a single copy.
 * The frozen check counts each renamed spare flop as removed and added, so

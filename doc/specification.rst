@@ -204,9 +204,10 @@ Bursts shorter than the preamble are not part of the clear set and take
 their flag from the model.
 Burst 6 of the ``malformed`` case (one sample, ``x`` of 725 and 0) is
 flagged, and burst 7 (41 samples, ``x`` of 23,589 and 6,618) is clear.
-A noiseless burst at the nominal amplitude crosses the threshold between
-11 samples (``x_a`` = 8,043) and 12 samples (8,837), as the
-``preamble_lengths`` test case shows.
+A noiseless burst at the nominal amplitude crosses the threshold at 11
+samples (Known limits).
+The ``preamble_lengths`` test case holds one burst of 11 samples (``x_a`` =
+8,043, flagged) and one of 12 (8,837, clear) at one carrier phase.
 
 Known limits
 ------------
@@ -234,8 +235,12 @@ A burst below about 10 dB sample SNR, or with a frequency offset beyond
 A slot that holds a strong interferer is not flagged, because the
 threshold is a fixed magnitude, which enough power in the preamble window
 crosses whatever its source.
-Every burst shorter than 12 samples at the nominal amplitude is flagged,
-even without noise.
+A noiseless burst at the nominal amplitude is flagged at 10 samples or
+fewer and clear at 12 or more.
+At 11 samples its ``x_a`` lies between about 7,990 and 8,230 with the
+carrier phase, so its flag can take either value (reference model, 3,600
+phases at zero frequency offset: 7,997 to 8,227, 66 bursts clear; offsets
+within 0.003 cycles a sample keep these ranges).
 The threshold is a constant of the RTL and no register changes it.
 
 Memories

@@ -150,9 +150,9 @@ Open or weak, each with its figure and cause in the documents named:
 - `no_preamble` rests on a fixed threshold: a burst below about 10 dB, one
   with a frequency offset beyond the 0.003 cycles a sample that the study
   covers, or a slot with a strong interferer may be judged wrongly, and a
-  full-amplitude burst shorter than 12 samples is flagged (specification,
-  Known limits); one copy of the flag per burst in flight is not visible at
-  the ports.
+  noiseless full-amplitude burst of 10 samples or fewer is flagged while one
+  of 11 may be either (specification, Known limits); one copy of the flag per
+  burst in flight is not visible at the ports.
 - The frequency estimate from the 64-sample preamble limits the block below
   about 18 dB sample SNR (specification, Known limits).
 - The base holds 53 spare clusters where the plan expected about 40
