@@ -79,6 +79,8 @@ Closure findings
 Three more findings came from the constraints, the floorplan and the run
 records of the signed-off block, and each changed how the block meets the
 chip.
+R14 came from the reset paths of the released RTL and changed the
+handshakes' resets in both blocks.
 
 ====  ========================================================  ========  ===============================================================  ==============================================
 ID    Finding                                                   Severity  Fix                                                              Test or run
@@ -94,6 +96,15 @@ R12   The static drop was fed over the whole length of every    medium    The in
 R13   The block had no decoupling capacitance, on a rule        medium    2.2 nF of decap cells are placed before detailed routing, at     run ``decap``: kit deck and router clean,
       (M1.b beside decap cells) that no run had shown.                    the SRAM pin edges, along the clock tree and in the narrowest    timing unchanged; ``scripts/decap_abutment.py``
                                                                           gaps.
+R14   A reset of one side alone reached the other side's        high      Each end takes either reset through a ``reset_sync`` and a       ``crossing_tb``: in every test each receiving
+      receiving end at once: when ``apb_rst_n`` fell just                 ``sync_2ff`` on its own clock, on assertion as well as release.  end may change only on its clock's edges, and
+      before the ``clk`` edge that loads the core's CONFIG                The core end leaves its reset only once the APB end has          test ``reset_edges`` drops the other side's
+      copy, the copy's load enable changed inside that edge's             answered from inside it, and a sender keeps its held data in     reset in the cycle before a load; the previous
+      setup window, and the copy, which only the core reset               reset. The resend bounds are restated (interface specification,  RTL fails every reset phase; planted fault
+      clears, could keep a torn word until the resend. The                Resets).                                                         ``link_reset_at_once``
+      status copy, behind a clock gate on the same enable, had
+      the same fault with ``rst_n``. Zero-delay simulation did
+      not show it.
 ====  ========================================================  ========  ===============================================================  ==============================================
 
 Speed grade findings

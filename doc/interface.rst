@@ -50,6 +50,10 @@ Samples
 
 The front end takes at most one sample every other cycle: ``smp_ready`` is
 low in the cycle after each transfer.
+``smp_ready`` is never high in two cycles running, whether or not a sample
+is taken.
+Inside a burst, outside the pause and a hold, it is high in every other
+cycle, so a sample offered in a low cycle waits one cycle.
 A burst starts with a sample that has ``smp_sob`` high.
 Outside a burst, ``smp_ready`` is high only while a descriptor is queued and
 a sample buffer is free, so a burst always starts with a descriptor.
@@ -68,15 +72,18 @@ It is decoded as if the missing samples were zero, and its status has the
 ``short`` flag set.
 A sample with both ``smp_sob`` and ``smp_eob`` high is a burst of one
 sample.
-When ``smp_sob`` arrives inside a burst and no further descriptor or
-sample buffer is available, the sample is held in the front end and
-``smp_ready`` stays low until the next burst can start from it.
+A ``smp_sob`` that arrives inside a burst is held in the front end for at
+least one cycle, and until the next burst can start from it (a descriptor
+and a sample buffer are available and any estimation pause is over).
+``smp_ready`` stays low meanwhile.
 
 After sample 63, ``smp_ready`` is low for the estimation pause of 39
 cycles, so sample 64 is accepted 40 cycles after sample 63 at the
 earliest.
-A burst that ends inside its preamble has the same pause after its last
-sample, and the next burst cannot start before it ends.
+A burst that ends inside its preamble has the same pause after its end.
+For a burst ended by the next ``smp_sob``, the pause starts at that sample,
+which is held until the pause is over, so the next burst's second sample is
+accepted 41 cycles after its ``smp_sob`` at the earliest.
 The front end then keeps pace with the input.
 
 Descriptors
@@ -147,13 +154,17 @@ When a burst starts, the front end takes a context of the descriptor
 (``tag``, ``iter``) and the configuration (``CONFIG.iter``, ``freq_en``,
 ``phase_en``) as the core holds them in that cycle.
 A burst starts in the cycle after its first sample is accepted, or, for a
-``smp_sob`` held inside an earlier burst, when it leaves the hold.
+``smp_sob`` held inside an earlier burst, when it leaves the hold, which is
+the cycle before ``smp_ready`` rises again (unless the held sample also has
+``smp_eob``).
 The context stays with the burst's sample buffer.
 In release 2.2 the context also takes the burst's ``no_preamble`` flag once
 the preamble has been measured, in the same way as the phase estimate.
 A configuration write applies to every burst whose first sample is
 accepted after the new value reaches the core, which takes at most 8
-``clk`` cycles after the APB transfer ends.
+``clk`` cycles after the APB transfer ends, or, for a write that finds an
+earlier one still crossing, at most two ``apb_clk`` and eight ``clk``
+cycles.
 It never changes a burst that has started.
 
 Registers
@@ -198,26 +209,40 @@ second write waits in the APB register and follows once the first has
 landed.
 Status crosses to the APB side in the same way, and the core changes the
 held status only after the APB side has returned the previous toggle.
-Either reset clears the toggle, the synchronizers and the acknowledge at
-both ends of both handshakes at once, and each end leaves that reset
-through a two-stage synchronizer on its own clock once both resets have
-been released.
-The held data keep their values, each receiving register keeps its value
-unless its own side is reset, and a copy that was still crossing is
-dropped.
+Either reset puts both ends of both handshakes into reset, which clears the
+toggle, the synchronizers and the acknowledge.
+Each end takes the reset through a reset synchronizer followed by a
+two-stage synchronizer on its own clock, on assertion as well as on
+release, so that its flip-flops change only on edges of its own clock.
+Only the end's own side's reset reaches it at once, and that reset also
+clears the receiving register.
+The core end asks the APB end into reset, and leaves its own reset only
+once the APB end has answered from inside it.
+The APB end leaves its reset after the core end, so each end is in reset
+before the other leaves it, at any clock ratio and for a reset of any
+width.
+A sender keeps its held data while its end is in reset.
+Each receiving register keeps its value unless its own side is reset.
+A copy that loads before the receiving end enters its reset, which takes
+two or three edges of its clock after the other side's reset asserts, lands
+whole, and a later one is dropped.
 Each sender then sends its whole set once.
 The handshakes work at any ratio of the two clocks, so ``clk`` may also be
 slower than ``apb_clk`` at a lower sample rate.
-The resend bounds under Resets are in cycles of each clock and hold for
-either speed grade (120 or 140 MHz ``clk``) with a 50 MHz ``apb_clk``.
+``apb_clk`` may stop between transfers.
+The core runs on, and both handshakes resume when it restarts.
+The resend bounds under Resets are in cycles of each clock, count no late
+synchronizer sample (each adds one cycle of its clock), and hold for either
+speed grade (120 or 140 MHz ``clk``) with an ``apb_clk`` of 50 MHz or less.
 
 Status crossing bound
 ~~~~~~~~~~~~~~~~~~~~~
 
 A counter change reaches the APB copy after at most one handshake round
-trip and one more send, counted here from the ``clk`` edge at which the
-counter takes its new value, in the worst case that the status sender has
-just sent the old value at that edge:
+trip and one more send, counted from the ``clk`` edge that takes the status
+word (``PACKETS``, ``LAST_STATUS``), or from the ``clk`` edge after the one
+that takes a dropped sample (``DROPPED``), in the worst case that the status
+sender has just sent the old value at that edge:
 
 ==========================================================  =========================
 Step (``handshake_sender``, ``handshake_receiver``)         Cycles
@@ -270,14 +295,16 @@ A core reset alone:
   and any packet in progress, without a status word or ``out_tlast``,
 * clears the core counters and the last status word, while the APB side
   keeps the last values it received until the core resends after release
-  and then shows 0,
+  and then shows 0, within ten ``apb_clk`` and seven ``clk`` cycles after
+  the synchronized reset releases,
 * restores the core's copy of ``CONFIG`` to its reset value until the APB
-  side resends its set, which lands within three ``apb_clk`` and four
+  side resends its set, which lands within seven ``apb_clk`` and eleven
   ``clk`` cycles after the synchronized reset releases.
   A burst that starts in that window takes the reset value.
 
-After ``rst_n`` rises, ``smp_ready`` and ``desc_ready`` stay low for at
-least two ``clk`` cycles, and ``desc_ready`` is high by the fourth.
+After ``rst_n`` rises, ``desc_ready`` rises at the third rising edge of
+``clk``, so it is first sampled high at the fourth, and ``smp_ready`` rises
+no earlier.
 ``smp_ready`` then follows the rules of the samples interface, so it rises
 only once a descriptor has been queued.
 The scheduler and the channelizer must reset their burst outputs together
@@ -296,10 +323,11 @@ An APB reset alone:
 
 * returns ``CONFIG`` to its reset value, while the core keeps the last
   value it received, whatever the number of earlier writes, until the APB
-  side resends after release and then takes the reset value,
+  side resends after release and then takes the reset value, within six
+  ``apb_clk`` and eight ``clk`` cycles after the synchronized reset releases,
 * leaves the core running; bursts that started before keep their context,
-* clears the APB copies of the status, which the core resends within six
-  ``apb_clk`` cycles after the synchronized reset releases.
+* clears the APB copies of the status, which the core resends within nine
+  ``apb_clk`` and four ``clk`` cycles after the synchronized reset releases.
 
 Concurrent requests
 -------------------
