@@ -38,6 +38,8 @@ module apb_regs (
   logic        link_core_rst_n;
   logic        link_ask_n;
   logic        link_answer_n;
+  logic        request_apb_rst_n;
+  logic        request_core_rst_n;
 
   logic [9:0]  word_address;
   logic        setup;
@@ -65,23 +67,25 @@ module apb_regs (
   assign either_rst_n = rst_n & apb_rst_n;
 
   link_reset_leader u_link_core (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .either_rst_n (either_rst_n),
-    .test_mode    (test_mode),
-    .answer_n     (link_answer_n),
-    .ask_n        (link_ask_n),
-    .link_rst_n   (link_core_rst_n)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .either_rst_n  (either_rst_n),
+    .test_mode     (test_mode),
+    .answer_n      (link_answer_n),
+    .ask_n         (link_ask_n),
+    .request_rst_n (request_core_rst_n),
+    .link_rst_n    (link_core_rst_n)
   );
 
   link_reset_follower u_link_apb (
-    .clk          (apb_clk),
-    .rst_n        (apb_rst_n),
-    .either_rst_n (either_rst_n),
-    .test_mode    (test_mode),
-    .ask_n        (link_ask_n),
-    .answer_n     (link_answer_n),
-    .link_rst_n   (link_apb_rst_n)
+    .clk           (apb_clk),
+    .rst_n         (apb_rst_n),
+    .either_rst_n  (either_rst_n),
+    .test_mode     (test_mode),
+    .ask_n         (link_ask_n),
+    .answer_n      (link_answer_n),
+    .request_rst_n (request_apb_rst_n),
+    .link_rst_n    (link_apb_rst_n)
   );
 
   // address decode
@@ -143,14 +147,15 @@ module apb_regs (
     .WIDTH       (6),
     .RESET_VALUE (CONFIG_RESET)
   ) u_config_receiver (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_enable (scan_en),
-    .link_rst_n (link_core_rst_n),
-    .toggle     (config_toggle),
-    .held       (config_held),
-    .data_out   (core_config),
-    .ack        (config_ack)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (scan_en),
+    .link_rst_n    (link_core_rst_n),
+    .request_rst_n (request_core_rst_n),
+    .toggle        (config_toggle),
+    .held          (config_held),
+    .data_out      (core_config),
+    .ack           (config_ack)
   );
 
   assign cfg_iter = core_config[3:0];
@@ -175,14 +180,15 @@ module apb_regs (
     .WIDTH (80),
     .GATED (1)
   ) u_status_receiver (
-    .clk         (apb_clk),
-    .rst_n       (apb_rst_n),
-    .test_enable (scan_en),
-    .link_rst_n (link_apb_rst_n),
-    .toggle     (status_toggle),
-    .held       (status_held),
-    .data_out   (status_copy),
-    .ack        (status_ack)
+    .clk           (apb_clk),
+    .rst_n         (apb_rst_n),
+    .test_enable   (scan_en),
+    .link_rst_n    (link_apb_rst_n),
+    .request_rst_n (request_apb_rst_n),
+    .toggle        (status_toggle),
+    .held          (status_held),
+    .data_out      (status_copy),
+    .ack           (status_ack)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module handshake_receiver #(
   input  logic             rst_n,
   input  logic             test_enable,
   input  logic             link_rst_n,
+  input  logic             request_rst_n,
   input  logic             toggle,
   input  logic [WIDTH-1:0] held,
   output logic [WIDTH-1:0] data_out,
@@ -16,6 +17,7 @@ module handshake_receiver #(
   logic toggle_sync;
   logic seen;
   logic copy;
+  logic load;
 
   sync_2ff u_toggle_sync (
     .clk      (clk),
@@ -37,13 +39,16 @@ module handshake_receiver #(
     end
   end
 
+  // no copy once this end's reset is requested, since the other side's reset may have torn held
+  assign load = copy & request_rst_n;
+
   // the copy keeps its value through the other side's reset until the resend lands
   logic copy_clk;
 
   if (GATED) begin : g_gate
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || copy),
+      .enable      (!rst_n || load),
       .test_enable (test_enable),
       .gated_clk   (copy_clk)
     );
@@ -54,7 +59,7 @@ module handshake_receiver #(
   always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       data_out <= RESET_VALUE;
-    end else if (copy) begin
+    end else if (load) begin
       data_out <= held;
     end
   end

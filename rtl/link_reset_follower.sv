@@ -5,6 +5,7 @@ module link_reset_follower (
   input  logic test_mode,
   input  logic ask_n,
   output logic answer_n,
+  output logic request_rst_n,
   output logic link_rst_n
 );
 
@@ -47,6 +48,9 @@ module link_reset_follower (
       answer_n <= ask_sync_n | link_n;
     end
   end
+
+  // the receiver here stops taking copies on the request, one edge before the link reset
+  assign request_rst_n = test_mode ? either_rst_n : request_n;
 
   // scan shift drives the link reset straight from the pins
   assign link_rst_n = test_mode ? either_rst_n : link_n;

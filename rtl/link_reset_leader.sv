@@ -5,6 +5,7 @@ module link_reset_leader (
   input  logic test_mode,
   input  logic answer_n,
   output logic ask_n,
+  output logic request_rst_n,
   output logic link_rst_n
 );
 
@@ -57,6 +58,12 @@ module link_reset_leader (
       end
     end
   end
+
+  // The receiver here stops taking copies on the request, one edge before the link reset. A
+  // toggle that the other side's reset changes reaches this clock about when the reset does,
+  // and loads three edges after it is sampled, so its copy, whose held data that reset may have
+  // torn, is stopped unless the reset arrives a whole cycle later.
+  assign request_rst_n = test_mode ? either_rst_n : request_n;
 
   // scan shift drives the link reset straight from the pins
   assign link_rst_n = test_mode ? either_rst_n : link_n;
