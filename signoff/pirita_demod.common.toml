@@ -64,7 +64,7 @@ plusargs = ["+test=stall_sweep"]
 [[extra_bench]]
 top = "crossing_tb"
 files = ["tb/crossing_tb.sv"]
-plusargs = ["+test=ordinary", "+test=long_resets", "+test=short_resets +seed=1", "+test=short_resets +seed=2", "+test=ordinary +core_period_ns=25", "+test=short_resets +seed=3 +core_period_ns=25", "+test=reset_edges", "+test=reset_edges +seed=2 +core_period_ns=25"]
+plusargs = ["+test=ordinary", "+test=long_resets", "+test=short_resets +seed=1", "+test=short_resets +seed=2", "+test=ordinary +core_period_ns=25", "+test=short_resets +seed=3 +core_period_ns=25", "+test=reset_edges", "+test=reset_edges +seed=2 +core_period_ns=25", "+test=reset_edges +seed=3 +apb_period_ns=100", "+test=short_resets +seed=4 +apb_period_ns=250", "+test=long_resets +apb_period_ns=250"]
 
 [[extra_bench]]
 top = "pirita_extra_tb"

@@ -15,8 +15,8 @@ module crossing_tb;
   localparam int CONFIG_LAND_CLK = 8;
   localparam int FOLLOW_CLK = 16;
   localparam int FOLLOW_APB = 4;
-  // the resend bounds count from the reset pin, two cycles of its clock before the interface's
-  // synchronized release
+  // the resend bounds are times in cycles of each clock, counted from the reset pin, whose
+  // release comes two cycles of its clock before the interface's synchronized release
   localparam int RESEND_APB = 7;
   localparam int RESEND_CLK = 13;
   localparam int CORE_STATUS_APB = 10;
@@ -280,10 +280,11 @@ module crossing_tb;
     end
   end
 
-  // Each receiving end must change its copy enable and its link reset only on an edge of its
-  // own clock, unless its own side's reset changes them, because a change between edges can
-  // fall in the setup window of the receiving register. A change is compared with the last
-  // rising edge at the next falling edge, once both have settled in the time step.
+  // Each receiving end must change its copy and load enables, its reset request and its link
+  // reset only on an edge of its own clock, unless its own side's reset changes them, because a
+  // change between edges can fall in the setup window of the receiving register. A change is
+  // compared with the last rising edge at the next falling edge, once both have settled in the
+  // time step.
   realtime clk_rise = 0.0;
   realtime apb_rise = 0.0;
   realtime core_end_change = 0.0;
@@ -295,14 +296,16 @@ module crossing_tb;
   always @(posedge clk) clk_rise = $realtime;
   always @(posedge apb_clk) apb_rise = $realtime;
 
-  always @(dut.u_config_receiver.copy or dut.link_core_rst_n) begin
+  always @(dut.u_config_receiver.copy or dut.u_config_receiver.load or dut.request_core_rst_n or
+           dut.link_core_rst_n) begin
     if (rst_n === 1'b1) begin
       core_end_change = $realtime;
       core_end_changed = 1'b1;
     end
   end
 
-  always @(dut.u_status_receiver.copy or dut.link_apb_rst_n) begin
+  always @(dut.u_status_receiver.copy or dut.u_status_receiver.load or dut.request_apb_rst_n or
+           dut.link_apb_rst_n) begin
     if (apb_rst_n === 1'b1) begin
       apb_end_change = $realtime;
       apb_end_changed = 1'b1;
@@ -321,6 +324,13 @@ module crossing_tb;
       fail($sformatf("APB end of the handshakes changed at %0.3f ns, between apb_clk edges (last at %0.3f ns)",
                      apb_end_change, apb_rise));
     apb_end_changed = 1'b0;
+  end
+
+  // the core end leaves its reset only while the APB end is in reset, so each end is in reset
+  // before the other leaves it
+  always @(posedge dut.link_core_rst_n) begin
+    if (edge_checks_on && dut.link_apb_rst_n !== 1'b0)
+      fail("core end of the handshakes left its reset while the APB end was out of reset");
   end
 
   // APB outputs
@@ -707,15 +717,13 @@ module crossing_tb;
     join
     fork
       begin
-        repeat (STATUS_RESEND_APB) @(posedge apb_clk);
-        repeat (STATUS_RESEND_CLK) @(posedge clk);
+        #(STATUS_RESEND_APB * apb_period + STATUS_RESEND_CLK * clk_period);
         #0.1;
         expect_status($sformatf("from %0d apb_clk and %0d clk cycles after apb_rst_n rises",
                                 STATUS_RESEND_APB, STATUS_RESEND_CLK));
       end
       begin
-        repeat (APB_CONFIG_APB) @(posedge apb_clk);
-        repeat (APB_CONFIG_CLK) @(posedge clk);
+        #(APB_CONFIG_APB * apb_period + APB_CONFIG_CLK * clk_period);
         #0.1;
         expect_core_config($sformatf("%0d apb_clk and %0d clk cycles after apb_rst_n rises", APB_CONFIG_APB, APB_CONFIG_CLK));
       end
@@ -766,16 +774,14 @@ module crossing_tb;
       // edge at the flops when a process forked in the same time step waits on rst_n itself
       begin
         wait (core_released);
-        repeat (RESEND_APB) @(posedge apb_clk);
-        repeat (RESEND_CLK) @(posedge clk);
+        #(RESEND_APB * apb_period + RESEND_CLK * clk_period);
         #0.1;
         expect_core_config($sformatf("%0d apb_clk and %0d clk cycles after rst_n rises", RESEND_APB, RESEND_CLK));
       end
 
       begin
         wait (core_released);
-        repeat (CORE_STATUS_APB) @(posedge apb_clk);
-        repeat (CORE_STATUS_CLK) @(posedge clk);
+        #(CORE_STATUS_APB * apb_period + CORE_STATUS_CLK * clk_period);
         #0.1;
       end
     join
@@ -980,6 +986,8 @@ module crossing_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     // a slower core clock, as at a lower sample rate, takes precedence over the nominal period
     void'($value$plusargs("core_period_ns=%f", clk_period));
+    // a slower register clock, down to a few MHz, as the interface allows
+    void'($value$plusargs("apb_period_ns=%f", apb_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("iterations=%d", short_iterations));
