@@ -53,5 +53,10 @@ TIMING_ENV = SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_std
 # four-state simulation: Poppy on a file list, {files} and {top} filled in by the caller
 FOURSTATE_SIM = poppy sim -f {files} --top {top} --seed 1 -nospecify
 
+# gate-level timing simulation: Poppy with the SDF's {delay} values (min or max) on the instance
+# {scope}, negative check limits, and checks that only report, each violation a row of {report}
+TIMING_SIM = poppy sim -f {files} --top {top} --seed 1 -sdf {delay}:{scope}={sdf} -sdf_port_wires +neg_tchk \
+  +no_notifier -tchk_report {report} --threads 4
+
 # ECO patch mapping onto the spare kinds: gatesyn with every other cell barred
 ECO_MAP_RUN = gatesyn $(abspath tools/eco_map.tcl)
