@@ -564,12 +564,14 @@ check-views-cases: views
 	  ! grep '^CHECK' $(VIEW_CHECK)/bad_$$bad.log | grep -v '^CHECK timing' | grep -q FAIL || exit 1; done
 	@echo "compare_port_slack and check_views fail on their bad inputs as expected"
 
-# Every level from a clean checkout to GDS, the sign-off of both grades on the one layout and the
-# own checks. Only SIGNOFF PASS of both configurations and passing own checks pass this target.
+# Every level from a clean checkout to GDS, the sign-off of both grades on the one layout, the
+# own checks and the reset crossings' timing simulation. Only SIGNOFF PASS of both configurations
+# and passing own checks and simulation pass this target.
 # A sign-off takes up to 15 GB during DRC, so the two grades run side by side and no more.
 signoff: views
 	$(MAKE) --no-print-directory signoff-configs CONFIGS="$(SIGNOFF_CONFIGS)"
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory reset-edge-sim
 
 # the configurations of CONFIGS side by side; SIGNOFF_FLAGS adds options such as --release
 SIGNOFF_FLAGS ?=
@@ -583,6 +585,22 @@ signoff-configs:
 	  tail -1 build/signoff/$$name.log | grep -q '^SIGNOFF PASS' && passed=$$((passed + 1)); done; \
 	echo "sign-off: $$passed of $(words $(CONFIGS)) configurations SIGNOFF PASS"; \
 	test $$passed -eq $(words $(CONFIGS))
+
+# Gate-level timing simulation of the final netlist with the views' parasitics, at both corners. Each
+# reset is dropped around the edge at which the other side's handshake receiver loads, and around the
+# edge of its own clock at which its own side's sender loads held. FLOW and VIEWS choose the layout;
+# the target checks for its files and never rebuilds them.
+RESET_EDGE_WORK ?= build/reset_edge/$(subst /,_,$(patsubst build/%,%,$(FLOW)))
+RESET_EDGE_FLAGS ?=
+
+.PHONY: reset-edge-sim
+
+reset-edge-sim:
+	@for file in $(RESULTS)/6_final.v $(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(corner).spef \
+	  $(VIEWS)/$(DESIGN)_func_$(corner).sdc); do test -f $$file || { echo "reset-edge-sim: no $$file"; exit 1; }; done
+	export $(TIMING_ENV); python3 scripts/reset_edge_sim.py --top $(DESIGN) --netlist $(RESULTS)/6_final.v \
+	  --views $(VIEWS) --libs slow "$$SLOW_LIBS" --libs fast "$$FAST_LIBS" --simulator '$(TIMING_SIM)' \
+	  --timer "$(STA_RUN)" --work $(RESET_EDGE_WORK) $(RESET_EDGE_FLAGS)
 
 # metal-only ECOs on the routed base
 include eco.mk
