@@ -100,10 +100,10 @@ R14   A reset of one side alone reached the other side's        high      Each e
       receiving end at once: when ``apb_rst_n`` fell just                 ``sync_2ff`` on its own clock, on assertion as well as release.  end may change only on its clock's edges, and
       before the ``clk`` edge that loads the core's CONFIG                The core end leaves its reset only once the APB end has          test ``reset_edges`` drops the other side's
       copy, the copy's load enable changed inside that edge's             answered from inside it, and a sender keeps its held data in     reset in the cycle before a load; the previous
-      setup window, and the copy, which only the core reset               reset. The resend bounds are restated (interface specification,  RTL fails every reset phase; planted fault
-      clears, could keep a torn word until the resend. The                Resets).                                                         ``link_reset_at_once``
-      status copy, behind a clock gate on the same enable, had
-      the same fault with ``rst_n``. Zero-delay simulation did
+      setup window, and the copy, which only the core reset               reset. A receiver stops taking copies one edge before its own    RTL fails every reset phase (``make
+      clears, could keep a torn word until the resend. The                end's reset, because a sender's own reset still tears its held   crossing-case``); ``make reset-edge-sim``, a
+      status copy, behind a clock gate on the same enable, had            data at once. The resend bounds are restated (interface          timing simulation of the layout, sweeps both
+      the same fault with ``rst_n``. Zero-delay simulation did            specification, Resets).                                          resets against the loads and the sends
       not show it.
 ====  ========================================================  ========  ===============================================================  ==============================================
 

@@ -223,9 +223,10 @@ before the other leaves it, at any clock ratio and for a reset of any
 width.
 A sender keeps its held data while its end is in reset.
 Each receiving register keeps its value unless its own side is reset.
-A copy that loads before the receiving end enters its reset, which takes
-two or three edges of its clock after the other side's reset asserts, lands
-whole, and a later one is dropped.
+The receiving end stops taking copies one edge before it enters its reset,
+two or three edges of its clock after the other side's reset asserts, so
+that it never takes held data that the other side's reset has torn.
+A copy that loads before then lands whole, and a later one is dropped.
 Each sender then sends its whole set once.
 The handshakes work at any ratio of the two clocks, so ``clk`` may also be
 slower than ``apb_clk`` at a lower sample rate.
