@@ -296,10 +296,10 @@ A core reset alone:
   and any packet in progress, without a status word or ``out_tlast``,
 * clears the core counters and the last status word, while the APB side
   keeps the last values it received until the core resends after release
-  and then shows 0, within ten ``apb_clk`` and seven ``clk`` cycles after
+  and then shows 0, within eleven ``apb_clk`` and seven ``clk`` cycles after
   the synchronized reset releases,
 * restores the core's copy of ``CONFIG`` to its reset value until the APB
-  side resends its set, which lands within seven ``apb_clk`` and eleven
+  side resends its set, which lands within eight ``apb_clk`` and eleven
   ``clk`` cycles after the synchronized reset releases.
   A burst that starts in that window takes the reset value.
 

@@ -91,7 +91,8 @@ plusargs = ["+test=ordinary", "+test=long_resets", "+test=short_resets +seed=1",
 top = "pirita_extra_tb"
 files = ["tb/pirita_extra_tb.sv"]
 defines = ["PIRITA_W2"]
-plusargs = ["+test=config_iter", "+test=short_tail", "+test=status_follow", "+test=status_follow +core_period_ns=40", "+test=test_mode_reset"]
+plusargs = ["+test=config_iter", "+test=short_tail", "+test=status_follow", "+test=status_follow +core_period_ns=40", "+test=test_mode_reset",
+  "+test=link_resets", "+test=link_resets +apb_period_ns=250"]
 
 [[allow]]
 what = "latch"

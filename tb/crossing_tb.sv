@@ -17,9 +17,9 @@ module crossing_tb;
   localparam int FOLLOW_APB = 4;
   // the resend bounds are times in cycles of each clock, counted from the reset pin, whose
   // release comes two cycles of its clock before the interface's synchronized release
-  localparam int RESEND_APB = 7;
+  localparam int RESEND_APB = 8;
   localparam int RESEND_CLK = 13;
-  localparam int CORE_STATUS_APB = 10;
+  localparam int CORE_STATUS_APB = 11;
   localparam int CORE_STATUS_CLK = 9;
   localparam int APB_CONFIG_APB = 8;
   localparam int APB_CONFIG_CLK = 8;

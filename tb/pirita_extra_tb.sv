@@ -12,6 +12,7 @@ module pirita_extra_tb;
   localparam int LATE_SAMPLE_CYCLES = 24;
   localparam int STRAY_ROUNDS = 48;
 
+  localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
   localparam logic [11:0] ADDR_PACKETS = 12'h008;
   localparam logic [11:0] ADDR_DROPPED = 12'h00C;
@@ -20,6 +21,28 @@ module pirita_extra_tb;
   // status crossing bound, from a sample transfer to the setup phase of a read that must see it
   localparam int FOLLOW_CLK = 18;
   localparam int FOLLOW_APB = 4;
+
+  // the same bound from the crossing's steps, which also holds with a slow apb_clk
+  localparam int FOLLOW_STEPS_CLK = 5;
+  localparam int FOLLOW_STEPS_APB = 8;
+
+  localparam logic [31:0] ID_VALUE = 32'h50444D01;
+  localparam logic [5:0]  CONFIG_RESET = 6'h38;
+  localparam logic [31:0] STRAY_DESCRIPTOR = 32'h0001_7E00;
+
+  // resend bounds after the synchronized release, in cycles of each clock
+  localparam int CORE_CONFIG_APB = 8;
+  localparam int CORE_CONFIG_CLK = 11;
+  localparam int CORE_STATUS_APB = 11;
+  localparam int CORE_STATUS_CLK = 7;
+  localparam int APB_CONFIG_APB = 6;
+  localparam int APB_CONFIG_CLK = 8;
+  localparam int APB_STATUS_APB = 9;
+  localparam int APB_STATUS_CLK = 4;
+
+  localparam int LINK_ROUNDS = 200;
+  localparam int LEAD_APB = 12;
+  localparam int MAX_STRAYS = 3;
 
 `ifdef PIRITA_W2
   localparam string EXPECT_SUBFOLDER = "/workers2";
@@ -96,6 +119,7 @@ module pirita_extra_tb;
 
   // run settings
   real   period_ns = 8.333;
+  real   apb_period_ns = 20.07;
   string test_name = "";
   int    seed = 1;
   int    watchdog_cycles = 100000;
@@ -122,8 +146,9 @@ module pirita_extra_tb;
   end
 
   initial begin
+    void'($value$plusargs("apb_period_ns=%f", apb_period_ns));
     #3.71;
-    forever #10.035 apb_clk = ~apb_clk;
+    forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
   end
 
   // error reporting
@@ -176,7 +201,13 @@ module pirita_extra_tb;
   real sample_taken_at = 0.0;
   bit  smp_taken = 1'b0;
 
+  // the core's DROPPED count, confirmed one edge after the transfer unless a core reset came first
+  int dropped_model = 0;
+  bit stray_pending = 1'b0;
+
   always @(negedge clk) begin
+    if (stray_pending && rst_n) dropped_model++;
+    stray_pending = 1'b0;
     if (smp_taken || !rst_n) begin
       smp_valid = 1'b0;
     end
@@ -189,6 +220,7 @@ module pirita_extra_tb;
       smp_taken = 1'b1;
       samples_accepted++;
       sample_taken_at = $realtime;
+      stray_pending = !smp_sob;
     end
   end
 
@@ -328,6 +360,14 @@ module pirita_extra_tb;
     apb_read(address, data);
     if (data != expected) fail($sformatf("%s read %h, expected %h", name, data, expected));
   endtask
+
+  // CONFIG as the APB side holds it
+  logic [5:0] config_model = CONFIG_RESET;
+
+  always @(posedge apb_clk) begin
+    if (apb_psel && apb_penable && apb_pready && apb_pwrite && apb_paddr[11:2] == ADDR_CONFIG[11:2])
+      config_model = apb_pwdata[5:0];
+  end
 
   task automatic write_config(input logic [7:0] value);
     apb_write(ADDR_CONFIG, {24'h0, value});
@@ -508,7 +548,7 @@ module pirita_extra_tb;
     real latest;
     bit late_reported;
     watchdog_cycles = 200000;
-    bound_ns = FOLLOW_CLK * period_ns + FOLLOW_APB * 20.07;
+    bound_ns = FOLLOW_CLK * period_ns + FOLLOW_APB * apb_period_ns;
     latest = 0.0;
     $display("status bound %0.1f ns after each transfer", bound_ns);
     desc_queue.push_back(32'h0001_7E00);
@@ -572,6 +612,212 @@ module pirita_extra_tb;
     check_registers_follow();
   endtask
 
+  // Each round resets one side at the pins while CONFIG writes, stray samples and reads go on,
+  // then waits the resend bounds of that reset and compares both sides with what they must hold.
+  // A reset is placed between edges of its own clock and released between them too, so the
+  // bounds can be taken from the release at the pin with two cycles added for its synchronizer.
+  int      link_monitors = 0;
+  int      gate_monitors = 0;
+  bit      link_checks_on = 1'b0;
+  logic [5:0] core_config_copy = CONFIG_RESET;
+  bit      descriptor_held = 1'b0;
+  bit      reset_asserted = 1'b0;
+  bit      reset_released = 1'b0;
+  realtime reset_release_at = 0.0;
+  int      core_resets = 0;
+  int      apb_resets = 0;
+  int      config_writes = 0;
+  int      strays_sent = 0;
+  int      late_strays_sent = 0;
+  int      resets_at_load = 0;
+  event    status_load;
+
+  task automatic pulse_reset(input bit core_side, input int extra, input real fall, input real rise);
+    real own_period = core_side ? period_ns : apb_period_ns;
+    if (core_side) @(posedge clk);
+    else @(posedge apb_clk);
+    #(own_period * fall);
+    if (core_side) begin
+      rst_n = 1'b0;
+      dropped_model = 0;
+      stray_pending = 1'b0;
+      sample_queue.delete();
+      descriptor_held = 1'b0;
+      core_resets++;
+    end else begin
+      apb_rst_n = 1'b0;
+      config_model = CONFIG_RESET;
+      apb_resets++;
+    end
+    reset_asserted = 1'b1;
+    repeat (2 + extra) begin
+      if (core_side) @(posedge clk);
+      else @(posedge apb_clk);
+    end
+    #(own_period * rise);
+    if (core_side) rst_n = 1'b1;
+    else apb_rst_n = 1'b1;
+    reset_release_at = $realtime;
+    reset_released = 1'b1;
+  endtask
+
+  // a core reset in the cycle in which the APB end loads a status word, or after the limit
+  task automatic wait_status_load(input real limit_ns);
+    fork
+      begin
+        fork
+          begin
+            @(status_load);
+            resets_at_load++;
+          end
+          #(limit_ns);
+        join_any
+        disable fork;
+      end
+    join
+  endtask
+
+  task automatic bus_traffic();
+    logic [31:0] data;
+    int unsigned choice;
+    while (!reset_released) begin
+      choice = next_random(9);
+      case (choice)
+        0, 1, 2: begin
+          apb_write(ADDR_CONFIG, 32'(next_random(32'hFFFF_FFFF)));
+          config_writes++;
+        end
+        3: begin
+          apb_read(ADDR_ID, data);
+          if (data != ID_VALUE) fail($sformatf("ID read %h, expected %h", data, ID_VALUE));
+        end
+        4: begin
+          apb_read(ADDR_PACKETS, data);
+          if (data != 32'h0) fail($sformatf("PACKETS read %h with no packet sent", data));
+        end
+        5: begin
+          apb_read(ADDR_LAST_STATUS, data);
+          if (data != 32'h0) fail($sformatf("LAST_STATUS read %h with no packet sent", data));
+        end
+        6, 7: apb_read(ADDR_DROPPED, data);
+        default: apb_read(ADDR_CONFIG, data);
+      endcase
+      repeat (next_random(3)) @(negedge apb_clk);
+    end
+  endtask
+
+  task automatic link_reset_round();
+    bit      core_side = next_random(2) == 0;
+    real     own_period = core_side ? period_ns : apb_period_ns;
+    real     lead_ns = real'(next_random(1000)) / 1000.0 * LEAD_APB * apb_period_ns;
+    int      extra = next_random(4);
+    real     fall = 0.02 + 0.96 * real'(next_random(1000)) / 1000.0;
+    real     rise = 0.02 + 0.96 * real'(next_random(1000)) / 1000.0;
+    int      strays = next_random(MAX_STRAYS + 1);
+    int      late_strays = core_side ? next_random(3) : 0;
+    bit      at_load = core_side && strays > 0 && next_random(3) == 0;
+    int      gaps[MAX_STRAYS];
+    int      late_gaps[2];
+    real     follow_ns;
+    realtime start;
+    realtime config_due;
+    realtime status_due;
+
+    // the shortest reset is two cycles of its own clock
+    if (extra == 0 && rise < fall) rise = fall;
+    foreach (gaps[index]) gaps[index] = next_random(40);
+    foreach (late_gaps[index]) late_gaps[index] = next_random(16);
+
+    if (!descriptor_held) begin
+      desc_queue.push_back(STRAY_DESCRIPTOR);
+      wait (desc_queue.size() == 0 && !desc_valid);
+      repeat (8) @(negedge clk);
+      descriptor_held = 1'b1;
+    end
+
+    reset_asserted = 1'b0;
+    reset_released = 1'b0;
+    fork
+      begin
+        if (at_load) begin
+          wait_status_load(LEAD_APB * apb_period_ns);
+        end else begin
+          #(lead_ns);
+        end
+        pulse_reset(core_side, extra, fall, rise);
+      end
+
+      bus_traffic();
+
+      // stray samples until the core reset falls or the APB reset ends
+      begin
+        for (int index = 0; index < strays; index++) begin
+          repeat (gaps[index]) @(negedge clk);
+          if (core_side ? reset_asserted : reset_released) break;
+          sample_queue.push_back({2'b00, 16'(strays_sent * 16'h0101)});
+          strays_sent++;
+        end
+      end
+
+      // A core reset empties the descriptor queue. Two in three core resets queue a descriptor
+      // as soon as rst_n rises and send strays while the handshakes leave their reset, when a
+      // stale acknowledge would lose them.
+      if (late_strays > 0) begin
+        wait (reset_released);
+        desc_queue.push_back(STRAY_DESCRIPTOR);
+        for (int index = 0; index < late_strays; index++) begin
+          repeat (late_gaps[index]) @(negedge clk);
+          sample_queue.push_back({2'b00, 16'(strays_sent * 16'h0101)});
+          strays_sent++;
+        end
+        wait (sample_queue.size() == 0 && !smp_valid && desc_queue.size() == 0 && !desc_valid);
+        descriptor_held = 1'b1;
+        late_strays_sent += late_strays;
+      end
+    join
+
+    // the bounds run from the synchronized release
+    start = reset_release_at + 2.0 * own_period;
+    if (core_side) begin
+      config_due = start + CORE_CONFIG_CLK * period_ns + CORE_CONFIG_APB * apb_period_ns;
+      status_due = start + CORE_STATUS_CLK * period_ns + CORE_STATUS_APB * apb_period_ns;
+    end else begin
+      config_due = start + APB_CONFIG_CLK * period_ns + APB_CONFIG_APB * apb_period_ns;
+      status_due = start + APB_STATUS_CLK * period_ns + APB_STATUS_APB * apb_period_ns;
+    end
+
+    // a change after the release may wait behind the resend, and then takes one status bound more
+    follow_ns = FOLLOW_CLK * period_ns + FOLLOW_APB * apb_period_ns;
+    if (FOLLOW_STEPS_CLK * period_ns + FOLLOW_STEPS_APB * apb_period_ns > follow_ns)
+      follow_ns = FOLLOW_STEPS_CLK * period_ns + FOLLOW_STEPS_APB * apb_period_ns;
+    if (late_strays > 0) status_due = (sample_taken_at > status_due ? sample_taken_at : status_due) + follow_ns;
+
+    fork
+      begin
+        if (config_due > $realtime) #(config_due - $realtime);
+        if (link_monitors != 0 && core_config_copy != config_model)
+          fail($sformatf("core copy of CONFIG %h after the %s reset's resend bound, expected %h",
+                         core_config_copy, core_side ? "core" : "APB", config_model));
+      end
+      begin
+        if (status_due > $realtime) #(status_due - $realtime);
+        apb_check(ADDR_DROPPED, 32'(dropped_model), "DROPPED after the resend bound");
+        apb_check(ADDR_PACKETS, 32'h0, "PACKETS after the resend bound");
+        apb_check(ADDR_CONFIG, {26'h0, config_model}, "CONFIG after the reset");
+      end
+    join
+    repeat (next_random(20)) @(negedge clk);
+  endtask
+
+  task automatic test_link_resets();
+    watchdog_cycles = LINK_ROUNDS * int'(80.0 * apb_period_ns / period_ns) + 20000;
+    $display("apb_clk period %0.3f ns, link checks bound into %0d apb_regs and %0d status receiver gate",
+             apb_period_ns, link_monitors, gate_monitors);
+    for (int round = 0; round < LINK_ROUNDS; round++) link_reset_round();
+    $display("%0d core resets (%0d at a status load), %0d APB resets, %0d CONFIG writes, %0d stray samples (%0d after a core reset)",
+             core_resets, resets_at_load, apb_resets, config_writes, strays_sent, late_strays_sent);
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
@@ -582,17 +828,161 @@ module pirita_extra_tb;
     if (test_name == "test_mode_reset") test_mode = 1'b1;
 
     reset_both();
+    link_checks_on = !test_mode;
     case (test_name)
       "config_iter":     test_config_iter();
       "short_tail":      test_short_tail();
       "status_follow":   test_status_follow();
       "test_mode_reset": test_test_mode_reset();
+      "link_resets":     test_link_resets();
       default:           fail($sformatf("unknown test '%s'", test_name));
     endcase
 
     $display("%0d packets, %0d with errors", packets_done, packet_mismatches);
     if (expect_queue.size() != 0) fail($sformatf("%0d packets missing", expect_queue.size()));
     finish_run();
+  end
+
+endmodule
+
+// The handshake ends are watched from a module bound into apb_regs, not through a path below
+// dut, so the bench also builds around a flattened top, where these checks drop out.
+bind apb_regs link_reset_monitor u_link_monitor (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .apb_clk        (apb_clk),
+  .apb_rst_n      (apb_rst_n),
+  .core_copy      (u_config_receiver.copy),
+  .core_load      (u_config_receiver.load),
+  .core_request_n (request_core_rst_n),
+  .core_link_n    (link_core_rst_n),
+  .apb_copy       (u_status_receiver.copy),
+  .apb_load       (u_status_receiver.load),
+  .apb_request_n  (request_apb_rst_n),
+  .apb_link_n     (link_apb_rst_n),
+  .core_config    (core_config)
+);
+
+module link_reset_monitor (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       apb_clk,
+  input logic       apb_rst_n,
+  input logic       core_copy,
+  input logic       core_load,
+  input logic       core_request_n,
+  input logic       core_link_n,
+  input logic       apb_copy,
+  input logic       apb_load,
+  input logic       apb_request_n,
+  input logic       apb_link_n,
+  input logic [5:0] core_config
+);
+
+  realtime clk_rise = 0.0;
+  realtime apb_rise = 0.0;
+  realtime core_first = 0.0;
+  realtime core_last = 0.0;
+  realtime apb_first = 0.0;
+  realtime apb_last = 0.0;
+  bit      core_changed = 1'b0;
+  bit      apb_changed = 1'b0;
+
+  initial pirita_extra_tb.link_monitors++;
+
+  always @(core_config) pirita_extra_tb.core_config_copy = core_config;
+
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge apb_clk) apb_rise = $realtime;
+
+  // Each end's copy and load enables, reset request and link reset change only at a rising edge
+  // of its own clock, unless its own side's reset is low. The changes are compared with the last
+  // rising edge at the next falling edge, once every change of the time step has been seen.
+  always @(core_copy or core_load or core_request_n or core_link_n) begin
+    if (rst_n === 1'b1) begin
+      if (!core_changed) core_first = $realtime;
+      core_last = $realtime;
+      core_changed = 1'b1;
+    end
+  end
+
+  always @(apb_copy or apb_load or apb_request_n or apb_link_n) begin
+    if (apb_rst_n === 1'b1) begin
+      if (!apb_changed) apb_first = $realtime;
+      apb_last = $realtime;
+      apb_changed = 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (pirita_extra_tb.link_checks_on && core_changed && (core_first != clk_rise || core_last != clk_rise))
+      pirita_extra_tb.fail($sformatf("core end of the handshakes changed at %0.3f ns, between clk edges (last at %0.3f ns)",
+                                     core_first != clk_rise ? core_first : core_last, clk_rise));
+    core_changed = 1'b0;
+  end
+
+  always @(negedge apb_clk) begin
+    if (pirita_extra_tb.link_checks_on && apb_changed && (apb_first != apb_rise || apb_last != apb_rise))
+      pirita_extra_tb.fail($sformatf("APB end of the handshakes changed at %0.3f ns, between apb_clk edges (last at %0.3f ns)",
+                                     apb_first != apb_rise ? apb_first : apb_last, apb_rise));
+    apb_changed = 1'b0;
+  end
+
+  // each end is in reset before the other leaves it
+  always @(posedge core_link_n) begin
+    if (pirita_extra_tb.link_checks_on && apb_link_n !== 1'b0)
+      pirita_extra_tb.fail("core end of the handshakes left its reset while the APB end was out of reset");
+  end
+
+endmodule
+
+// The status receiver's clock gate is a library cell, which stays an instance when the top is
+// flattened. Its enable is the APB end's load enable outside an APB reset, so this check also
+// runs where the one above cannot.
+bind sg13g2_slgcp_1 status_gate_monitor u_status_gate_monitor (
+  .CLK  (CLK),
+  .GATE (GATE)
+);
+
+module status_gate_monitor (
+  input logic CLK,
+  input logic GATE
+);
+
+  bit      watched = 1'b0;
+  realtime rise = 0.0;
+  realtime first = 0.0;
+  realtime last = 0.0;
+  bit      changed = 1'b0;
+
+  function automatic bit contains(input string path, input string part);
+    for (int index = 0; index + part.len() <= path.len(); index++)
+      if (path.substr(index, index + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    watched = contains($sformatf("%m"), ".u_status_receiver.g_gate.");
+    if (watched) pirita_extra_tb.gate_monitors++;
+  end
+
+  always @(posedge CLK) rise = $realtime;
+
+  always @(posedge GATE) if (watched && pirita_extra_tb.apb_rst_n === 1'b1) -> pirita_extra_tb.status_load;
+
+  always @(GATE) begin
+    if (watched && pirita_extra_tb.apb_rst_n === 1'b1) begin
+      if (!changed) first = $realtime;
+      last = $realtime;
+      changed = 1'b1;
+    end
+  end
+
+  always @(negedge CLK) begin
+    if (pirita_extra_tb.link_checks_on && changed && (first != rise || last != rise))
+      pirita_extra_tb.fail($sformatf("status receiver's gate enable changed at %0.3f ns, between apb_clk edges (last at %0.3f ns)",
+                                     first != rise ? first : last, rise));
+    changed = 1'b0;
   end
 
 endmodule
