@@ -167,10 +167,11 @@ for the chip are these:
 * ``apb_rst_n`` may be asserted alone.
   The core keeps running and keeps its configuration until the APB side
   resends ``CONFIG`` after release, and the APB side shows the core's
-  status again within six ``apb_clk`` cycles of the release.
-* After a core reset, ``CONFIG`` reaches the core again within three
-  ``apb_clk`` and four ``clk`` cycles of the release; a burst that starts
-  in that window takes the reset value.
+  status again within the resend bound of the interface specification
+  (Resets).
+* After a core reset, ``CONFIG`` reaches the core again within the resend
+  bound of the interface specification (Resets); a burst that starts in
+  that window takes the reset value.
 
 Outside a burst, ``smp_ready`` stays low while no descriptor is queued, so
 the channelizer must be able to hold its output until the scheduler has

@@ -147,6 +147,20 @@ w2_first          sign-off,        +0.763     0.000     +0.025     0          0 
                   derivative,
                   120 MHz; record
                   fails
+link_reset_rec    sign-off, both   +0.303     0.000     +0.015     0          0      614,926 routed
+                  grades, with
+                  --record; 120
+                  MHz WNS +1.494
+link_reset_w2_    sign-off,        +0.709     0.000     +0.045     0          0      413,357 routed
+rec               derivative,
+                  with --record;
+                  mutants fail
+link_reset        sign-off, both   +0.303     0.000     +0.015     0          0      614,926 routed
+                  grades; 120 MHz
+                  WNS +1.494
+link_reset_w2     sign-off,        +0.709     0.000     +0.045     0          0      413,357 routed
+                  derivative,
+                  120 MHz
 ================  ===============  =========  ========  =========  =========  =====  ==================
 
 Records
@@ -229,21 +243,19 @@ Records
 * ``freeze.rst`` also holds the derivative's RTL freeze and outline, and
   ``eco_trials.rst`` the trials on release 3.0's base after the notch fix
   (runs ``eco30c_*``).
+* ``link_reset.rst``: review finding R14, the handshakes' link resets taken
+  in each end's own clock, in two steps, with the crossing bench's edge and
+  order checks, the second top-level bench's ``link_resets`` and the timing
+  simulation of the layout (``make reset-edge-sim``), and the sign-off of
+  both blocks on the new layouts.
 
 ``signoff.csv`` is written by ``signoff run signoff/pirita_demod.toml
 --record`` and ``signoff run signoff/pirita_demod_140.toml --record``, one
 row a figure and configuration, and the sign-off's record check compares
 later runs with it (within 2%, a slack within 2% of the period).
-Its four-worker figures are those of run ``downsize``, the first whole
-sign-off of release 3.0's RTL, whose layout still had the downsizing step
-that was taken out afterwards; the release runs lie within 2% of them.
-``excepted_endpoints`` of both grades was written again from the four-worker
-layout with the macro generate scope (9,712 against 9,720, one constant
-register fewer in each bank) by ``--only exceptions,record --record`` (out
-folders ``w4_record`` and ``w4_record_140``).
-The derivative's rows (``pirita_demod_w2``) were written from its frozen
-layout by ``signoff run signoff/pirita_demod_w2.toml --only
-bench,size,placement,routing,power,slack,exceptions,record --record`` and
-``--only constrained,record --record`` (out folders ``w2_record`` and
-``w2_record2``), with the figures of run ``w2_first``.
+All its rows, of both grades and of the derivative
+(``pirita_demod_w2``), were written by the whole sign-off with
+``--record`` on the layouts with the handshakes' new link resets (runs
+``link_reset_rec`` and ``link_reset_w2_rec``, commit f62957f), which the
+runs ``link_reset`` and ``link_reset_w2`` then matched.
 Release 2.2's rows stay in its own commit.
