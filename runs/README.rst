@@ -147,12 +147,12 @@ w2_first          sign-off,        +0.763     0.000     +0.025     0          0 
                   derivative,
                   120 MHz; record
                   fails
-link_reset_rec    sign-off, both   +0.303     0.000     +0.015     0          0      614,926 routed
+link_rec          sign-off, both   +0.303     0.000     +0.015     0          0      614,926 routed
                   grades, with
                   --record; 120
                   MHz WNS +1.494
-link_reset_w2_    sign-off,        +0.709     0.000     +0.045     0          0      413,357 routed
-rec               derivative,
+link_w2_rec       sign-off,        +0.709     0.000     +0.045     0          0      413,357 routed
+                  derivative,
                   with --record;
                   mutants fail
 link_reset        sign-off, both   +0.303     0.000     +0.015     0          0      614,926 routed
@@ -256,6 +256,6 @@ later runs with it (within 2%, a slack within 2% of the period).
 All its rows, of both grades and of the derivative
 (``pirita_demod_w2``), were written by the whole sign-off with
 ``--record`` on the layouts with the handshakes' new link resets (runs
-``link_reset_rec`` and ``link_reset_w2_rec``, commit f62957f), which the
+``link_rec`` and ``link_w2_rec``, commit f62957f), which the
 runs ``link_reset`` and ``link_reset_w2`` then matched.
 Release 2.2's rows stay in its own commit.

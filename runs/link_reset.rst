@@ -253,8 +253,8 @@ What failed or stays open
   A second attempt failed ``rebuilt`` at once, because the views were
   committed after it started, and was stopped for the second step of the
   fix.
-- The run with ``--record`` at commit f62957f (``link_reset_rec``,
-  ``link_reset_w2_rec``) passed every check of both grades, and every check
+- The run with ``--record`` at commit f62957f (``link_rec``,
+  ``link_w2_rec``) passed every check of both grades, and every check
   of the derivative but ``mutants`` (25 of 30 caught, bar 85%): two
   survivors lay in the link resets, and the crossing bench, which catches
   both, does not count, because the mutant check builds only benches of the
