@@ -70,6 +70,11 @@ The sign-off runs ``crossing_tb`` only for coverage and mutants, and a
 failing run there is an error rather than a caught fault, so the planted
 fault ``link_reset_at_once`` (either reset at the link resets at once
 again) is checked by ``make crossing-case``, which passed for both blocks.
+The mutant check builds only benches of the top, so the second top-level
+bench, ``pirita_extra_tb``, runs test ``link_resets`` (200 resets at the
+pins, at a 20.07 and a 250 ns ``apb_clk``) with the same checks bound into
+``apb_regs`` and the status receiver's clock gate; it catches the two
+mutants of the link resets that survived the first recording run.
 
 ``make reset-edge-sim`` simulates the routed netlist with the layout's
 delays (an SDF per corner from the views' SPEF) and the cells' timing
