@@ -157,13 +157,12 @@ Open or weak, each with its figure and cause in the documents named:
 - Downsizing after global route, asked for as part of the new layout, saved
   0.03 mW at each grade (run `downsize`), below the layout-to-layout noise,
   and was taken out again.
-- CI on a fresh clone of commit 5804867 with an empty `HOME`, alone on the
-  machine, passed 15 of 15 steps in 23.8 minutes (commit c839ba4: 15 of 15
-  in 27.3 minutes beside two sign-offs).
-  That is over the 20-minute aim, because the four-worker flow, its own
-  checks and their bad cases run one after another (1.0, 12.5 and 10.3
-  minutes), and the mutant checks of both blocks take 13 and 15 minutes
-  beside them.
+- CI on a fresh clone of commit 3d9e736 with an empty `HOME`, alone on the
+  machine, passed 15 of 15 steps in 12.1 minutes, within the 20-minute
+  aim; the four-worker block's own checks and their bad cases took 6.2 and
+  5.3 minutes, and the mutant checks of both blocks 6.9 and 8.8 minutes
+  beside them; commit 5804867 had taken 23.8 minutes on the machine of
+  that run, so the time varies with the machine.
 - The ECO trials' 140 MHz configurations ran the grade's timing checks with
   `frozen`, `equiv`, `rtl`, `structure` and `crossings`; the layout checks,
   which the shared layout makes the same for both grades, ran once in the
