@@ -271,7 +271,9 @@ It closes with a line of passed and failed steps.
 |---|---|
 | `make all` | synthesis to GDS, with a picture (about 2 minutes on eight threads); `DESIGN=pirita_demod_w2` with any target builds the two-worker derivative in `build/flow_w2/` and `build/views_w2/` |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for each corner in `build/views/` |
-| `make signoff` | everything from a clean checkout, the whole sign-off of both grades and the own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | everything from a clean checkout, the whole sign-off of both grades, the own checks and the reset crossings' timing simulation (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make reset-edge-sim` | timing simulation of the final netlist with the layout's delays at both corners, each reset dropped at the other side's handshake load and at its own side's send (`FLOW`, `VIEWS` choose the layout) |
+| `make crossing-case` | the crossing bench on the RTL and on the planted link-reset fault, where it must fail (also in `make own-check-cases`) |
 | `make ci-flow` | synthesis through placement, the CI checks and equivalence |
 | `make own-checks` | scan shift, four-state reset check, read bound, floorplan check, final-netlist equivalence, hand-off views, outline against release 1.0, spare clusters, fanout |
 | `make own-check-cases` | each own check on its bad input, where it must fail |
